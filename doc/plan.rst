@@ -1,0 +1,315 @@
+Rawlinsa-ZSR design plan
+========================
+
+Rawlinsa-ZSR is a zero-suppressed readout chip for a photon-counting pixel
+front-end. It takes each detector frame's 12-bit counters over a 24-lane link,
+buffers them a page of 4,096 at a time in SRAM, keeps the counters above a
+threshold and sends them to the host as run-length coded frames. It is built
+flat in IHP SG13G2 as one level, ``zsr_chip``, with 71 pads, a seal ring and
+fill. The core clock is 137 MHz (7.299 ns). The pins, the link protocol, the
+registers and the output format are given in the interface specification. This
+plan gives the structure and the sizes behind it.
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``link_receiver``
+     - ``link_clk``
+     - Captures the lanes, trains the per-lane delays, parses bursts, and
+       writes data and configuration words into the link FIFO
+   * - ``link_fifo``
+     - both
+     - Eight-word asynchronous FIFO with Gray pointers behind synchronizers.
+       Each word is 26 bits: kind, frame start and the 24-bit payload
+   * - ``config_bank``
+     - ``core_clk``
+     - The registers of the interface specification and the soft reset
+       stretchers. Reset only by ``rst_n``
+   * - ``page_writer``
+     - ``core_clk``
+     - Reads the FIFO every cycle, applies configuration words, packs 16
+       counters into a 192-bit word and writes it into the filling input page.
+       Owns the input page flags, drives ``link_hold``, and copies the settings
+       into the page's record when the page opens
+   * - ``scanner``
+     - ``core_clk``
+     - Reads the full input page one word at a time, compares each counter
+       with the page's threshold, and counts the hits of each group
+   * - ``compactor``
+     - ``core_clk``
+     - Prefix sum over the hit flags, compaction network and entry window.
+       Writes eight-entry lines into the open output page
+   * - ``run_length_coder``
+     - ``core_clk``
+     - Reads a closed output page and sends its frame at half the core clock
+   * - ``input_bank``, ``output_bank``
+     - ``core_clk``
+     - Six SRAM wrappers each, with the address and control of each page's
+       three macros chosen by the page's owner
+   * - ``test_control``
+     - ``test_clk``
+     - Phase counter and the four scan group enables
+
+The SRAM is ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (256 words of 64 bits,
+784.48 by 118.78 um). There are twelve of them. An input page is three macros
+side by side, so one 192-bit word holds 16 counters and 256 words hold 4,096.
+An output page is also three macros, and one 192-bit line holds eight 24-bit
+entries ``{address[11:0], count[11:0]}`` with entry ``j`` in bits
+``[24j+23:24j]``. A page of 256 lines holds 2,048 entries. The three macros of
+a page always share address and control.
+
+The wrapper ``sram_256x64`` ties the BIST pins low, ``A_DLY`` and every
+``A_BM`` bit high, and registers ``A_DOUT`` in flops that the layout places at
+the macro's pins. In shift mode it holds ``A_MEN`` low so that random scan
+data starts no access.
+
+Page ownership
+--------------
+
+Both page pairs are used strictly in turn, 0, 1, 0, 1, so pages leave in the
+order in which they arrived.
+
+An input page is free, filling, full or scanning. The page writer opens the
+next page in turn when the first counter of a page leaves the FIFO and that
+page is free, and copies the settings into its record: threshold, output
+options, frame number, page index and whether it is the last page of the frame.
+It marks the page full after the last of its 256 words is written. The scanner
+takes full pages in turn and frees a page after its last word has passed the
+compare stage, so that the page writer may overwrite it while the rest of the
+pipeline drains.
+
+An output page is empty, open or closed. The compactor opens the next page in
+turn when it is empty, closes it with its entry count and the input page's
+record, and hands it to the coder, which empties it after the frame's last
+word has left.
+
+The settings record travels with the page from the page writer to the scanner,
+the compactor and the coder. A configuration word changes the register bank at
+once, but a page in flight keeps its own copy.
+
+Scanner and compactor pipeline
+------------------------------
+
+The scanner reads ``SCAN_WIDTH`` counters a cycle. ``SCAN_WIDTH`` is a package
+parameter of 16 or 8. At 16 it reads a word every cycle. At 8 it reads a word
+every second cycle and passes one half of it in each cycle. The stages, counted
+in core cycles from the edge that registers the read address in the SRAM, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - SRAM read
+   * - 1
+     - ``A_DOUT`` registered at the macro
+   * - 2
+     - Page select, threshold compare, hit count of the group
+   * - 3
+     - Prefix sum of the hit flags
+   * - 4
+     - Compaction: hit entries packed to the low positions
+   * - 5
+     - Window merge and fill count
+   * - 6
+     - Line written into the output page
+
+The compaction stage takes at most eight entries a cycle. At ``SCAN_WIDTH`` 16 a
+group with more than eight hits is split: the compare stage keeps the word and
+passes its second half in the next cycle. The reads already in flight behind it
+are discarded and those words are read again in order, so entries always leave
+in address order. A split costs two cycles, and a page without such groups
+takes exactly 256 cycles from its first read to its last.
+
+The entry window holds up to 15 entries, the most that can be left over (seven)
+plus one half word (eight). Its fill count is the only one-cycle loop. Each
+cycle the window writes its first eight entries to the current line of the open
+output page if they changed. A full line is written at once and the line
+address advances. A partial line is written in the next cycle, whether or not
+new entries arrive, and written again when later entries complete it. An entry
+therefore never waits for later hits, and every hit reaches the output page
+within 8 cycles of the read that delivered it: six stages, one for a split and
+one for a leftover line.
+
+The scanner is gated by credit, so no stage stalls after a read. The first
+read of an input page waits until the compactor has opened an empty output
+page. Later reads go only while the open output page has room for 16 entries
+for every read in flight plus 16 more. When the room runs out, reads pause, the
+pipeline drains, and the compactor closes the page with ``CONT`` and continues
+the input page in the next output page once it is empty. An input page with
+more than about 1,900 hits therefore gives two frames.
+
+Throughput
+~~~~~~~~~~
+
+A page without split groups takes 4,096 / ``SCAN_WIDTH`` cycles, 256 at 16.
+The link delivers a page every 2,048 link cycles, or 2,806 core cycles, so the
+scanner has ten times the rate it needs. The output sends a 16-bit word every
+two core cycles. A page of 2,048 hits in the long form takes 4,100 words and
+8,200 core cycles, so dense traffic backs up through the pages to
+``link_hold``. That is by design.
+
+The testbench prints ``FIGURE page_cycles N``, the longest page from first read
+to last read among the workload's pages in which no group has more than half
+its counters hit, ``FIGURE dense_page_cycles N`` for the others, and
+``FIGURE scan_width W``. The goal is ``page_cycles * scan_width`` of at most
+4,096.
+
+Flow control
+------------
+
+``link_hold`` is registered in the core domain and rises when the room falls
+below 256 counters. After it rises at the pin, the front-end may still start
+bursts for 8 link cycles and complete the one in progress, at most 72 data
+words. Before the page writer, up to 5 words sit in the receiver, 8 in the
+FIFO and 2 in the synchronizers and the output register. The worst case is
+87 words, 174 counters, so 256 counters leave 82 spare.
+
+``host_ready`` passes through a two-flop synchronizer. The coder looks at the
+synchronized value before it starts each word, so after a fall at the pin the
+output register and the synchronizer can still release at most 4 words, which
+is what the interface specification allows.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Modes
+   * - ``core_clk``
+     - pad ``core_clk``
+     - 7.299 ns
+     - func
+   * - ``link_clk``
+     - pad ``link_clk``
+     - 10.0 ns
+     - func
+   * - ``out_clk``
+     - ``core_clk`` divided by two, forwarded on port ``out_clk``
+     - 14.598 ns
+     - func
+   * - ``test_clk``
+     - pad ``test_clk``
+     - 10.0 ns
+     - capture, shift
+
+The two clock roots are ``clock_mux`` wrappers that select ``test_clk`` when
+``test_mode`` is high. Each unit has one ``clock_gate`` (``sg13g2_slgcp_1``)
+straight off its root. ``GATE`` is the unit's activity enable, low in test
+modes, and ``SCE`` is the scan group enable ``test_mode & (!scan_en |
+phase == g)``. The RTL connects group 0. Between frames every core unit gate is
+closed, which is what keeps standard-cell power between frames under 15% of
+full load.
+
+``rst_n`` is released through one ``reset_sync`` per clock domain. The link FIFO
+takes the OR of both domains' raw resets on each side, so both pointers clear
+together. The soft resets come from ``config_bank`` flops. In test modes the
+synchronizers are bypassed and the soft resets are masked, because their flops
+hold random data in shift.
+
+Every clock has 0.25 ns setup and 0.05 ns hold uncertainty. There are no
+generated clocks on clock gates, so in shift the timer checks every group at
+the full test clock rate, which is conservative.
+
+Output timing
+~~~~~~~~~~~~~
+
+``out_clk`` and the data leave through matched pads, which take 4.27 ns rising
+and 4.05 ns falling into 10 pF at the slow corner. The output registers launch
+on the core edge at which ``out_clk`` rises, from flops enabled on that phase,
+and the host samples one ``out_clk`` period later. Timed against the forwarded
+clock with its 6.5 ns output budget, this is a multicycle of two core periods
+for setup and one for hold. A testbench assertion checks that the output flops
+change only on that phase. Hold at the host is met by about 0.9 ns (slow) of
+delay ahead of the data pads, which the layout flow adds.
+
+Test
+----
+
+Every flop but the phase counter, the synchronizer stages and the reset
+synchronizer stages is a scan flop. Those few stay on the ungated roots, and
+every scan flop sits behind a group gate. After the first global placement the
+flow clones every unit gate into four, assigns the unit's flops to four groups
+balanced by count and compact in space, reconnects their clock pins, and
+stitches each group's four chains in placement order. Each group holds a
+quarter of the scan flops within 5%. About 4,500 flops give four groups of
+about 1,125 and chains of about 280.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Signal pads
+     - Supply pads
+   * - North (11)
+     - ``core_clk``, ``test_clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - 2 VDD, 2 VSS, IOVDD, IOVSS
+   * - West (22)
+     - ``link_clk``, ``link_frame``, ``link_data[15:0]``
+     - VDD, VSS, IOVDD, IOVSS
+   * - South (15)
+     - ``link_data[23:16]``, ``link_hold`` at the west end
+     - 2 VDD, 2 VSS, IOVDD, IOVSS
+   * - East (23)
+     - ``out_clk``, ``out_valid``, ``out_data[15:0]``, ``host_ready``
+     - VDD, VSS, IOVDD, IOVSS
+
+That is 51 signal pads and 20 supply pads. The twelve SRAMs take
+12 x 93,181 um2 = 1.118 mm2, and about 4,500 flops and 14,000 other cells about
+0.5 mm2, so at 50% utilization the core is about 1,800 um square. With
+180 um pads and corners, the seal ring and their clearances the die is about
+2,300 um. The east side needs 23 pads of 80 um and two corners of 180 um,
+2,200 um, so it fits.
+
+Metal5 runs horizontally, and the macros block Metal1 to Metal4, so every
+channel must open straight onto the logic. The macros stand upright
+(118.78 um wide, 784.48 um tall) in face-to-face pairs with a 90 um vertical
+channel between their pin edges. The channel has 375 vertical tracks on Metal2
+and Metal4 at a 0.48 um pitch, for about 280 nets (two macros' data in and
+out, address and control) and holds the ``A_DOUT`` registers. Three pairs make
+a block of about 983 by 784 um. The input pages form a block in the north-west
+corner with channels opening south, and the output pages a block in the
+south-east corner with channels opening north. The rest of the core is an L
+that holds ``link_receiver`` and ``page_writer`` in the south-west near the link
+pads, ``scanner`` and ``compactor`` between the two channel mouths, and
+``run_length_coder`` in the east near the output pads. Strips of about 40 um
+between each block and the core edge carry pad wires that pass it. Macros keep
+a 20 um halo, with soft blockages at the channel mouths.
+
+Power grid
+----------
+
+Standard cells take Metal1 rails. Metal5 straps cross each SRAM's Metal4
+supply pins, TopMetal1 straps run vertically and a TopMetal2 mesh horizontally,
+fed from a core ring that joins the twelve core supply pads. Where two
+TopMetal2 lines wider than 5 um run side by side for more than 50 um, they keep
+5 um apart. Signals route on Metal1 to Metal5.
+
+Static IR drop must stay within 2% per rail at 1.25 times the workload's power,
+which is 1.6% at the workload's own power. Shift with random fill, every unit
+gate forced open as in shift and the macros idle, is analysed on the final
+layout by a project script.
+
+SRAM timing
+-----------
+
+The read access is 5.22 ns at the slow corner, 3.11 ns at typical and 1.91 ns
+at fast. The SRAM clock pins are fed from the root ahead of the register
+tree, about 0.9 to 1.0 ns early at the slow corner, which gives the read path
+time and covers most of the hold requirement of the data and address pins
+(1.05 ns and 0.85 ns at slow, 0.41 ns and 0.34 ns at fast). The rest is padded
+within the budget of 8% of cell area for hold buffers.
