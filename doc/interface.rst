@@ -166,9 +166,10 @@ the chip therefore takes up to 72 more data words (144 counters), which the
 256-counter room covers together with the words inside the receiver and the
 link FIFO. Configuration bursts are not held back.
 
-A data word that arrives when no input page has room is dropped, and the
-``OVERRUN`` flag is set in the next output frame. This happens only when the
-front-end ignores ``link_hold``.
+A page whose first counter arrives while no input page is free is dropped
+whole, and the ``OVERRUN`` flag is set in the next output frame. The page still
+counts for its page index, so the pages after it keep their addresses. This
+happens only when the front-end ignores ``link_hold``.
 
 Configuration registers
 -----------------------
@@ -263,8 +264,8 @@ when it holds no entries.
 
 The scan cycles word lets the host watch the chip's dead time. A page scanned
 without interruption reports 4,096 / ``SCAN_WIDTH`` cycles. A group split for
-having more than eight hits adds two, and a pause for room in the output
-page adds the length of the pause.
+having more than eight hits adds two, unless it is the page's last word, and a
+pause for room in the output page adds the length of the pause.
 
 Output timing
 ~~~~~~~~~~~~~
