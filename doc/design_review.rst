@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by engineers who had no part
+in writing it. They worked concrete cases through it and reported only faults
+they could show. A second round of cases came in after the plan was fixed. The
+table keeps each fault, the fix, and the test or run that covers it. Bench runs
+are named by their plusargs (``test=dense``), and the assertions are in the RTL.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A threshold packet sent between two pages leaves the link FIFO after the
+       scanner has started the earlier page, so most of that page is compared
+       with the new threshold, and output options change inside a frame.
+     - serious
+     - The page writer copies the settings into a record when a page opens,
+       and the record travels with the page to every later unit.
+     - ``test=config``
+   * - 2
+     - With seven entries in the window and two hits in a page's last word,
+       the leftover line is never written because no later entry arrives.
+     - serious
+     - A leftover partial line is written in the next cycle whether or not
+       entries arrive. Merge and write moved one stage earlier, so the worst
+       case is eight cycles.
+     - RTL assertion on the eight-cycle bound, ``test=dense``
+   * - 3
+     - Output page A is full and B is still being sent, so words already read
+       wait thousands of cycles, breaking the eight-cycle bound.
+     - serious
+     - The scanner reads only on credit: an open, empty output page for a
+       page's first read, room for all entries in flight for later reads.
+     - ``test=dense`` (page over 2,048 hits with ``host_ready`` low)
+   * - 4
+     - A packet sets the link soft reset, the receiver is held in reset, and
+       the packet that would clear it can never arrive.
+     - serious
+     - Soft resets are self-clearing pulses, stretched by the register bank,
+       which only ``rst_n`` resets. The link reset waits for an
+       acknowledgment through a synchronizer.
+     - ``test=link_reset``
+   * - 5
+     - A link reset alone sends the FIFO write pointer to zero while the read
+       pointer stays, and the reader sees words that were never written.
+     - serious
+     - A reset of either domain clears both pointers, and neither side leaves
+       reset before both have entered it. Every word carries a frame-start
+       bit, and the page writer drops words after a reset until a frame
+       start.
+     - ``test=reset_sweep``, ``test=link_reset``, ``test=core_reset``
+   * - 6
+     - In shift, random scan data drives the SRAM enables, so every group-0
+       edge makes random accesses in all twelve macros. Synchronizer stages on
+       an ungated clock shift four times as often as their chain.
+     - serious
+     - The SRAM wrapper holds ``A_MEN`` low in shift. Synchronizer and reset
+       synchronizer stages and the phase counter are not scan flops.
+     - Shift simulation of every chain on the final netlist, shift IR
+       analysis (both with the layout)
+   * - 7
+     - Macro pairs stacked from the north edge leave too few vertical tracks
+       between the channels and the logic.
+     - serious
+     - Upright face-to-face pairs with a 90 um channel opening onto the logic,
+       input pages north-west and output pages south-east.
+     - Global route of the placed netlist, congestion map in ``runs/``
+   * - 8
+     - Data and ``out_clk`` leave through matched pads, so over one core period
+       setup has no margin and hold fails at both corners.
+     - serious
+     - Outputs launch on the phase at which ``out_clk`` rises, under a
+       multicycle of two for setup and one for hold, with delay ahead of the
+       data pads for hold.
+     - Output-phase assertion in the bench, sign-off timing of the outputs
+   * - 9
+     - The plan quoted the address hold time of the SRAM, but data needs more,
+       and an early clock built from tree stages shrinks at the fast corner.
+     - minor
+     - Byte masks tied high. The SRAM clock advance is set from the data pins'
+       figure and stated at each corner, and the rest is padded.
+     - Hold at both corners in sign-off, hold-buffer area check
+   * - 10
+     - One group with more than eight hits makes a page 257 cycles, and a
+       correct design fails the throughput goal.
+     - minor
+     - The page-cycle figure counts only pages without such groups. Dense
+       pages are reported apart.
+     - ``test=workload`` prints both figures
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - Every lane value is legal data and the link has no valid signal, so
+       idle cycles during a hold are taken as counters.
+     - serious
+     - Every transfer is a burst with a header that gives its type and
+       length, and cycles outside bursts are idle. Hold acts between bursts.
+     - ``test=link_protocol``, ``test=backpressure``
+   * - 12
+     - Re-reading a split group after later reads puts its second half behind
+       younger words, breaking address order and the eight-cycle bound.
+     - serious
+     - The compare stage keeps the split word and passes its second half in
+       the next cycle. Younger reads in flight are discarded and read again.
+     - ``test=dense``, RTL assertions on order and the bound
+   * - 13
+     - A link reset alone leaves a partly filled page, and the next frame's
+       counters land at shifted addresses.
+     - serious
+     - At the first frame start after any reset the page writer discards the
+       partial page, restarts at address 0 and copies the settings again.
+     - ``test=link_reset``, ``test=link_protocol`` (early frame start)
+   * - 14
+     - A page opened as soon as the previous one is full copies the threshold
+       before a packet that the link sent first, so host stalls change which
+       page the packet applies to.
+     - serious
+     - Settings are copied when the page's first counter leaves the link FIFO,
+       after every earlier configuration word.
+     - ``test=config``
