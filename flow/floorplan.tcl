@@ -1,0 +1,182 @@
+# Floorplan: die, pad ring, macros and their blockages
+source flow/settings.tcl
+set_thread_count $threads
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach lib $slow_libs { read_liberty $lib }
+read_verilog $netlist
+link_design $top
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# core size from the netlist
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isPad]} continue
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $core_site]
+  if {$site ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set core_side [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
+
+# The two macro blocks stand one above the other with logic between their channel mouths, which can
+# set the core instead.
+set sram [[ord::get_db] findMaster $sram_master]
+set macro_height [expr {double([$sram getWidth]) / $dbu}]
+set core_side [expr {max($core_side, 2 * ($edge_strip + $macro_height) + $block_gap)}]
+set core_side [expr {ceil($core_side / $row_height) * $row_height}]
+puts [format "cells %.0f um2, macros %.0f um2, core side %.2f um" $cell_area $macro_area $core_side]
+
+# die around the pad ring
+set pad_depth [expr {double([[[ord::get_db] findMaster sg13g2_Corner] getHeight]) / $dbu}]
+set io_offset [expr {$sealring_offset + $bondpad_size}]
+set margin [expr {$io_offset + $pad_depth + $pad_core_clearance}]
+set die_side [expr {$core_side + 2 * $margin}]
+
+# The longest side of the ring can set the die instead, with the core kept at its size in the middle.
+set pad_width [expr {double([[[ord::get_db] findMaster sg13g2_IOPadIn] getWidth]) / $dbu}]
+set longest_side [tcl::mathfunc::max [llength $pads_north] [llength $pads_west] [llength $pads_south] [llength $pads_east]]
+set ring_side [expr {$longest_side * $pad_width + 2 * $pad_depth + 2 * $io_offset}]
+set die_side [expr {max($die_side, $ring_side)}]
+set margin [expr {ceil(($die_side - $core_side) / 2 / $row_height) * $row_height}]
+set die_side [expr {$core_side + 2 * $margin}]
+initialize_floorplan -site $core_site \
+  -die_area [list 0 0 $die_side $die_side] \
+  -core_area [list $margin $margin [expr {$margin + $core_side}] [expr {$margin + $core_side}]]
+
+# tracks
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# pad supplies
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
+
+# pad ring
+proc pad_instance {name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} { return $name }
+  foreach iterm [[$port getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} { return [[$iterm getInst] getName] }
+  }
+  error "no pad drives or reads port $name"
+}
+
+make_fake_io_site -name pad_site -width 1 -height $pad_depth
+make_fake_io_site -name corner_site -width $pad_depth -height $pad_depth
+make_io_sites -horizontal_site pad_site -vertical_site pad_site -corner_site corner_site -offset $io_offset
+place_pads -row IO_NORTH [lmap name $pads_north { pad_instance $name }]
+place_pads -row IO_WEST [lmap name $pads_west { pad_instance $name }]
+place_pads -row IO_SOUTH [lmap name $pads_south { pad_instance $name }]
+place_pads -row IO_EAST [lmap name $pads_east { pad_instance $name }]
+place_corners sg13g2_Corner
+foreach row {IO_NORTH IO_WEST IO_SOUTH IO_EAST} {
+  place_io_fill -row $row {*}$io_fillers
+}
+connect_by_abutment
+set bonded {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} { lappend bonded [$inst getName] }
+}
+place_bondpad -bond $bondpad_master $bonded -offset [list [expr {(80.0 - $bondpad_size) / 2}] [expr {-$bondpad_size}]]
+remove_io_rows
+
+# macro blocks
+# Upright macros: R90 turns the pin edge east, MXR90 west, with the pins of both at the same height.
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+set macro_width [expr {double([$sram getHeight]) / $dbu}]
+set pair_width [expr {2 * $macro_width + $macro_channel}]
+set block_width [expr {3 * $pair_width}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set name [$inst getName]
+  if {![regexp {(input|output)_bank/u_page([01])_sram([012])/} $name -> bank page column]} {
+    error "macro $name is in no page"
+  }
+  dict set macros $bank $page $column $inst
+}
+
+proc snap {value grid} { expr {round($value / $grid) * $grid} }
+
+set block_x(input) [snap [expr {$core_x0 + $edge_strip}] $site_width]
+set block_y(input) [snap [expr {$core_y1 - $edge_strip - $macro_height}] $row_height]
+set block_x(output) [snap [expr {$core_x1 - $edge_strip - $block_width}] $site_width]
+set block_y(output) [snap [expr {$core_y0 + $edge_strip}] $row_height]
+
+set soft_mouths {}
+foreach bank {input output} {
+  set y $block_y($bank)
+  for {set column 0} {$column < 3} {incr column} {
+    set x [expr {$block_x($bank) + $column * $pair_width}]
+    set left [dict get $macros $bank 0 $column]
+    set right [dict get $macros $bank 1 $column]
+    place_macro -macro_name [$left getName] -location [list $x $y] -orientation R90
+    place_macro -macro_name [$right getName] -location [list [expr {$x + $macro_width + $macro_channel}] $y] -orientation MXR90
+    foreach inst [list $left $right] { $inst setPlacementStatus FIRM }
+
+    # halo
+    set box [list [expr {$x - $macro_halo}] [expr {$y - $macro_halo}] \
+      [expr {$x + $pair_width + $macro_halo}] [expr {$y + $macro_height + $macro_halo}]]
+    set box [list [expr {max([lindex $box 0], $core_x0)}] [expr {max([lindex $box 1], $core_y0)}] \
+      [expr {min([lindex $box 2], $core_x1)}] [expr {min([lindex $box 3], $core_y1)}]]
+    set channel_x0 [expr {$x + $macro_width + $macro_halo}]
+    set channel_x1 [expr {$x + $macro_width + $macro_channel - $macro_halo}]
+    foreach {x0 x1} [list [lindex $box 0] $channel_x0 $channel_x1 [lindex $box 2]] {
+      odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round([lindex $box 1] * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round([lindex $box 3] * $dbu)}]
+    }
+
+    # The placer crowds the channel mouths with logic, and global routing then overflows there.
+    if {$bank eq "input"} {
+      set mouth [list $channel_x0 [expr {$y - $channel_mouth_depth}] $channel_x1 $y]
+    } else {
+      set mouth [list $channel_x0 [expr {$y + $macro_height}] $channel_x1 [expr {$y + $macro_height + $channel_mouth_depth}]]
+    }
+    set blockage [odb::dbBlockage_create $block {*}[lmap value $mouth { expr {round($value * $dbu)} }]]
+    $blockage setSoft
+  }
+}
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# the closed channel ends face the core edge strips
+foreach bank {input output} {
+  for {set column 0} {$column < 3} {incr column} {
+    set x [expr {$block_x($bank) + $column * $pair_width + $macro_width}]
+    if {$bank eq "input"} {
+      set end [list $x [expr {$block_y($bank) + $macro_height}] [expr {$x + $macro_channel}] $core_y1]
+    } else {
+      set end [list $x $core_y0 [expr {$x + $macro_channel}] $block_y($bank)]
+    }
+    odb::dbBlockage_create $block {*}[lmap value $end { expr {round($value * $dbu)} }]
+  }
+}
+
+puts [format "die %.2f um square, core %.2f um square, utilization %.1f%%" \
+  $die_side $core_side [expr {100.0 * ($cell_area + $macro_area) / $core_side / $core_side}]]
+write_db $layout_dir/1_floorplan.odb

@@ -1,0 +1,80 @@
+# Layout settings by stage
+
+# kit
+# Layout views are the flow platform's, which sign-off reads the layout with. Timing views are the kit's.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lefs [list \
+  $platform/lef/sg13g2_stdcell.lef \
+  $platform/lef/sg13g2_io.lef \
+  $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+  $platform/lef/bondpad_70x70.lef]
+set slow_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib]
+set rc_settings $platform/setRC.tcl
+
+# files
+# A trial can build in a folder of its own.
+set build_dir build
+if {[info exists ::env(ZSR_BUILD)]} {
+  set build_dir $::env(ZSR_BUILD)
+}
+set netlist $build_dir/synth/zsr_chip.v
+set layout_dir $build_dir/layout
+set func_sdc sdc/func.sdc
+set flow_sdc sdc/flow.sdc
+set top zsr_chip
+
+# floorplan
+set core_utilization 0.50
+set core_site CoreSite
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set sealring_offset 50.0
+set bondpad_master bondpad_70x70
+set bondpad_size 70.0
+set pad_core_clearance 60.0
+set edge_strip 40.0
+set block_gap 150.0
+set macro_channel 90.0
+set macro_halo 20.0
+set channel_mouth_depth 40.0
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+# pads of each side in the order of increasing coordinate, by port or by supply pad name
+set pads_north {pad_iovdd_north pad_vdd_north_0 pad_vss_north_0 core_clk test_clk rst_n test_mode scan_en pad_vdd_north_1 pad_vss_north_1 pad_iovss_north}
+set pads_west {pad_iovss_west link_data[0] link_data[1] link_data[2] link_data[3] link_data[4] link_data[5] link_data[6] link_data[7] pad_vss_west_0 link_clk link_frame pad_vdd_west_0 link_data[8] link_data[9] link_data[10] link_data[11] link_data[12] link_data[13] link_data[14] link_data[15] pad_iovdd_west}
+set pads_south {link_hold pad_iovdd_south link_data[16] link_data[17] link_data[18] link_data[19] pad_vdd_south_0 pad_vss_south_0 link_data[20] link_data[21] link_data[22] link_data[23] pad_vdd_south_1 pad_vss_south_1 pad_iovss_south}
+set pads_east {pad_iovss_east pad_vss_east_0 host_ready out_data[0] out_data[1] out_data[2] out_data[3] out_data[4] out_data[5] out_data[6] out_data[7] out_clk out_valid out_data[8] out_data[9] out_data[10] out_data[11] out_data[12] out_data[13] out_data[14] out_data[15] pad_vdd_east_0 pad_iovdd_east}
+# Metal1 to Metal5 tracks on the cells' grid
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# power
+set rail_width 0.44
+set macro_strap_width 2.0
+set macro_strap_spacing 3.62
+set macro_strap_pitch 22.48
+set macro_strap_offset 219.225
+set top1_strap_width 5.0
+set top1_strap_spacing 3.0
+set top1_strap_pitch 60.0
+set top1_strap_offset 20.0
+set top2_strap_width 8.0
+set top2_strap_spacing 5.0
+set top2_strap_pitch 60.0
+set top2_strap_offset 20.0
+set ring_width 12.0
+set ring_spacing 5.0
+set ring_core_offset 8.0
+
+# placement
+set place_density 0.60
+set dont_use {sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* sg13g2_lgcp* sg13g2_slgcp* sg13g2_sighold sg13g2_dfrbp_2}
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# global route
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set threads 8

@@ -1,0 +1,22 @@
+# Slow-corner timing of the placed layout in the functional mode
+source flow/settings.tcl
+set_thread_count $threads
+read_db $layout_dir/3_place.odb
+foreach lib $slow_libs { read_liberty $lib }
+read_sdc $func_sdc
+source $rc_settings
+estimate_parasitics -placement
+
+set report $layout_dir/3_place_timing.rpt
+report_wns > $report
+report_tns >> $report
+report_wns -min >> $report
+report_tns -min >> $report
+report_check_types -violators >> $report
+report_checks -path_delay max -group_path_count 10 -format end >> $report
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $report
+report_checks -path_delay min -group_path_count 3 >> $report
+report_wns
+report_tns
+report_wns -min
+report_tns -min

@@ -1,0 +1,282 @@
+# Floorplan and layer targets of zsr_chip, held against a floorplan or placed DEF
+#
+# openroad -exit -no_init scripts/check_floorplan.tcl with the environment:
+#   CHECK_DEF    the DEF to check
+#   CHECK_STAGE  floorplan (utilization at its start value) or placed
+#   CHECK_CHAINS 1 to require the sixteen scan chains, 0 while they are not stitched
+# Prints one line per check and exits 1 on any failure.
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+read_def $::env(CHECK_DEF)
+
+set stage $::env(CHECK_STAGE)
+set want_chains $::env(CHECK_CHAINS)
+set block [ord::get_db_block]
+set micron [$block getDefUnits]
+set failures 0
+
+proc report {name ok text} {
+  global failures
+  if {$ok} {
+    puts [format "PASS %-22s %s" $name $text]
+  } else {
+    puts [format "FAIL %-22s %s" $name $text]
+    incr failures
+  }
+}
+
+proc um {value} {
+  global micron
+  return [expr {double($value) / $micron}]
+}
+
+# die and core
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+report die_square [expr {abs($die_width - $die_height) < 1.0}] [format "%.1f x %.1f um" $die_width $die_height]
+
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+# utilization
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {[string match CORE* [$master getType]] && ![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+if {$stage eq "floorplan"} {
+  # The core is sized for 50% of the synthesized netlist.
+  report utilization [expr {abs($utilization - 0.50) <= 0.01}] [format "%.3f at the floorplan, target 0.50" $utilization]
+} else {
+  # Repair and the tree grow the cell area after the floorplan sized the core.
+  report utilization [expr {$utilization >= 0.49 && $utilization <= 0.62}] [format "%.3f placed, allowed 0.49 to 0.62" $utilization]
+}
+
+# macros
+report macro_count [expr {[llength $macros] == 12}] "[llength $macros] SRAM macros"
+
+set die_center_x [expr {$die_width / 2.0}]
+set die_center_y [expr {$die_height / 2.0}]
+set input_macros {}
+set output_macros {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set width [um [$box getDX]]
+  set height [um [$box getDY]]
+  set name [$inst getName]
+  report "upright" [expr {$height > $width}] [format "%s %.1f x %.1f um %s" $name $width $height [$inst getOrient]]
+  set center_x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+  set center_y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+  if {[string match *input_bank* $name]} {
+    report "input_block" [expr {$center_x < $die_center_x && $center_y > $die_center_y}] "$name in the north-west"
+    lappend input_macros $inst
+  } elseif {[string match *output_bank* $name]} {
+    report "output_block" [expr {$center_x > $die_center_x && $center_y < $die_center_y}] "$name in the south-east"
+    lappend output_macros $inst
+  } else {
+    report "macro_owner" 0 "$name belongs to neither bank"
+  }
+}
+
+# The side of a macro that carries its signal pins, in the placed orientation.
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set x_min [$box xMin]
+  set x_max [$box xMax]
+  set sum_x 0.0
+  set count 0
+  set transform [odb::dbTransform]
+  $transform setOrient [$inst getOrient]
+  $transform setOffset [$inst getOrigin]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set rect [odb::Rect]
+        $rect init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+        $transform apply $rect
+        set sum_x [expr {$sum_x + ([$rect xMin] + [$rect xMax]) / 2.0}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    return none
+  }
+  set mean_x [expr {$sum_x / $count}]
+  if {$mean_x - $x_min < $x_max - $mean_x} {
+    return west
+  }
+  return east
+}
+
+# face-to-face pairs with a channel
+proc check_pairs {label macros} {
+  set sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
+  if {[llength $sorted] != 6} {
+    report "${label}_pairs" 0 "[llength $sorted] macros, expected 6"
+    return
+  }
+  foreach {left right} $sorted {
+    set left_side [pin_side $left]
+    set right_side [pin_side $right]
+    set channel [um [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]
+    set facing [expr {$left_side eq "east" && $right_side eq "west"}]
+    report "${label}_face_to_face" $facing "[$left getName] pins $left_side, [$right getName] pins $right_side"
+    report "${label}_channel" [expr {$channel >= 89.0 && $channel <= 110.0}] [format "%.1f um between pin edges, planned 90" $channel]
+  }
+}
+check_pairs input $input_macros
+check_pairs output $output_macros
+
+# channel mouths: nothing of the other block in front of them
+proc block_box {macros} {
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+lassign [block_box $input_macros] input_x0 input_y0 input_x1 input_y1
+lassign [block_box $output_macros] output_x0 output_y0 output_x1 output_y1
+report channel_mouths [expr {$output_y1 < $input_y0}] [format "input block bottom %.1f um above output block top %.1f um" [um $input_y0] [um $output_y1]]
+
+# halos: no standard cell within 20 um of a macro
+set halo [expr {20.0 * $micron}]
+set intruders 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match CORE* [$master getType]] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keepout [$macro getBBox]
+    if {[$box xMax] > [$keepout xMin] - $halo && [$box xMin] < [$keepout xMax] + $halo &&
+        [$box yMax] > [$keepout yMin] - $halo && [$box yMin] < [$keepout yMax] + $halo} {
+      incr intruders
+      if {$intruders <= 5} {
+        puts "     [$inst getName] inside the halo of [$macro getName]"
+      }
+      break
+    }
+  }
+}
+report halos [expr {$intruders == 0}] "$intruders standard cells inside a 20 um macro halo"
+
+# pads by side
+set sides {
+  north {core_clk test_clk rst_n test_mode scan_en vdd_north_0 vdd_north_1 vss_north_0 vss_north_1 iovdd_north iovss_north}
+  west {link_clk link_frame link_data_0 link_data_1 link_data_2 link_data_3 link_data_4 link_data_5 link_data_6 link_data_7
+        link_data_8 link_data_9 link_data_10 link_data_11 link_data_12 link_data_13 link_data_14 link_data_15
+        vdd_west_0 vss_west_0 iovdd_west iovss_west}
+  south {link_data_16 link_data_17 link_data_18 link_data_19 link_data_20 link_data_21 link_data_22 link_data_23 link_hold
+         vdd_south_0 vdd_south_1 vss_south_0 vss_south_1 iovdd_south iovss_south}
+  east {out_clk out_valid out_data_0 out_data_1 out_data_2 out_data_3 out_data_4 out_data_5 out_data_6 out_data_7
+        out_data_8 out_data_9 out_data_10 out_data_11 out_data_12 out_data_13 out_data_14 out_data_15 host_ready
+        vdd_east_0 vss_east_0 iovdd_east iovss_east}
+}
+set pad_count 0
+foreach {side names} $sides {
+  foreach name $names {
+    set inst [$block findInst pad_$name]
+    if {$inst eq "NULL"} {
+      report pad_side 0 "pad_$name missing"
+      continue
+    }
+    incr pad_count
+    set box [$inst getBBox]
+    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+    set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+    set distances [dict create west $x east [expr {$die_width - $x}] south $y north [expr {$die_height - $y}]]
+    set nearest [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+    if {$nearest ne $side} {
+      report pad_side 0 "pad_$name on the $nearest side, planned $side"
+    }
+  }
+}
+set pad_total 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    incr pad_total
+  }
+}
+report pad_count [expr {$pad_count == 71 && $pad_total == 71}] "$pad_total pad cells, $pad_count on their planned sides"
+
+# link_hold at the west end of the south side
+set hold_x [[[$block findInst pad_link_hold] getBBox] xMin]
+set westmost 1
+foreach name [dict get $sides south] {
+  set inst [$block findInst pad_$name]
+  if {$inst ne "NULL" && [[$inst getBBox] xMin] < $hold_x} {
+    set westmost 0
+  }
+}
+report link_hold_west_end $westmost "link_hold is the westernmost pad of the south side"
+
+# routing layers of the flow
+source flow/settings.tcl
+report signal_layers [expr {$signal_layers eq "Metal2-Metal5"}] "signals on $signal_layers"
+report clock_layers [expr {$clock_layers eq "Metal2-Metal5"}] "clocks on $clock_layers"
+set above 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] in {TopMetal1 TopMetal2}} {
+      incr above
+      break
+    }
+  }
+}
+report signal_top_layer [expr {$above == 0}] "$above signal nets with wires above Metal5"
+
+# scan chains
+if {$want_chains} {
+  set stitched 0
+  foreach inst [$block getInsts] {
+    set si [$inst findITerm SCD]
+    if {$si ne "NULL" && [$si getNet] ne "NULL"} {
+      incr stitched
+    }
+  }
+  report scan_chains [expr {$stitched > 0}] "$stitched scan flops with a connected scan input"
+} else {
+  puts "SKIP scan_chains            not stitched at this stage"
+}
+
+if {$failures > 0} {
+  puts "floorplan check: $failures failed"
+  exit 1
+}
+puts "floorplan check: all passed"
+exit 0

@@ -1,0 +1,15 @@
+# Board, uncertainty and derates shared by every mode
+
+# board
+set_driving_cell -lib_cell sg13g2_IOPadOut16mA -pin pad [all_inputs]
+set_load 10.0 [all_outputs]
+
+# uncertainty
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay

@@ -1,0 +1,11 @@
+# Capture mode
+
+# mode
+# Both clock roots take test_clk, and scan_en stays a timed input.
+set_case_analysis 1 [get_ports test_mode]
+
+# clocks
+create_clock -name test_clk -period 10.0 [get_ports test_clk]
+
+source [file join [file dirname [info script]] board.sdc]
+source [file join [file dirname [info script]] tester.sdc]

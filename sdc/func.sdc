@@ -1,0 +1,18 @@
+# Functional mode
+
+# mode
+# test_mode and scan_en are held low on the board in normal operation.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# clocks
+create_clock -name core_clk -period 7.299 [get_ports core_clk]
+create_clock -name link_clk -period 10.0 [get_ports link_clk]
+# The forwarded output clock leaves the divider through its pad, so the host's data counts from the pin.
+create_generated_clock -name out_clk -source [get_ports core_clk] -master_clock core_clk -divide_by 2 [get_ports out_clk]
+# The shift phase counter sits on test_clk alone. Clocking it here keeps it a timed register, and the
+# case analysis above holds everything that it drives.
+create_clock -name test_clk -period 10.0 [get_ports test_clk]
+
+source [file join [file dirname [info script]] board.sdc]
+source [file join [file dirname [info script]] link.sdc]

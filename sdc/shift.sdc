@@ -1,0 +1,12 @@
+# Shift mode
+
+# mode
+# Both clock roots take test_clk and every scan flop takes its chain input.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# clocks
+create_clock -name test_clk -period 10.0 [get_ports test_clk]
+
+source [file join [file dirname [info script]] board.sdc]
+source [file join [file dirname [info script]] tester.sdc]
