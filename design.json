@@ -24,24 +24,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.299, "target_ns": 7.299},
-    {"port": "link_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "test_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.299,
+      "target_ns": 7.299
+    },
+    {
+      "port": "link_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "test_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "zsr_chip_tb",
-    "files": ["tb/zsr_model_pkg.sv", "tb/zsr_chip_tb.sv"],
+    "files": [
+      "tb/zsr_model_pkg.sv",
+      "tb/zsr_chip_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 6,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=dense",
+      "+test=backpressure",
+      "+test=config",
+      "+test=link_protocol",
+      "+test=link_reset",
+      "+test=core_reset",
+      "+test=chip_reset",
+      "+test=reset_sweep",
+      "+test=test_mode"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/zsr_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["sdc/func.sdc"]},
-  "goal": {"figure": "page_cycles_times_width", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "sdc/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "page_cycles_times_width",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

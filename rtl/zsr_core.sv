@@ -49,7 +49,16 @@ module zsr_core
     .group_enable (group_enable)
   );
 
+  // domain resets
+  logic chip_rst_n;
+  logic core_rst_n;
+  logic link_rst_n;
+  logic fifo_write_rst_n;
+  logic fifo_read_rst_n;
+
   // unit clock gates
+  // Each gate also opens while its unit is in reset, so that every register sees a clock edge
+  // during reset whatever its clock enable says.
   logic link_receiver_enable;
   logic page_writer_enable;
   logic config_bank_enable;
@@ -66,42 +75,42 @@ module zsr_core
 
   clock_gate u_link_receiver_gate (
     .clk         (link_root_clk),
-    .enable      (link_receiver_enable && !test_mode),
+    .enable      ((link_receiver_enable || !link_rst_n || !fifo_write_rst_n) && !test_mode),
     .test_enable (group_enable[0]),
     .gated_clk   (link_receiver_clk)
   );
 
   clock_gate u_page_writer_gate (
     .clk         (core_root_clk),
-    .enable      (page_writer_enable && !test_mode),
+    .enable      ((page_writer_enable || !core_rst_n || !fifo_read_rst_n) && !test_mode),
     .test_enable (group_enable[0]),
     .gated_clk   (page_writer_clk)
   );
 
   clock_gate u_config_bank_gate (
     .clk         (core_root_clk),
-    .enable      (config_bank_enable && !test_mode),
+    .enable      ((config_bank_enable || !chip_rst_n) && !test_mode),
     .test_enable (group_enable[0]),
     .gated_clk   (config_bank_clk)
   );
 
   clock_gate u_scanner_gate (
     .clk         (core_root_clk),
-    .enable      (scanner_enable && !test_mode),
+    .enable      ((scanner_enable || !core_rst_n) && !test_mode),
     .test_enable (group_enable[0]),
     .gated_clk   (scanner_clk)
   );
 
   clock_gate u_compactor_gate (
     .clk         (core_root_clk),
-    .enable      (compactor_enable && !test_mode),
+    .enable      ((compactor_enable || !core_rst_n) && !test_mode),
     .test_enable (group_enable[0]),
     .gated_clk   (compactor_clk)
   );
 
   clock_gate u_run_length_coder_gate (
     .clk         (core_root_clk),
-    .enable      (coder_enable && !test_mode),
+    .enable      ((coder_enable || !core_rst_n) && !test_mode),
     .test_enable (group_enable[0]),
     .gated_clk   (coder_clk)
   );
@@ -119,11 +128,6 @@ module zsr_core
   logic core_reset_request;
   logic link_raw_n;
   logic core_raw_n;
-  logic chip_rst_n;
-  logic core_rst_n;
-  logic link_rst_n;
-  logic fifo_write_rst_n;
-  logic fifo_read_rst_n;
   logic link_reset_ack;
 
   assign link_raw_n = rst_n && (test_mode || !link_reset_request);
