@@ -72,6 +72,9 @@ module compactor
   logic                              turn;
 
   logic [ENTRY_COUNT_BITS-1:0] used;
+  logic [FILL_BITS-1:0]        fill_after;
+  logic [LINE_NUMBER_BITS-1:0] line_after;
+  logic [ENTRY_COUNT_BITS-1:0] used_after;
   logic [BASE_BITS-1:0]        base;
   logic [FILL_BITS-1:0]        fill_next;
   logic                        write_next;
@@ -231,8 +234,13 @@ module compactor
   assign line_select = turn;
 
   // page fill and room
+  // The room leaves for the scanner's credit check from a register loaded with the
+  // next fill and line number, because fill also drives the whole window and its
+  // buffering would otherwise sit on the read issue path.
   assign used = {line_number, BASE_BITS'(0)} + ENTRY_COUNT_BITS'(fill);
-  assign output_room = 8'((PAGE_SIZE - used) >> 4);
+  assign fill_after = close ? '0 : fill_next;
+  assign line_after = close ? '0 : line_number + LINE_NUMBER_BITS'(fill[BASE_BITS]);
+  assign used_after = {line_after, BASE_BITS'(0)} + ENTRY_COUNT_BITS'(fill_after);
 
   // page open and close
   assign close = closing && fill <= FILL_BITS'(LINE_ENTRIES);
@@ -243,6 +251,7 @@ module compactor
     if (!rst_n) begin
       fill <= '0;
       line_number <= '0;
+      output_room <= 8'(PAGE_SIZE >> 4);
       line_write <= 1'b0;
       open <= 1'b0;
       closing <= 1'b0;
@@ -251,16 +260,15 @@ module compactor
       out_page_closed <= '0;
     end else begin
       line_write <= write_next;
+      fill <= fill_after;
+      line_number <= line_after;
+      output_room <= 8'((PAGE_SIZE - used_after) >> 4);
 
       if (close) begin
-        fill <= '0;
-        line_number <= '0;
         open <= 1'b0;
         closing <= 1'b0;
         turn <= !turn;
       end else begin
-        fill <= fill_next;
-        line_number <= line_number + LINE_NUMBER_BITS'(fill[BASE_BITS]);
         if (open_next) begin
           open <= 1'b1;
         end
@@ -321,6 +329,7 @@ module compactor
   entries_written_next: assert property (@(posedge clk) disable iff (!rst_n) packed_total != '0 |=> line_write);
   leftover_written_next: assert property (@(posedge clk) disable iff (!rst_n) fill > FILL_BITS'(LINE_ENTRIES) |=> line_write);
   page_not_overfilled: assert property (@(posedge clk) disable iff (!rst_n) line_write |-> line_number < LINE_NUMBER_BITS'(PAGE_WORDS));
+  room_of_fill: assert property (@(posedge clk) disable iff (!rst_n) output_room == 8'((PAGE_SIZE - used) >> 4));
   groups_only_while_open: assert property (@(posedge clk) disable iff (!rst_n) group_valid |-> open && !closing);
 
 endmodule

@@ -59,6 +59,7 @@ module run_length_coder
   logic         fetch_pending;
   logic         line_valid;
   logic [11:0]  entry_index;
+  logic [1:0][LINE_ENTRIES-1:0] entry_select;
   logic [11:0]  previous_address;
   logic         entry_valid;
   logic         entry_long;
@@ -126,13 +127,30 @@ module run_length_coder
   // entry loader
   logic [ENTRY_BITS-1:0] line_entry;
   logic [11:0]           entry_address;
+  logic [6:0]            run_low;
+  logic [5:0]            run_high;
   logic [11:0]           run;
   logic                  load_entry;
   logic                  more_entries;
 
-  assign line_entry = read_data[page][ENTRY_BITS*entry_index[2:0] +: ENTRY_BITS];
+  // The entry is picked by a one-hot register that follows the page and the low bits
+  // of entry_index, as decoding them would hold up the run length behind it.
+  always_comb begin
+    line_entry = '0;
+    for (int p = 0; p < 2; p++) begin
+      for (int k = 0; k < LINE_ENTRIES; k++) begin
+        line_entry = line_entry | ({ENTRY_BITS{entry_select[p][k]}} & read_data[p][ENTRY_BITS*k +: ENTRY_BITS]);
+      end
+    end
+  end
+
   assign entry_address = line_entry[23:12];
-  assign run = entry_address + ~previous_address;
+
+  // run length, with the upper half summed for both carries and picked by the lower
+  assign run_low = {1'b0, entry_address[5:0]} + {1'b0, ~previous_address[5:0]};
+  assign run_high = run_low[6] ? entry_address[11:6] + ~previous_address[11:6] + 6'd1 : entry_address[11:6] + ~previous_address[11:6];
+  assign run = {run_high, run_low[5:0]};
+
   assign more_entries = entry_index != entries;
   assign load_entry = (state == HEADER || state == ENTRIES) && line_valid && more_entries
                       && (!entry_valid || entry_free);
@@ -243,6 +261,7 @@ module run_length_coder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_index <= 12'd0;
+      entry_select <= 16'h0001;
       previous_address <= 12'hFFF;
       entry_valid <= 1'b0;
       entry_long <= 1'b0;
@@ -252,10 +271,14 @@ module run_length_coder
     end else if (start) begin
       // The first entry's run is its address, so the previous address starts at -1.
       entry_index <= 12'd0;
+      entry_select <= page ? 16'h0100 : 16'h0001;
       previous_address <= 12'hFFF;
       entry_valid <= 1'b0;
     end else if (load_entry) begin
       entry_index <= entry_index + 12'd1;
+      for (int p = 0; p < 2; p++) begin
+        entry_select[p] <= {entry_select[p][LINE_ENTRIES-2:0], entry_select[p][LINE_ENTRIES-1]};
+      end
       previous_address <= entry_address;
       entry_valid <= 1'b1;
       entry_long <= record.long_form || run[11:3] != 9'd0;
@@ -284,5 +307,8 @@ module run_length_coder
 
   assign clock_enable = state != IDLE || page_closed[page] || out_valid || page_release != 2'b00
                         || read || fetch_pending;
+
+  // checks
+  entry_select_follows: assert property (@(posedge clk) disable iff (!rst_n) state == HEADER || state == ENTRIES |-> entry_select == 16'(1) << {page, entry_index[2:0]});
 
 endmodule
