@@ -324,6 +324,51 @@ host therefore receives the pages of an interrupted frame that were complete
 before the reset and nothing of its partial page. The same holds for a frame
 start that comes early, before the previous frame was complete.
 
+Contention
+----------
+
+Where two requests meet on one register, page or port, the outcome is fixed
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A configuration burst arrives while pages are filling, full, being
+       scanned or being sent
+     - The register changes at once. Every page already opened keeps the
+       settings in its record. The first page opened after the burst uses
+       the new value
+   * - A threshold change comes right after a page's last counter, and the
+       next page waits for a free input page behind a host stall
+     - The next page uses the new threshold, because its settings are copied
+       at its first counter, after the burst
+   * - Both input pages are full or being scanned
+     - ``link_hold`` is high. A page whose first counter arrives anyway is
+       dropped whole and ``OVERRUN`` is set
+   * - The open output page runs out of room while the other is still being
+       sent
+     - The scanner stops reading until the coder releases a page. No entry
+       already read waits in the pipeline
+   * - ``host_ready`` falls inside a frame
+     - At most 4 more words leave, then the frame pauses and continues with
+       the next word when ``host_ready`` rises. No word is lost or repeated
+   * - ``LINK_RESET`` while a burst arrives
+     - The rest of the burst is lost. The partly filled page is discarded at
+       the next frame start, and pages already full are scanned and sent
+   * - ``CORE_RESET`` while frames are in the pages or on the output
+     - Everything in the pages and the frame on the output are discarded. The
+       next valid word is word 0 of a frame with frame number 0
+   * - Both soft reset bits in one write
+     - Both domains reset, each for its own length
+   * - A soft reset write while the same reset runs
+     - The minimum length starts again
+   * - Any reset in the cycle a word crosses the link FIFO
+     - The word is lost on both sides, since both pointers clear. The page
+       writer then drops words until a frame start, so no page holds part of
+       the interrupted transfer
+
 Test modes
 ----------
 

@@ -243,8 +243,76 @@ every scan flop sits behind a group gate. After the first global placement the
 flow clones every unit gate into four, assigns the unit's flops to four groups
 balanced by count and compact in space, reconnects their clock pins, and
 stitches each group's four chains in placement order. Each group holds a
-quarter of the scan flops within 5%. About 4,500 flops give four groups of
-about 1,125 and chains of about 280.
+quarter of the scan flops within 5%. The first synthesis has about 2,950 flops
+(see Sizes and margins), which gives four groups of about 740 and chains of
+about 185.
+
+This is the length-balanced, separately gated segmentation and the
+nearest-neighbour stitching described in "Scan Segmentation Approach to
+Magnify Detection Sensitivity for Tiny Hardware Trojan" (slides on scan chain
+repartitioning and scan chain segmentation), used here only to cut the shift
+current. The partitioning of "A New Testing Method for Hardware Trojan
+Detection" (section 2) is the background for balancing the groups by count and
+place. Neither paper's detection method is part of this chip.
+
+Sizes and margins
+-----------------
+
+The first synthesis at ``SCAN_WIDTH`` 16 gives about 11,100 standard cells
+with 2,967 flops and 0.22 mm2 of cell area, against 9,200 cells at width 8.
+Both are far below the 30,000 placed cells that the plan first estimated, so
+the scanner stays at 16, the width nearest that figure. Scan replacement adds
+about 15 um2 a flop, and the tree and repair another 15 to 20%, so the placed
+cell area comes to about 0.3 mm2.
+
+At 50% utilization the core would be 1,639 um square. The two macro blocks are
+784.48 um tall, stand one above the other with logic between their channel
+mouths, and keep a 40 um strip to the core edge, so the core needs
+2 x (40 + 784.48) + 150 = 1,799 um. The floorplan takes the larger figure, and
+the starting utilization is therefore 41.5% and not 50%. The die adds the pad
+ring, 180 um pads, 70 um bond pads and a 50 um seal ring offset, and comes to
+2,525 um. The east side holds 23 pads of 80 um between two 180 um corners,
+2,200 um, well inside it.
+
+A 90 um channel between two pin edges holds 187 vertical tracks on Metal2 and
+as many on Metal4 at 0.48 um. It carries two macros' 64 data inputs, 64 data
+outputs, 8 address bits and 4 control pins, about 280 nets.
+
+.. list-table:: SRAM clock advance (first estimate, to be measured after the tree)
+   :header-rows: 1
+
+   * - Corner
+     - Read access
+     - Data hold
+     - Planned advance
+   * - slow 1.08 V 125 C
+     - 5.22 ns
+     - 1.05 ns
+     - 0.9 to 1.0 ns
+   * - typical 1.2 V 25 C
+     - 3.11 ns
+     - about 0.6 ns
+     - about 0.6 ns
+   * - fast 1.32 V -40 C
+     - 1.91 ns
+     - 0.41 ns
+     - about 0.35 ns
+
+The advance is built from the same buffer stages at every corner, so it
+shrinks with the cell delays. The remaining hold on the SRAM inputs is padded.
+
+Outputs leave on the core edge at which ``out_clk`` rises. ``out_clk`` and the
+data pads have matched delays of 4.27 ns rising and 4.05 ns falling at the slow
+corner, so at the pins the data trails ``out_clk`` by the clock-to-output and
+wire delay of its register, under 1 ns. The host samples at the next rising
+edge, 14.598 ns later, and the budget allows the data up to 6.5 ns after it,
+leaving about 7 ns of setup margin. Hold is measured at the launching edge
+itself, which the multicycle of one hold period selects, and needs the data to
+trail ``out_clk`` at the pins. About 0.9 ns of delay ahead of the data pads
+keeps that true at both corners.
+
+The hold buffers may take 8% of the cell area, about 24,000 um2, or roughly
+1,600 delay cells of the kit's smallest delay gate.
 
 Floorplan
 ---------
@@ -268,12 +336,8 @@ Floorplan
      - ``out_clk``, ``out_valid``, ``out_data[15:0]``, ``host_ready``
      - VDD, VSS, IOVDD, IOVSS
 
-That is 51 signal pads and 20 supply pads. The twelve SRAMs take
-12 x 93,181 um2 = 1.118 mm2, and about 4,500 flops and 14,000 other cells about
-0.5 mm2, so at 50% utilization the core is about 1,800 um square. With
-180 um pads and corners, the seal ring and their clearances the die is about
-2,300 um. The east side needs 23 pads of 80 um and two corners of 180 um,
-2,200 um, so it fits.
+That is 51 signal pads and 20 supply pads. The core is 1,799 um and the die
+2,525 um square, as derived in Sizes and margins.
 
 Metal5 runs horizontally, and the macros block Metal1 to Metal4, so every
 channel must open straight onto the logic. The macros stand upright
