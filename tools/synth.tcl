@@ -32,7 +32,8 @@ link_design zsr_chip
 set_dont_touch [get_cells pad_*]
 read_sdc -read_dir [file dirname $constraints] $constraints
 
-synthesize
+# The stages guide the equivalence check of the layout's netlists.
+synthesize -stages [file join [file dirname $netlist] stages]
 write_netlist $netlist
 
 # cell counts and area, by module
