@@ -1,5 +1,6 @@
 # Floorplan: die, pad ring, macros and their blockages
 source flow/settings.tcl
+source flow/checks.tcl
 set_thread_count $threads
 
 read_lef $tech_lef
@@ -176,6 +177,8 @@ foreach bank {input output} {
     odb::dbBlockage_create $block {*}[lmap value $end { expr {round($value * $dbu)} }]
   }
 }
+
+check_macros
 
 puts [format "die %.2f um square, core %.2f um square, utilization %.1f%%" \
   $die_side $core_side [expr {100.0 * ($cell_area + $macro_area) / $core_side / $core_side}]]

@@ -1,9 +1,10 @@
 # Global and detailed placement
 source flow/settings.tcl
+source flow/checks.tcl
 set_thread_count $threads
 read_db $layout_dir/2_power.odb
 foreach lib $slow_libs { read_liberty $lib }
-read_sdc $flow_sdc
+read_constraints $flow_sdc
 source $rc_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
@@ -19,6 +20,10 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_macros
+check_supplies
 
 write_db $layout_dir/3_place.odb
 write_def $layout_dir/3_place.def
+# The netlist leaves out the cells that have no logic: bond pads, pad ring fillers and corners.
+write_verilog -remove_cells [list $bondpad_master sg13g2_Corner {*}$io_fillers] $layout_dir/3_place.v

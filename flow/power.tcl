@@ -1,7 +1,8 @@
 # Power grid: Metal1 rails, Metal5 over the macros, TopMetal1 straps, TopMetal2 mesh and the core ring
 source flow/settings.tcl
+source flow/checks.tcl
 set_thread_count $threads
-read_db $layout_dir/1_floorplan.odb
+read_db $layout_dir/1_scan.odb
 
 # supply connections
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -36,6 +37,9 @@ add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
+
+# supply checks
+check_supplies
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $layout_dir/2_power.odb

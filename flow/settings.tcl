@@ -24,7 +24,6 @@ if {[info exists ::env(ZSR_BUILD)]} {
 }
 set netlist $build_dir/synth/zsr_chip.v
 set layout_dir $build_dir/layout
-set func_sdc sdc/func.sdc
 set flow_sdc sdc/flow.sdc
 set top zsr_chip
 
@@ -76,5 +75,5 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 
 # global route
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set threads 8

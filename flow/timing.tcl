@@ -1,13 +1,20 @@
-# Slow-corner timing of the placed layout in the functional mode
+# Slow-corner timing of the placed layout in one mode, func, capture or shift
 source flow/settings.tcl
+source flow/checks.tcl
 set_thread_count $threads
 read_db $layout_dir/3_place.odb
 foreach lib $slow_libs { read_liberty $lib }
-read_sdc $func_sdc
+
+set mode func
+if {[info exists ::env(ZSR_MODE)]} {
+  set mode $::env(ZSR_MODE)
+}
+read_constraints sdc/$mode.sdc
+check_constraints $mode
 source $rc_settings
 estimate_parasitics -placement
 
-set report $layout_dir/3_place_timing.rpt
+set report $layout_dir/3_place_timing_$mode.rpt
 report_wns > $report
 report_tns >> $report
 report_wns -min >> $report

@@ -32,3 +32,38 @@ sdc = ["sdc/capture.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["sdc/shift.sdc"]
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["host_ready"]
+reason = "outside pin, taken into the core domain by u_host_ready_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "outside pin, released in each domain by its reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture", "shift"]
+reason = "the reset synchronizers are bypassed in test modes, so that rst_n resets every domain directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core/u_link_fifo/write_gray", "u_core/u_link_fifo/read_gray"]
+reason = "Gray pointers of the link FIFO, each through a two-flop synchronizer into the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core/u_link_reset_sync/synced"]
+reason = "link domain reset, acknowledged into the core domain by u_link_reset_ack_sync"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["link_data*"]
+stage = "layout"
+reason = "scan flops, their enable and the chains from the link lanes are added by the layout flow"
