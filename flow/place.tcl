@@ -16,6 +16,10 @@ estimate_parasitics -placement
 # drive strength, slew and fanout
 repair_design
 
+# Weak cells on long placed wires, not logic depth, set the worst paths, so setup is sized here
+# already. Hold waits for the clock tree.
+repair_timing -setup -setup_margin $place_setup_margin
+
 # legal rows
 detailed_placement
 optimize_mirroring

@@ -70,6 +70,7 @@ set ring_core_offset 8.0
 
 # placement
 set place_density 0.60
+set place_setup_margin 0.05
 set dont_use {sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* sg13g2_lgcp* sg13g2_slgcp* sg13g2_sighold sg13g2_dfrbp_2}
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
