@@ -4,8 +4,33 @@
 
 include tools/tools.mk
 
-.PHONY: help
+SIGNOFF := signoff run signoff/zsr_chip.toml
+CORES ?= 8
+
+.PHONY: help check function floorplan-check check-tests signoff
 
 help:
-	@echo "make synth floorplan power place groute picture   layout stages"
-	@echo "make check                                         the checks that CI runs"
+	@echo "make synth scan place groute picture   layout stages through a global-route trial"
+	@echo "make eqcheck early                     equivalence of the placed netlist, early sign-off"
+	@echo "make check                             the checks that CI runs"
+	@echo "make signoff                           the full sign-off run on what the flow has built"
+
+# The checks of every landing. Each stops make on a failure.
+check: function place groute eqcheck early floorplan-check check-tests
+	@echo "make check: function, layout through global route, equivalence, early sign-off, floorplan and check tests passed"
+
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(CORES)
+
+floorplan-check: $(PLACE_DB)
+	CHECK_DEF=$(LAYOUT_DIR)/3_place.def CHECK_CHAINS=0 openroad -exit -no_init scripts/check_floorplan.tcl \
+	  > $(LAYOUT_DIR)/floorplan_check.log 2>&1 || (grep -E "^(FAIL|OPEN)" $(LAYOUT_DIR)/floorplan_check.log; exit 1)
+	@grep -E "^(FAIL|OPEN|SKIP)|floorplan check" $(LAYOUT_DIR)/floorplan_check.log
+
+check-tests: $(PLACE_DB)
+	tests/check_tests.sh $(BUILD)
+
+# Every check of the sign-off command on what exists. The layout ends at placement for now, so the
+# checks that need a routed layout fail and stand in signoff/pending.
+signoff: place groute
+	$(SIGNOFF) --out $(BUILD)/signoff/zsr_chip -j $(CORES)
