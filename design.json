@@ -66,7 +66,8 @@
       "+test=core_reset",
       "+test=chip_reset",
       "+test=reset_sweep",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=overrun"
     ]
   },
   "spec": "doc/interface.rst",

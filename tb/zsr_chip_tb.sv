@@ -104,11 +104,18 @@ module zsr_chip_tb;
   end
 
   // clocks
+  // func_clocks_on stops core_clk and link_clk low, so that test_clk is the only clock in the
+  // test modes
+  bit func_clocks_on = 1;
+
   initial begin : core_clock
     wait (settings_done);
     forever begin
       #(core_period / 2.0);
-      core_clk = ~core_clk;
+      if (core_clk)
+        core_clk = 1'b0;
+      else if (func_clocks_on)
+        core_clk = 1'b1;
     end
   end
 
@@ -121,7 +128,8 @@ module zsr_chip_tb;
     forever begin
       half = 5.0 + rand_real(-0.012, 0.012);
       #(half);
-      link_clk = 1'b1;
+      if (func_clocks_on)
+        link_clk = 1'b1;
       #(half);
       link_clk = 1'b0;
     end
@@ -138,6 +146,8 @@ module zsr_chip_tb;
   end
 
   // link front-end
+  // In the test modes the receiver runs on test_clk, and so does the front-end
+  wire lane_clk = test_mode ? test_clk : link_clk;
   int lane_skew[24];
   logic [24:0] lane_history[4];
   logic [24:0] offer;
@@ -160,7 +170,7 @@ module zsr_chip_tb;
       hold_history[i] = 1'b1;
   end
 
-  always @(posedge link_clk) begin : link_driver
+  always @(posedge lane_clk) begin : link_driver
     logic [24:0] cycle;
     logic [23:0] lanes;
     for (int i = 15; i > 0; i--)
@@ -245,6 +255,25 @@ module zsr_chip_tb;
     if (kind == 4'd15)
       word = 24'hFFFFFF;
     link_cycle(1'b1, word);
+  endtask
+
+  // Ignored types that differ from a real one in a single bit, with the payload that type would
+  // carry and busy lanes after them. None of them may change a register, start a frame or
+  // add a word.
+  task automatic send_alias_headers();
+    logic [3:0] config_aliases[3] = '{4'hB, 4'h7, 4'hF};
+    logic [3:0] burst_aliases[6] = '{4'h9, 4'hA, 4'h5, 4'h6, 4'hD, 4'hE};
+    foreach (config_aliases[i]) begin
+      link_cycle(1'b1, {config_aliases[i], THRESHOLD, 16'h0FFF});
+      link_cycle(1'b1, {config_aliases[i], FRAME_PAGES, 16'h0002});
+      link_cycle(1'b1, {config_aliases[i], OUTPUT_OPTIONS, 16'h0002});
+      link_cycle(1'b1, {config_aliases[i], SOFT_RESET, CORE_RESET});
+    end
+    foreach (burst_aliases[i]) begin
+      link_cycle(1'b1, {burst_aliases[i], 4'd0, 10'd0, 6'd7});
+      repeat (8)
+        link_cycle(1'b0, rand32() & 32'hFFFFFF);
+    end
   endtask
 
   // page contents
@@ -490,6 +519,103 @@ module zsr_chip_tb;
     end
   end
 
+  // test modes
+  // In capture the divider runs on test_clk like every register, so out_clk toggles at each
+  // rising edge. In shift it toggles only on the edges that clock its scan group, which the
+  // layout chooses, so the bench records the edge positions modulo four after scan_en rose.
+  bit capture_toggle_check = 0;
+  int shift_edges = 0;
+  int shift_change_mask = 0;
+  bit capture_count_on = 0;
+  int capture_words = 0;
+
+  always @(posedge test_clk) begin : out_clk_in_test_modes
+    logic out_clk_was;
+    bit shifting;
+    bit in_reset;
+    out_clk_was = out_clk;
+    shifting = scan_en;
+    in_reset = !rst_n;
+    #(1.0);
+    if (test_mode && shifting) begin
+      shift_edges++;
+      if (out_clk !== out_clk_was)
+        shift_change_mask |= 1 << ((shift_edges - 1) % 4);
+    end else begin
+      shift_edges = 0;
+      if (capture_toggle_check && test_mode && !in_reset && out_clk === out_clk_was)
+        fail($sformatf("out_clk stayed %b at a rising edge of test_clk in capture", out_clk));
+    end
+  end
+
+  always @(posedge out_clk) begin : capture_host
+    if (capture_count_on && test_mode) begin
+      if (held_valid === 1'b1)
+        capture_words++;
+      else if (held_valid !== 1'b0)
+        fail("out_valid is unknown in capture");
+    end
+  end
+
+  // core_clk and link_clk stop low before test_mode rises, so no root sees a stray edge
+  task automatic enter_test_mode();
+    monitor_on = 0;
+    checks_on = 0;
+    func_clocks_on = 0;
+    #(2.0 * core_period + 12.0);
+    test_mode = 1'b1;
+    test_clock_on = 1;
+  endtask
+
+  task automatic leave_test_mode();
+    @(posedge test_clk);
+    test_clock_on = 0;
+    @(negedge test_clk);
+    #(1.0);
+    test_mode = 1'b0;
+    func_clocks_on = 1;
+    reset_edge_time = $realtime;
+  endtask
+
+  // In the test modes rst_n resets every domain directly, without the synchronizers
+  task automatic test_mode_reset();
+    @(negedge test_clk);
+    rst_n = 1'b0;
+    model.chip_reset();
+    frame_check.reset_done();
+    repeat (2)
+      @(negedge test_clk);
+    if (link_hold !== 1'b1)
+      fail("link_hold low while rst_n is low in a test mode");
+    if (out_valid !== 1'b0)
+      fail("out_valid high while rst_n is low in a test mode");
+    rst_n = 1'b1;
+    capture_words = 0;
+  endtask
+
+  // Shift for a number of edges and return the one position modulo four at which out_clk
+  // changed, or -1 if it never did
+  function automatic int mask_position(int mask);
+    for (int r = 0; r < 4; r++)
+      if (mask == (1 << r))
+        return r;
+    return -1;
+  endfunction
+
+  task automatic shift_out_clk(input int edges, output int position);
+    @(negedge test_clk);
+    scan_en = 1'b1;
+    shift_change_mask = 0;
+    repeat (edges)
+      @(posedge test_clk);
+    @(negedge test_clk);
+    scan_en = 1'b0;
+    position = mask_position(shift_change_mask);
+    if (shift_change_mask != 0 && position < 0)
+      fail($sformatf("out_clk changed in shift at edge positions %b modulo four, more than one scan group",
+                     shift_change_mask[3:0]));
+  endtask
+
   // resets
   task automatic wait_hold_low(real timeout_ns, string reason);
     realtime start;
@@ -570,6 +696,9 @@ module zsr_chip_tb;
     core = value[1];
     held = hold_cycles;
     send_config(SOFT_RESET, value);
+    fork
+      check_soft_reset_length(value);
+    join_none
     if (core) begin
       core_reset_pending = 1;
       fork
@@ -599,6 +728,29 @@ module zsr_chip_tb;
       end
       train();
     end
+  endtask
+
+  // A soft reset keeps its domain in reset for 16 core cycles at least, and link_hold is high
+  // all that time
+  realtime hold_rise_time = 0;
+
+  always @(posedge link_hold)
+    hold_rise_time = $realtime;
+
+  task automatic check_soft_reset_length(logic [15:0] value);
+    realtime start;
+    realtime length;
+    start = $realtime;
+    while (link_hold !== 1'b1) begin
+      @(negedge core_clk);
+      if ($realtime - start > 2000.0)
+        return;
+    end
+    wait (link_hold !== 1'b1);
+    length = $realtime - hold_rise_time;
+    if (length < 15.5 * core_period)
+      fail($sformatf("link_hold high for only %0.3f ns (%0.1f core cycles) after SOFT_RESET %h", length,
+                     length / core_period, value));
   endtask
 
   task automatic check_core_reset_window();
@@ -657,6 +809,18 @@ module zsr_chip_tb;
     $display("BENCH FAIL watchdog");
     $finish;
   end
+
+  // A page of data bursts after a reset and before any frame start: every word is dropped,
+  // trained receiver or not
+  task automatic send_data_without_start();
+    int dropped;
+    dropped = model.dropped_words;
+    fill_page(model.threshold, 40);
+    pack_page();
+    send_part(0, 2048, 0);
+    if (model.dropped_words - dropped != 2048)
+      fail($sformatf("the model kept %0d words sent without a frame start", 2048 - model.dropped_words + dropped));
+  endtask
 
   // runs
   task automatic run_workload();
@@ -756,18 +920,38 @@ module zsr_chip_tb;
     set_host_ready(1'b1);
     wait_hold_low(200000.0, "after the host stall");
 
-    // about 2,000 hits in the first half and none after: a CONT split here leaves an empty
-    // second frame, which is sent without SEND_EMPTY
-    send_config(FRAME_PAGES, 2);
+    // about 2,000 hits in the first half and none after
+    send_config(FRAME_PAGES, 3);
     send_config(OUTPUT_OPTIONS, 0);
     fill_page(1000, 0);
     for (int address = 0; address < 2048; address++)
       if (chance(975))
         counters[address] = hit_value(1000);
     send_page(1);
+
+    // 2,040 hits in words 0 to 127 and none after. A read needs room for 16 entries per read
+    // in flight plus 16, so word 127 is read with 24 entries of room and the 8 left after it
+    // stop the page. The CONT frame then holds every hit, and the frame after it is empty
+    // and sent without SEND_EMPTY.
+    fill_page(1000, 0);
+    for (int address = 0; address < 128 * 16; address++)
+      if (address / 16 != 126 || address % 16 < 8)
+        counters[address] = hit_value(1000);
+    model.cont_split_next = 1;
+    send_page(0);
     fill_page(1000, 30);
     counters[4094] = hit_value(1000);
     send_page(0);
+
+    // about 70 split groups in pages of both parities, so scan cycles near 400 in each
+    // output page
+    send_config(FRAME_PAGES, 2);
+    for (int page = 0; page < 2; page++) begin
+      fill_page(1000, 20);
+      for (int spot = 0; spot < 70; spot++)
+        fill_group(3 * spot + rand_range(0, 2), rand_range(9, 13), 1000);
+      send_page(page == 0);
+    end
     finish_run();
   endtask
 
@@ -787,6 +971,52 @@ module zsr_chip_tb;
     end
     if (hold_cycles == held)
       fail("link_hold never rose under backpressure");
+    finish_run();
+  endtask
+
+  // The host stalls before the first word, so four pages fill both output pages and both
+  // input pages. A front-end that ignores link_hold then sends a fifth page, which finds no
+  // free input page and is dropped whole. The sixth page keeps its index and the frames
+  // report OVERRUN once.
+  task automatic run_overrun();
+    int next;
+    watchdog_us = 400.0;
+    bring_up();
+    send_config(THRESHOLD, 600);
+    send_config(FRAME_PAGES, 6);
+    send_config(OUTPUT_OPTIONS, LONG_FORM);
+    set_host_ready(1'b0);
+    for (int page = 0; page < 4; page++) begin
+      fill_page(600, rand_range(20, 40));
+      pack_page();
+      send_words(0, 2048, page == 0, next, 0, 1);
+    end
+    link_idle(400);
+    if (!hold_seen())
+      fail("link_hold low with both input pages full and the host stalled");
+    if (frame_check.words != 0)
+      fail($sformatf("%0d words sent while host_ready was low from the start", frame_check.words));
+
+    fill_page(600, 30);
+    pack_page();
+    for (int first = 0; first < 2048; first += 64) begin
+      link_cycle(1'b1, {4'd2, 4'd0, 10'd0, 6'd63});
+      for (int i = first; i < first + 64; i++)
+        link_cycle(1'b0, page_words[i]);
+    end
+    model.lost_page();
+    frame_check.arm_overrun();
+    link_idle(200);
+    set_host_ready(1'b1);
+    wait_hold_low(200000.0, "after the host stall");
+
+    fill_page(600, 30);
+    send_page(0);
+    wait_drained(100.0);
+
+    send_config(FRAME_PAGES, 1);
+    fill_page(600, 30);
+    send_page(1);
     finish_run();
   endtask
 
@@ -812,6 +1042,7 @@ module zsr_chip_tb;
     send_config(4'd15, 16'hFFFF);
     send_config(SOFT_RESET, 16'h0000);
     send_config(SOFT_RESET, 16'hFFFC);
+    send_alias_headers();
     send_part(600, 1448, 0);
 
     fill_page(2000, 30);
@@ -838,6 +1069,7 @@ module zsr_chip_tb;
     send_config(THRESHOLD, 3000);
     send_config(OUTPUT_OPTIONS, LONG_FORM);
     send_config(FRAME_PAGES, 1);
+    send_alias_headers();
     fill_page(3000, 20);
     send_page(1);
 
@@ -921,6 +1153,7 @@ module zsr_chip_tb;
     send_config(THRESHOLD, 150);
     send_config(FRAME_PAGES, 1);
     send_config(OUTPUT_OPTIONS, SEND_EMPTY);
+    send_data_without_start();
     fill_page(150, 30);
     send_page(1);
     finish_run();
@@ -973,6 +1206,7 @@ module zsr_chip_tb;
     join
     abort_traffic = 0;
     recover_from_reset();
+    send_data_without_start();
 
     // bank reset values: threshold 0, one page a frame, SEND_EMPTY, short form
     for (int address = 0; address < 4096; address++)
@@ -1043,21 +1277,89 @@ module zsr_chip_tb;
   endtask
 
   task automatic run_test_mode();
-    watchdog_us = 200.0;
+    zsr_page page;
+    logic [15:0] frame_words[$];
+    int expected_words;
+    int position[2];
+    realtime start;
+    watchdog_us = 300.0;
     bring_up();
     send_config(THRESHOLD, 300);
     fill_page(300, 30);
     send_page(1);
     wait_drained(50.0);
 
-    monitor_on = 0;
-    checks_on = 0;
-    link_driver_on = 0;
-    @(negedge core_clk);
-    test_mode = 1'b1;
-    test_clock_on = 1;
-    repeat (16)
+    // rst_n in capture resets the register bank, and func follows with no reset of its own
+    send_config(THRESHOLD, 700);
+    send_config(FRAME_PAGES, 3);
+    send_config(OUTPUT_OPTIONS, LONG_FORM);
+    link_idle(20);
+    enter_test_mode();
+    capture_toggle_check = 1;
+    repeat (4)
       @(posedge test_clk);
+    test_mode_reset();
+    repeat (6)
+      @(posedge test_clk);
+    leave_test_mode();
+    checks_on = 1;
+    monitor_on = 1;
+    train();
+    wait_hold_low(3000.0, "after rst_n in capture");
+    for (int address = 0; address < 4096; address++)
+      counters[address] = chance(30) ? 12'(rand_range(1, 4095)) : 12'd0;
+    send_page(1);
+    fill_page(0, 0);
+    send_page(1);
+    wait_drained(50.0);
+
+    // Capture with test_clk as the only clock: training, settings and two pages on the lanes.
+    // out_data shows the scan outputs, so only the number of words is checked.
+    enter_test_mode();
+    test_mode_reset();
+    capture_count_on = 1;
+    train();
+    wait_hold_low(3000.0, "in capture");
+    send_config(THRESHOLD, 250);
+    send_config(FRAME_PAGES, 2);
+    send_config(OUTPUT_OPTIONS, 0);
+    fill_page(250, 25);
+    send_page(1);
+    fill_page(250, 0);
+    send_page(0);
+    expected_words = 0;
+    while (model.expected.size() != 0) begin
+      page = model.expected.pop_front();
+      page.build_frame(frame_words, 0, page.hits(), 0, 0);
+      expected_words += frame_words.size();
+    end
+    start = $realtime;
+    while (capture_words < expected_words && $realtime - start < 50000.0)
+      @(posedge test_clk);
+    repeat (200)
+      @(posedge test_clk);
+    capture_count_on = 0;
+    if (capture_words != expected_words)
+      fail($sformatf("%0d words left in capture, expected %0d", capture_words, expected_words));
+    $display("run %s: %0d words in capture", test_name, capture_words);
+
+    // Shift after five and after six capture edges. Group 0 takes the first edge with
+    // scan_en high, so out_clk must change at the same position modulo four both times.
+    test_mode_reset();
+    repeat (5)
+      @(posedge test_clk);
+    shift_out_clk(24, position[0]);
+    repeat (6)
+      @(posedge test_clk);
+    shift_out_clk(24, position[1]);
+    $display("run %s: out_clk changed in shift at edge %0d and %0d modulo four", test_name, position[0] + 1,
+             position[1] + 1);
+    if (position[0] >= 0 && position[1] >= 0 && position[0] != position[1])
+      fail($sformatf("out_clk shifted at edge %0d after five capture edges and at edge %0d after six",
+                     position[0] + 1, position[1] + 1));
+
+    link_driver_on = 0;
+    @(negedge test_clk);
     scan_en = 1'b1;
     rst_n = 1'b0;
     #(20.0);
@@ -1074,8 +1376,8 @@ module zsr_chip_tb;
     scan_en = 1'b0;
     repeat (8)
       @(posedge test_clk);
-    test_clock_on = 0;
-    test_mode = 1'b0;
+    leave_test_mode();
+    capture_toggle_check = 0;
     link_driver_on = 1;
 
     assert_reset(100.0);
@@ -1101,6 +1403,7 @@ module zsr_chip_tb;
       "config": run_config();
       "link_protocol": run_link_protocol();
       "link_reset": run_link_reset();
+      "overrun": run_overrun();
       "core_reset": run_core_reset();
       "chip_reset": run_chip_reset();
       "reset_sweep": run_reset_sweep();

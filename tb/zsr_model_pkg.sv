@@ -57,8 +57,9 @@ package zsr_model_pkg;
     int hit_address[$];
     logic [11:0] hit_value[$];
     int split_groups;
-    int late_split_groups;
+    bit last_word_split;
     int most_group_hits;
+    bit cont_split;
 
     function void analyse();
       int hits;
@@ -66,7 +67,7 @@ package zsr_model_pkg;
       hit_address.delete();
       hit_value.delete();
       split_groups = 0;
-      late_split_groups = 0;
+      last_word_split = 0;
       most_group_hits = 0;
       for (int word = 0; word < PAGE_WORDS; word++) begin
         hits = 0;
@@ -82,8 +83,8 @@ package zsr_model_pkg;
           most_group_hits = hits;
         if (hits > GROUP_COUNTERS / 2) begin
           split_groups++;
-          if (word >= PAGE_WORDS - 2)
-            late_split_groups++;
+          if (word == PAGE_WORDS - 1)
+            last_word_split = 1;
         end
       end
     endfunction
@@ -144,6 +145,7 @@ package zsr_model_pkg;
     zsr_page expected[$];
     int dropped_words;
     int pages_without_frame;
+    bit cont_split_next;
 
     function new();
       chip_reset();
@@ -222,6 +224,17 @@ package zsr_model_pkg;
       overrun_pending = 1;
     endfunction
 
+    // A whole page that found no free input page: it still takes its page index
+    function void lost_page();
+      if (!trained || !in_frame || address != 0)
+        return;
+      overrun_pending = 1;
+      link_pages++;
+      page_index++;
+      if (page_index == pages_in_frame)
+        in_frame = 0;
+    endfunction
+
     function void put_counter(logic [11:0] value);
       if (address == 0) begin
         filling = new();
@@ -234,7 +247,9 @@ package zsr_model_pkg;
         filling.threshold = threshold;
         filling.send_empty = send_empty;
         filling.long_form = long_form;
+        filling.cont_split = cont_split_next;
         overrun_pending = 0;
+        cont_split_next = 0;
       end
       filling.counters[address] = value;
       address++;
@@ -374,7 +389,12 @@ package zsr_model_pkg;
           fail($sformatf("%s second frame has CONT", page.name()));
         cont = 0;
         count = remaining;
+      end else if (page.cont_split && !cont) begin
+        fail($sformatf("%s part 0 has no CONT", page.name()));
+        count = total;
       end else if (cont) begin
+        if (page.cont_split && count != total)
+          fail($sformatf("%s CONT frame holds %0d of %0d hits, expected all of them", page.name(), count, total));
         if (total <= CONT_MIN_ENTRIES)
           fail($sformatf("%s has CONT with only %0d hits", page.name(), total));
         if (count < CONT_MIN_ENTRIES || count > OUTPUT_PAGE_ENTRIES || count > total) begin
@@ -417,12 +437,10 @@ package zsr_model_pkg;
       base = PAGE_COUNTERS / scan_width;
       cont = expect_words[1][15] || part == 1;
       if (!cont) begin
-        high = base;
         low = base;
-        if (scan_width == GROUP_COUNTERS) begin
-          high = base + 2 * page.split_groups;
-          low = high - 2 * page.late_split_groups;
-        end
+        if (scan_width == GROUP_COUNTERS)
+          low = base + 2 * (page.split_groups - page.last_word_split);
+        high = low;
         // a page this full may pause for room without closing early
         if (page.hits() > CONT_MIN_ENTRIES)
           high = 65535;
