@@ -219,8 +219,12 @@ which page a setting applies to, whatever the host does with ``host_ready``.
 Output frames
 -------------
 
-The chip sends one frame for each input page, or two for a page whose hits do
-not fit in one output page. Frames follow the order of the pages on the link.
+The chip sends one frame for each input page, or two for a page with more
+than 2,032 hits. Frames follow the order of the pages on the link. The second
+frame is needed because the scanner reads a word only while the output page
+has room for all hits it may hold. Once fewer than 16 entries of room are left
+and words of the page are still to be read, the first frame is closed with
+``CONT`` and the rest of the page follows in the second.
 
 .. list-table:: Frame words
    :header-rows: 1

@@ -143,8 +143,11 @@ read of an input page waits until the compactor has opened an empty output
 page. Later reads go only while the open output page has room for 16 entries
 for every read in flight plus 16 more. When the room runs out, reads pause, the
 pipeline drains, and the compactor closes the page with ``CONT`` and continues
-the input page in the next output page once it is empty. An input page with
-more than about 1,900 hits therefore gives two frames.
+the input page in the next output page once it is empty. As the room shrinks
+the reads slow down to one in flight, and the page is closed only when fewer
+than 16 entries of room are left with words still to read. An input page with
+more than 2,032 hits therefore gives two frames, and one with fewer never
+does.
 
 Throughput
 ~~~~~~~~~~
