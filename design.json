@@ -4,6 +4,7 @@
     "rtl/zsr_pkg.sv",
     "rtl/synchronizer.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_release.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/scan_out_mux.sv",

@@ -19,7 +19,14 @@ module reset_sync (
     end
   end
 
-  // In test modes the stages are bypassed so that the pin resets the domain directly.
-  assign rst_n = test_mode ? arst_n : synced;
+  // In test modes the stages are bypassed so that the pin resets the domain directly. The bypass is
+  // a kit mux, because synthesis otherwise folds the raw reset into the released one and the domain
+  // reset then glitches with it.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (synced),
+    .A1 (arst_n),
+    .S  (test_mode),
+    .X  (rst_n)
+  );
 
 endmodule

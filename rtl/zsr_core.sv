@@ -55,10 +55,19 @@ module zsr_core
   logic link_rst_n;
   logic fifo_write_rst_n;
   logic fifo_read_rst_n;
+  logic link_released;
+  logic fifo_write_released;
+  logic page_writer_released;
+  logic fifo_read_released;
+  logic config_bank_released;
+  logic scanner_released;
+  logic compactor_released;
+  logic coder_released;
 
   // unit clock gates
-  // Each gate also opens while its unit is in reset, so that every register sees a clock edge
-  // during reset whatever its clock enable says.
+  // Each gate also opens while its unit is in reset and for one edge after, so that every register
+  // sees a clock edge during reset whatever its clock enable says. The reset nets themselves feed
+  // only reset pins, so a flop of each reset stands for them in the enables.
   logic link_receiver_enable;
   logic page_writer_enable;
   logic config_bank_enable;
@@ -75,42 +84,42 @@ module zsr_core
 
   clock_gate u_link_receiver_gate (
     .clk         (link_root_clk),
-    .enable      ((link_receiver_enable || !link_rst_n || !fifo_write_rst_n) && !test_mode),
+    .enable      ((link_receiver_enable || !link_released || !fifo_write_released) && !test_mode),
     .test_enable (group_enable[0]),
     .gated_clk   (link_receiver_clk)
   );
 
   clock_gate u_page_writer_gate (
     .clk         (core_root_clk),
-    .enable      ((page_writer_enable || !core_rst_n || !fifo_read_rst_n) && !test_mode),
+    .enable      ((page_writer_enable || !page_writer_released || !fifo_read_released) && !test_mode),
     .test_enable (group_enable[0]),
     .gated_clk   (page_writer_clk)
   );
 
   clock_gate u_config_bank_gate (
     .clk         (core_root_clk),
-    .enable      ((config_bank_enable || !chip_rst_n) && !test_mode),
+    .enable      ((config_bank_enable || !config_bank_released) && !test_mode),
     .test_enable (group_enable[0]),
     .gated_clk   (config_bank_clk)
   );
 
   clock_gate u_scanner_gate (
     .clk         (core_root_clk),
-    .enable      ((scanner_enable || !core_rst_n) && !test_mode),
+    .enable      ((scanner_enable || !scanner_released) && !test_mode),
     .test_enable (group_enable[0]),
     .gated_clk   (scanner_clk)
   );
 
   clock_gate u_compactor_gate (
     .clk         (core_root_clk),
-    .enable      ((compactor_enable || !core_rst_n) && !test_mode),
+    .enable      ((compactor_enable || !compactor_released) && !test_mode),
     .test_enable (group_enable[0]),
     .gated_clk   (compactor_clk)
   );
 
   clock_gate u_run_length_coder_gate (
     .clk         (core_root_clk),
-    .enable      ((coder_enable || !core_rst_n) && !test_mode),
+    .enable      ((coder_enable || !coder_released) && !test_mode),
     .test_enable (group_enable[0]),
     .gated_clk   (coder_clk)
   );
@@ -168,12 +177,63 @@ module zsr_core
     .rst_n     (fifo_read_rst_n)
   );
 
+  // reset release flops behind each gate
+  reset_release u_link_release (
+    .clk      (link_receiver_clk),
+    .rst_n    (link_rst_n),
+    .released (link_released)
+  );
+
+  reset_release u_fifo_write_release (
+    .clk      (link_receiver_clk),
+    .rst_n    (fifo_write_rst_n),
+    .released (fifo_write_released)
+  );
+
+  reset_release u_page_writer_release (
+    .clk      (page_writer_clk),
+    .rst_n    (core_rst_n),
+    .released (page_writer_released)
+  );
+
+  reset_release u_fifo_read_release (
+    .clk      (page_writer_clk),
+    .rst_n    (fifo_read_rst_n),
+    .released (fifo_read_released)
+  );
+
+  reset_release u_config_bank_release (
+    .clk      (config_bank_clk),
+    .rst_n    (chip_rst_n),
+    .released (config_bank_released)
+  );
+
+  reset_release u_scanner_release (
+    .clk      (scanner_clk),
+    .rst_n    (core_rst_n),
+    .released (scanner_released)
+  );
+
+  reset_release u_compactor_release (
+    .clk      (compactor_clk),
+    .rst_n    (core_rst_n),
+    .released (compactor_released)
+  );
+
+  reset_release u_coder_release (
+    .clk      (coder_clk),
+    .rst_n    (core_rst_n),
+    .released (coder_released)
+  );
+
+  // The acknowledgment is taken from the link domain's release flop, which is low from the start of
+  // the link reset until the link clock has run once after it.
   synchronizer #(
     .WIDTH (1)
   ) u_link_reset_ack_sync (
     .clk   (core_root_clk),
     .rst_n (chip_rst_n),
-    .d     (!link_rst_n),
+    .d     (!link_released),
     .q     (link_reset_ack)
   );
 
@@ -258,7 +318,7 @@ module zsr_core
     .fifo_empty         (fifo_empty),
     .fifo_word          (fifo_read_word),
     .fifo_read          (fifo_read),
-    .link_restart       (!fifo_read_rst_n),
+    .link_restart       (!fifo_read_released),
     .config_write       (config_write),
     .config_address     (config_address),
     .config_data        (config_data),

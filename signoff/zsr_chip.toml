@@ -2,10 +2,14 @@ include = "signoff/zsr_chip.limits.toml"
 design = "design.json"
 patience = 3
 
+# A trial build can be judged with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/zsr_chip.v"
-def = "build/layout/final.def"
-gds = "build/gds/zsr_chip.gds"
+synth = "$build/synth/zsr_chip.v"
+def = "$build/layout/3_place.def"
+gds = "$build/gds/zsr_chip.gds"
 
 # pad cells at each corner
 [[corner]]
@@ -19,6 +23,19 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# The pad ring's views. Without a [platform] list a run from DEF reads only the standard cells and
+# the macros, and stops at the first bond pad.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
+           "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
 
 # modes
 [[mode]]
@@ -40,6 +57,12 @@ from = ["host_ready"]
 reason = "outside pin, taken into the core domain by u_host_ready_sync"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core/u_test_control/phase"]
+reason = "the shift phase counter is cleared by rst_n directly; its next value is 0 whenever scan_en is low, so a release that races test_clk leaves it at 0, and testers release rst_n with scan_en low"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
@@ -58,12 +81,34 @@ reason = "Gray pointers of the link FIFO, each through a two-flop synchronizer i
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core/u_link_reset_sync/synced"]
-reason = "link domain reset, acknowledged into the core domain by u_link_reset_ack_sync"
+from = ["u_core/u_link_release/released"]
+reason = "link domain release flop, acknowledged into the core domain by u_link_reset_ack_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core/u_config_bank/link_reset_request", "u_core/u_config_bank/core_reset_request"]
+modes = ["func"]
+reason = "soft resets from the register bank, asserted at once and released in each domain by its reset_sync like rst_n"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core/u_link_fifo/words"]
+reason = "link FIFO storage, read only at slots that the synchronized write pointer shows as written"
 
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["link_data*"]
+ports = ["link_data[0]", "link_data[1]", "link_data[2]", "link_data[3]", "link_data[4]",
+         "link_data[5]", "link_data[6]", "link_data[7]", "link_data[8]", "link_data[9]",
+         "link_data[10]", "link_data[11]", "link_data[12]", "link_data[13]", "link_data[14]",
+         "link_data[15]",
+         "out_data[0]", "out_data[1]", "out_data[2]", "out_data[3]", "out_data[4]", "out_data[5]",
+         "out_data[6]", "out_data[7]", "out_data[8]", "out_data[9]", "out_data[10]",
+         "out_data[11]", "out_data[12]", "out_data[13]", "out_data[14]", "out_data[15]"]
 stage = "layout"
-reason = "scan flops, their enable and the chains from the link lanes are added by the layout flow"
+reason = "the layout flow swaps in the scan flops, clones the unit clock gates by scan group and stitches the chains from link_data[15:0] to the scan-out muxes of out_data[15:0]"
+
+[[allow]]
+what = "latch"
+names = ["u_core/scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the link clock root to the core clock root"
