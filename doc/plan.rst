@@ -261,8 +261,8 @@ place. Neither paper's detection method is part of this chip.
 Sizes and margins
 -----------------
 
-The first synthesis at ``SCAN_WIDTH`` 16 gives about 11,100 standard cells
-with 2,967 flops and 0.22 mm2 of cell area, against 9,200 cells at width 8.
+The first synthesis at ``SCAN_WIDTH`` 16 gives about 12,200 standard cells
+with 2,967 flops and 0.22 mm2 of cell area, against 10,300 cells at width 8.
 Both are far below the 30,000 placed cells that the plan first estimated, so
 the scanner stays at 16, the width nearest that figure. Scan replacement adds
 about 15 um2 a flop, and the tree and repair another 15 to 20%, so the placed
