@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
+-include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
 
 SIGNOFF := signoff run signoff/zsr_chip.toml
 CORES ?= 8
@@ -23,14 +24,13 @@ function:
 	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(CORES)
 
 floorplan-check: $(PLACE_DB)
-	CHECK_DEF=$(LAYOUT_DIR)/3_place.def CHECK_CHAINS=0 openroad -exit -no_init scripts/check_floorplan.tcl \
+	CHECK_DEF=$(LAYOUT_DIR)/3_place.def CHECK_CHAINS=1 openroad -exit -no_init scripts/check_floorplan.tcl \
 	  > $(LAYOUT_DIR)/floorplan_check.log 2>&1 || (grep -E "^(FAIL|OPEN)" $(LAYOUT_DIR)/floorplan_check.log; exit 1)
 	@grep -E "^(FAIL|OPEN|SKIP)|floorplan check" $(LAYOUT_DIR)/floorplan_check.log
 
 check-tests: $(PLACE_DB)
 	tests/check_tests.sh $(BUILD)
 
-# Every check of the sign-off command on what exists. The layout ends at placement for now, so the
-# checks that need a routed layout fail and stand in signoff/pending.
-signoff: place groute
+# Every check of the sign-off command on what the flow builds
+signoff: finish
 	$(SIGNOFF) --out $(BUILD)/signoff/zsr_chip -j $(CORES)

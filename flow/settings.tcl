@@ -78,3 +78,45 @@ set clock_layers Metal2-Metal5
 # global route
 set route_adjustments {Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set threads 8
+
+# corners of the clock tree and later stages
+set fast_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib]
+set typical_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib]
+set backend_threads 4
+
+# clock tree
+set clock_roots {u_core/u_core_root_mux/u_cell u_core/u_link_root_mux/u_cell}
+set clock_gate_master sg13g2_slgcp_1
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_max_skew 0.15
+set sram_clock_pin A_CLK
+set sram_clock_buffer sg13g2_buf_16
+set sram_advance_least 0.9
+set sram_pin_reach 100.0
+set scan_enable_fanout 8
+set scan_enable_leaf sg13g2_buf_4
+set scan_enable_root sg13g2_buf_16
+set scan_enable_inverter sg13g2_inv_16
+
+# timing repair
+set hold_margin 0.1
+set hold_area_limit 8.0
+set host_outputs {out_data[*] out_valid}
+set output_delay_cell sg13g2_dlygate4sd3_1
+set output_trim_cell sg13g2_dlygate4sd1_1
+
+# route and finish
+# The tree, the repairs and the pad delays fill the SRAM channels further, where the placement's
+# adjustments left single gcell edges over, so the backend gives Metal2 and Metal3 more room.
+set backend_route_adjustments {Metal2 0.45 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set route_threads 8
+set rcx_rules $platform/rcx_patterns.rules
+set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -8,7 +8,7 @@ build = "build"
 
 [files]
 synth = "$build/synth/zsr_chip.v"
-def = "$build/layout/3_place.def"
+def = "$build/layout/final.def"
 gds = "$build/gds/zsr_chip.gds"
 
 # pad cells at each corner

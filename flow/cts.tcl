@@ -1,0 +1,118 @@
+# Clock trees, the early SRAM clock and timing repair at the slow and fast corners
+source flow/settings.tcl
+source flow/checks.tcl
+source flow/backend.tcl
+set_thread_count $backend_threads
+define_corners slow fast
+read_db $layout_dir/3_place.odb
+read_corner_libraries
+read_flow_constraints
+source $rc_settings
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+
+# SRAM clock pins off the register tree
+# The macros take their clock from the root ahead of the register tree, so their pins leave the root
+# net now and get a tree of their own once the register tree stands.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set pin [$inst findITerm $sram_clock_pin]
+  $pin disconnect
+  lappend sram_pins $pin
+}
+puts "[llength $sram_pins] SRAM clock pins taken off the root"
+
+# unit gates beside their root
+# Every gate, one for each unit or one for each scan group, and its root mux gather at the gates'
+# middle, so that only a short stretch of each clock runs ungated.
+set clock_roots_found {}
+foreach root $clock_roots {
+  set mux [$block findInst $root]
+  if {$mux eq "NULL"} {
+    error "clock root $root not found"
+  }
+  set root_net [[lindex [output_iterms $mux] 0] getNet]
+  set gates [gates_on $root_net]
+  if {![llength $gates]} {
+    error "no $clock_gate_master on the net of $root"
+  }
+  lassign [centroid $gates] x y
+  $mux setLocation $x $y
+  foreach gate $gates {
+    $gate setLocation $x $y
+  }
+  puts "$root: [llength $gates] clock gates gathered at ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
+  lappend clock_roots_found $mux
+}
+
+# scan enable tree
+rebuild_scan_enable_tree pad_scan_en
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# register trees
+# Gates are not copied, since each stands for a scan group. The skew bound keeps the registers on
+# port paths near the mean arrival.
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
+  -max_skew $clock_max_skew -no_gate_clones
+report_cts -out_file $layout_dir/4_cts_tree.rpt
+
+# SRAM clock tree
+set core_mux [lindex $clock_roots_found 0]
+set root_net [[lindex [output_iterms $core_mux] 0] getNet]
+build_sram_tree $root_net $sram_pins $sram_clock_buffer sram_clock
+global_connect
+detailed_placement
+
+# Port budgets count from the tree, so the constraints are read again with the tree built.
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+
+# register trees behind the SRAM clock
+# Buffers go in at the root, ahead of every register, until the SRAM clock leads the mean register
+# by the planned advance at the slow corner.
+set delays {}
+lassign [centroid [list $core_mux]] x y
+while {[sram_advance slow] < $sram_advance_least && [llength $delays] < 4} {
+  set loads {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "sram_clock_root"} continue
+    lappend loads $iterm
+  }
+  lappend delays [add_buffer $sram_clock_buffer register_clock_delay_[llength $delays] $root_net $loads $x $y]
+  estimate_parasitics -placement
+}
+foreach delay $delays { set_dont_touch [get_cells [$delay getName]] }
+puts "[llength $delays] buffers ahead of the register trees"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree $layout_dir/4_cts_clock.rpt "after the tree" {core_clk link_clk}
+
+# slew, load and fanout after the tree
+repair_design
+
+# setup, then hold with margin
+# Repair closes the ends it can reach where a few stay behind.
+set_opt_config -close_reachable 1
+repair_timing -setup
+set before_hold [core_cells]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_tree $layout_dir/4_cts_clock.rpt "after repair" {core_clk link_clk} a
+file delete $layout_dir/4_cts_cells.rpt
+report_added_cells $layout_dir/4_cts_cells.rpt "hold repair" $before_hold
+
+report_wns
+report_tns
+report_wns -min
+report_tns -min
+check_supplies
+write_db $layout_dir/4_1_cts.odb
