@@ -1,0 +1,230 @@
+# Power by instance class and static IR drop of VDD and VSS at the slow corner, for one activity
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set def_file $::env(POWER_DEF)
+set mode $::env(POWER_MODE)
+set out_dir $::env(POWER_OUT)
+set scale [expr {[info exists ::env(POWER_SCALE)] ? $::env(POWER_SCALE) : 1.0}]
+set supply 1.08
+file mkdir $out_dir
+
+# layout and libraries
+foreach lef {sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_70x70 RM_IHPSG13_1P_256x64_c2_bm_bist} {
+  read_lef $platform/lef/$lef.lef
+}
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+read_def $def_file
+read_sdc sdc/$mode.sdc
+source $platform/setRC.tcl
+
+# parasitics
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+# activity
+# Each simulated net is set on its driver pin, from which the power engine reads the whole net.
+proc driver_pins {net} {
+  set pins {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "output"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+if {$mode eq "func"} {
+  source $::env(POWER_ACTIVITY)
+  set annotated 0
+  set missing 0
+  foreach {name density duty} $activity_nets {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      incr missing
+      continue
+    }
+    set pins [driver_pins $net]
+    if {$pins ne ""} {
+      set_power_activity -pins $pins -density $density -duty $duty
+      incr annotated
+    } elseif {[get_ports -quiet $name] ne "" && [get_property [get_ports $name] direction] eq "input"} {
+      catch {set_power_activity -input_ports [get_ports $name] -density $density -duty $duty}
+      incr annotated
+    }
+  }
+  puts "activity: $annotated nets annotated, $missing simulated nets not in the layout"
+} else {
+  # Shift with random fill. test_clk runs at 100 MHz, and each group's gates pass one edge in four,
+  # so a group's flops see 25 MHz and take a new random bit, which changes half the time.
+  set test_clk_density [expr {2.0 / 10.0}]
+  set group_clock_density [expr {$test_clk_density / 4.0}]
+  set flop_density [expr {0.5 * $group_clock_density / 2.0}]
+  set_power_activity -input -density 0.05 -duty 0.5
+
+  # The power engine propagates activity through pins that the case analysis holds constant, such as
+  # the SRAM enables that shift holds low, so those pins are set still here.
+  set constants 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} continue
+      set value [sta::pin_sim_logic_value $pin]
+      if {$value eq "0" || $value eq "1"} {
+        set_power_activity -pins $pin -density 0.0 -duty $value
+        incr constants
+      }
+    }
+  }
+  puts "shift: $constants driver pins held constant"
+
+  set roots [get_pins -quiet u_core/*root_mux*/X]
+  if {$roots eq ""} {
+    puts "FAIL no clock root multiplexer in the layout"
+    exit 1
+  }
+  set_power_activity -pins $roots -density $test_clk_density -duty 0.5
+  set gates [get_cells -quiet -filter "ref_name=~sg13g2_*lgcp*" *]
+  if {$gates eq ""} {
+    puts "FAIL no clock gate in the layout"
+    exit 1
+  }
+  foreach gate $gates {
+    set_power_activity -pins [get_pins [get_full_name $gate]/GCLK] -density $group_clock_density -duty 0.125
+  }
+  set scan_flops [get_cells -quiet -filter "ref_name=~sg13g2_sdf*" *]
+  foreach flop $scan_flops {
+    set_power_activity -pins [get_pins [get_full_name $flop]/Q] -density $flop_density -duty 0.5
+  }
+
+  # Every scan flop must take its clock behind a gate.
+  set off_group 0
+  foreach flop $scan_flops {
+    set clock_activity [lindex [get_property [get_pins [get_full_name $flop]/CLK] activity] 0]
+    if {abs($clock_activity - $group_clock_density * 1e9) > 0.01 * $group_clock_density * 1e9} {
+      incr off_group
+    }
+  }
+  puts "shift: [llength $gates] clock gates, [llength $scan_flops] scan flops, $off_group of them not clocked at the group rate"
+  if {$off_group > 0} {
+    puts "FAIL $off_group scan flops are not clocked at the group rate of 25 MHz"
+    exit 1
+  }
+}
+
+# power by class
+# Pads draw their own supplies, so they are kept out of the core rails as the sign-off does.
+set scene [sta::cmd_scene]
+set classes {cells 0.0 macros 0.0 pads 0.0}
+set instance_power {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {[string match PAD* $type] || [string match "*Filler*" [$master getName]] || [$master getName] eq "bondpad_70x70"} {
+    set class pads
+  } elseif {$type eq "BLOCK"} {
+    set class macros
+  } else {
+    set class cells
+  }
+  set cell [get_cells -quiet [$inst getName]]
+  if {$cell eq ""} continue
+  set total [lindex [sta::instance_power $cell $scene] 3]
+  dict set classes $class [expr {[dict get $classes $class] + $total}]
+  if {$class ne "pads"} {
+    lappend instance_power [$inst getName] $total
+  }
+}
+set summary [open $out_dir/power.tsv w]
+puts $summary "class\tpower_mw"
+dict for {class watts} $classes {
+  puts $summary "$class\t[format %.4f [expr {$watts * 1e3}]]"
+}
+close $summary
+dict for {class watts} $classes {
+  puts [format "power %s %.4f mW" $class [expr {$watts * 1e3}]]
+}
+
+if {![info exists ::env(POWER_SOURCES)]} {
+  exit 0
+}
+
+# static IR drop at the stated multiple of that power
+foreach {name total} $instance_power {
+  set_pdnsim_inst_power -inst $name -power [expr {$scale * $total}]
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  set type [[$inst getMaster] getType]
+  if {[string match PAD* $type] || [[$inst getMaster] getName] eq "bondpad_70x70"} {
+    set_pdnsim_inst_power -inst [$inst getName] -power 0.0
+  }
+}
+set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+
+# feed points
+# Each net is fed at its pads' points as block pins on the ring, a square of the ring's width. The
+# bond pads' own pins sit beyond the pad cells and touch no wire of the grid, so they are removed.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set feeds {}
+set stream [open $::env(POWER_SOURCES)/sources.tsv]
+gets $stream
+while {[gets $stream line] >= 0} {
+  lassign [split $line \t] net pad side layer x y width
+  dict lappend feeds $net [list $layer $x $y $width]
+}
+close $stream
+foreach net {VDD VSS} {
+  set supply_net [$block findNet $net]
+  foreach port [$supply_net getBTerms] {
+    foreach pin [$port getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+  }
+  set port [lindex [$supply_net getBTerms] 0]
+  if {$port eq ""} {
+    set port [odb::dbBTerm_create $supply_net ${net}_feed]
+  }
+  set pin [odb::dbBPin_create $port]
+  foreach feed [dict get $feeds $net] {
+    lassign $feed layer x y width
+    set half [expr {$width / 2.0}]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] \
+      [expr {round(($x - $half) * $units)}] [expr {round(($y - $half) * $units)}] \
+      [expr {round(($x + $half) * $units)}] [expr {round(($y + $half) * $units)}]
+  }
+  $pin setPlacementStatus FIRM
+}
+
+set report [open $out_dir/ir.tsv w]
+puts $report "net\tscale\tworst_drop_mv\tworst_drop_pct"
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -voltage_file $out_dir/$net.voltage.csv
+  set worst 0.0
+  set stream [open $out_dir/$net.voltage.csv]
+  gets $stream
+  while {[gets $stream line] >= 0} {
+    set volts [lindex [split $line ,] end]
+    set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
+    if {$drop > $worst} {
+      set worst $drop
+    }
+  }
+  close $stream
+  puts $report [format "%s\t%.2f\t%.3f\t%.3f" $net $scale [expr {$worst * 1e3}] [expr {100.0 * $worst / $supply}]]
+  puts [format "ir %s %.3f mV %.3f %% at %.2f times the power" $net [expr {$worst * 1e3}] [expr {100.0 * $worst / $supply}] $scale]
+}
+close $report
