@@ -112,11 +112,13 @@ $(PICTURE): flow/picture.tcl $(LAYOUT_DIR)/3_place.stamp $(PLACE_DB)
 # The checker takes pad cells as boxes, which would stop the scan_en and test_mode constants at their
 # pads, so both designs read the pads from plain models instead of the pad Liberty. The checker refuses
 # inputs in its own folder and paths through links, so it runs in the real folder with inputs below.
-$(EQ_REPORT): tools/eqcheck_job.sh tools/eqcheck_pads.v $(RTL_SOURCES) $(SYNTH_DIR)/synth.stamp $(PLACE_DB)
+# The scan groups' clones of the unit clock gates are folded back first, once they are seen to be copies.
+$(EQ_REPORT): tools/eqcheck_job.sh tools/eqcheck_pads.v tools/eqcheck_unclone.tcl $(RTL_SOURCES) $(SYNTH_DIR)/synth.stamp $(PLACE_DB)
 	rm -rf $(EQ_DIR)/in && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top zsr_chip --lib $(STDCELL_LIB) --lib $(IO_LIB) --lib $(SRAM_LIB) \
 	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(RTL_SOURCES) > $(EQ_DIR)/ref.log 2>&1
-	cp $(LAYOUT_DIR)/3_place.v $(EQ_DIR)/in/net.v
+	ZSR_EQ_DB=$(PLACE_DB) ZSR_EQ_NETLIST=$(EQ_DIR)/in/net.v laypnr -exit tools/eqcheck_unclone.tcl \
+	  > $(EQ_DIR)/unclone.log 2>&1 || { tail -n 3 $(EQ_DIR)/unclone.log; exit 1; }
 	cp tools/eqcheck_pads.v $(EQ_DIR)/in/pads.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	tools/eqcheck_job.sh net.v $(STDCELL_LIB) $(SRAM_LIB) > $(EQ_DIR)/job.yaml
