@@ -11,6 +11,9 @@ set_dont_use $dont_use
 
 # global placement
 global_placement -density $place_density -timing_driven -routability_driven
+
+# scan groups and chains on the placed flops
+source flow/scan_stitch.tcl
 estimate_parasitics -placement
 
 # drive strength, slew and fanout

@@ -258,15 +258,86 @@ foreach net [$block getNets] {
 report signal_top_layer [expr {$above == 0}] "$above signal nets with wires above Metal5"
 
 # scan chains
-if {$want_chains} {
-  set stitched 0
-  foreach inst [$block getInsts] {
-    set si [$inst findITerm SCD]
-    if {$si ne "NULL" && [$si getNet] ne "NULL"} {
-      incr stitched
+# Each out_data[n] is traced back through its scan-out mux, the chain's flops and lockup latches to
+# the link_data pad that feeds it, looking through buffers and inverter pairs.
+proc chain_source {net} {
+  set inverted 0
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [list $inst $inverted]
     }
   }
-  report scan_chains [expr {$stitched > 0}] "$stitched scan flops with a connected scan input"
+  return {NULL 0}
+}
+
+if {$want_chains} {
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
+  }
+  set on_chains {}
+  set lengths {}
+  for {set n 0} {$n < 16} {incr n} {
+    set fault ""
+    lassign [chain_source [[[$block findInst pad_out_data_$n] findITerm c2p] getNet]] mux inverted
+    if {$mux eq "NULL" || $inverted || ![string match sg13g2_mux2_* [[$mux getMaster] getName]]} {
+      report scan_chain_$n 0 "out_data\[$n\] is not driven by a scan-out mux"
+      continue
+    }
+    set net [[$mux findITerm A1] getNet]
+    set length 0
+    while {$fault eq ""} {
+      lassign [chain_source $net] inst inverted
+      if {$inst eq "NULL"} {
+        set fault "ends on an undriven net"
+        break
+      }
+      set master [[$inst getMaster] getName]
+      if {$inverted} {
+        set fault "is inverted ahead of [$inst getName]"
+      } elseif {[string match sg13g2_sdf* $master]} {
+        if {[dict exists $on_chains [$inst getName]]} {
+          set fault "meets [$inst getName] a second time"
+        }
+        dict set on_chains [$inst getName] $n
+        incr length
+        set net [[$inst findITerm SCD] getNet]
+      } elseif {[string match sg13g2_dl* $master]} {
+        set net [[$inst findITerm D] getNet]
+      } elseif {$master eq "sg13g2_IOPadIn"} {
+        if {[$inst getName] ne "pad_link_data_$n"} {
+          set fault "starts at [$inst getName], not pad_link_data_$n"
+        }
+        break
+      } else {
+        set fault "reaches [$inst getName] ($master)"
+      }
+    }
+    if {$fault eq "" && $length == 0} {
+      set fault "holds no flop"
+    }
+    if {$fault ne ""} {
+      report scan_chain_$n 0 "chain to out_data\[$n\] $fault"
+    }
+    lappend lengths $length
+  }
+  set stitched [dict size $on_chains]
+  set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
+  set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
+  report scan_chains [expr {[llength $lengths] == 16 && $stitched == $scan_flops && $scan_flops > 0}] \
+    "[llength $lengths] chains from link_data\[n\] to out_data\[n\], $stitched of $scan_flops scan flops, $shortest to $longest long"
 } else {
   puts "SKIP scan_chains            not stitched at this stage"
 }
