@@ -379,6 +379,9 @@ proc read_flow_constraints {} {
     set_propagated_clock [all_clocks]
   }
   set_input_delay -max 0.0 -clock test_clk [get_ports {rst_n host_ready}]
+  # The functional mode takes no hold on these two asynchronous inputs, but the tester times them
+  # like any other input in capture and shift, so repair pads them for that.
+  unset_path_exceptions -hold -from [get_ports {rst_n host_ready}]
   set_false_path -hold -to [get_ports $::host_outputs]
 }
 

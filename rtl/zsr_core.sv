@@ -433,6 +433,7 @@ module zsr_core
   logic                        host_ready_sync;
   logic                        out_phase;
   logic [15:0]                 coder_out_data;
+  logic        coder_out_valid;
 
   output_bank u_output_bank (
     .macro_clk     (core_root_clk),
@@ -481,8 +482,18 @@ module zsr_core
     .read_data        (coder_read_data),
     .host_ready       (host_ready_sync),
     .out_phase        (out_phase),
-    .out_valid        (out_valid),
+    .out_valid        (coder_out_valid),
     .out_data         (coder_out_data)
+  );
+
+  // out_valid passes a mux like the data pins, with the same signal on both inputs. The layout puts
+  // the host's hold delay on the functional input alone, so that in test modes the pin meets the
+  // tester's budget without it.
+  scan_out_mux u_valid_out_mux (
+    .functional (coder_out_valid),
+    .scan       (coder_out_valid),
+    .test_mode  (test_mode),
+    .y          (out_valid)
   );
 
   // Scan chain ends are tied low here and connected when the layout stitches the chains.

@@ -37,6 +37,11 @@ gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
            "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
 
+# board load on the output pads
+[[timing.macro_pin]]
+name = ["pad_out_clk/pad", "pad_out_valid/pad", "pad_out_data_*/pad", "pad_link_hold/pad"]
+reason = "the 10 pF board load is above the output pad's Liberty limits (2.1 pF and 1.2 ns at slow), which lie below any board load, while its delay tables reach it"
+
 # modes
 [[mode]]
 name = "func"
@@ -49,6 +54,15 @@ sdc = ["sdc/capture.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["sdc/shift.sdc"]
+
+# power and IR drop
+# The sustained full-load run at the slow corner, fed at the twelve core supply pads where each
+# meets its ring. make power-sources prints the feed points from the layout and fails while these differ.
+[power]
+workload = "test=workload"
+corner = "slow_1p08V_125C"
+sources.VDD = [["TopMetal1", 2192.92, 2086.0], ["TopMetal2", 594.0, 2193.16], ["TopMetal2", 1763.0, 2193.16], ["TopMetal2", 1135.0, 331.88], ["TopMetal2", 1885.0, 331.88], ["TopMetal1", 331.88, 1391.0]]
+sources.VSS = [["TopMetal1", 2175.92, 426.0], ["TopMetal2", 761.0, 2176.16], ["TopMetal2", 1930.0, 2176.16], ["TopMetal2", 1260.0, 348.88], ["TopMetal2", 2010.0, 348.88], ["TopMetal1", 348.88, 1130.0]]
 
 # crossings
 [[crossing]]
