@@ -1,0 +1,55 @@
+# Hand-off views of the final layout, one view a session
+source flow/settings.tcl
+source flow/checks.tcl
+set_thread_count $backend_threads
+
+set view $::env(ZSR_VIEW)
+set handoff_dir $build_dir/handoff
+
+switch -glob $view {
+  lef {
+    read_db $layout_dir/final.odb
+    write_abstract_lef -bloat_occupied_layers $handoff_dir/$top.lef
+  }
+
+  spef {
+    read_db $layout_dir/final.odb
+    foreach lib $slow_libs { read_liberty $lib }
+    set_extraction_rules_file $rcx_rules
+    extract_parasitics
+    write_spef $handoff_dir/$top.spef
+  }
+
+  sdc_* {
+    set mode [string range $view 4 end]
+    read_db $layout_dir/final.odb
+    foreach lib $slow_libs { read_liberty $lib }
+    set ::clock_tree_built 1
+    read_constraints sdc/$mode.sdc
+    set_propagated_clock [all_clocks]
+    write_sdc $handoff_dir/${top}_$mode.sdc
+  }
+
+  lib_* {
+    # One corner a session: with several loaded, the fast model takes the slow clock-to-output.
+    set corner [string range $view 4 end]
+    set libs [dict get [list slow $slow_libs typical $typical_libs fast $fast_libs] $corner]
+    define_corners $corner
+    read_db $layout_dir/final.odb
+    foreach lib $libs { read_liberty $lib }
+    # The board's driver stays out of the model, or its delay would be in every input arc.
+    rename set_driving_cell {}
+    proc set_driving_cell {args} {}
+    set ::clock_tree_built 1
+    read_constraints sdc/func.sdc
+    set_propagated_clock [all_clocks]
+    source $rc_settings
+    set_extraction_rules_file $rcx_rules
+    extract_parasitics -for_timing
+    write_timing_model -corner $corner -library_name ${top}_$corner $handoff_dir/${top}_$corner.lib
+  }
+
+  default {
+    error "no hand-off view $view"
+  }
+}
