@@ -102,6 +102,26 @@ foreach inst [$block getInsts] {
 place_bondpad -bond $bondpad_master $bonded -offset [list [expr {(80.0 - $bondpad_size) / 2}] [expr {-$bondpad_size}]]
 remove_io_rows
 
+# Signal ports sit on the bond pads' Metal5, since signals stay on Metal5 and below. Supply ports
+# keep their TopMetal2 shapes.
+set port_layer [[ord::get_db_tech] findLayer $signal_port_layer]
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} continue
+  foreach pin [$port getBPins] {
+    set boxes {}
+    foreach box [$pin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set status [$pin getPlacementStatus]
+    odb::dbBPin_destroy $pin
+    set moved [odb::dbBPin_create $port]
+    foreach box $boxes {
+      odb::dbBox_create $moved $port_layer {*}$box
+    }
+    $moved setPlacementStatus $status
+  }
+}
+
 # macro blocks
 # Upright macros: R90 turns the pin edge east, MXR90 west, with the pins of both at the same height.
 set core [$block getCoreArea]

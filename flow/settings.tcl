@@ -31,11 +31,13 @@ set top zsr_chip
 set core_utilization 0.50
 set core_site CoreSite
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
-set sealring_offset 50.0
+# The bond pad openings keep the 25 um that Pad.dR asks from the seal ring.
+set sealring_offset 60.0
 set bondpad_master bondpad_70x70
 set bondpad_size 70.0
-set pad_core_clearance 60.0
+set pad_core_clearance 50.0
 set edge_strip 40.0
+set signal_port_layer Metal5
 set block_gap 150.0
 set macro_channel 90.0
 set macro_halo 20.0
@@ -53,9 +55,14 @@ set track_pitch_y 0.42
 # power
 set rail_width 0.44
 set macro_strap_width 2.0
-set macro_strap_spacing 3.62
-set macro_strap_pitch 22.48
-set macro_strap_offset 219.225
+# Metal5 strap groups over an SRAM, each given as offset from the macro's lower edge, pitch, spacing,
+# number of sets and first net
+set macro_strap_groups {
+  {5.665 11.24 3.62 32 POWER}
+  {374.215 10.3 3.15 2 GROUND}
+  {394.815 10.3 3.15 2 POWER}
+  {424.755 11.24 3.62 32 GROUND}
+}
 set top1_strap_width 5.0
 set top1_strap_spacing 3.0
 set top1_strap_pitch 60.0
@@ -67,6 +74,8 @@ set top2_strap_offset 20.0
 set ring_width 12.0
 set ring_spacing 5.0
 set ring_core_offset 8.0
+set pad_strap_spacing 5.0
+set pad_strap_min_width 5.0
 
 # placement
 set place_density 0.60

@@ -61,8 +61,8 @@ sdc = ["sdc/shift.sdc"]
 [power]
 workload = "test=workload"
 corner = "slow_1p08V_125C"
-sources.VDD = [["TopMetal1", 2192.92, 2086.0], ["TopMetal2", 594.0, 2193.16], ["TopMetal2", 1763.0, 2193.16], ["TopMetal2", 1135.0, 331.88], ["TopMetal2", 1885.0, 331.88], ["TopMetal1", 331.88, 1391.0]]
-sources.VSS = [["TopMetal1", 2175.92, 426.0], ["TopMetal2", 761.0, 2176.16], ["TopMetal2", 1930.0, 2176.16], ["TopMetal2", 1260.0, 348.88], ["TopMetal2", 2010.0, 348.88], ["TopMetal1", 348.88, 1130.0]]
+sources.VDD = [["TopMetal1", 2192.92, 2074.0], ["TopMetal2", 600.0, 2193.16], ["TopMetal2", 1755.0, 2193.16], ["TopMetal2", 1138.0, 331.88], ["TopMetal2", 1882.0, 331.88], ["TopMetal1", 331.88, 1388.0]]
+sources.VSS = [["TopMetal1", 2175.92, 434.0], ["TopMetal2", 765.0, 2176.16], ["TopMetal2", 1920.0, 2176.16], ["TopMetal2", 1262.0, 348.88], ["TopMetal2", 2006.0, 348.88], ["TopMetal1", 348.88, 1130.0]]
 
 # crossings
 [[crossing]]
