@@ -5,10 +5,10 @@
 include tools/tools.mk
 -include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
 
-SIGNOFF := signoff run signoff/zsr_chip.toml
+SIGNOFF := signoff run signoff/zsr_chip.toml -D build=$(BUILD)
 CORES ?= 8
 
-.PHONY: help check function floorplan-check check-tests signoff
+.PHONY: help check function floorplan-check check-tests signoff final-checks
 
 help:
 	@echo "make synth scan place groute picture   layout stages through a global-route trial"
@@ -21,16 +21,27 @@ check: function place groute eqcheck early floorplan-check check-tests
 	@echo "make check: function, layout through global route, equivalence, early sign-off, floorplan and check tests passed"
 
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(CORES)
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function -j $(CORES)
 
 floorplan-check: $(PLACE_DB)
 	CHECK_DEF=$(LAYOUT_DIR)/3_place.def CHECK_CHAINS=1 openroad -exit -no_init scripts/check_floorplan.tcl \
 	  > $(LAYOUT_DIR)/floorplan_check.log 2>&1 || (grep -E "^(FAIL|OPEN)" $(LAYOUT_DIR)/floorplan_check.log; exit 1)
 	@grep -E "^(FAIL|OPEN|SKIP)|floorplan check" $(LAYOUT_DIR)/floorplan_check.log
 
-check-tests: $(PLACE_DB)
+check-tests: $(PLACE_DB) tm2-spacing-test
 	tests/check_tests.sh $(BUILD)
 
-# Every check of the sign-off command on what the flow builds
-signoff: finish
-	$(SIGNOFF) --out $(BUILD)/signoff/zsr_chip -j $(CORES)
+# Every check of the sign-off command on the final layout and GDS, then the project's own checks of
+# the targets that the command does not measure. Each stops make on a failure that is not pending.
+signoff: finish gds
+	status=0; \
+	$(MAKE) final-checks || status=1; \
+	$(SIGNOFF) --out $(BUILD)/signoff/zsr_chip -j $(CORES) || status=1; \
+	exit $$status
+
+final-checks: power-check tm2-spacing handoff
+	$(MAKE) scan-check SCAN_CHAIN_DB=$(LAYOUT_DIR)/final.odb SCAN_DEF=$(LAYOUT_DIR)/final.def \
+	  SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_CHECK_DIR=$(BUILD)/scan_check/final HANDOFF_DIR=$(BUILD)/handoff
+	CHECK_DEF=$(LAYOUT_DIR)/final.def CHECK_CHAINS=1 openroad -exit -no_init scripts/check_floorplan.tcl \
+	  > $(LAYOUT_DIR)/final_floorplan_check.log 2>&1 || (grep -E "^(FAIL|OPEN)" $(LAYOUT_DIR)/final_floorplan_check.log; exit 1)
+	@grep -E "^(FAIL|OPEN|SKIP)|floorplan check" $(LAYOUT_DIR)/final_floorplan_check.log

@@ -281,28 +281,35 @@ A 90 um channel between two pin edges holds 187 vertical tracks on Metal2 and
 as many on Metal4 at 0.48 um. It carries two macros' 64 data inputs, 64 data
 outputs, 8 address bits and 4 control pins, about 280 nets.
 
-.. list-table:: SRAM clock advance (first estimate, to be measured after the tree)
+.. list-table:: SRAM clock advance
    :header-rows: 1
 
    * - Corner
      - Read access
      - Data hold
      - Planned advance
+     - Measured advance
    * - slow 1.08 V 125 C
      - 5.22 ns
      - 1.05 ns
      - 0.9 to 1.0 ns
+     - 0.90 ns
    * - typical 1.2 V 25 C
      - 3.11 ns
      - about 0.6 ns
      - about 0.6 ns
+     - 0.57 ns
    * - fast 1.32 V -40 C
      - 1.91 ns
      - 0.41 ns
      - about 0.35 ns
+     - 0.38 ns
 
-The advance is built from the same buffer stages at every corner, so it
-shrinks with the cell delays. The remaining hold on the SRAM inputs is padded.
+The SRAM clock pins hang on a tree of their own off the root, and three
+buffers ahead of the register trees make the advance. It is built from the
+same buffer stages at every corner, so it shrinks with the cell delays. The
+remaining hold on the SRAM inputs is padded. The measured figures are those of
+the routed layout at commit beea6ed.
 
 Outputs leave on the core edge at which ``out_clk`` rises. ``out_clk`` and the
 data pads have matched delays of 4.27 ns rising and 4.05 ns falling at the slow
@@ -360,9 +367,12 @@ a 20 um halo, with soft blockages at the channel mouths.
 Power grid
 ----------
 
-Standard cells take Metal1 rails. Metal5 straps cross each SRAM's Metal4
-supply pins, TopMetal1 straps run vertically and a TopMetal2 mesh horizontally,
-fed from a core ring that joins the twelve core supply pads. Where two
+Standard cells take Metal1 rails. Each SRAM's supply pins are Metal4 bars
+across the upright macro, and a Metal5 strap runs along every one of them, in
+four groups that follow the bar pitch of the macro's two halves, so that every
+bar gets its vias. TopMetal1 straps run vertically and a TopMetal2 mesh
+horizontally, fed from a core ring. Each of the twelve core supply pads has
+its own TopMetal strap to the side of the ring that faces it. Where two
 TopMetal2 lines wider than 5 um run side by side for more than 50 um, they keep
 5 um apart. Signals route on Metal1 to Metal5.
 

@@ -391,6 +391,7 @@ module zsr_chip_tb;
   logic held_valid;
   logic [15:0] held_data;
   realtime last_out_rise = 0;
+  realtime test_mode_left = -1.0;
   realtime previous_out_rise = 0;
   bit monitor_on = 0;
   bit reset_mute = 0;
@@ -479,13 +480,18 @@ module zsr_chip_tb;
     end
   end
 
+  // The pins show the scan outputs in test modes, so leaving a test mode may change them at once.
+  always @(negedge test_mode) begin
+    test_mode_left = $realtime;
+  end
+
   // Output phase: out_valid and out_data change only just after a rising edge of out_clk.
   // Entering a reset may clear out_valid at any edge.
   always @(out_valid or out_data) begin : output_phase
     realtime changed;
     changed = $realtime;
     #0.001;
-    if (checks_on && !test_mode && rst_n === 1'b1) begin
+    if (checks_on && !test_mode && rst_n === 1'b1 && changed != test_mode_left) begin
       if (changed - last_out_rise > 0.25 * core_period || changed < last_out_rise) begin
         if (!((core_reset_pending || reset_mute) && out_valid === 1'b0))
           fail($sformatf("out_valid/out_data changed %0.3f ns after the rising edge of out_clk",
