@@ -35,7 +35,7 @@ SRAM_LIB := $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08
 
 export TMPDIR := /tmp
 
-.PHONY: synth floorplan scan power place groute picture layout eqcheck early FORCE
+.PHONY: synth floorplan scan power place groute picture final-picture layout eqcheck early FORCE
 
 # A failed step leaves no result behind, so the next call runs it again.
 .DELETE_ON_ERROR:
@@ -127,3 +127,10 @@ $(EQ_REPORT): tools/eqcheck_job.sh tools/eqcheck_pads.v tools/eqcheck_unclone.tc
 	@tail -n 1 $(EQ_DIR)/eqcheck.out
 
 FORCE:
+
+# picture of the final layout; the small one is the README's doc/images/zsr_chip_final.png
+final-picture: $(LAYOUT_DIR)/final.png
+	cp $(LAYOUT_DIR)/final_small.png doc/images/zsr_chip_final.png
+
+$(LAYOUT_DIR)/final.png: flow/picture.tcl $(LAYOUT_DIR)/final.def
+	ZSR_PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LAYOUT_DIR)/final_picture.log 2>&1
