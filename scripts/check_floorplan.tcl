@@ -239,23 +239,25 @@ report link_hold_west_end $westmost "link_hold is the westernmost pad of the sou
 # routing layers of the flow
 report signal_layers [expr {$signal_layers eq "Metal2-Metal5"}] "signals on $signal_layers"
 report clock_layers [expr {$clock_layers eq "Metal2-Metal5"}] "clocks on $clock_layers"
-set above 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] in {TopMetal1 TopMetal2}} {
-      incr above
-      break
+# Routed signal wires are read from the DEF's NETS section, where a wire names its layer.
+set above {}
+set stream [open $::env(CHECK_DEF)]
+set in_nets 0
+set net ""
+while {[gets $stream line] >= 0} {
+  if {[regexp {^NETS\s} $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    set in_nets 0
+  } elseif {$in_nets} {
+    regexp {^\s*-\s+(\S+)} $line -> net
+    if {[regexp {\m(TopMetal1|TopMetal2)\M} $line] && $net ni $above} {
+      lappend above $net
     }
   }
 }
-report signal_top_layer [expr {$above == 0}] "$above signal nets with wires above Metal5"
+close $stream
+report signal_top_layer [expr {[llength $above] == 0}] "[llength $above] signal nets with wires above Metal5 [lrange $above 0 4]"
 
 # scan chains
 # Each out_data[n] is traced back through its scan-out mux, the chain's flops and lockup latches to
