@@ -211,6 +211,15 @@ foreach inst [$block getInsts] {
   if {$width < $pad_strap_min_width} {
     error [format "pad %s has room for a strap of %.2f um only" [$inst getName] $width]
   }
+
+  # Top metal wider than 30 um needs slits (Slt.c), so a wider strap is narrowed about its middle.
+  if {$width > $pad_strap_max_width} {
+    set middle [expr {($start + $end) / 2}]
+    set half [expr {round($pad_strap_max_width * $dbu / 2)}]
+    set start [expr {$middle - $half}]
+    set end [expr {$middle + $half}]
+    set width [expr {double($end - $start) / $dbu}]
+  }
   if {$axis eq "x"} {
     set strap [list $strap_lo $start $strap_hi $end]
   } else {

@@ -76,6 +76,7 @@ set ring_spacing 5.0
 set ring_core_offset 8.0
 set pad_strap_spacing 5.0
 set pad_strap_min_width 5.0
+set pad_strap_max_width 29.0
 
 # placement
 set place_density 0.60
