@@ -6,6 +6,10 @@ in writing it. They worked concrete cases through it and reported only faults
 they could show. A second round of cases came in after the plan was fixed. The
 table keeps each fault, the fix, and the test or run that covers it. Bench runs
 are named by their plusargs (``test=dense``), and the assertions are in the RTL.
+Every test and run named here has run and passes: the bench runs and the RTL
+assertions in the sign-off bench check, the shift simulation and the IR
+analyses in ``make signoff``, and the timing and route checks in the whole
+sign-off run recorded in the runs.
 
 First round
 -----------

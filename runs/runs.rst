@@ -1,9 +1,10 @@
 Runs
 ====
 
-One row per run that decided something. Timing is setup and hold at the slow
-corner in func mode, with ideal clocks before the tree. Cell area is the
-standard cells of the layout, without pads, macros and fillers.
+One row per run that decided something. Before the tree, timing is setup and
+hold at the slow corner in func mode with ideal clocks. From the routed layout
+on, it is the sign-off command's worst slack over all modes and corners. Cell
+area is the standard cells of the layout, without pads, macros and fillers.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +72,64 @@ standard cells of the layout, without pads, macros and fillers.
      - 
      - not run
      - 
+   * - `Scan groups and chains <scan.rst>`_
+     - 9dc394c
+     - placement
+     - 0.13
+     - 0.00
+     - -0.68
+     - 0
+     - not run
+     - 
+   * - `Clock trees and routing <clock-tree-and-route.rst>`_
+     - beea6ed
+     - detailed route
+     - -0.03 (capture -1.64)
+     - 
+     - capture -1.01
+     - 0
+     - 0 router
+     - 333,882
+   * - `GDS and decks <gds-and-decks.rst>`_
+     - 4645b08
+     - GDS
+     - 
+     - 
+     - 
+     - 0
+     - 71 (Pad.dR)
+     - 
+   * - `Power grid <power-grid.rst>`_
+     - 29d7f86
+     - GDS
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - `Whole sign-off <signoff-runs.rst>`_, first
+     - 89ef2a0
+     - sign-off
+     - +0.174
+     - 0
+     - +0.109
+     - 0
+     - 7 (Slt.c.TM1, Slt.c.TM2)
+     - 330,335
+   * - `Whole sign-off <signoff-runs.rst>`_, second
+     - febe48c
+     - sign-off, SIGNOFF PASS
+     - +0.172
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 331,231
+
+RTL freeze
+----------
+
+The RTL froze at commit f84e218, the last change that the layout runs called
+for (``out_valid`` through a test-mode mux). Coverage runs in CI from then on.
+A later RTL change needs a reason from a report, a review or a failing test.

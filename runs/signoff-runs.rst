@@ -1,0 +1,83 @@
+Whole sign-off runs
+===================
+
+``make signoff`` builds from synthesis to the GDS, runs the project's own
+checks on the final layout and netlist, and then the sign-off command with
+every check.
+
+First run
+---------
+
+Commit 89ef2a0. Every check but ``drc`` passed:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed
+   PASS  clocks       18 of 18 items passed
+   PASS  electrical   28 of 28 items passed
+   PASS  crossings    12 of 12 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          24 of 24 items passed, 890 s
+   FAIL  drc          3 of 5 items passed, 1046 s
+         fail rule/Slt.c.TM1: 3 of 'Max. TopMetal1 width without requiring a slit = 30.00'
+         fail rule/Slt.c.TM2: 4 of 'Max. TopMetal2 width without requiring a slit = 30.00'
+   figures: setup_slack_ns=0.17381 hold_slack_ns=0.10938 power_mw=22.924 cell_area_um2=3.3034e+05
+
+The seven markers sat on the new straps from the north and south supply pads
+to the core ring, which were as wide as the pad pins allowed (37 um on
+TopMetal1, 65 um on TopMetal2). Top metal wider than 30 um needs slits. The
+straps are now at most 29 um wide, centred on the pin, which still carries
+several times the core current.
+
+The own checks on the same layout:
+
+.. code-block:: text
+
+   PASS func VDD: 1.150 % (12.423 mV) at 1.25 times the power (limit 2.0 % at 1.25 times)
+   PASS func VSS: 0.143 % (1.543 mV) at 1.25 times the power (limit 2.0 % at 1.25 times)
+   PASS shift VDD: 0.858 % (9.265 mV) at 1.25 times the power (limit 2.0 % at 1.25 times)
+   PASS shift VSS: 0.455 % (4.909 mV) at 1.25 times the power (limit 2.0 % at 1.25 times)
+   PASS standard-cell power between frames 0.8497 mW, full load 6.9731 mW, ratio 12.19 % (limit 15 %)
+   PASS hold buffers in final.odb: 637 cells, 6883.8 um2 of 330280.7 um2 standard-cell area, 2.08 % (limit 8 %)
+   scan shift passed: 16 chains, 948 test_clk edges
+   reset check passed: link_hold 0, out_valid 0, out_clk 409 edges
+   OPEN utilization            0.447 placed, allowed 0.49 to 0.62 (listed in signoff/pending)
+
+Second run
+----------
+
+Commit febe48c, the straps narrowed. Every check passes:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed
+   PASS  ir           2 of 2 items passed     drop/VDD 0.095648 % (at most 1.6), drop/VSS 0.074722 %
+   PASS  power        4 of 4 items passed     total 22.9 mW on the run test=workload, corner slow_1p08V_125C
+   PASS  clocks       18 of 18 items passed   slew 55.744 ps (at most 150), port skew 0.424 ns (at most 0.5)
+   PASS  routing      6 of 6 items passed     0 violations, 0 opens, 0 shorts, 0 nets above Metal5
+   PASS  lvs          24 of 24 items passed, 811 s
+   PASS  drc          3 of 3 items passed, 1039 s
+   figures: setup_slack_ns=0.17226 hold_slack_ns=0.10953 cell_area_um2=3.3123e+05 power_mw=22.902
+   SIGNOFF PASS zsr_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The run wrote its figures to ``runs/signoff.csv``. The own checks on the same
+layout:
+
+.. code-block:: text
+
+   PASS func VDD: 0.631 % (6.819 mV) at 1.25 times the power (limit 2.0 % at 1.25 times)
+   PASS func VSS: 0.151 % (1.635 mV) at 1.25 times the power (limit 2.0 % at 1.25 times)
+   PASS shift VDD: 0.542 % (5.857 mV) at 1.25 times the power (limit 2.0 % at 1.25 times)
+   PASS shift VSS: 0.592 % (6.394 mV) at 1.25 times the power (limit 2.0 % at 1.25 times)
+   PASS standard-cell power between frames 0.8497 mW, full load 6.9738 mW, ratio 12.18 % (limit 15 %)
+   PASS hold buffers in final.odb: 761 cells, 7841.8 um2 of 331171.5 um2 standard-cell area, 2.37 % (limit 8 %)
+   PASS group on u_core/u_test_control/_07_           753 flops   +0.3% behind 7 gates
+   scan shift passed: 16 chains, 948 test_clk edges
+   reset check passed: link_hold 0, out_valid 0, out_clk 409 edges
+   OPEN utilization            0.448 placed, allowed 0.49 to 0.62 (listed in signoff/pending)
+
+The own IR analysis reads several times the sign-off command's drop on the
+same layout (0.63% at 1.25 times against 0.096% at 1.0 times on VDD). The two
+feed the grid differently and the cause was not found; both pass with a wide
+margin, and the higher figure is the one the README gives for 1.25 times.

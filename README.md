@@ -10,60 +10,75 @@ a seal ring and fill, and a staggered-shift scan: four groups of four chains
 that shift on successive test clock edges, so that only a quarter of the
 flops switch at once.
 
-![Placed layout](doc/images/zsr_chip_placed.png)
+![Routed layout](doc/images/zsr_chip_final.png)
 
-*Placed layout at commit 9ad453e: input pages north-west, output pages
-south-east, logic between the channel mouths, pad ring with 71 pads.*
+*Routed layout (`make final-picture`): input pages north-west, output pages
+south-east, logic between the channel mouths, 71 pads with bond pads.*
 
-**Status: not signed off.** The figures below come from commit 9ad453e and
-the runs recorded in `runs/`. The layout flow ends after placement and a
-global-route trial; clock trees, routing, the GDS and the whole sign-off run
-are open.
+**Status: the sign-off command gives SIGNOFF PASS on the final layout, and every own check passes but one: the starting utilization of the floorplan (below).** The figures below come from the whole sign-off run
+and the project's own checks at commit febe48c (`make signoff`,
+recorded in `runs/signoff-runs.rst` and `runs/signoff.csv`).
 
 ## Targets
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
+| Setup and hold, func, capture and shift, slow and fast, 5% OCV | clean | worst setup +0.172 ns, worst hold +0.110 ns, 63 of 63 slack items | sign-off `slack` |
+| Static IR drop, workload | 1.6% per rail at its power (2% at 1.25 x) | VDD 0.096%, VSS 0.075% (1.03 and 0.81 mV at 22.9 mW) | sign-off `ir` |
+| Static IR drop at 1.25 x power, func | 2% per rail | VDD 0.63%, VSS 0.15% | own, `make power-check` |
+| Static IR drop at 1.25 x power, shift with random fill | 2% per rail | VDD 0.54%, VSS 0.59% | own, `make power-check` |
+| Standard-cell power between frames | at most 15% of full load | 12.2% (0.85 mW idle, 6.97 mW full load) | own, `make power-check` |
+| Scan group balance | each within 5% of a quarter | +0.3%, -0.4%, 0.0%, 0.0% (753, 748, 751, 751 of 3,003) | own, `make scan-check` |
+| Scan shift through every chain | all 16 chains | 16 chains of 187 to 189, groups in turn | own, final netlist |
+| Hold buffers | under 8% of cell area | 2.37% (761 cells, 7,842 of 331,172 um2) | own, `make power-check` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 violations | own, `make tm2-spacing` |
 | Page throughput, `page_cycles * scan_width` | at most 4,096 | 256 x 16 = 4,096 | bench, workload run |
-| Setup and hold in func, capture and shift, slow and fast | clean | placed func -0.25 ns, capture met, shift met, ideal clocks; hold not repaired | placement, slow corner |
-| Static IR drop, workload | 1.6% per rail (2% at 1.25 x) | not measured | open |
-| Static IR drop, shift with random fill | 2% per rail at 1.25 x | not measured | open |
-| Standard-cell power between frames | at most 15% of full load | not measured | open |
-| Scan group balance | each within 5% of a quarter | chains not stitched | open |
-| Hold buffers | under 8% of cell area | no hold repair yet | open |
-| Core utilization at the start | 50% | 41.5% (44.1% placed) | floorplan, see `signoff/pending` |
-| Placed cells | about 30,000 (estimate) | 17,289 placed, 12,207 synthesized | placement |
-| Global route overflow | none | 0 | global-route trial |
+| Core utilization at the start | 50% | 41.5% (44.8% final, macros included) | floorplan, open |
+| Placed cells | about 30,000 (estimate) | 18,517 placed, 12,270 synthesized | layout |
+
+The SDC sets no clock-path slew limit, so the clock slew is judged only by
+the sign-off command's own limit (150 ps at typical), which passes.
 
 ## Closed and open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`), the RTL and its reference model and
-testbench, the constraints of the three modes, synthesis, the floorplan with
-the pad ring and macro blocks, the power grid, scan flop replacement,
-placement with setup sizing, and the checks that CI runs. The bench passes all
-twelve runs, catches 29 of 30 drawn mutants and 19 of 20 control mutants, and
-covers every RTL line and branch. The placed netlist is proved equal to the
-RTL.
+(`doc/design_review.rst`), the RTL, its reference model and testbench, the
+constraints of the three modes, synthesis, floorplan and pad ring, power grid
+with a strap from every core supply pad, scan replacement, groups and chains,
+placement, clock trees with the early SRAM clock, repair at both corners,
+routing, GDS with seal ring and fill, the hand-off views (`make handoff`), and
+the whole sign-off run. The bench passes all twelve runs and covers every RTL
+line and branch; its mutant runs catch 29 of 30 drawn mutants and 19 of 20 in
+control logic. The RTL froze at commit f84e218. Later RTL changes need a
+reason from a report, a review or a failing test.
 
-Open: scan group and chain stitching, clock trees with the early SRAM clock,
-hold repair, routing, the GDS with seal ring and fill, the decks, power and IR
-analysis, and the whole sign-off run. Items that fail stand in
-`signoff/pending`.
+Open, in `signoff/pending`: the starting utilization. The two macro blocks,
+784 um tall and one above the other with 150 um between their channel mouths,
+need a 1,799 um core, while 50% of the synthesized netlist and macros would be
+1,639 um. The logic came out at less than half the first estimate, and
+nothing was added to reach it.
+
+Known weaknesses: the equivalence checker cannot prove the scan groups'
+cloned clock gates, so it reads the netlist with the clones folded back and
+the clones are checked by structure and by the shift simulation only; one
+mutant survives (the SRAM wrapper's shift guard, which shows only with scan
+chains on the netlist and is covered by the shift simulation there); the own
+IR analysis reads 3 to 4 times the sign-off figure on the same layout, and
+both are kept.
 
 ## Use
 
     make check      # the checks of every landing (about 10 minutes)
-    make signoff    # the sign-off command on everything the flow builds
-    make place      # synthesis through placement; make help lists the stages
+    make signoff    # the whole flow to GDS, the own checks, then the sign-off command (about 40 minutes)
+    make help       # the stages
 
-`make check` runs the sign-off command's lock, design, bench and mutant
-checks, the flow through placement and a global-route trial (which stops on
-an unconstrained endpoint, a constraint that matches nothing, an illegal
-macro, an unconnected supply or route overflow), the equivalence of the placed
-netlist with the RTL, the early sign-off run on the placed layout, the
-floorplan and layer check, and the tests that show each own check failing on
-a bad input. `.ci/run` calls it.
+`make check` runs the sign-off command's lock, design, bench, mutant and
+coverage checks, the flow through placement and a global-route trial (which
+stops on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro, an unconnected supply or route overflow), the equivalence of
+the placed netlist with the RTL, the early sign-off run on the placed layout,
+the floorplan, layer and scan checks, and the tests that show each own check
+failing on a bad input. `.ci/run` calls it.
 
 The project needs the installed sign-off command `signoff`, which judges the
 design, and the synthesis, layout, simulation and equivalence tools described
