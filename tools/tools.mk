@@ -35,7 +35,7 @@ SRAM_LIB := $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08
 
 export TMPDIR := /tmp
 
-.PHONY: synth floorplan scan power place groute picture final-picture layout eqcheck early FORCE
+.PHONY: synth floorplan scan power place groute picture final-picture layout equivalence early tools-present FORCE
 
 # A failed step leaves no result behind, so the next call runs it again.
 .DELETE_ON_ERROR:
@@ -48,7 +48,7 @@ place: $(PLACE_DB) $(PLACE_TIMING)
 groute: $(GROUTE_DB)
 picture: $(PICTURE)
 layout: groute picture
-eqcheck: $(EQ_REPORT)
+equivalence: $(EQ_REPORT)
 
 early: $(PLACE_DB) $(PLACE_TIMING)
 	signoff run signoff/zsr_chip.toml --early $(LAYOUT_DIR)/3_place.def --out $(EARLY_DIR)
@@ -134,3 +134,8 @@ final-picture: $(LAYOUT_DIR)/final.png
 
 $(LAYOUT_DIR)/final.png: flow/picture.tcl $(LAYOUT_DIR)/final.def
 	ZSR_PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LAYOUT_DIR)/final_picture.log 2>&1
+
+# The installed tools that the flow and the checks call; CI cannot install them.
+INSTALLED_TOOLS := signoff gatesyn laypnr eqcheck poppy openroad klayout
+tools-present:
+	@for tool in $(INSTALLED_TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
