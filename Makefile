@@ -12,12 +12,12 @@ CORES ?= 8
 
 help:
 	@echo "make synth scan place groute picture   layout stages through a global-route trial"
-	@echo "make eqcheck early                     equivalence of the placed netlist, early sign-off"
+	@echo "make equivalence early                 equivalence of the placed netlist, early sign-off"
 	@echo "make check                             the checks that CI runs"
 	@echo "make signoff                           the full sign-off run on what the flow has built"
 
 # The checks of every landing. Each stops make on a failure.
-check: function place groute eqcheck early floorplan-check check-tests
+check: function place groute equivalence early floorplan-check check-tests
 	@echo "make check: function, layout through global route, equivalence, early sign-off, floorplan and check tests passed"
 
 function:

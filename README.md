@@ -68,7 +68,7 @@ both are kept.
 
 ## Use
 
-    make check      # the checks of every landing (about 10 minutes)
+    make check      # the checks of every landing (about 3 minutes on 8 cores)
     make signoff    # the whole flow to GDS, the own checks, then the sign-off command (about 40 minutes)
     make help       # the stages
 
