@@ -8,7 +8,7 @@ include tools/tools.mk
 SIGNOFF := signoff run signoff/zsr_chip.toml -D build=$(BUILD)
 CORES ?= 8
 
-.PHONY: help check function floorplan-check check-tests signoff final-checks
+.PHONY: help check function floorplan-check check-tests signoff final-checks ir-pictures
 
 help:
 	@echo "make synth scan place groute picture   layout stages through a global-route trial"
@@ -45,3 +45,8 @@ final-checks: power-check tm2-spacing handoff
 	CHECK_DEF=$(LAYOUT_DIR)/final.def CHECK_CHAINS=1 openroad -exit -no_init scripts/check_floorplan.tcl \
 	  > $(LAYOUT_DIR)/final_floorplan_check.log 2>&1 || (grep -E "^(FAIL|OPEN)" $(LAYOUT_DIR)/final_floorplan_check.log; exit 1)
 	@grep -E "^(FAIL|OPEN|SKIP)|floorplan check" $(LAYOUT_DIR)/final_floorplan_check.log
+
+# The VDD maps of both modes, for the run records
+ir-pictures: power-check
+	cp $(BUILD)/handoff/ir_func_VDD.png doc/images/ir_func_VDD.png
+	cp $(BUILD)/handoff/ir_shift_VDD.png doc/images/ir_shift_VDD.png

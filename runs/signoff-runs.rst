@@ -81,3 +81,14 @@ The own IR analysis reads several times the sign-off command's drop on the
 same layout (0.63% at 1.25 times against 0.096% at 1.0 times on VDD). The two
 feed the grid differently and the cause was not found; both pass with a wide
 margin, and the higher figure is the one the README gives for 1.25 times.
+
+.. figure:: ../doc/images/ir_func_VDD.png
+
+   VDD drop in func mode at 1.25 times the workload's power (``make ir-pictures``).
+
+.. figure:: ../doc/images/ir_shift_VDD.png
+
+   VDD drop in shift mode with random fill at 1.25 times its power.
+
+The worst drop in both modes is at the end of a Metal1 rail in an SRAM
+channel, fed by one TopMetal1 strap up to 57 um away.
