@@ -15,9 +15,11 @@ flops switch at once.
 *Routed layout (`make final-picture`): input pages north-west, output pages
 south-east, logic between the channel mouths, 71 pads with bond pads.*
 
-**Status: the sign-off command gives SIGNOFF PASS on the final layout, and every own check passes but one: the starting utilization of the floorplan (below).** The figures below come from the whole sign-off run
-and the project's own checks at commit febe48c (`make signoff`,
-recorded in `runs/signoff-runs.rst` and `runs/signoff.csv`).
+**Status: not signed off, with one item open.** The sign-off command gives
+SIGNOFF PASS on the final layout, and every own check passes but one, the
+starting utilization of the floorplan (below). The figures come from the
+whole sign-off run and the project's own checks at commit febe48c
+(`make signoff`, recorded in `runs/signoff-runs.rst` and `runs/signoff.csv`).
 
 ## Targets
 
