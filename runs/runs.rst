@@ -127,6 +127,10 @@ area is the standard cells of the layout, without pads, macros and fillers.
      - 0
      - 331,231
 
+A trial of a tighter floorplan for the utilization target is recorded in
+`Starting utilization <utilization.rst>`_ (48.3%, one overflowing edge, placed
+func WNS -0.94 ns, not kept).
+
 RTL freeze
 ----------
 
