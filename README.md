@@ -58,7 +58,9 @@ Open, in `signoff/pending`: the starting utilization. The two macro blocks,
 784 um tall and one above the other with 150 um between their channel mouths,
 need a 1,799 um core, while 50% of the synthesized netlist and macros would be
 1,639 um. The logic came out at less than half the first estimate, and
-nothing was added to reach it.
+nothing was added to reach it. A tighter floorplan reached 48.3% but
+overflowed at a channel mouth and lost 0.7 ns, so it was not kept
+(`runs/utilization.rst`).
 
 Known weaknesses: the equivalence checker cannot prove the scan groups'
 cloned clock gates, so it reads the netlist with the clones folded back and
