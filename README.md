@@ -19,7 +19,7 @@ south-east, logic between the channel mouths, 71 pads with bond pads.*
 SIGNOFF PASS on the final layout, and every own check passes but one, the
 starting utilization of the floorplan (below). The figures come from the
 whole sign-off run and the project's own checks at commit febe48c
-(`make signoff`, recorded in `runs/signoff-runs.rst` and `runs/signoff.csv`).
+(`make signoff`, run record "Whole sign-off runs", and `runs/signoff.csv`).
 
 ## Targets
 
@@ -59,8 +59,8 @@ Open, in `signoff/pending`: the starting utilization. The two macro blocks,
 need a 1,799 um core, while 50% of the synthesized netlist and macros would be
 1,639 um. The logic came out at less than half the first estimate, and
 nothing was added to reach it. A tighter floorplan reached 48.3% but
-overflowed at a channel mouth and lost 0.7 ns, so it was not kept
-(`runs/utilization.rst`).
+overflowed at a channel mouth and lost 0.7 ns, so it was not kept (run
+record "Starting utilization").
 
 Known weaknesses: the equivalence checker cannot prove the scan groups'
 cloned clock gates, so it reads the netlist with the clones folded back and
