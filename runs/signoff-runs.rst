@@ -92,3 +92,21 @@ margin, and the higher figure is the one the README gives for 1.25 times.
 
 The worst drop in both modes is at the end of a Metal1 rail in an SRAM
 channel, fed by one TopMetal1 strap up to 57 um away.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` on a fresh clone of commit b1a54ee, with an empty build folder,
+rebuilt every stage and gave the same verdict, with the figures within the
+recorded ones:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed
+   PASS  lvs          24 of 24 items passed, 825 s
+   PASS  drc          3 of 3 items passed, 1032 s
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS zsr_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check is not applicable there only because the clone has no locked
+limits beside it.
