@@ -96,7 +96,7 @@ channel, fed by one TopMetal1 strap up to 57 um away.
 Rebuild from a clean checkout
 -----------------------------
 
-``make signoff`` on a fresh clone of commit b1a54ee, with an empty build folder,
+``make signoff`` on a fresh clone of commit 49805ab, with an empty build folder,
 rebuilt every stage and gave the same verdict, with the figures within the
 recorded ones:
 
