@@ -86,3 +86,10 @@ load_ff = 10000.0
 figure = "page_cycles_times_width"
 value = "bench_page_cycles * bench_scan_width"
 max = 4096
+
+# outline: a square die around a core at 50% starting utilization. The sides
+# of the pad ring with 23 pads set about 2,460 um; a 50% core of about
+# 1,640 um fits inside that ring.
+[[goal]]
+figure = "die_area_um2"
+max = 6150000
