@@ -65,9 +65,18 @@ $(LAYOUT_DIR)/7_eco.stamp: flow/eco.tcl $(BACKEND_SCRIPTS) $(LAYOUT_DIR)/6_route
 $(LAYOUT_DIR)/7_1_eco.odb: $(LAYOUT_DIR)/7_eco.stamp $(ROUTE_DB) $(ROUTE_TIMING)
 	laypnr -exit flow/eco.tcl > $(LAYOUT_DIR)/7_1_eco.log 2>&1
 
+# A setup round in each test mode, with that mode's own constraints.
+$(LAYOUT_DIR)/7_1_capture.odb: flow/eco_test_mode.tcl $(BACKEND_SCRIPTS) $(SDC_FILES) $(LAYOUT_DIR)/7_1_eco.odb
+	ZSR_FROM=7_1_eco ZSR_TO=7_1_capture ZSR_MODE=capture \
+	  laypnr -exit flow/eco_test_mode.tcl > $(LAYOUT_DIR)/7_1_capture.log 2>&1
+
+$(LAYOUT_DIR)/7_1_shift.odb: flow/eco_test_mode.tcl $(BACKEND_SCRIPTS) $(SDC_FILES) $(LAYOUT_DIR)/7_1_capture.odb
+	ZSR_FROM=7_1_capture ZSR_TO=7_1_shift ZSR_MODE=shift \
+	  laypnr -exit flow/eco_test_mode.tcl > $(LAYOUT_DIR)/7_1_shift.log 2>&1
+
 # Then the data pads again on the extracted route, a corner at a time.
-$(LAYOUT_DIR)/7_2_eco.odb: flow/output_delay.tcl $(BACKEND_SCRIPTS) $(LAYOUT_DIR)/7_1_eco.odb
-	ZSR_FROM=7_1_eco ZSR_TO=7_2_eco ZSR_CORNER=slow ZSR_ROUTED=1 \
+$(LAYOUT_DIR)/7_2_eco.odb: flow/output_delay.tcl $(BACKEND_SCRIPTS) $(LAYOUT_DIR)/7_1_shift.odb
+	ZSR_FROM=7_1_shift ZSR_TO=7_2_eco ZSR_CORNER=slow ZSR_ROUTED=1 \
 	  laypnr -exit flow/output_delay.tcl > $(LAYOUT_DIR)/7_2_eco.log 2>&1
 
 $(ECO_DB): flow/output_delay.tcl $(BACKEND_SCRIPTS) $(LAYOUT_DIR)/7_2_eco.odb
