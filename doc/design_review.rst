@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by engineers who had no part
-in writing it. They worked concrete cases through it and reported only faults
-they could show. A second round of cases came in after the plan was fixed. The
+The plan was checked against the requirements case by case, by reading.
+Concrete cases were worked through it, and only faults that a case could show
+were kept. A second round of cases followed once the plan was fixed, and a
+third round came from the layout and sign-off results. The
 table keeps each fault, the fix, and the test or run that covers it. Bench runs
 are named by their plusargs (``test=dense``), and the assertions are in the RTL.
 Every test and run named here has run and passes: the bench runs and the RTL

@@ -268,18 +268,25 @@ the scanner stays at 16, the width nearest that figure. Scan replacement adds
 about 15 um2 a flop, and the tree and repair another 15 to 20%, so the placed
 cell area comes to about 0.3 mm2.
 
-At 50% utilization the core would be 1,639 um square. The two macro blocks are
-784.48 um tall, stand one above the other with logic between their channel
-mouths, and keep a 40 um strip to the core edge, so the core needs
-2 x (40 + 784.48) + 150 = 1,799 um. The floorplan takes the larger figure, and
-the starting utilization is therefore 41.5% and not 50%. The die adds the pad
-ring, 180 um pads, 70 um bond pads and a 50 um seal ring offset, and comes to
-2,525 um. The east side holds 23 pads of 80 um between two 180 um corners,
-2,200 um, well inside it.
+At 50% utilization the synthesized netlist (229,338 um2 of cells) and the
+twelve macros (1,118,166 um2) give a core of 1,641.7 um, which rounds up to
+1,644.3 um on the row grid (49.8%). The macro arrangement in Floorplan fits
+inside that core. The die is set by the pad ring, not by the core. The east
+side holds 23 pads of 80 um (1,840 um) between two 180 um corners, and each
+side of the ring sits 130 um inside the die edge (the 70 um bond pads and the
+60 um that the bond pad openings keep from the seal ring), so the ring needs
+1,840 + 2 x 180 + 2 x 130 = 2,460 um. The core with its 50 um clearance to the
+pads would need only 1,644 + 2 x (130 + 180 + 50) = 2,364 um, so the die is
+2,460.8 um square (6.06 mm2) with the core in its middle.
 
 A 90 um channel between two pin edges holds 187 vertical tracks on Metal2 and
-as many on Metal4 at 0.48 um. It carries two macros' 64 data inputs, 64 data
-outputs, 8 address bits and 4 control pins, about 280 nets.
+as many on Metal4 at 0.48 um. Each macro has 64 data inputs, 64 data
+outputs, 8 address bits and 4 control pins. The two macros of a pair share
+their write data, and the read data of both pages can be selected inside the
+channel, so 120 to 180 nets leave a channel at its mouth in the placed layout.
+Global routing keeps 40% of the Metal2 tracks and 85% of the Metal4 tracks for
+signals, about 235 tracks across a mouth. The bit-mask and BIST pins are tied
+by tie cells next to the pins, inside the channel.
 
 .. list-table:: SRAM clock advance
    :header-rows: 1
@@ -346,35 +353,53 @@ Floorplan
      - ``out_clk``, ``out_valid``, ``out_data[15:0]``, ``host_ready``
      - VDD, VSS, IOVDD, IOVSS
 
-That is 51 signal pads and 20 supply pads. The core is 1,799 um and the die
-2,525 um square, as derived in Sizes and margins.
+That is 51 signal pads and 20 supply pads. The core is 1,644.3 um and the die
+2,460.8 um square, as derived in Sizes and margins. The south side has its
+nine link pads at its west end and its supply pads east of them.
 
 Metal5 runs horizontally, and the macros block Metal1 to Metal4, so every
-channel must open straight onto the logic. The macros stand upright
-(118.78 um wide, 784.48 um tall) in face-to-face pairs with a 90 um vertical
-channel between their pin edges. The channel has 375 vertical tracks on Metal2
-and Metal4 at a 0.48 um pitch, for about 280 nets (two macros' data in and
-out, address and control) and holds the ``A_DOUT`` registers. Three pairs make
-a block of about 983 by 784 um. The input pages form a block in the north-west
-corner with channels opening south, and the output pages a block in the
-south-east corner with channels opening north. The rest of the core is an L
-that holds ``link_receiver`` and ``page_writer`` in the south-west near the link
-pads, ``scanner`` and ``compactor`` between the two channel mouths, and
-``run_length_coder`` in the east near the output pads. Strips of about 40 um
-between each block and the core edge carry pad wires that pass it. Macros keep
-a 20 um halo, with soft blockages at the channel mouths.
+channel must open straight onto the logic. Ten macros stand upright
+(118.78 um wide, 784.48 um tall) in five face-to-face pairs with a 90 um
+vertical channel between their pin edges. The pairs are 327.6 um wide and
+fill the north edge of the core (5 x 327.6 = 1,638 um), with every channel
+opening south onto a logic band about 740 um tall. The input pages take the
+three western pairs, near the link pads. The output pages take the two eastern
+pairs for their first two columns, and the third column of both pages lies
+along the south edge (784.48 um wide, 118.78 um tall, turned so that its pins
+face north into the band). The two lying macros are pushed east, 10 um apart,
+which leaves a 64 um lane at the west end of the south edge for the wires from
+the south link pads. ``link_receiver`` and ``page_writer`` sit in the west of
+the band, ``scanner`` and ``compactor`` under the mouths between the input and
+output pairs, and ``run_length_coder`` in the east near the output pads.
+
+Two other arrangements were weighed. The earlier one stacked an input block of
+three pairs in the north-west corner above an output block in the south-east,
+with the mouths facing each other, and needs a 1,799 um core (41.5%). Lying
+macros in face-to-face pairs along the north and south edges would open their
+channels toward the core's east and west edges, where there is no logic. The
+chosen arrangement is the only one that keeps every pin edge facing logic or a
+channel inside a 50% core.
+
+Macros keep a 20 um halo. A soft blockage 40 um deep in front of each mouth
+keeps the placer from crowding it with logic, since every wire of the pair
+passes there.
 
 Power grid
 ----------
 
-Standard cells take Metal1 rails. Each SRAM's supply pins are Metal4 bars
-across the upright macro, and a Metal5 strap runs along every one of them, in
-four groups that follow the bar pitch of the macro's two halves, so that every
-bar gets its vias. TopMetal1 straps run vertically and a TopMetal2 mesh
-horizontally, fed from a core ring. Each of the twelve core supply pads has
-its own TopMetal strap to the side of the ring that faces it. Where two
-TopMetal2 lines wider than 5 um run side by side for more than 50 um, they keep
-5 um apart. Signals route on Metal1 to Metal5.
+Standard cells take Metal1 rails. An upright SRAM has its supply pins as
+Metal4 bars lying across it, and a Metal5 strap runs along every one of them,
+in four groups that follow the bar pitch of the macro's two halves, so that
+every bar gets its vias. A lying SRAM has its bars upright, and six pairs of
+Metal5 straps run across it. TopMetal1 straps run vertically in VDD and VSS
+pairs at a 54.6 um pitch, a sixth of a pair's width, so that a strap pair runs
+down the middle of every channel and feeds its rails directly. A TopMetal2 mesh
+runs horizontally, fed from a core ring. Each of the twelve core supply pads
+has its own TopMetal strap to the side of the ring that faces it. Where two
+TopMetal2 lines wider than 5 um run side by side for more than 50 um, they
+keep 5 um apart. The via stacks from the rails up to TopMetal1 are four cuts
+wide, because a full 5 um stack blocks ten vertical tracks on each of Metal2
+to Metal5 where a strap crosses a channel. Signals route on Metal1 to Metal5.
 
 Static IR drop must stay within 2% per rail at 1.25 times the workload's power,
 which is 1.6% at the workload's own power. Shift with random fill, every unit

@@ -33,11 +33,13 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_side [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
 
-# The two macro blocks stand one above the other with logic between their channel mouths, which can
-# set the core instead.
+# The upright pairs along the north edge and the row of lying macros along the south edge can set
+# the core instead, if the netlist is small.
 set sram [[ord::get_db] findMaster $sram_master]
-set macro_height [expr {double([$sram getWidth]) / $dbu}]
-set core_side [expr {max($core_side, 2 * ($edge_strip + $macro_height) + $block_gap)}]
+set macro_length [expr {double([$sram getWidth]) / $dbu}]
+set macro_depth [expr {double([$sram getHeight]) / $dbu}]
+set pair_width [expr {2 * $macro_depth + $macro_channel}]
+set core_side [expr {max($core_side, $north_pairs * $pair_width, $macro_length + $macro_depth + $logic_band_least)}]
 set core_side [expr {ceil($core_side / $row_height) * $row_height}]
 puts [format "cells %.0f um2, macros %.0f um2, core side %.2f um" $cell_area $macro_area $core_side]
 
@@ -122,16 +124,15 @@ foreach port [$block getBTerms] {
   }
 }
 
-# macro blocks
-# Upright macros: R90 turns the pin edge east, MXR90 west, with the pins of both at the same height.
+# macros
+# Ten macros stand upright in five face-to-face pairs along the north edge, each channel opening south
+# onto the logic band. R90 turns the pin edge east, MXR90 west, with the pins of both at the same
+# height. The last two lie along the south edge, turned MX so that their pins face north.
 set core [$block getCoreArea]
 set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
-set macro_width [expr {double([$sram getHeight]) / $dbu}]
-set pair_width [expr {2 * $macro_width + $macro_channel}]
-set block_width [expr {3 * $pair_width}]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -142,61 +143,66 @@ foreach inst [$block getInsts] {
   dict set macros $bank $page $column $inst
 }
 
-proc snap {value grid} { expr {round($value / $grid) * $grid} }
+proc snap {value grid} { expr {floor($value / $grid + 1e-9) * $grid} }
 
-set block_x(input) [snap [expr {$core_x0 + $edge_strip}] $site_width]
-set block_y(input) [snap [expr {$core_y1 - $edge_strip - $macro_height}] $row_height]
-set block_x(output) [snap [expr {$core_x1 - $edge_strip - $block_width}] $site_width]
-set block_y(output) [snap [expr {$core_y0 + $edge_strip}] $row_height]
-
-set soft_mouths {}
-foreach bank {input output} {
-  set y $block_y($bank)
-  for {set column 0} {$column < 3} {incr column} {
-    set x [expr {$block_x($bank) + $column * $pair_width}]
-    set left [dict get $macros $bank 0 $column]
-    set right [dict get $macros $bank 1 $column]
-    place_macro -macro_name [$left getName] -location [list $x $y] -orientation R90
-    place_macro -macro_name [$right getName] -location [list [expr {$x + $macro_width + $macro_channel}] $y] -orientation MXR90
-    foreach inst [list $left $right] { $inst setPlacementStatus FIRM }
-
-    # halo
-    set box [list [expr {$x - $macro_halo}] [expr {$y - $macro_halo}] \
-      [expr {$x + $pair_width + $macro_halo}] [expr {$y + $macro_height + $macro_halo}]]
-    set box [list [expr {max([lindex $box 0], $core_x0)}] [expr {max([lindex $box 1], $core_y0)}] \
-      [expr {min([lindex $box 2], $core_x1)}] [expr {min([lindex $box 3], $core_y1)}]]
-    set channel_x0 [expr {$x + $macro_width + $macro_halo}]
-    set channel_x1 [expr {$x + $macro_width + $macro_channel - $macro_halo}]
-    foreach {x0 x1} [list [lindex $box 0] $channel_x0 $channel_x1 [lindex $box 2]] {
-      odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round([lindex $box 1] * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round([lindex $box 3] * $dbu)}]
-    }
-
-    # The placer crowds the channel mouths with logic, and global routing then overflows there.
-    if {$bank eq "input"} {
-      set mouth [list $channel_x0 [expr {$y - $channel_mouth_depth}] $channel_x1 $y]
-    } else {
-      set mouth [list $channel_x0 [expr {$y + $macro_height}] $channel_x1 [expr {$y + $macro_height + $channel_mouth_depth}]]
-    }
-    set blockage [odb::dbBlockage_create $block {*}[lmap value $mouth { expr {round($value * $dbu)} }]]
-    $blockage setSoft
-  }
+proc keep_out {box} {
+  global block dbu
+  odb::dbBlockage_create $block {*}[lmap value $box { expr {round($value * $dbu)} }]
 }
+
+# Input pages take the three western pairs, near the link pads. Output pages take the two eastern
+# pairs and the south row, near the coder and the output pads.
+set pairs {}
+foreach column {0 1 2} {
+  lappend pairs [list [dict get $macros input 0 $column] [dict get $macros input 1 $column]]
+}
+foreach column {0 1} {
+  lappend pairs [list [dict get $macros output 0 $column] [dict get $macros output 1 $column]]
+}
+
+set tier_x [snap [expr {$core_x0 + ($core_x1 - $core_x0 - [llength $pairs] * $pair_width) / 2}] 0.005]
+set tier_y [snap [expr {$core_y1 - $macro_length - $core_y0}] $row_height]
+set tier_y [expr {$core_y0 + $tier_y}]
+set channel_centers {}
+set mouths {}
+foreach pair $pairs {
+  lassign $pair left right
+  set x [expr {$tier_x + [llength $channel_centers] * $pair_width}]
+  place_macro -macro_name [$left getName] -location [list $x $tier_y] -orientation R90
+  place_macro -macro_name [$right getName] -location [list [expr {$x + $macro_depth + $macro_channel}] $tier_y] \
+    -orientation MXR90
+  foreach inst $pair { $inst setPlacementStatus FIRM }
+  lappend channel_centers [expr {$x + $macro_depth + $macro_channel / 2}]
+
+  # halos beside the pins
+  set channel_x0 [expr {$x + $macro_depth + $macro_halo}]
+  set channel_x1 [expr {$x + $macro_depth + $macro_channel - $macro_halo}]
+  set y0 [expr {$tier_y - $macro_halo}]
+  keep_out [list [expr {max($x - $macro_halo, $core_x0)}] $y0 $channel_x0 $core_y1]
+  keep_out [list $channel_x1 $y0 [expr {min($x + $pair_width + $macro_halo, $core_x1)}] $core_y1]
+
+  lappend mouths [list $channel_x0 [expr {$tier_y - $channel_mouth_depth}] $channel_x1 \
+    [expr {$tier_y + $channel_mouth_inside}]]
+}
+
+# The south row is pushed east, so that the lanes from the west end of the south edge pass it.
+# place_macro moves a macro by up to a track to align its pins, so each keeps a site clear of the edge.
+set row_x1 [snap [expr {$core_x1 - $macro_length - $site_width}] $site_width]
+set row_x [snap [expr {$row_x1 - $macro_length - $south_row_gap}] $site_width]
+foreach inst [list [dict get $macros output 0 2] [dict get $macros output 1 2]] x [list $row_x $row_x1] {
+  place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation MX
+  $inst setPlacementStatus FIRM
+}
+keep_out [list [expr {$row_x - $macro_halo}] $core_y0 $core_x1 [expr {$core_y0 + $macro_depth + $macro_halo}]]
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# the closed channel ends face the core edge strips
-foreach bank {input output} {
-  for {set column 0} {$column < 3} {incr column} {
-    set x [expr {$block_x($bank) + $column * $pair_width + $macro_width}]
-    if {$bank eq "input"} {
-      set end [list $x [expr {$block_y($bank) + $macro_height}] [expr {$x + $macro_channel}] $core_y1]
-    } else {
-      set end [list $x $core_y0 [expr {$x + $macro_channel}] $block_y($bank)]
-    }
-    odb::dbBlockage_create $block {*}[lmap value $end { expr {round($value * $dbu)} }]
-  }
+
+foreach mouth $mouths {
+  set blockage [keep_out $mouth]
+  $blockage setSoft
 }
+puts "channel centres [lmap x $channel_centers { format %.3f $x }]"
 
 check_macros
 

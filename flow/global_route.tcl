@@ -14,7 +14,7 @@ set_dont_use $dont_use
 set_opt_config -close_reachable 1
 
 # global route
-foreach {layer adjustment} $backend_route_adjustments {
+foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route_checked $layout_dir/5_groute_congestion.rpt

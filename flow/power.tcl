@@ -20,34 +20,57 @@ add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths $ring_width -
   -core_offsets $ring_core_offset -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
 # Beside each other for more than 50 um, TopMetal2 lines wider than 5 um need 5 um between them.
+
+# TopMetal1 straps in pairs, with a pair centred on every SRAM channel
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set core_x0 [[$block getCoreArea] xMin]
+set channel_centers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master && [$inst getOrient] eq "R90"} {
+    lappend channel_centers [expr {[[$inst getBBox] xMax] + round($macro_channel * $dbu / 2)}]
+  }
+}
+set pair_middle [expr {$top1_strap_width + $top1_strap_spacing / 2.0}]
+set top1_strap_offset [expr {fmod(double([lindex $channel_centers 0] - $core_x0) / $dbu - $pair_middle, $top1_strap_pitch)}]
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $top1_strap_width -spacing $top1_strap_spacing \
   -pitch $top1_strap_pitch -offset $top1_strap_offset -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $top2_strap_width -spacing $top2_strap_spacing \
   -pitch $top2_strap_pitch -offset $top2_strap_offset -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# A full-width via stack from each rail to TopMetal1 would block 5 um of vertical tracks on Metal2 to
+# Metal5, right where the SRAM channels carry the most wires, so the stacks are kept narrow.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
-# SRAM grid
+# SRAM grids
 # Turned upright, the macro has its Metal4 supply bars lying across it, VDD and VSS in turn. Each half
 # repeats them every 11.24 um, but the halves are 2.41 um out of step and four irregular pairs lie
 # between them, so each group of bars gets straps of its own, one on every bar.
-define_pdn_grid -macro -cells $sram_master -name sram_grid -voltage_domains CORE -halo $macro_halo
+define_pdn_grid -macro -cells $sram_master -orient {R90 MXR90} -name sram_upright_grid -voltage_domains CORE \
+  -halo $macro_halo
 foreach group $macro_strap_groups {
   lassign $group offset pitch spacing sets first
-  add_pdn_stripe -grid sram_grid -layer Metal5 -width $macro_strap_width -spacing $spacing -pitch $pitch \
+  add_pdn_stripe -grid sram_upright_grid -layer Metal5 -width $macro_strap_width -spacing $spacing -pitch $pitch \
     -offset $offset -number_of_straps $sets -starts_with $first
 }
-add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
-add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+add_pdn_connect -grid sram_upright_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_upright_grid -layers {Metal5 TopMetal1}
+
+# A lying macro has its bars upright, so Metal5 straps across it reach every bar. The two lie close
+# together, and a grid's halo would cut the other's straps short of its edge bars.
+define_pdn_grid -macro -cells $sram_master -orient {MX R0} -name sram_lying_grid -voltage_domains CORE \
+  -halo $lying_grid_halo
+add_pdn_stripe -grid sram_lying_grid -layer Metal5 -width $macro_strap_width -spacing $lying_strap_spacing \
+  -pitch $lying_strap_pitch -offset $lying_strap_offset
+add_pdn_connect -grid sram_lying_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_lying_grid -layers {Metal5 TopMetal1}
 
 pdngen
 
 # pad straps
 # pdngen joins the ring only to the pad ring's own supply bands, and only on the west and east sides.
 # Each core supply pad therefore gets a strap from its core-side pin straight to the ring side facing it.
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$tech getDbUnitsPerMicron]
 set die [$block getDieArea]
 set clearance [expr {round($pad_strap_spacing * $dbu)}]
 
@@ -237,6 +260,25 @@ foreach inst [$block getInsts] {
   puts [format "pad strap %s %s %s on %s, %.2f um wide" [$inst getName] $net_name $side $layer $width]
 }
 
+# a strap pair over every channel
+foreach center $channel_centers {
+  set found {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "TopMetal1"} continue
+        if {abs(([$shape xMin] + [$shape xMax]) / 2 - $center) < $macro_channel * $dbu / 2 - $macro_halo * $dbu} {
+          lappend found $net_name
+          break
+        }
+      }
+    }
+  }
+  if {[lsort -unique $found] ne {VDD VSS}} {
+    error [format "channel at x %.2f um has TopMetal1 straps of %s only" [expr {double($center) / $dbu}] $found]
+  }
+}
+
 # supply checks
 check_supplies
 check_power_grid -net VDD
@@ -275,6 +317,9 @@ foreach inst [$block getInsts] {
         }
         if {!$joined} {
           incr unjoined
+          puts [format "unjoined %s %s %.2f %.2f %.2f %.2f" [$inst getName] [[$iterm getMTerm] getName] \
+            [expr {double([$bar xMin]) / $dbu}] [expr {double([$bar yMin]) / $dbu}] \
+            [expr {double([$bar xMax]) / $dbu}] [expr {double([$bar yMax]) / $dbu}]]
         }
       }
     }

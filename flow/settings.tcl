@@ -36,17 +36,20 @@ set sealring_offset 60.0
 set bondpad_master bondpad_70x70
 set bondpad_size 70.0
 set pad_core_clearance 50.0
-set edge_strip 40.0
 set signal_port_layer Metal5
-set block_gap 150.0
-set macro_channel 90.0
+set north_pairs 5
+# A pair is then exactly six TopMetal1 strap pitches wide, so that every channel gets a strap pair.
+set macro_channel 90.04
+set south_row_gap 10.0
+set logic_band_least 500.0
 set macro_halo 20.0
 set channel_mouth_depth 40.0
+set channel_mouth_inside 0.0
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 # pads of each side in the order of increasing coordinate, by port or by supply pad name
 set pads_north {pad_iovdd_north pad_vdd_north_0 pad_vss_north_0 core_clk test_clk rst_n test_mode scan_en pad_vdd_north_1 pad_vss_north_1 pad_iovss_north}
 set pads_west {pad_iovss_west link_data[0] link_data[1] link_data[2] link_data[3] link_data[4] link_data[5] link_data[6] link_data[7] pad_vss_west_0 link_clk link_frame pad_vdd_west_0 link_data[8] link_data[9] link_data[10] link_data[11] link_data[12] link_data[13] link_data[14] link_data[15] pad_iovdd_west}
-set pads_south {link_hold pad_iovdd_south link_data[16] link_data[17] link_data[18] link_data[19] pad_vdd_south_0 pad_vss_south_0 link_data[20] link_data[21] link_data[22] link_data[23] pad_vdd_south_1 pad_vss_south_1 pad_iovss_south}
+set pads_south {link_hold link_data[16] link_data[17] link_data[18] link_data[19] link_data[20] link_data[21] link_data[22] link_data[23] pad_iovdd_south pad_vdd_south_0 pad_vss_south_0 pad_vdd_south_1 pad_vss_south_1 pad_iovss_south}
 set pads_east {pad_iovss_east pad_vss_east_0 host_ready out_data[0] out_data[1] out_data[2] out_data[3] out_data[4] out_data[5] out_data[6] out_data[7] out_clk out_valid out_data[8] out_data[9] out_data[10] out_data[11] out_data[12] out_data[13] out_data[14] out_data[15] pad_vdd_east_0 pad_iovdd_east}
 # Metal1 to Metal5 tracks on the cells' grid
 set track_pitch_x 0.48
@@ -54,6 +57,7 @@ set track_pitch_y 0.42
 
 # power
 set rail_width 0.44
+set rail_via_columns 4
 set macro_strap_width 2.0
 # Metal5 strap groups over an SRAM, each given as offset from the macro's lower edge, pitch, spacing,
 # number of sets and first net
@@ -63,10 +67,13 @@ set macro_strap_groups {
   {394.815 10.3 3.15 2 POWER}
   {424.755 11.24 3.62 32 GROUND}
 }
+set lying_strap_pitch 20.0
+set lying_strap_spacing 8.0
+set lying_strap_offset 4.0
+set lying_grid_halo 4.0
 set top1_strap_width 5.0
 set top1_strap_spacing 3.0
-set top1_strap_pitch 60.0
-set top1_strap_offset 20.0
+set top1_strap_pitch 54.6
 set top2_strap_width 8.0
 set top2_strap_spacing 5.0
 set top2_strap_pitch 60.0
@@ -79,14 +86,16 @@ set pad_strap_min_width 5.0
 set pad_strap_max_width 29.0
 
 # placement
-set place_density 0.60
+set place_density 0.45
 set place_setup_margin 0.05
 set dont_use {sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* sg13g2_lgcp* sg13g2_slgcp* sg13g2_sighold sg13g2_dfrbp_2}
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 
 # global route
-set route_adjustments {Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The trial after placement and the backend's global route keep the same room on each layer, so that
+# the trial judges the placement by the capacity that the route will have.
+set route_adjustments {Metal2 0.45 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set threads 8
 
 # corners of the clock tree and later stages
@@ -123,9 +132,6 @@ set output_delay_cell sg13g2_dlygate4sd3_1
 set output_trim_cell sg13g2_dlygate4sd1_1
 
 # route and finish
-# The tree, the repairs and the pad delays fill the SRAM channels further, where the placement's
-# adjustments left single gcell edges over, so the backend gives Metal2 and Metal3 more room.
-set backend_route_adjustments {Metal2 0.45 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set route_threads 8
 set rcx_rules $platform/rcx_patterns.rules
 set antenna_diode sg13g2_antennanp

@@ -80,27 +80,11 @@ set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
-set input_macros {}
-set output_macros {}
-foreach inst $macros {
-  set box [$inst getBBox]
-  set width [um [$box getDX]]
-  set height [um [$box getDY]]
-  set name [$inst getName]
-  report "upright" [expr {$height > $width}] [format "%s %.1f x %.1f um %s" $name $width $height [$inst getOrient]]
-  if {[string match *input_bank* $name]} {
-    lappend input_macros $inst
-  } elseif {[string match *output_bank* $name]} {
-    lappend output_macros $inst
-  } else {
-    report "macro_owner" 0 "$name belongs to neither bank"
-  }
-}
-
 # The side of a macro that carries its signal pins, in the placed orientation.
 proc pin_side {inst} {
   set box [$inst getBBox]
   set sum_x 0.0
+  set sum_y 0.0
   set count 0
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
@@ -108,60 +92,74 @@ proc pin_side {inst} {
     }
     set pin [$iterm getBBox]
     set sum_x [expr {$sum_x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$pin yMin] + [$pin yMax]) / 2.0}]
     incr count
   }
   if {$count == 0} {
     return none
   }
   set mean_x [expr {$sum_x / $count}]
-  if {$mean_x - [$box xMin] < [$box xMax] - $mean_x} {
-    return west
-  }
-  return east
+  set mean_y [expr {$sum_y / $count}]
+  set distances [list west [expr {$mean_x - [$box xMin]}] east [expr {[$box xMax] - $mean_x}] \
+    south [expr {$mean_y - [$box yMin]}] north [expr {[$box yMax] - $mean_y}]]
+  return [lindex [lsort -real -stride 2 -index 1 $distances] 0]
 }
 
-# face-to-face pairs with a channel
-proc check_pairs {label macros} {
-  set sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
-  if {[llength $sorted] != 6} {
-    report "${label}_pairs" 0 "[llength $sorted] macros, expected 6"
-    return
-  }
-  foreach {left right} $sorted {
-    set left_side [pin_side $left]
-    set right_side [pin_side $right]
-    set channel [um [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]
-    set facing [expr {$left_side eq "east" && $right_side eq "west"}]
-    report "${label}_face_to_face" $facing "[$left getName] pins $left_side, [$right getName] pins $right_side"
-    report "${label}_channel" [expr {$channel >= 89.0 && $channel <= 110.0}] [format "%.1f um between pin edges, planned 90" $channel]
+# Ten upright macros in five face-to-face pairs along the north edge, input pages on the three western
+# pairs, and two lying macros of the output pages along the south edge with their pins facing north.
+set upright {}
+set lying {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box getDY] > [$box getDX]} {
+    lappend upright $inst
+  } else {
+    lappend lying $inst
   }
 }
-check_pairs input $input_macros
-check_pairs output $output_macros
+report macro_tiers [expr {[llength $upright] == 10 && [llength $lying] == 2}] \
+  "[llength $upright] upright, [llength $lying] lying"
 
-# channel mouths: nothing of the other block in front of them
-proc block_box {macros} {
-  set x0 1e12
-  set y0 1e12
-  set x1 -1e12
-  set y1 -1e12
-  foreach inst $macros {
+set upright [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $upright]
+set pair_index 0
+set tier_bottom 1e12
+foreach {left right} $upright {
+  if {$right eq ""} break
+  set banks {}
+  foreach inst [list $left $right] {
     set box [$inst getBBox]
-    set x0 [expr {min($x0, [$box xMin])}]
-    set y0 [expr {min($y0, [$box yMin])}]
-    set x1 [expr {max($x1, [$box xMax])}]
-    set y1 [expr {max($y1, [$box yMax])}]
+    set tier_bottom [expr {min($tier_bottom, [um [$box yMin]])}]
+    report north_edge [expr {$core_y1 - [um [$box yMax]] <= 10.0}] \
+      [format "%s top %.1f um below the core edge" [$inst getName] [expr {$core_y1 - [um [$box yMax]]}]]
+    lappend banks [expr {[string match *input_bank* [$inst getName]] ? "input" : "output"}]
   }
-  return [list $x0 $y0 $x1 $y1]
+  set left_side [pin_side $left]
+  set right_side [pin_side $right]
+  set channel [um [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]
+  set label [expr {[lindex $banks 0] eq [lindex $banks 1] ? [lindex $banks 0] : "mixed"}]
+  report "${label}_face_to_face" [expr {$left_side eq "east" && $right_side eq "west"}] \
+    "pair $pair_index: [$left getName] pins $left_side, [$right getName] pins $right_side"
+  report "${label}_channel" [expr {$channel >= 80.0 && $channel <= 110.0}] \
+    [format "pair %d: %.1f um between pin edges, planned 90" $pair_index $channel]
+  set planned [expr {$pair_index < 3 ? "input" : "output"}]
+  report pair_bank [expr {$label eq $planned}] "pair $pair_index holds $label pages, planned $planned"
+  incr pair_index
 }
-lassign [block_box $input_macros] input_x0 input_y0 input_x1 input_y1
-lassign [block_box $output_macros] output_x0 output_y0 output_x1 output_y1
-# Each block sits in its corner, behind the 40 um strip that carries the pad wires.
-report input_block [expr {[um $input_x0] - $core_x0 <= 60.0 && $core_y1 - [um $input_y1] <= 60.0}] \
-  [format "input block from x %.1f to %.1f, top at %.1f, core %.1f to %.1f" [um $input_x0] [um $input_x1] [um $input_y1] $core_x0 $core_y1]
-report output_block [expr {$core_x1 - [um $output_x1] <= 60.0 && [um $output_y0] - $core_y0 <= 60.0}] \
-  [format "output block from x %.1f to %.1f, bottom at %.1f, core %.1f to %.1f" [um $output_x0] [um $output_x1] [um $output_y0] $core_x1 $core_y0]
-report channel_mouths [expr {$output_y1 < $input_y0}] [format "input block bottom %.1f um above output block top %.1f um" [um $input_y0] [um $output_y1]]
+
+set row_top 0.0
+set row_west 1e12
+foreach inst $lying {
+  set box [$inst getBBox]
+  set row_top [expr {max($row_top, [um [$box yMax]])}]
+  set row_west [expr {min($row_west, [um [$box xMin]])}]
+  report south_row [expr {[um [$box yMin]] - $core_y0 <= 10.0 && [string match *output_bank* [$inst getName]]}] \
+    [format "%s bottom %.1f um above the core edge" [$inst getName] [expr {[um [$box yMin]] - $core_y0}]]
+  report south_pins_north [expr {[pin_side $inst] eq "north"}] "[$inst getName] pins [pin_side $inst]"
+}
+# The lanes from the west end of the south edge pass west of the row.
+report south_lane [expr {$row_west - $core_x0 >= 50.0}] [format "%.1f um between the core's west edge and the south row" [expr {$row_west - $core_x0}]]
+report logic_band [expr {$tier_bottom - $row_top >= 500.0}] \
+  [format "channel mouths at %.1f um, %.1f um above the south row" $tier_bottom [expr {$tier_bottom - $row_top}]]
 
 # halos: no standard cell within 20 um of a macro
 set halo [expr {20.0 * $micron}]

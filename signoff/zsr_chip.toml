@@ -61,8 +61,8 @@ sdc = ["sdc/shift.sdc"]
 [power]
 workload = "test=workload"
 corner = "slow_1p08V_125C"
-sources.VDD = [["TopMetal1", 2192.92, 2074.0], ["TopMetal2", 600.0, 2193.16], ["TopMetal2", 1755.0, 2193.16], ["TopMetal2", 1138.0, 331.88], ["TopMetal2", 1882.0, 331.88], ["TopMetal1", 331.88, 1388.0]]
-sources.VSS = [["TopMetal1", 2175.92, 434.0], ["TopMetal2", 765.0, 2176.16], ["TopMetal2", 1920.0, 2176.16], ["TopMetal2", 1262.0, 348.88], ["TopMetal2", 2006.0, 348.88], ["TopMetal1", 348.88, 1130.0]]
+sources.VDD = [["TopMetal1", 2083.48, 2030.0], ["TopMetal2", 590.0, 2083.54], ["TopMetal2", 1710.0, 2083.54], ["TopMetal2", 1590.0, 377.24], ["TopMetal2", 1830.0, 377.24], ["TopMetal1", 377.48, 1349.0]]
+sources.VSS = [["TopMetal1", 2066.48, 430.0], ["TopMetal2", 750.0, 2066.54], ["TopMetal2", 1870.0, 2066.54], ["TopMetal2", 1710.0, 394.24], ["TopMetal2", 1950.0, 394.24], ["TopMetal1", 394.48, 1100.0]]
 
 # crossings
 [[crossing]]
