@@ -126,3 +126,41 @@ reason = "the layout flow swaps in the scan flops, clones the unit clock gates b
 what = "latch"
 names = ["u_core/scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the link clock root to the core clock root"
+
+# faults
+[[fault]]
+patch = "tests/faults/output_launch_phase.patch"
+fails = "slack:output_setup/func/slow_1p08V_125C"
+
+# The crossing faults need only the netlist, so their build synthesizes the patched RTL and writes it
+# as an unplaced DEF in place of the layout.
+[[fault]]
+patch = "tests/faults/synchronizer_one_stage.patch"
+build = "make synth && openroad -exit -no_init tests/faults/netlist_def.tcl"
+fails = "crossings:synchroniser/host_ready"
+
+[[fault]]
+patch = "tests/faults/fifo_raw_pointer.patch"
+build = "make synth && openroad -exit -no_init tests/faults/netlist_def.tcl"
+fails = "crossings:synchroniser/u_core/u_link_fifo/write_gray"
+
+[[fault]]
+patch = "tests/faults/divider_raw_reset.patch"
+build = "make synth && openroad -exit -no_init tests/faults/netlist_def.tcl"
+fails = "crossings:reset/rst_n"
+
+[[fault]]
+patch = "tests/faults/output_wrong_phase.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/crc_bit_dropped.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/compactor_partial_line.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/scanner_read_gap.patch"
+fails = "bench:run/test=workload"
