@@ -10,15 +10,24 @@ CHIP_GDS := $(GDS_DIR)/zsr_chip.gds
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func capture shift
-HANDOFF_VIEWS := $(HANDOFF_DIR)/zsr_chip.gds $(HANDOFF_DIR)/zsr_chip.v $(HANDOFF_DIR)/zsr_chip.lef \
-  $(HANDOFF_DIR)/zsr_chip.spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/zsr_chip_$(corner).lib) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/zsr_chip_$(mode).sdc)
+# The small views are kept in the repository's handoff/ folder, and sign-off compares them with a rebuild.
+HANDOFF_SMALL := zsr_chip.lef $(foreach corner,$(HANDOFF_CORNERS),zsr_chip_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),zsr_chip_$(mode).sdc) scan_chains.txt scan_chains.def \
+  $(foreach mode,func shift,$(foreach net,VDD VSS,ir_$(mode)_$(net).png ir_$(mode)_$(net).tsv))
+HANDOFF_VIEWS := $(HANDOFF_DIR)/zsr_chip.gds $(HANDOFF_DIR)/zsr_chip.v $(HANDOFF_DIR)/zsr_chip.spef \
+  $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SMALL))
+READBACK_DIR := $(HANDOFF_DIR)/readback
+SIGNOFF_FUNC_TIMING ?= $(BUILD)/signoff/zsr_chip/timing/func
 
-.PHONY: gds tm2-spacing tm2-spacing-test decks handoff
+.PHONY: gds tm2-spacing tm2-spacing-test decks handoff handoff-update handoff-readback handoff-readback-test
 
 gds: $(CHIP_GDS)
 tm2-spacing: $(GDS_DIR)/tm2_spacing.rpt
 handoff: $(HANDOFF_VIEWS)
+
+handoff-update: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SMALL))
+	@mkdir -p handoff
+	cp $^ handoff/
 
 # The final DEF comes with the final database.
 $(LAYOUT_DIR)/final.def: $(FINAL_DB)
@@ -78,3 +87,32 @@ $(HANDOFF_DIR)/zsr_chip_%.lib: flow/handoff.tcl $(SDC_FILES) $(FINAL_DB)
 $(HANDOFF_DIR)/zsr_chip_%.sdc: flow/handoff.tcl $(SDC_FILES) $(FINAL_DB)
 	@mkdir -p $(@D)
 	ZSR_VIEW=sdc_$* laypnr -exit flow/handoff.tcl > $(HANDOFF_DIR)/sdc_$*.log 2>&1
+
+# The scan checks trace their own description from the stage they check, this one the final layout.
+$(HANDOFF_DIR)/scan_chains.txt: flow/scan_chains.tcl flow/settings.tcl $(FINAL_DB)
+	@mkdir -p $(@D)
+	ZSR_CHAIN_DB=$(FINAL_DB) ZSR_HANDOFF=$(HANDOFF_DIR) laypnr -exit flow/scan_chains.tcl \
+	  > $(HANDOFF_DIR)/scan_chains.log 2>&1 || { tail -n 3 $(HANDOFF_DIR)/scan_chains.log; exit 1; }
+
+$(HANDOFF_DIR)/scan_chains.def: $(HANDOFF_DIR)/scan_chains.txt
+
+# Liberty read-back: the Liberty views as a black box on the board against the flat timing of the
+# final layout, one corner a session each, and against the layout's and the sign-off command's reports
+handoff-readback: scripts/port_readback.py $(foreach corner,$(HANDOFF_CORNERS),$(READBACK_DIR)/model_$(corner).tsv \
+  $(READBACK_DIR)/flat_$(corner).tsv $(LAYOUT_DIR)/final_timing_func_$(corner).rpt)
+	python3 scripts/port_readback.py $(READBACK_DIR) $(LAYOUT_DIR) $(SIGNOFF_FUNC_TIMING) $(HANDOFF_CORNERS) \
+	  > $(READBACK_DIR)/readback.txt; status=$$?; grep -E "^(PASS|FAIL)|^clock-to-output|^bound" $(READBACK_DIR)/readback.txt; exit $$status
+
+$(READBACK_DIR)/model_%.tsv: scripts/port_timing.tcl $(SDC_FILES) $(HANDOFF_DIR)/zsr_chip_%.lib $(HANDOFF_DIR)/zsr_chip.lef
+	@mkdir -p $(@D)
+	PORT_CORNER=$* PORT_MODEL=$(HANDOFF_DIR)/zsr_chip_$*.lib PORT_OUT=$@ openroad -exit -no_init scripts/port_timing.tcl \
+	  > $(@:.tsv=.log) 2>&1 || { tail -n 3 $(@:.tsv=.log); exit 1; }
+
+$(READBACK_DIR)/flat_%.tsv: scripts/port_timing.tcl $(SDC_FILES) $(FINAL_DB)
+	@mkdir -p $(@D)
+	PORT_CORNER=$* PORT_DB=$(FINAL_DB) PORT_OUT=$@ laypnr -exit scripts/port_timing.tcl \
+	  > $(@:.tsv=.log) 2>&1 || { tail -n 3 $(@:.tsv=.log); exit 1; }
+
+# The read-back must fail where the fast view carries the slow corner's figures.
+handoff-readback-test: $(foreach corner,$(HANDOFF_CORNERS),$(READBACK_DIR)/flat_$(corner).tsv) $(HANDOFF_DIR)/zsr_chip_slow.lib
+	tests/readback_test.sh $(BUILD) $(SIGNOFF_FUNC_TIMING)

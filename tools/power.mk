@@ -67,11 +67,15 @@ $(POWER_DIR)/sim/idle.tcl: $(POWER_DIR)/sim/files.f scripts/saif_activity.py
 	python3 scripts/saif_activity.py $(POWER_DIR)/sim/idle.saif $@ $$(( (end - start) / 1000 ))
 
 # static IR drop at 1.25 times each mode's power, fed at the twelve supply pads
-ir-maps: $(POWER_DIR)/func/ir.tsv $(POWER_DIR)/shift/ir.tsv scripts/ir_check.py scripts/ir_map.py
-	python3 scripts/ir_map.py $(POWER_DIR)/func $(POWER_DIR)/sources $(POWER_HANDOFF) func
-	python3 scripts/ir_map.py $(POWER_DIR)/shift $(POWER_DIR)/sources $(POWER_HANDOFF) shift
+ir_maps = $(foreach net,VDD VSS,$(POWER_HANDOFF)/ir_$(1)_$(net).png $(POWER_HANDOFF)/ir_$(1)_$(net).tsv)
+
+ir-maps: $(call ir_maps,func) $(call ir_maps,shift) scripts/ir_check.py
 	python3 scripts/ir_check.py func $(POWER_DIR)/func/ir.tsv shift $(POWER_DIR)/shift/ir.tsv \
 	  > $(POWER_HANDOFF)/ir_summary.txt; status=$$?; cat $(POWER_HANDOFF)/ir_summary.txt; exit $$status
+
+$(POWER_HANDOFF)/ir_%_VDD.png $(POWER_HANDOFF)/ir_%_VSS.png $(POWER_HANDOFF)/ir_%_VDD.tsv $(POWER_HANDOFF)/ir_%_VSS.tsv: \
+  $(POWER_DIR)/%/ir.tsv $(POWER_DIR)/sources/sources.tsv scripts/ir_map.py
+	python3 scripts/ir_map.py $(POWER_DIR)/$* $(POWER_DIR)/sources $(POWER_HANDOFF) $* $(POWER_DEF)
 
 $(POWER_DIR)/sources/sources.tsv: $(POWER_DEF) scripts/supply_sources.py
 	@mkdir -p $(@D)

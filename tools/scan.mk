@@ -1,8 +1,8 @@
-# Scan groups and chains: the hand-over description and the own scan checks
+# Scan groups and chains: their description and the own scan checks
 
-HANDOFF_DIR := $(BUILD)/handoff
-SCAN_DESCRIPTION := $(HANDOFF_DIR)/scan_chains.txt
 SCAN_CHECK_DIR ?= $(BUILD)/scan_check
+# The checks trace their own description, and the hand-off its own from the final layout.
+SCAN_DESCRIPTION = $(SCAN_CHECK_DIR)/scan_chains.txt
 # The description and the checks read the placed layout until a later stage names its own.
 SCAN_CHAIN_DB ?= $(PLACE_DB)
 SCAN_DEF ?= $(LAYOUT_DIR)/3_place.def
@@ -25,10 +25,10 @@ $(LAYOUT_DIR)/3_place.stamp: flow/scan_stitch.tcl
 scan-chains: $(SCAN_DESCRIPTION)
 
 $(SCAN_DESCRIPTION): flow/scan_chains.tcl flow/settings.tcl $(SCAN_CHAIN_DB)
-	@mkdir -p $(HANDOFF_DIR)
-	ZSR_CHAIN_DB=$(SCAN_CHAIN_DB) ZSR_HANDOFF=$(HANDOFF_DIR) laypnr -exit flow/scan_chains.tcl \
-	  > $(HANDOFF_DIR)/scan_chains.log 2>&1 || { tail -n 3 $(HANDOFF_DIR)/scan_chains.log; exit 1; }
-	@grep "^chain" $(HANDOFF_DIR)/scan_chains.log
+	@mkdir -p $(SCAN_CHECK_DIR)
+	ZSR_CHAIN_DB=$(SCAN_CHAIN_DB) ZSR_HANDOFF=$(SCAN_CHECK_DIR) laypnr -exit flow/scan_chains.tcl \
+	  > $(SCAN_CHECK_DIR)/scan_chains.log 2>&1 || { tail -n 3 $(SCAN_CHECK_DIR)/scan_chains.log; exit 1; }
+	@grep "^chain" $(SCAN_CHECK_DIR)/scan_chains.log
 
 scan-check: scan-groups scan-shift reset-check
 
