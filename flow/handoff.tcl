@@ -5,15 +5,32 @@ set_thread_count $backend_threads
 
 set view $::env(ZSR_VIEW)
 set handoff_dir $build_dir/handoff
+set final_db $layout_dir/final.odb
+
+# The writer's own stamp on the first line gives way to one that names this script, the view and
+# the database, so that the committed copies name their generator and nothing of the machine.
+proc stamp_view {file open close} {
+  set stream [open $file r]
+  set text [read $stream]
+  close $stream
+  if {[regexp {^\S+ generated-by: } $text]} {
+    set text [string range $text [expr {[string first \n $text] + 1}] end]
+  }
+  set stream [open $file w]
+  puts $stream [string trimright "$open $::top $::view view, written by flow/handoff.tcl from [file tail $::final_db] $close"]
+  puts -nonewline $stream $text
+  close $stream
+}
 
 switch -glob $view {
   lef {
-    read_db $layout_dir/final.odb
+    read_db $final_db
     write_abstract_lef -bloat_occupied_layers $handoff_dir/$top.lef
+    stamp_view $handoff_dir/$top.lef # {}
   }
 
   spef {
-    read_db $layout_dir/final.odb
+    read_db $final_db
     foreach lib $slow_libs { read_liberty $lib }
     set_extraction_rules_file $rcx_rules
     extract_parasitics
@@ -22,12 +39,13 @@ switch -glob $view {
 
   sdc_* {
     set mode [string range $view 4 end]
-    read_db $layout_dir/final.odb
+    read_db $final_db
     foreach lib $slow_libs { read_liberty $lib }
     set ::clock_tree_built 1
     read_constraints sdc/$mode.sdc
     set_propagated_clock [all_clocks]
     write_sdc $handoff_dir/${top}_$mode.sdc
+    stamp_view $handoff_dir/${top}_$mode.sdc # {}
   }
 
   lib_* {
@@ -35,7 +53,7 @@ switch -glob $view {
     set corner [string range $view 4 end]
     set libs [dict get [list slow $slow_libs typical $typical_libs fast $fast_libs] $corner]
     define_corners $corner
-    read_db $layout_dir/final.odb
+    read_db $final_db
     foreach lib $libs { read_liberty $lib }
     # The board's driver stays out of the model, or its delay would be in every input arc.
     rename set_driving_cell {}
@@ -47,6 +65,7 @@ switch -glob $view {
     set_extraction_rules_file $rcx_rules
     extract_parasitics -for_timing
     write_timing_model -corner $corner -library_name ${top}_$corner $handoff_dir/${top}_$corner.lib
+    stamp_view $handoff_dir/${top}_$corner.lib /* */
   }
 
   default {

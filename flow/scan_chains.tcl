@@ -125,7 +125,8 @@ if {[llength [lsort -unique [dict values $group_enables]]] != $group_count} {
 
 # text description
 set stream [open $out_dir/scan_chains.txt w]
-puts $stream "Scan chains of [$block getName], traced from $::env(ZSR_CHAIN_DB)"
+set header "written by flow/scan_chains.tcl from [file tail $::env(ZSR_CHAIN_DB)]"
+puts $stream "# Scan chains of [$block getName], $header"
 puts $stream ""
 puts $stream [format "%-6s %-6s %-14s %-13s %7s %8s" group chain scan_in scan_out length latches]
 foreach chain $chains {
@@ -158,6 +159,7 @@ close $stream
 
 # DEF scan chain section
 set stream [open $out_dir/scan_chains.def w]
+puts $stream "# Scan chains of [$block getName], $header"
 puts $stream "VERSION 5.8 ;"
 puts $stream "DESIGN [$block getName] ;"
 puts $stream "SCANCHAINS [llength $chains] ;"
