@@ -8,8 +8,19 @@ import zlib
 
 BIN_UM = 20.0
 PIXELS_PER_BIN = 4
-DIE_UM = 2525.04
 SUPPLY_V = 1.08
+GENERATOR = "scripts/ir_map.py"
+
+
+def die_size(def_file):
+    with open(def_file) as stream:
+        for line in stream:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                values = [float(word) for word in line.replace("(", " ").replace(")", " ").split()[1:-1]]
+                return max(values[2] - values[0], values[3] - values[1]) / units
+    raise SystemExit(f"{def_file} has no DIEAREA")
 
 
 def read_drops(voltage_file, net):
@@ -43,7 +54,7 @@ def colour(fraction):
     return stops[-1][1]
 
 
-def write_png(path, pixels):
+def write_png(path, pixels, text):
     height = len(pixels)
     width = len(pixels[0])
     raw = b"".join(b"\x00" + bytes(value for rgb in line for value in rgb) for line in pixels)
@@ -54,8 +65,9 @@ def write_png(path, pixels):
 
     header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
     with open(path, "wb") as stream:
-        stream.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9))
-                     + chunk(b"IEND", b""))
+        stream.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header)
+                     + b"".join(chunk(b"tEXt", key.encode() + b"\0" + value.encode()) for key, value in text)
+                     + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
 def picture(grid, scale_mv, sources):
@@ -89,9 +101,10 @@ def picture(grid, scale_mv, sources):
     return pixels
 
 
-def main(run_dir, sources_dir, handoff_dir, mode):
+def main(run_dir, sources_dir, handoff_dir, mode, def_file):
     os.makedirs(handoff_dir, exist_ok=True)
-    bins = int(DIE_UM / BIN_UM) + 1
+    bins = int(die_size(def_file) / BIN_UM) + 1
+    layout = os.path.basename(def_file)
     with open(os.path.join(run_dir, "ir.tsv")) as stream:
         summary = {row["net"]: row for row in csv.DictReader(stream, delimiter="\t")}
 
@@ -106,8 +119,8 @@ def main(run_dir, sources_dir, handoff_dir, mode):
 
         name = f"ir_{mode}_{net}"
         with open(os.path.join(handoff_dir, f"{name}.tsv"), "w") as table:
-            table.write(f"# {mode} mode, net {net}, static drop at {summary[net]['scale']} times the mode's "
-                        f"power, slow corner {SUPPLY_V} V\n")
+            table.write(f"# written by {GENERATOR} from {layout}: {mode} mode, net {net}, static drop at "
+                        f"{summary[net]['scale']} times the mode's power, slow corner {SUPPLY_V} V\n")
             table.write(f"# worst drop {worst_mv:.3f} mV ({100 * worst_mv / 1e3 / SUPPLY_V:.3f} %), "
                         f"worst pin in each {BIN_UM:.0f} um bin, in mV\n")
             table.write("x_um\ty_um\tdrop_mv\n")
@@ -116,9 +129,11 @@ def main(run_dir, sources_dir, handoff_dir, mode):
                     value = grid[row][column]
                     if value is not None:
                         table.write(f"{column * BIN_UM:.0f}\t{row * BIN_UM:.0f}\t{value * 1e3:.3f}\n")
-        write_png(os.path.join(handoff_dir, f"{name}.png"), picture(grid, scale_mv, sources))
+        title = f"static IR drop of {net} in {mode} mode from {layout}, 0 to {scale_mv:.3f} mV"
+        write_png(os.path.join(handoff_dir, f"{name}.png"), picture(grid, scale_mv, sources),
+                  [("Software", GENERATOR), ("Title", title)])
         print(f"{name}: worst {worst_mv:.3f} mV, colour bar 0 to {scale_mv:.3f} mV, black squares are the feed points")
     return 0
 
 
-sys.exit(main(*sys.argv[1:5]))
+sys.exit(main(*sys.argv[1:6]))
