@@ -126,3 +126,72 @@ reason = "the layout flow swaps in the scan flops, clones the unit clock gates b
 what = "latch"
 names = ["u_core/scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the link clock root to the core clock root"
+
+# hand-off views, rebuilt by make handoff and copied by make handoff-update
+[[rebuilt]]
+committed = "handoff/zsr_chip.lef"
+built = "$build/handoff/zsr_chip.lef"
+
+[[rebuilt]]
+committed = "handoff/zsr_chip_slow.lib"
+built = "$build/handoff/zsr_chip_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/zsr_chip_typical.lib"
+built = "$build/handoff/zsr_chip_typical.lib"
+
+[[rebuilt]]
+committed = "handoff/zsr_chip_fast.lib"
+built = "$build/handoff/zsr_chip_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/zsr_chip_func.sdc"
+built = "$build/handoff/zsr_chip_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/zsr_chip_capture.sdc"
+built = "$build/handoff/zsr_chip_capture.sdc"
+
+[[rebuilt]]
+committed = "handoff/zsr_chip_shift.sdc"
+built = "$build/handoff/zsr_chip_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/scan_chains.txt"
+built = "$build/handoff/scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/scan_chains.def"
+built = "$build/handoff/scan_chains.def"
+
+[[rebuilt]]
+committed = "handoff/ir_func_VDD.png"
+built = "$build/handoff/ir_func_VDD.png"
+
+[[rebuilt]]
+committed = "handoff/ir_func_VSS.png"
+built = "$build/handoff/ir_func_VSS.png"
+
+[[rebuilt]]
+committed = "handoff/ir_shift_VDD.png"
+built = "$build/handoff/ir_shift_VDD.png"
+
+[[rebuilt]]
+committed = "handoff/ir_shift_VSS.png"
+built = "$build/handoff/ir_shift_VSS.png"
+
+[[rebuilt]]
+committed = "handoff/ir_func_VDD.tsv"
+built = "$build/handoff/ir_func_VDD.tsv"
+
+[[rebuilt]]
+committed = "handoff/ir_func_VSS.tsv"
+built = "$build/handoff/ir_func_VSS.tsv"
+
+[[rebuilt]]
+committed = "handoff/ir_shift_VDD.tsv"
+built = "$build/handoff/ir_shift_VDD.tsv"
+
+[[rebuilt]]
+committed = "handoff/ir_shift_VSS.tsv"
+built = "$build/handoff/ir_shift_VSS.tsv"
