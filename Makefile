@@ -15,6 +15,8 @@ help:
 	@echo "make equivalence early                 equivalence of the placed netlist, early sign-off"
 	@echo "make check                             the checks that CI runs"
 	@echo "make signoff                           the full sign-off run on what the flow has built"
+	@echo "make handoff handoff-update            hand-off views of the final layout, small ones copied to handoff/"
+	@echo "make handoff-readback                  Liberty views against the flat timing, after make signoff"
 
 # The checks of every landing. Each stops make on a failure.
 check: function place groute equivalence early floorplan-check check-tests
@@ -33,10 +35,12 @@ check-tests: $(PLACE_DB) tm2-spacing-test
 
 # Every check of the sign-off command on the final layout and GDS, then the project's own checks of
 # the targets that the command does not measure. Each stops make on a failure that is not pending.
+# The Liberty read-back compares with the sign-off command's timing reports, so it comes last.
 signoff: finish gds
 	status=0; \
 	$(MAKE) final-checks || status=1; \
 	$(SIGNOFF) --out $(BUILD)/signoff/zsr_chip -j $(CORES) || status=1; \
+	$(MAKE) handoff-readback || status=1; \
 	exit $$status
 
 final-checks: power-check tm2-spacing handoff
