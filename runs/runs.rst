@@ -126,6 +126,15 @@ area is the standard cells of the layout, without pads, macros and fillers.
      - 0
      - 0
      - 331,231
+   * - `Hand-off views <handoff.rst>`_
+     - 17461e8
+     - hand-off views, rebuilt 17 of 17
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 A trial of a tighter floorplan for the utilization target is recorded in
 `Starting utilization <utilization.rst>`_ (48.3%, one overflowing edge, placed
