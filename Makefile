@@ -50,7 +50,6 @@ final-checks: power-check tm2-spacing handoff
 	  > $(LAYOUT_DIR)/final_floorplan_check.log 2>&1 || (grep -E "^(FAIL|OPEN)" $(LAYOUT_DIR)/final_floorplan_check.log; exit 1)
 	@grep -E "^(FAIL|OPEN|SKIP)|floorplan check" $(LAYOUT_DIR)/final_floorplan_check.log
 
-# The VDD maps of both modes, for the run records
+# The maps of both rails in both modes, for the README and the run records
 ir-pictures: power-check
-	cp $(BUILD)/handoff/ir_func_VDD.png doc/images/ir_func_VDD.png
-	cp $(BUILD)/handoff/ir_shift_VDD.png doc/images/ir_shift_VDD.png
+	for map in func_VDD func_VSS shift_VDD shift_VSS; do cp $(BUILD)/handoff/ir_$$map.png doc/images/ir_$$map.png; done

@@ -144,3 +144,53 @@ Second round
      - Settings are copied when the page's first counter leaves the link FIFO,
        after every earlier configuration word.
      - ``test=config``
+
+Third round
+-----------
+
+These cases came from the layout and the sign-off results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - Both floorplan attempts kept the two stacked macro blocks, which cannot
+       fit a 50% core: two 784 um blocks leave 70 um of a 1,639 um core for
+       both edge strips and the gap between the mouths.
+     - serious
+     - One tier of five upright pairs along the north edge with all mouths
+       opening south, and the output pages' third column lying along the
+       south edge (design plan, Floorplan). The core is 1,644.3 um, 49.8% at
+       the floorplan.
+     - The floorplan check in CI (utilization, macro tiers, pairs, pin sides,
+       lane and band) and the whole sign-off run, run record "Starting
+       utilization"
+   * - 16
+     - The review table said that the plan was reviewed by engineers who had
+       no part in writing it, which no record of the project supports.
+     - minor
+     - The introduction now says what was done: the plan was checked against
+       the requirements case by case, by reading.
+     - This page
+   * - 17
+     - The IR maps were committed for VDD only, and from an older layout.
+     - minor
+     - Both rails in both modes are built by ``make handoff`` from the final
+       layout and committed with the hand-off views, where the sign-off run
+       compares them with each rebuild.
+     - The rebuilt check of the whole sign-off run
+   * - 18
+     - The die arithmetic of the plan left out the bond pads and the seal-ring
+       offset, and claimed the 23 pads of the east side fit in 2,200 um.
+     - minor
+     - The plan derives the ring from 23 pads of 80 um, two 180 um corners and
+       130 um for the bond pads and the seal-ring offset on each side,
+       2,460 um, which sets the die (design plan, Sizes and margins).
+     - The ``die_area_um2`` goal of the sign-off run (6.06 mm2 against at most
+       6.15 mm2)
