@@ -1,11 +1,9 @@
-# Power by instance class and static IR drop of VDD and VSS at the slow corner, for one activity
+# Power by instance class and by instance at the slow corner, for one activity
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set def_file $::env(POWER_DEF)
 set mode $::env(POWER_MODE)
 set out_dir $::env(POWER_OUT)
-set scale [expr {[info exists ::env(POWER_SCALE)] ? $::env(POWER_SCALE) : 1.0}]
-set supply 1.08
 file mkdir $out_dir
 
 # layout and libraries
@@ -157,74 +155,11 @@ dict for {class watts} $classes {
   puts [format "power %s %.4f mW" $class [expr {$watts * 1e3}]]
 }
 
-if {![info exists ::env(POWER_SOURCES)]} {
-  exit 0
-}
-
-# static IR drop at the stated multiple of that power
+# load of the core rails for the IR analysis
+set table [open $out_dir/instance_power.tsv w]
+puts $table "instance\tpower_w"
 foreach {name total} $instance_power {
-  set_pdnsim_inst_power -inst $name -power [expr {$scale * $total}]
+  puts $table "$name\t$total"
 }
-foreach inst [[ord::get_db_block] getInsts] {
-  set type [[$inst getMaster] getType]
-  if {[string match PAD* $type] || [[$inst getMaster] getName] eq "bondpad_70x70"} {
-    set_pdnsim_inst_power -inst [$inst getName] -power 0.0
-  }
-}
-set_pdnsim_net_voltage -net VDD -voltage $supply
-set_pdnsim_net_voltage -net VSS -voltage 0.0
+close $table
 
-# feed points
-# Each net is fed at its pads' points as block pins on the ring, a square of the ring's width. The
-# bond pads' own pins sit beyond the pad cells and touch no wire of the grid, so they are removed.
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-set feeds {}
-set stream [open $::env(POWER_SOURCES)/sources.tsv]
-gets $stream
-while {[gets $stream line] >= 0} {
-  lassign [split $line \t] net pad side layer x y width
-  dict lappend feeds $net [list $layer $x $y $width]
-}
-close $stream
-foreach net {VDD VSS} {
-  set supply_net [$block findNet $net]
-  foreach port [$supply_net getBTerms] {
-    foreach pin [$port getBPins] {
-      odb::dbBPin_destroy $pin
-    }
-  }
-  set port [lindex [$supply_net getBTerms] 0]
-  if {$port eq ""} {
-    set port [odb::dbBTerm_create $supply_net ${net}_feed]
-  }
-  set pin [odb::dbBPin_create $port]
-  foreach feed [dict get $feeds $net] {
-    lassign $feed layer x y width
-    set half [expr {$width / 2.0}]
-    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] \
-      [expr {round(($x - $half) * $units)}] [expr {round(($y - $half) * $units)}] \
-      [expr {round(($x + $half) * $units)}] [expr {round(($y + $half) * $units)}]
-  }
-  $pin setPlacementStatus FIRM
-}
-
-set report [open $out_dir/ir.tsv w]
-puts $report "net\tscale\tworst_drop_mv\tworst_drop_pct"
-foreach net {VDD VSS} {
-  analyze_power_grid -net $net -voltage_file $out_dir/$net.voltage.csv
-  set worst 0.0
-  set stream [open $out_dir/$net.voltage.csv]
-  gets $stream
-  while {[gets $stream line] >= 0} {
-    set volts [lindex [split $line ,] end]
-    set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
-    if {$drop > $worst} {
-      set worst $drop
-    }
-  }
-  close $stream
-  puts $report [format "%s\t%.2f\t%.3f\t%.3f" $net $scale [expr {$worst * 1e3}] [expr {100.0 * $worst / $supply}]]
-  puts [format "ir %s %.3f mV %.3f %% at %.2f times the power" $net [expr {$worst * 1e3}] [expr {100.0 * $worst / $supply}] $scale]
-}
-close $report

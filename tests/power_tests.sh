@@ -33,6 +33,9 @@ expect_fail "feed points" "^FAIL VDD: the configuration has" "$work/stale_source
   --check "$work/stale_sources.toml"
 expect_fail "supply pads" "^FAIL found 11 core supply pads" "$work/lost_pad.log" \
   openroad -no_init -exit -python scripts/supply_sources.py "$work/lost_pad.def" "$work/sources_lost"
+expect_fail "IR load" "^FAIL instances not in the layout: 1 of 1 " "$work/ir_unknown.log" \
+  env POWER_DEF="$layout_def" POWER_OUT="$work/ir_unknown" POWER_SOURCES="$work/sources_stale" \
+  openroad -no_init -exit scripts/ir_analysis.tcl
 expect_fail "IR limit" "^FAIL shift VSS: 2.400 %" "$work/ir_over.log" \
   python3 scripts/ir_check.py func "$work/ir_unscaled.tsv" shift "$work/ir_over.tsv"
 expect_fail "IR power multiple" "^FAIL func VDD: 0.926 % .* at 1.00 times" "$work/ir_unscaled.log" \

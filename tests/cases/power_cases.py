@@ -1,4 +1,5 @@
-"""Broken inputs for the power checks: a stale feed point, a lost supply pad, and tables over the limits."""
+"""Broken inputs for the power checks: a stale feed point, a lost supply pad, a load on a missing cell, and
+tables over the limits."""
 
 import os
 import re
@@ -34,6 +35,11 @@ def main(config_file, def_file, out_dir):
         stream.write("net\tscale\tworst_drop_mv\tworst_drop_pct\nVDD\t1.25\t10.000\t0.926\nVSS\t1.25\t25.920\t2.400\n")
     with open(os.path.join(out_dir, "ir_unscaled.tsv"), "w") as stream:
         stream.write("net\tscale\tworst_drop_mv\tworst_drop_pct\nVDD\t1.00\t10.000\t0.926\nVSS\t1.00\t8.000\t0.741\n")
+
+    # a load on a cell that the layout lacks
+    os.makedirs(os.path.join(out_dir, "ir_unknown"), exist_ok=True)
+    with open(os.path.join(out_dir, "ir_unknown", "instance_power.tsv"), "w") as stream:
+        stream.write("instance\tpower_w\nu_core/u_scanner/no_such_cell\t1e-4\n")
 
     # standard cells at a fifth of full load between frames
     with open(os.path.join(out_dir, "idle_busy.tsv"), "w") as stream:
