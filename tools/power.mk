@@ -78,17 +78,27 @@ $(POWER_DIR)/sources/sources.tsv: $(POWER_DEF) scripts/supply_sources.py
 	$(OPENROAD_POWER) -python scripts/supply_sources.py $(POWER_DEF) $(@D) > $(@D)/sources.log 2>&1 \
 	  || { grep FAIL $(@D)/sources.log; exit 1; }
 
-$(POWER_DIR)/func/ir.tsv: $(POWER_DEF) $(POWER_DIR)/sim/workload.tcl $(POWER_DIR)/sources/sources.tsv scripts/power_analysis.tcl
-	POWER_DEF=$(POWER_DEF) POWER_MODE=func POWER_OUT=$(@D) POWER_ACTIVITY=$(POWER_DIR)/sim/workload.tcl \
-	  POWER_SCALE=1.25 POWER_SOURCES=$(POWER_DIR)/sources $(OPENROAD_POWER) scripts/power_analysis.tcl \
-	  > $(POWER_DIR)/func.log 2>&1 || { grep -E "^(FAIL|Error)" $(POWER_DIR)/func.log; exit 1; }
-	@grep -E "^(activity|power|ir) " $(POWER_DIR)/func.log
+# The grid is solved in a run of its own that reads no library, since the solver would add the timing
+# engine's cell power to the power by instance.
+IR_RUN = POWER_DEF=$(POWER_DEF) POWER_OUT=$(@D) POWER_SCALE=1.25 POWER_SOURCES=$(POWER_DIR)/sources \
+  $(OPENROAD_POWER) scripts/ir_analysis.tcl
 
-$(POWER_DIR)/shift/ir.tsv: $(POWER_DEF) $(POWER_DIR)/sources/sources.tsv scripts/power_analysis.tcl sdc/shift.sdc
-	POWER_DEF=$(POWER_DEF) POWER_MODE=shift POWER_OUT=$(@D) POWER_SCALE=1.25 POWER_SOURCES=$(POWER_DIR)/sources \
-	  $(OPENROAD_POWER) scripts/power_analysis.tcl > $(POWER_DIR)/shift.log 2>&1 \
-	  || { grep -E "^(FAIL|Error)" $(POWER_DIR)/shift.log; exit 1; }
-	@grep -E "^(shift|power|ir) " $(POWER_DIR)/shift.log
+$(POWER_DIR)/func/ir.tsv: $(POWER_DEF) $(POWER_DIR)/sim/workload.tcl $(POWER_DIR)/sources/sources.tsv \
+  scripts/power_analysis.tcl scripts/ir_analysis.tcl
+	POWER_DEF=$(POWER_DEF) POWER_MODE=func POWER_OUT=$(@D) POWER_ACTIVITY=$(POWER_DIR)/sim/workload.tcl \
+	  $(OPENROAD_POWER) scripts/power_analysis.tcl > $(POWER_DIR)/func.log 2>&1 \
+	  || { grep -E "^(FAIL|Error)" $(POWER_DIR)/func.log; exit 1; }
+	@grep -E "^(activity|power) " $(POWER_DIR)/func.log
+	$(IR_RUN) > $(POWER_DIR)/func_ir.log 2>&1 || { grep -E "^(FAIL|Error)" $(POWER_DIR)/func_ir.log; exit 1; }
+	@grep -E "^(load|ir) " $(POWER_DIR)/func_ir.log
+
+$(POWER_DIR)/shift/ir.tsv: $(POWER_DEF) $(POWER_DIR)/sources/sources.tsv scripts/power_analysis.tcl \
+  scripts/ir_analysis.tcl sdc/shift.sdc
+	POWER_DEF=$(POWER_DEF) POWER_MODE=shift POWER_OUT=$(@D) $(OPENROAD_POWER) scripts/power_analysis.tcl \
+	  > $(POWER_DIR)/shift.log 2>&1 || { grep -E "^(FAIL|Error)" $(POWER_DIR)/shift.log; exit 1; }
+	@grep -E "^(shift|power) " $(POWER_DIR)/shift.log
+	$(IR_RUN) > $(POWER_DIR)/shift_ir.log 2>&1 || { grep -E "^(FAIL|Error)" $(POWER_DIR)/shift_ir.log; exit 1; }
+	@grep -E "^(load|ir) " $(POWER_DIR)/shift_ir.log
 
 # standard-cell power between frames against full load
 idle-power: $(POWER_DIR)/idle/power.tsv $(POWER_DIR)/func/ir.tsv scripts/idle_ratio.py
