@@ -143,3 +143,30 @@ Second round
      - Settings are copied when the page's first counter leaves the link FIFO,
        after every earlier configuration word.
      - ``test=config``
+
+Layout
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - The own IR analysis reads about five times the sign-off command's drop
+       on the same layout, and the cause is not found. The shift target rests
+       on the own analysis alone.
+     - serious
+     - The grid was solved in the power run, where ``setRC.tcl`` had set the
+       layers' resistance from signal-wire fits (Metal1 ten times the kit's
+       figure) and the loaded libraries made the solver add each cell's own
+       power to the given load. The grid is now solved in a run of its own
+       without either, and under the sign-off's load it gives the sign-off's
+       drop at every node. Func VDD on the layout of febe48c went from 0.631%
+       to 0.076% at 1.25 times the power.
+     - Run record "Power grid", section "Own analysis against the sign-off"
+       (commit 120b351), ``make power-tests`` (load on a missing cell)

@@ -126,6 +126,15 @@ area is the standard cells of the layout, without pads, macros and fillers.
      - 0
      - 0
      - 331,231
+   * - `Power grid <power-grid.rst>`_, own IR analysis corrected
+     - 120b351
+     - IR on the final layout of febe48c
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 A trial of a tighter floorplan for the utilization target is recorded in
 `Starting utilization <utilization.rst>`_ (48.3%, one overflowing edge, placed

@@ -77,10 +77,11 @@ layout:
    reset check passed: link_hold 0, out_valid 0, out_clk 409 edges
    OPEN utilization            0.448 placed, allowed 0.49 to 0.62 (listed in signoff/pending)
 
-The own IR analysis reads several times the sign-off command's drop on the
-same layout (0.63% at 1.25 times against 0.096% at 1.0 times on VDD). The two
-feed the grid differently and the cause was not found; both pass with a wide
-margin, and the higher figure is the one the README gives for 1.25 times.
+The own IR analysis read several times the sign-off command's drop on the
+same layout (0.63% at 1.25 times against 0.096% at 1.0 times on VDD). The
+cause was later found in the own analysis, which now gives 0.076% on that
+layout (run record "Power grid", section "Own analysis against the
+sign-off"). The maps below are from the corrected analysis.
 
 .. figure:: ../doc/images/ir_func_VDD.png
 

@@ -19,16 +19,18 @@ south-east, logic between the channel mouths, 71 pads with bond pads.*
 SIGNOFF PASS on the final layout, and every own check passes but one, the
 starting utilization of the floorplan (below). The figures come from the
 whole sign-off run and the project's own checks at commit febe48c
-(`make signoff`, run record "Whole sign-off runs", and `runs/signoff.csv`).
+(`make signoff`, run record "Whole sign-off runs", and `runs/signoff.csv`),
+except the own IR rows, which were taken again on that layout after the own
+analysis was corrected (run record "Power grid").
 
 ## Targets
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Setup and hold, func, capture and shift, slow and fast, 5% OCV | clean | worst setup +0.172 ns, worst hold +0.110 ns, 63 of 63 slack items | sign-off `slack` |
-| Static IR drop, workload | 1.6% per rail at its power (2% at 1.25 x) | VDD 0.096%, VSS 0.075% (1.03 and 0.81 mV at 22.9 mW) | sign-off `ir` |
-| Static IR drop at 1.25 x power, func | 2% per rail | VDD 0.63%, VSS 0.15% | own, `make power-check` |
-| Static IR drop at 1.25 x power, shift with random fill | 2% per rail | VDD 0.54%, VSS 0.59% | own, `make power-check` |
+| Static IR drop, workload | 1.6% per rail at its power (2% at 1.25 x) | VDD 0.096%, VSS 0.075% (1.03 and 0.81 mV with 12.3 mW on the core rails) | sign-off `ir` |
+| Static IR drop at 1.25 x power, func | 2% per rail | VDD 0.076%, VSS 0.066% | own, `make power-check` at commit 120b351 on the layout of febe48c |
+| Static IR drop at 1.25 x power, shift with random fill | 2% per rail | VDD 0.072%, VSS 0.078% | own, `make power-check` at commit 120b351 on the layout of febe48c |
 | Standard-cell power between frames | at most 15% of full load | 12.2% (0.85 mW idle, 6.97 mW full load) | own, `make power-check` |
 | Scan group balance | each within 5% of a quarter | +0.3%, -0.4%, 0.0%, 0.0% (753, 748, 751, 751 of 3,003) | own, `make scan-check` |
 | Scan shift through every chain | all 16 chains | 16 chains of 187 to 189, groups in turn | own, final netlist |
@@ -67,8 +69,10 @@ cloned clock gates, so it reads the netlist with the clones folded back and
 the clones are checked by structure and by the shift simulation only; one
 mutant survives (the SRAM wrapper's shift guard, which shows only with scan
 chains on the netlist and is covered by the shift simulation there); the own
-IR analysis reads 3 to 4 times the sign-off figure on the same layout, and
-both are kept.
+IR analysis now gives the sign-off's drop at every node under the sign-off's
+load, but its own load puts less power on the clock buffers, so its figure at
+1.25 times (0.076%) is below the sign-off's at 1.0 times (0.096%). Both are
+kept.
 
 ## Use
 
