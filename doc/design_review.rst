@@ -194,3 +194,17 @@ These cases came from the layout and the sign-off results.
        2,460 um, which sets the die (design plan, Sizes and margins).
      - The ``die_area_um2`` goal of the sign-off run (6.06 mm2 against at most
        6.15 mm2)
+   * - 19
+     - The own IR analysis reads about five times the sign-off command's drop
+       on the same layout, and the cause is not found. The shift target rests
+       on the own analysis alone.
+     - serious
+     - The grid was solved in the power run, where ``setRC.tcl`` had set the
+       layers' resistance from signal-wire fits (Metal1 ten times the kit's
+       figure) and the loaded libraries made the solver add each cell's own
+       power to the given load. The grid is now solved in a run of its own
+       without either, and under the sign-off's load it gives the sign-off's
+       drop at every node. Func VDD on the layout of febe48c went from 0.631%
+       to 0.076% at 1.25 times the power.
+     - Run record "Power grid", section "Own analysis against the sign-off"
+       (commit 120b351), ``make power-tests`` (load on a missing cell)
