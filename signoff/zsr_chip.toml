@@ -126,3 +126,13 @@ reason = "the layout flow swaps in the scan flops, clones the unit clock gates b
 what = "latch"
 names = ["u_core/scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the link clock root to the core clock root"
+
+# shift guard bench
+# The chip bench again, with a watch bound into every SRAM macro that fails on A_MEN high in shift
+# or on a word changed by it. The watch reaches inside the design, which the chip bench must not,
+# so this bench stands apart and runs only in the mutant and coverage checks.
+[[extra_bench]]
+top = "zsr_chip_tb"
+files = ["tb/zsr_model_pkg.sv", "tb/zsr_chip_tb.sv", "tb/sram_shift_probe.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=scan_guard"]

@@ -1397,6 +1397,68 @@ module zsr_chip_tb;
     finish_run();
   endtask
 
+  // Data waits in all four pages while the chip shifts random data on every input the tester
+  // drives. The bench checks that the chip works again after the reset that follows, and the
+  // watch that the shift guard bench binds into each macro checks A_MEN and the contents.
+  task automatic run_scan_guard();
+    int next;
+    watchdog_us = 300.0;
+    bring_up();
+    send_config(THRESHOLD, 300);
+    send_config(FRAME_PAGES, 2);
+    send_config(OUTPUT_OPTIONS, 0);
+    set_host_ready(1'b0);
+
+    // Two pages go to the output pages, a third fills input page 0 and the fourth fills input
+    // page 1 until link_hold stops it.
+    // The macros make no access in shift and keep their last read word on A_DOUT. Without scan
+    // chains the scanner runs on in shift and takes that word again and again, so hits in the
+    // first page's last word make the compactor write lines into output page 0 once the coder
+    // has emptied it.
+    for (int page = 0; page < 4; page++) begin
+      fill_page(300, 8);
+      if (page == 0)
+        for (int address = 4080; address < 4096; address += 4)
+          counters[address] = hit_value(300);
+      pack_page();
+      send_words(0, 2048, page % 2 == 0, next, page == 3);
+    end
+    link_idle(400);
+    if (!hold_seen())
+      fail("link_hold low with every page holding data and the host stalled");
+    if (frame_check.words != 0)
+      fail($sformatf("%0d words sent while host_ready was low", frame_check.words));
+
+    // shift
+    enter_test_mode();
+    link_driver_on = 0;
+    for (int edge_count = 0; edge_count < 2048; edge_count++) begin
+      @(negedge test_clk);
+      scan_en = 1'b1;
+      link_data = rand32() & 32'hFFFFFF;
+      link_frame = rand32() & 1;
+      host_ready = rand32() & 1;
+      @(posedge test_clk);
+    end
+    @(negedge test_clk);
+    scan_en = 1'b0;
+    repeat (4)
+      @(posedge test_clk);
+    leave_test_mode();
+    link_driver_on = 1;
+    set_host_ready(1'b1);
+
+    assert_reset(100.0);
+    checks_on = 1;
+    monitor_on = 1;
+    recover_from_reset();
+    send_config(THRESHOLD, 300);
+    send_config(OUTPUT_OPTIONS, LONG_FORM);
+    fill_page(300, 30);
+    send_page(1);
+    finish_run();
+  endtask
+
   initial begin : main
     wait (settings_done);
     $display("run %s seed %0d core period %0.3f ns scan width %0d", test_name, seed, core_period,
@@ -1414,6 +1476,7 @@ module zsr_chip_tb;
       "chip_reset": run_chip_reset();
       "reset_sweep": run_reset_sweep();
       "test_mode": run_test_mode();
+      "scan_guard": run_scan_guard();
       default: begin
         fail($sformatf("unknown run %s", test_name));
         $display("BENCH FAIL unknown run");
