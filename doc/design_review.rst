@@ -7,9 +7,9 @@ they could show. A second round of cases came in after the plan was fixed. The
 table keeps each fault, the fix, and the test or run that covers it. Bench runs
 are named by their plusargs (``test=dense``), and the assertions are in the RTL.
 Every test and run named here has run and passes: the bench runs and the RTL
-assertions in the sign-off bench check, the shift simulation and the IR
-analyses in ``make signoff``, and the timing and route checks in the whole
-sign-off run recorded in the runs.
+assertions in the sign-off bench check, the shift guard bench in the sign-off
+mutant check, the shift simulation and the IR analyses in ``make signoff``, and
+the timing and route checks in the whole sign-off run recorded in the runs.
 
 First round
 -----------
@@ -143,3 +143,29 @@ Second round
      - Settings are copied when the page's first counter leaves the link FIFO,
        after every earlier configuration word.
      - ``test=config``
+
+Verification
+------------
+
+One finding came from the sign-off mutant check rather than from a review
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - One mutant survives (the SRAM wrapper's shift guard). With
+       ``test_mode && scan_en`` stuck at 0 in one wrapper, its macro is
+       accessed in shift, yet every run passes, because no run shifts while a
+       page is being read or written.
+     - minor
+     - No RTL change. A run shifts random data with data in all four pages
+       and frames waiting, and a watch bound into every macro fails on
+       ``A_MEN`` high at a shift edge or on any word that the shift changed.
+     - ``test=scan_guard`` in the shift guard bench

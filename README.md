@@ -50,9 +50,12 @@ with a strap from every core supply pad, scan replacement, groups and chains,
 placement, clock trees with the early SRAM clock, repair at both corners,
 routing, GDS with seal ring and fill, the hand-off views (`make handoff`), and
 the whole sign-off run. The bench passes all twelve runs and covers every RTL
-line and branch; its mutant runs catch 29 of 30 drawn mutants and 19 of 20 in
-control logic. The RTL froze at commit f84e218. Later RTL changes need a
-reason from a report, a review or a failing test.
+line and branch, and its mutant runs catch 29 of 30 drawn mutants and 19 of 20
+in control logic. Together with the shift guard bench, which watches every
+SRAM macro through a random shift, they catch 30 of 30 and 19 of 20 (sign-off
+lock, design, bench, mutant and coverage checks at commit 8aed9d2). The RTL
+froze at commit f84e218. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 Open, in `signoff/pending`: the starting utilization. The two macro blocks,
 784 um tall and one above the other with 150 um between their channel mouths,
@@ -62,13 +65,13 @@ nothing was added to reach it. A tighter floorplan reached 48.3% but
 overflowed at a channel mouth and lost 0.7 ns, so it was not kept (run
 record "Starting utilization").
 
-Known weaknesses: the equivalence checker cannot prove the scan groups'
-cloned clock gates, so it reads the netlist with the clones folded back and
-the clones are checked by structure and by the shift simulation only; one
-mutant survives (the SRAM wrapper's shift guard, which shows only with scan
-chains on the netlist and is covered by the shift simulation there); the own
-IR analysis reads 3 to 4 times the sign-off figure on the same layout, and
-both are kept.
+Known weaknesses: the equivalence checker cannot prove the scan groups' cloned
+clock gates, so it reads the netlist with the clones folded back and the
+clones are checked by structure and by the shift simulation only; the mutant
+of the SRAM wrapper's shift guard is caught only by the shift guard bench,
+which reaches inside the design and so counts in the mutant check but not at a
+release; the own IR analysis reads 3 to 4 times the sign-off figure on the
+same layout, and both are kept.
 
 ## Use
 
@@ -94,7 +97,7 @@ scripts' platform files in `$FLOW_HOME`. Builds go to `build/`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of `zsr_chip`, one module per file |
-| `tb/` | reference model and self-checking chip testbench |
+| `tb/` | reference model, self-checking chip testbench, SRAM shift watch |
 | `sdc/` | constraints by mode: `func`, `capture`, `shift`, and `flow` for the layout |
 | `flow/` | layout stages and their settings |
 | `tools/` | synthesis script, tool command lines, tool versions |
