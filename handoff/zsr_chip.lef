@@ -9,7 +9,7 @@ END UNITS
 MACRO zsr_chip
   FOREIGN zsr_chip 0 0 ;
   CLASS BLOCK ;
-  SIZE 2525.04 BY 2525.04 ;
+  SIZE 2460.78 BY 2460.78 ;
   PIN core_clk
     DIRECTION INPUT ;
     USE SIGNAL ;
@@ -21,7 +21,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  895 2395 965 2465 ;
+        RECT  875 2330 945 2400 ;
     END
   END core_clk
   PIN host_ready
@@ -35,7 +35,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2395 481 2465 551 ;
+        RECT  2330 475 2400 545 ;
     END
   END host_ready
   PIN link_clk
@@ -49,7 +49,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 1181 130 1251 ;
+        RECT  60 1148 130 1218 ;
     END
   END link_clk
   PIN link_data[0]
@@ -63,7 +63,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 407 130 477 ;
+        RECT  60 401 130 471 ;
     END
   END link_data[0]
   PIN link_data[10]
@@ -77,7 +77,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 1611 130 1681 ;
+        RECT  60 1563 130 1633 ;
     END
   END link_data[10]
   PIN link_data[11]
@@ -91,7 +91,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 1697 130 1767 ;
+        RECT  60 1646 130 1716 ;
     END
   END link_data[11]
   PIN link_data[12]
@@ -105,7 +105,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 1783 130 1853 ;
+        RECT  60 1729 130 1799 ;
     END
   END link_data[12]
   PIN link_data[13]
@@ -119,7 +119,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 1869 130 1939 ;
+        RECT  60 1812 130 1882 ;
     END
   END link_data[13]
   PIN link_data[14]
@@ -133,7 +133,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 1955 130 2025 ;
+        RECT  60 1895 130 1965 ;
     END
   END link_data[14]
   PIN link_data[15]
@@ -147,7 +147,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 2041 130 2111 ;
+        RECT  60 1978 130 2048 ;
     END
   END link_data[15]
   PIN link_data[16]
@@ -161,7 +161,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  607 60 677 130 ;
+        RECT  475 60 545 130 ;
     END
   END link_data[16]
   PIN link_data[17]
@@ -175,7 +175,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  731 60 801 130 ;
+        RECT  595 60 665 130 ;
     END
   END link_data[17]
   PIN link_data[18]
@@ -189,7 +189,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  855 60 925 130 ;
+        RECT  715 60 785 130 ;
     END
   END link_data[18]
   PIN link_data[19]
@@ -203,7 +203,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  979 60 1049 130 ;
+        RECT  835 60 905 130 ;
     END
   END link_data[19]
   PIN link_data[1]
@@ -217,7 +217,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 493 130 563 ;
+        RECT  60 484 130 554 ;
     END
   END link_data[1]
   PIN link_data[20]
@@ -231,7 +231,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  1351 60 1421 130 ;
+        RECT  955 60 1025 130 ;
     END
   END link_data[20]
   PIN link_data[21]
@@ -245,7 +245,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  1475 60 1545 130 ;
+        RECT  1075 60 1145 130 ;
     END
   END link_data[21]
   PIN link_data[22]
@@ -259,7 +259,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  1599 60 1669 130 ;
+        RECT  1195 60 1265 130 ;
     END
   END link_data[22]
   PIN link_data[23]
@@ -273,7 +273,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  1723 60 1793 130 ;
+        RECT  1315 60 1385 130 ;
     END
   END link_data[23]
   PIN link_data[2]
@@ -287,7 +287,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 579 130 649 ;
+        RECT  60 567 130 637 ;
     END
   END link_data[2]
   PIN link_data[3]
@@ -301,7 +301,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 665 130 735 ;
+        RECT  60 650 130 720 ;
     END
   END link_data[3]
   PIN link_data[4]
@@ -315,7 +315,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 751 130 821 ;
+        RECT  60 733 130 803 ;
     END
   END link_data[4]
   PIN link_data[5]
@@ -329,7 +329,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 837 130 907 ;
+        RECT  60 816 130 886 ;
     END
   END link_data[5]
   PIN link_data[6]
@@ -343,7 +343,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 923 130 993 ;
+        RECT  60 899 130 969 ;
     END
   END link_data[6]
   PIN link_data[7]
@@ -357,7 +357,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 1009 130 1079 ;
+        RECT  60 982 130 1052 ;
     END
   END link_data[7]
   PIN link_data[8]
@@ -371,7 +371,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 1439 130 1509 ;
+        RECT  60 1397 130 1467 ;
     END
   END link_data[8]
   PIN link_data[9]
@@ -385,7 +385,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 1525 130 1595 ;
+        RECT  60 1480 130 1550 ;
     END
   END link_data[9]
   PIN link_frame
@@ -399,7 +399,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 1267 130 1337 ;
+        RECT  60 1231 130 1301 ;
     END
   END link_frame
   PIN link_hold
@@ -413,7 +413,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  359 60 429 130 ;
+        RECT  355 60 425 130 ;
     END
   END link_hold
   PIN out_clk
@@ -427,7 +427,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2395 1219 2465 1289 ;
+        RECT  2330 1195 2400 1265 ;
     END
   END out_clk
   PIN out_data[0]
@@ -441,7 +441,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2395 563 2465 633 ;
+        RECT  2330 555 2400 625 ;
     END
   END out_data[0]
   PIN out_data[10]
@@ -455,7 +455,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2395 1547 2465 1617 ;
+        RECT  2330 1515 2400 1585 ;
     END
   END out_data[10]
   PIN out_data[11]
@@ -469,7 +469,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2395 1629 2465 1699 ;
+        RECT  2330 1595 2400 1665 ;
     END
   END out_data[11]
   PIN out_data[12]
@@ -483,7 +483,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2395 1711 2465 1781 ;
+        RECT  2330 1675 2400 1745 ;
     END
   END out_data[12]
   PIN out_data[13]
@@ -497,7 +497,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2395 1793 2465 1863 ;
+        RECT  2330 1755 2400 1825 ;
     END
   END out_data[13]
   PIN out_data[14]
@@ -511,7 +511,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2395 1875 2465 1945 ;
+        RECT  2330 1835 2400 1905 ;
     END
   END out_data[14]
   PIN out_data[15]
@@ -525,7 +525,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2395 1957 2465 2027 ;
+        RECT  2330 1915 2400 1985 ;
     END
   END out_data[15]
   PIN out_data[1]
@@ -539,7 +539,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2395 645 2465 715 ;
+        RECT  2330 635 2400 705 ;
     END
   END out_data[1]
   PIN out_data[2]
@@ -553,7 +553,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2395 727 2465 797 ;
+        RECT  2330 715 2400 785 ;
     END
   END out_data[2]
   PIN out_data[3]
@@ -567,7 +567,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2395 809 2465 879 ;
+        RECT  2330 795 2400 865 ;
     END
   END out_data[3]
   PIN out_data[4]
@@ -581,7 +581,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2395 891 2465 961 ;
+        RECT  2330 875 2400 945 ;
     END
   END out_data[4]
   PIN out_data[5]
@@ -595,7 +595,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2395 973 2465 1043 ;
+        RECT  2330 955 2400 1025 ;
     END
   END out_data[5]
   PIN out_data[6]
@@ -609,7 +609,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2395 1055 2465 1125 ;
+        RECT  2330 1035 2400 1105 ;
     END
   END out_data[6]
   PIN out_data[7]
@@ -623,7 +623,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2395 1137 2465 1207 ;
+        RECT  2330 1115 2400 1185 ;
     END
   END out_data[7]
   PIN out_data[8]
@@ -637,7 +637,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2395 1383 2465 1453 ;
+        RECT  2330 1355 2400 1425 ;
     END
   END out_data[8]
   PIN out_data[9]
@@ -651,7 +651,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2395 1465 2465 1535 ;
+        RECT  2330 1435 2400 1505 ;
     END
   END out_data[9]
   PIN out_valid
@@ -665,7 +665,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2395 1301 2465 1371 ;
+        RECT  2330 1275 2400 1345 ;
     END
   END out_valid
   PIN rst_n
@@ -679,7 +679,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  1225 2395 1295 2465 ;
+        RECT  1195 2330 1265 2400 ;
     END
   END rst_n
   PIN scan_en
@@ -693,7 +693,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  1555 2395 1625 2465 ;
+        RECT  1515 2330 1585 2400 ;
     END
   END scan_en
   PIN test_clk
@@ -707,7 +707,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  1060 2395 1130 2465 ;
+        RECT  1035 2330 1105 2400 ;
     END
   END test_clk
   PIN test_mode
@@ -721,7 +721,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  1390 2395 1460 2465 ;
+        RECT  1355 2330 1425 2400 ;
     END
   END test_mode
   PIN IOVDD
@@ -729,19 +729,19 @@ MACRO zsr_chip
     USE POWER ;
     PORT
       LAYER TopMetal2 ;
-        RECT  60 2127 130 2197 ;
+        RECT  60 2061 130 2131 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  483 60 553 130 ;
+        RECT  1435 60 1505 130 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  400 2395 470 2465 ;
+        RECT  395 2330 465 2400 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  2395 2121 2465 2191 ;
+        RECT  2330 2075 2400 2145 ;
     END
   END IOVDD
   PIN IOVSS
@@ -749,19 +749,19 @@ MACRO zsr_chip
     USE GROUND ;
     PORT
       LAYER TopMetal2 ;
-        RECT  60 321 130 391 ;
+        RECT  60 318 130 388 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  2095 60 2165 130 ;
+        RECT  2035 60 2105 130 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  2050 2395 2120 2465 ;
+        RECT  1995 2330 2065 2400 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  2395 317 2465 387 ;
+        RECT  2330 315 2400 385 ;
     END
   END IOVSS
   PIN VDD
@@ -769,27 +769,27 @@ MACRO zsr_chip
     USE POWER ;
     PORT
       LAYER TopMetal2 ;
-        RECT  60 1353 130 1423 ;
+        RECT  60 1314 130 1384 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  1847 60 1917 130 ;
+        RECT  1795 60 1865 130 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  1103 60 1173 130 ;
+        RECT  1555 60 1625 130 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  1720 2395 1790 2465 ;
+        RECT  1675 2330 1745 2400 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  565 2395 635 2465 ;
+        RECT  555 2330 625 2400 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  2395 2039 2465 2109 ;
+        RECT  2330 1995 2400 2065 ;
     END
   END VDD
   PIN VSS
@@ -797,44 +797,44 @@ MACRO zsr_chip
     USE GROUND ;
     PORT
       LAYER TopMetal2 ;
-        RECT  60 1095 130 1165 ;
+        RECT  60 1065 130 1135 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  1971 60 2041 130 ;
+        RECT  1915 60 1985 130 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  1227 60 1297 130 ;
+        RECT  1675 60 1745 130 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  1885 2395 1955 2465 ;
+        RECT  1835 2330 1905 2400 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  730 2395 800 2465 ;
+        RECT  715 2330 785 2400 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  2395 399 2465 469 ;
+        RECT  2330 395 2400 465 ;
     END
   END VSS
   OBS
     LAYER Metal1 ;
-     RECT  0 0 2525.04 2525.04 ;
+     RECT  0 0 2460.78 2460.78 ;
     LAYER Metal2 ;
-     RECT  0 0 2525.04 2525.04 ;
+     RECT  0 0 2460.78 2460.78 ;
     LAYER Metal3 ;
-     RECT  0 0 2525.04 2525.04 ;
+     RECT  0 0 2460.78 2460.78 ;
     LAYER Metal4 ;
-     RECT  0 0 2525.04 2525.04 ;
+     RECT  0 0 2460.78 2460.78 ;
     LAYER Metal5 ;
-     RECT  60 60 2465 2465 ;
+     RECT  60 60 2400 2400 ;
     LAYER TopMetal1 ;
-     RECT  0 0 2525.04 2525.04 ;
+     RECT  0 0 2460.78 2460.78 ;
     LAYER TopMetal2 ;
-     RECT  0 0 2525.04 2525.04 ;
+     RECT  0 0 2460.78 2460.78 ;
   END
 END zsr_chip
 END LIBRARY
