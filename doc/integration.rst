@@ -1,9 +1,19 @@
 Integration notes
 =================
 
-``zsr_chip`` is a complete pad-ring chip. This page lists what the board, the
-front-end and the host must provide, and what the hand-off views contain. The
-behaviour at the pins is specified in the interface specification.
+``zsr_chip`` is a complete chip in IHP SG13G2, a 2,460.8 um square die with
+71 pad cells, a 70 um bond pad outside each, a seal ring and fill. This page
+gives what the board, the front-end, the host and the tester must provide, and
+what the hand-off views hold. What is seen at the ports and registers (link
+protocol, registers, output frames, resets, test modes) is in the interface
+specification.
+
+The figures come from the whole sign-off run at commit 8795797 (``make
+signoff`` on the final layout of that commit, with the project's own checks
+and the Liberty read-back) unless a table names another run. In that
+run every check of the design passed. The sign-off verdict was FAIL on the two
+checks that compare the build with committed files, ``rebuilt`` and
+``record`` (see Open items and known weaknesses).
 
 Supplies
 --------
@@ -13,72 +23,773 @@ Supplies
 
    * - Net
      - Pads
-     - Nominal
+     - Pad cell
+     - Nominal (slow to fast corner)
    * - ``VDD``
-     - 6, spread over all four sides
-     - 1.2 V core
+     - 6 (two north, one west, two south, one east)
+     - ``sg13g2_IOPadVdd``
+     - 1.2 V (1.08 to 1.32 V), core and SRAM
    * - ``VSS``
-     - 6, beside the ``VDD`` pads
+     - 6 (two north, one west, two south, one east)
+     - ``sg13g2_IOPadVss``
      - 0 V
    * - ``IOVDD``
      - 4, one per side
-     - 3.3 V pad ring
+     - ``sg13g2_IOPadIOVdd``
+     - 3.3 V (3.0 to 3.6 V), pad ring
    * - ``IOVSS``
      - 4, one per side
+     - ``sg13g2_IOPadIOVss``
      - 0 V
 
-Every core supply pad must be bonded, since the static drop budget counts on
-all twelve. The SRAM array supply is joined to ``VDD`` on chip.
+Each of the twelve core supply pads has its own TopMetal strap to the core
+ring, and the IR analyses feed the grid at all twelve, so every one of them
+must be bonded. The SRAM array supply is joined to ``VDD`` on chip. The pad
+cells take their supplies from the rails of the pad ring, which join the
+supply pads of each net.
 
-Bring-up sequence
------------------
+Pads
+----
 
-1. Start ``core_clk`` and ``link_clk`` and hold ``rst_n`` low for at least
-   100 ns, with ``test_mode`` and ``scan_en`` low.
-2. Release ``rst_n``. ``link_hold`` falls once both clock domains have left
-   reset.
-3. The front-end sends its training marker. Until it does, the receiver
-   ignores the lanes.
-4. The front-end sends configuration bursts (threshold, pages per frame,
-   output options), then frame-start and data bursts.
-5. The host raises ``host_ready`` and reads frames from ``out_data``.
+Signal inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``, both
+at the ``IOVDD`` level at the bond pad. Every bond pad centre lies 95 um inside
+the die edge. The lists run west to east on the north and south sides and
+south to north on the west and east sides, and give the bond pad centre along
+the side from the die's south-west corner. They are the pad lists of the
+layout settings, and we checked the order and the pad cell of every pad on
+all four sides against the final layout of the run above.
 
-After a ``LINK_RESET`` the front-end trains again before it sends anything
-else. After a ``CORE_RESET`` the training is kept.
+.. list-table:: North side, bond pads at y = 2,365 um, pitch 160 um
+   :header-rows: 1
+
+   * - Order
+     - Pin or supply
+     - Pad cell
+     - x (um)
+   * - 1
+     - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd``
+     - 430
+   * - 2
+     - ``VDD``
+     - ``sg13g2_IOPadVdd``
+     - 590
+   * - 3
+     - ``VSS``
+     - ``sg13g2_IOPadVss``
+     - 750
+   * - 4
+     - ``core_clk``
+     - ``sg13g2_IOPadIn``
+     - 910
+   * - 5
+     - ``test_clk``
+     - ``sg13g2_IOPadIn``
+     - 1,070
+   * - 6
+     - ``rst_n``
+     - ``sg13g2_IOPadIn``
+     - 1,230
+   * - 7
+     - ``test_mode``
+     - ``sg13g2_IOPadIn``
+     - 1,390
+   * - 8
+     - ``scan_en``
+     - ``sg13g2_IOPadIn``
+     - 1,550
+   * - 9
+     - ``VDD``
+     - ``sg13g2_IOPadVdd``
+     - 1,710
+   * - 10
+     - ``VSS``
+     - ``sg13g2_IOPadVss``
+     - 1,870
+   * - 11
+     - ``IOVSS``
+     - ``sg13g2_IOPadIOVss``
+     - 2,030
+
+.. list-table:: West side, bond pads at x = 95 um, pitch 83 um
+   :header-rows: 1
+
+   * - Order
+     - Pin or supply
+     - Pad cell
+     - y (um)
+   * - 1
+     - ``IOVSS``
+     - ``sg13g2_IOPadIOVss``
+     - 353
+   * - 2
+     - ``link_data[0]``
+     - ``sg13g2_IOPadIn``
+     - 436
+   * - 3
+     - ``link_data[1]``
+     - ``sg13g2_IOPadIn``
+     - 519
+   * - 4
+     - ``link_data[2]``
+     - ``sg13g2_IOPadIn``
+     - 602
+   * - 5
+     - ``link_data[3]``
+     - ``sg13g2_IOPadIn``
+     - 685
+   * - 6
+     - ``link_data[4]``
+     - ``sg13g2_IOPadIn``
+     - 768
+   * - 7
+     - ``link_data[5]``
+     - ``sg13g2_IOPadIn``
+     - 851
+   * - 8
+     - ``link_data[6]``
+     - ``sg13g2_IOPadIn``
+     - 934
+   * - 9
+     - ``link_data[7]``
+     - ``sg13g2_IOPadIn``
+     - 1,017
+   * - 10
+     - ``VSS``
+     - ``sg13g2_IOPadVss``
+     - 1,100
+   * - 11
+     - ``link_clk``
+     - ``sg13g2_IOPadIn``
+     - 1,183
+   * - 12
+     - ``link_frame``
+     - ``sg13g2_IOPadIn``
+     - 1,266
+   * - 13
+     - ``VDD``
+     - ``sg13g2_IOPadVdd``
+     - 1,349
+   * - 14
+     - ``link_data[8]``
+     - ``sg13g2_IOPadIn``
+     - 1,432
+   * - 15
+     - ``link_data[9]``
+     - ``sg13g2_IOPadIn``
+     - 1,515
+   * - 16
+     - ``link_data[10]``
+     - ``sg13g2_IOPadIn``
+     - 1,598
+   * - 17
+     - ``link_data[11]``
+     - ``sg13g2_IOPadIn``
+     - 1,681
+   * - 18
+     - ``link_data[12]``
+     - ``sg13g2_IOPadIn``
+     - 1,764
+   * - 19
+     - ``link_data[13]``
+     - ``sg13g2_IOPadIn``
+     - 1,847
+   * - 20
+     - ``link_data[14]``
+     - ``sg13g2_IOPadIn``
+     - 1,930
+   * - 21
+     - ``link_data[15]``
+     - ``sg13g2_IOPadIn``
+     - 2,013
+   * - 22
+     - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd``
+     - 2,096
+
+.. list-table:: South side, bond pads at y = 95 um, pitch 120 um
+   :header-rows: 1
+
+   * - Order
+     - Pin or supply
+     - Pad cell
+     - x (um)
+   * - 1
+     - ``link_hold``
+     - ``sg13g2_IOPadOut16mA``
+     - 390
+   * - 2
+     - ``link_data[16]``
+     - ``sg13g2_IOPadIn``
+     - 510
+   * - 3
+     - ``link_data[17]``
+     - ``sg13g2_IOPadIn``
+     - 630
+   * - 4
+     - ``link_data[18]``
+     - ``sg13g2_IOPadIn``
+     - 750
+   * - 5
+     - ``link_data[19]``
+     - ``sg13g2_IOPadIn``
+     - 870
+   * - 6
+     - ``link_data[20]``
+     - ``sg13g2_IOPadIn``
+     - 990
+   * - 7
+     - ``link_data[21]``
+     - ``sg13g2_IOPadIn``
+     - 1,110
+   * - 8
+     - ``link_data[22]``
+     - ``sg13g2_IOPadIn``
+     - 1,230
+   * - 9
+     - ``link_data[23]``
+     - ``sg13g2_IOPadIn``
+     - 1,350
+   * - 10
+     - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd``
+     - 1,470
+   * - 11
+     - ``VDD``
+     - ``sg13g2_IOPadVdd``
+     - 1,590
+   * - 12
+     - ``VSS``
+     - ``sg13g2_IOPadVss``
+     - 1,710
+   * - 13
+     - ``VDD``
+     - ``sg13g2_IOPadVdd``
+     - 1,830
+   * - 14
+     - ``VSS``
+     - ``sg13g2_IOPadVss``
+     - 1,950
+   * - 15
+     - ``IOVSS``
+     - ``sg13g2_IOPadIOVss``
+     - 2,070
+
+.. list-table:: East side, bond pads at x = 2,365 um, pitch 80 um
+   :header-rows: 1
+
+   * - Order
+     - Pin or supply
+     - Pad cell
+     - y (um)
+   * - 1
+     - ``IOVSS``
+     - ``sg13g2_IOPadIOVss``
+     - 350
+   * - 2
+     - ``VSS``
+     - ``sg13g2_IOPadVss``
+     - 430
+   * - 3
+     - ``host_ready``
+     - ``sg13g2_IOPadIn``
+     - 510
+   * - 4
+     - ``out_data[0]``
+     - ``sg13g2_IOPadOut16mA``
+     - 590
+   * - 5
+     - ``out_data[1]``
+     - ``sg13g2_IOPadOut16mA``
+     - 670
+   * - 6
+     - ``out_data[2]``
+     - ``sg13g2_IOPadOut16mA``
+     - 750
+   * - 7
+     - ``out_data[3]``
+     - ``sg13g2_IOPadOut16mA``
+     - 830
+   * - 8
+     - ``out_data[4]``
+     - ``sg13g2_IOPadOut16mA``
+     - 910
+   * - 9
+     - ``out_data[5]``
+     - ``sg13g2_IOPadOut16mA``
+     - 990
+   * - 10
+     - ``out_data[6]``
+     - ``sg13g2_IOPadOut16mA``
+     - 1,070
+   * - 11
+     - ``out_data[7]``
+     - ``sg13g2_IOPadOut16mA``
+     - 1,150
+   * - 12
+     - ``out_clk``
+     - ``sg13g2_IOPadOut16mA``
+     - 1,230
+   * - 13
+     - ``out_valid``
+     - ``sg13g2_IOPadOut16mA``
+     - 1,310
+   * - 14
+     - ``out_data[8]``
+     - ``sg13g2_IOPadOut16mA``
+     - 1,390
+   * - 15
+     - ``out_data[9]``
+     - ``sg13g2_IOPadOut16mA``
+     - 1,470
+   * - 16
+     - ``out_data[10]``
+     - ``sg13g2_IOPadOut16mA``
+     - 1,550
+   * - 17
+     - ``out_data[11]``
+     - ``sg13g2_IOPadOut16mA``
+     - 1,630
+   * - 18
+     - ``out_data[12]``
+     - ``sg13g2_IOPadOut16mA``
+     - 1,710
+   * - 19
+     - ``out_data[13]``
+     - ``sg13g2_IOPadOut16mA``
+     - 1,790
+   * - 20
+     - ``out_data[14]``
+     - ``sg13g2_IOPadOut16mA``
+     - 1,870
+   * - 21
+     - ``out_data[15]``
+     - ``sg13g2_IOPadOut16mA``
+     - 1,950
+   * - 22
+     - ``VDD``
+     - ``sg13g2_IOPadVdd``
+     - 2,030
+   * - 23
+     - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd``
+     - 2,110
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Modes
+   * - ``core_clk``
+     - pad ``core_clk``
+     - 7.299 ns (137 MHz)
+     - func
+   * - ``link_clk``
+     - pad ``link_clk``, forwarded by the front-end, asynchronous to
+       ``core_clk``
+     - 10.0 ns (100 MHz)
+     - func
+   * - ``out_clk``
+     - generated at the ``out_clk`` pin, ``core_clk`` divided by two
+     - 14.598 ns
+     - func
+   * - ``test_clk``
+     - pad ``test_clk``
+     - 10.0 ns (100 MHz)
+     - capture and shift, and in func the shift phase counter alone
+
+Every clock has a setup uncertainty of 0.25 ns and a hold uncertainty of
+0.05 ns in every mode, and cell and net delays are derated by 0.95 (early) and
+1.05 (late). ``out_clk`` is low while ``rst_n`` is low and otherwise runs
+whenever ``core_clk`` runs, between frames as well. In capture and shift both
+clock roots take ``test_clk``, and ``core_clk`` and ``link_clk`` are not used.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Started by
+     - Minimum length
+     - Released
+   * - ``rst_n``
+     - the pin held low
+     - 100 ns, with ``core_clk`` and ``link_clk`` running
+     - in each clock domain two to three of its own cycles after ``rst_n``
+       rises, through the domain's reset synchronizer
+   * - ``LINK_RESET``
+     - a configuration burst writing 1 to bit 0 of ``SOFT_RESET``
+       (address 3)
+     - 16 core cycles, and until the link domain has been seen in reset.
+       The register bank stretches the write to this length
+     - two to three link cycles after the request falls
+   * - ``CORE_RESET``
+     - the same burst with bit 1
+     - 16 core cycles, stretched by the register bank
+     - two to three core cycles after the request falls
+
+What each reset clears and keeps is given in the interface specification,
+section "Resets". A soft reset needs one write and nothing more, and a second
+write while it runs starts its length again. Only ``rst_n`` resets the register
+bank. In capture and shift the reset synchronizers are bypassed, so ``rst_n``
+resets every domain at once, and the soft resets have no effect.
+
+Bring-up:
+
+1. Power ``VDD`` and ``IOVDD`` with ``test_mode`` and ``scan_en`` low.
+2. Run ``core_clk`` and ``link_clk`` and hold ``rst_n`` low for at least
+   100 ns.
+3. Release ``rst_n``. ``link_hold`` stays high while either domain is in
+   reset and falls once both have left it.
+4. The front-end sends its training marker, then configuration bursts
+   (threshold, pages per frame, output options), then frame-start and data
+   bursts.
+5. The host raises ``host_ready`` and takes words from ``out_data``.
+
+The own reset check starts the final netlist from unknown state with every
+clock running and ``rst_n`` low for 100 ns. In the run above ``link_hold``,
+``out_valid`` and ``out_clk`` were known in all 1,382 samples, taken at every
+edge of ``core_clk`` and ``link_clk`` in the 3 us after the release, and
+``out_clk`` made 409 edges.
+
+After a soft reset the front-end waits until ``link_hold`` has fallen again.
+After ``LINK_RESET`` it then trains before it sends anything else, while
+after ``CORE_RESET`` the training is kept. The bench runs ``test=link_reset``,
+``test=core_reset`` and ``test=reset_sweep`` follow this sequence.
+
+Power
+-----
+
+Full load is the bench run ``test=workload``, and the time between frames is
+the window that ``test=idle`` prints. Both are analysed on the final layout at
+the slow corner (1.08 V, 125 C) in func mode. Shift is the own analysis with
+random scan data at a 100 MHz test clock.
+
+.. list-table:: Power in mW, whole sign-off run at commit 8795797
+   :header-rows: 1
+
+   * - Condition
+     - Analysis
+     - Standard cells
+     - SRAMs
+     - Pads
+     - Total
+   * - Full load
+     - sign-off ``power``
+     - 8.20
+     - 4.38
+     - 10.58
+     - 23.16
+   * - Full load
+     - own, ``make power-check``
+     - 7.10
+     - 4.37
+     - 10.55
+     - 22.03
+   * - Between frames
+     - own, ``make power-check``
+     - 0.93
+     - 0.67
+     - 6.98
+     - 8.58
+   * - Shift, random data
+     - own, ``make power-check``
+     - 9.11
+     - 1.91
+     - 12.11
+     - 23.14
+
+Between frames the standard cells take 13.1% of their full-load power, within
+the 15% target, because every unit clock gate is closed. The pads fall by only
+a third, since ``out_clk`` keeps driving its 10 pF load between frames. The
+sign-off figure splits the standard cells into 2.84 mW of clock tree, 4.54 mW
+of registers and 0.82 mW of logic, and leaves out glitch power because its
+activity comes from a simulation without cell delays.
 
 Timing at the pins
 ------------------
+
+The board is modelled as a 10 pF load on every output pad and the kit's
+``sg13g2_IOPadOut16mA`` driving every input. The times are at the pins.
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
+     - Clock
      - Budget
-   * - ``link_data``, ``link_frame``
-     - Valid 1.0 to 4.0 ns after the rising edge of ``link_clk`` at the pins
-   * - ``out_data``, ``out_valid``
-     - Change 0 to 6.5 ns after the rising edge of ``out_clk`` at the pins,
-       sampled by the host on the next rising edge
-   * - ``host_ready``, ``link_hold``, ``rst_n``
-     - Asynchronous, synchronized on the receiving side
-   * - Every pin in capture and shift
-     - Inputs 1.0 to 4.0 ns after ``test_clk``, outputs within 1.0 ns
-   * - Outputs
-     - Designed for a 10 pF board load
+   * - ``link_data[23:0]``, ``link_frame``
+     - ``link_clk`` rising
+     - Change 1.0 to 4.0 ns after a rising edge and are sampled by the chip
+       at the next rising edge
+   * - ``out_data[15:0]``, ``out_valid``
+     - ``out_clk`` rising
+     - Change after a rising edge and are settled 6.5 ns before the next
+       one, at which the host samples them (at most 8.098 ns after the
+       launching edge). The host's hold time is 0 ns
+   * - ``host_ready``, ``rst_n``
+     - none
+     - Asynchronous and synchronized on chip. The path from the pad to the
+       first flop is held to 5.0 ns
+   * - ``link_hold``
+     - none
+     - Asynchronous, seen by the front-end within 8 link cycles. The path
+       from its register to the pad is held to 7.0 ns
+   * - Every input in capture and shift
+     - ``test_clk`` rising
+     - Change 1.0 to 4.0 ns after a rising edge
+   * - Every output in capture and shift
+     - ``test_clk`` rising
+     - Change after a rising edge and are settled 1.0 ns before the next one
+
+The outputs launch on the core edge at which ``out_clk`` rises, so setup at
+the host spans two core periods and hold is checked at the launching edge
+itself. The layout puts delay ahead of the data pads so that the data leaves
+the pins after ``out_clk``.
+
+.. list-table:: Ports in func mode, Liberty views of the whole sign-off run at commit 8795797 (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Link inputs, worst setup slack
+     - Link inputs, worst hold slack
+     - Host outputs, worst setup slack
+     - Host outputs, worst hold slack
+     - ``out_data``, ``out_valid`` after ``out_clk``, latest
+     - the same, earliest
+   * - slow
+     - +3.356
+     - +1.430
+     - +3.291
+     - +1.778
+     - 4.609
+     - 1.776
+   * - typical
+     - +4.237
+     - +1.228
+     - +4.981
+     - +0.873
+     - 2.901
+     - 0.889
+   * - fast
+     - +4.720
+     - +1.112
+     - +5.899
+     - +0.432
+     - 1.973
+     - 0.457
+
+These are the hand-off Liberty views timed as a black box on the board
+(``make handoff-readback``), which agree with the flat timing of the final
+layout within 15 ps on the ``out_clk`` delays at every corner. The sign-off
+command's own timing of the same ports, where it lists them, is 0.09 to
+0.30 ns better. In capture and shift the worst setup slack of the whole chip
+is the tester's output budget, +0.408 ns at slow (``out_data[11]``).
 
 Test
 ----
 
 Scan uses ``test_clk``, ``test_mode`` and ``scan_en`` on the north side. The
-sixteen chains enter on ``link_data[15:0]`` and leave on ``out_data[15:0]``. In
-shift the four groups take turns on successive ``test_clk`` edges, so a tester
-shifting at 100 MHz moves each chain at 25 MHz. The chain order and lengths
-are in the scan description that the layout flow writes.
+mode settings are those of the interface specification, section "Test
+modes". While ``test_mode`` is high both clock roots take ``test_clk``,
+``rst_n`` acts at once on every domain, the soft resets are masked and
+``out_data[15:0]`` shows the ends of the scan chains. In capture every
+register takes every rising edge of ``test_clk``, and the SRAMs read and write
+as the logic asks. In shift the SRAM wrappers hold ``A_MEN`` low, so random
+scan data starts no access.
+
+Entering and leaving, as the bench run ``test=test_mode`` does it:
+
+1. Stop ``core_clk`` and ``link_clk``, then raise ``test_mode`` while
+   ``test_clk`` stands still. The clock roots are plain multiplexers, so
+   ``test_mode`` changes only while the clocks on both of their inputs stand
+   still.
+2. Start ``test_clk``. For a known state, pull ``rst_n`` low for two test
+   clock periods and release it with ``scan_en`` low.
+3. Capture with ``scan_en`` low. Every rising edge clocks all four groups.
+4. Shift with ``scan_en`` high. Raise it after at least one rising edge with
+   ``scan_en`` low, since that edge clears the phase counter, and hold
+   ``test_mode``, ``scan_en`` and ``rst_n`` high until the last shift edge.
+   A low ``rst_n`` would reset every chain flop that has a reset.
+5. Lower ``scan_en`` for the next capture edge.
+6. To leave, stop ``test_clk``, lower ``test_mode``, start ``core_clk`` and
+   ``link_clk`` and apply ``rst_n`` as in Bring-up.
+
+In shift the four groups take turns: group ``g`` shifts on rising edges
+``4k + g + 1``, counted from the first rising edge with ``scan_en`` high
+(``k`` = 0, 1, 2 ...). Each group therefore moves once every four edges, at
+25 MHz when the tester shifts at 100 MHz. Chain ``c`` of group ``g`` takes its
+input on ``link_data[4g+c]`` and drives ``out_data[4g+c]``. The tester sets the
+inputs of a group within the input budget ahead of that group's edge. An
+output changes only after its own group's edges and holds through the other
+three. Before the first shift it shows the last flop of its chain, and after
+``L`` shifts of its group it shows the first bit shifted in, where ``L`` is the
+chain's length. A full load is 189 shifts of every group, 756 edges, and the
+tester pads the shorter chains at their start.
+
+.. list-table:: Scan groups, whole sign-off run at commit 8795797
+   :header-rows: 1
+
+   * - Group
+     - Scan in
+     - Scan out
+     - Chains 0 to 3 (flops)
+     - Flops
+     - Against a quarter
+   * - 0
+     - ``link_data[3:0]``
+     - ``out_data[3:0]``
+     - 189, 188, 188, 188
+     - 753
+     - +0.3%
+   * - 1
+     - ``link_data[7:4]``
+     - ``out_data[7:4]``
+     - 188, 188, 188, 188
+     - 752
+     - +0.2%
+   * - 2
+     - ``link_data[11:8]``
+     - ``out_data[11:8]``
+     - 188, 187, 187, 187
+     - 749
+     - -0.2%
+   * - 3
+     - ``link_data[15:12]``
+     - ``out_data[15:12]``
+     - 188, 187, 187, 187
+     - 749
+     - -0.2%
+
+The chains hold 3,003 of the 3,035 registers. The phase counter and the
+stages of the synchronizers and reset synchronizers are not scan flops. Every
+chain starts with 25 or 26 flops on the link clock root and then passes
+through one lockup latch (``u_core/scan_lockup_0`` to ``_15``) to the flops on
+the core clock root. The latches add no shift cycle. The scan description in
+the hand-off views gives the order of every chain. In the run above the own
+shift simulation of the final netlist compared 49 to 51 shifted-out bits of
+every chain in 948 edges with none wrong, and no output changed on another
+group's edge.
+
+IR drop
+-------
+
+.. list-table:: Static IR drop at the slow corner, whole sign-off run at commit 8795797
+   :header-rows: 1
+
+   * - Analysis
+     - Power
+     - VDD
+     - VSS
+     - Limit
+   * - sign-off ``ir``, func
+     - workload
+     - 0.116% (1.26 mV)
+     - 0.110% (1.18 mV)
+     - 1.6%
+   * - own, func
+     - 1.25 x workload
+     - 0.364% (3.93 mV)
+     - 0.202% (2.18 mV)
+     - 2%
+   * - own, shift with random data
+     - 1.25 x shift
+     - 0.296% (3.20 mV)
+     - 0.144% (1.56 mV)
+     - 2%
+
+Both analyses are static, fed at the twelve core supply pads, and leave out
+the pads' own current. ``IOVDD`` and ``IOVSS`` are not analysed. The maps of
+the own analysis are among the hand-off views.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS with seal ring and fill, the final netlist,
-LEF, Liberty at the three corners, SPEF, the SDC of each mode, the scan group
-and chain descriptions, and the IR maps of functional and shift mode. Which of
-these exist at a given commit is stated in the README.
+``make handoff`` builds every view from the final database of the build.
+``make handoff-update`` copies the small views into ``handoff/``, and the
+sign-off command's ``rebuilt`` check compares each committed file with the
+views just built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Kept in ``handoff/`` and compared by sign-off
+   * - GDS with seal ring and fill
+     - ``zsr_chip.gds``
+     - no
+   * - Final netlist
+     - ``zsr_chip.v``
+     - no
+   * - Parasitics of the layout's extraction
+     - ``zsr_chip.spef``
+     - no
+   * - Abstract with pins and blocked layers
+     - ``zsr_chip.lef``
+     - yes
+   * - Timing models in func mode, one corner each
+     - ``zsr_chip_slow.lib``, ``zsr_chip_typical.lib``, ``zsr_chip_fast.lib``
+     - yes
+   * - Constraints of each mode on the final layout
+     - ``zsr_chip_func.sdc``, ``zsr_chip_capture.sdc``, ``zsr_chip_shift.sdc``
+     - yes
+   * - Scan groups and chains with the lockup latches
+     - ``scan_chains.txt``, ``scan_chains.def``
+     - yes
+   * - IR drop maps at 1.25 times the power, func and shift, each rail
+     - ``ir_func_VDD.tsv``, ``ir_func_VSS.tsv``, ``ir_shift_VDD.tsv``,
+       ``ir_shift_VSS.tsv`` and a ``.png`` of each
+     - yes
+
+``make handoff-readback`` times each Liberty view as the only cell of a board
+netlist and compares it with the flat timing of the final layout. In the run
+above it passed at all three corners. The Liberty views keep each pad net
+(port, pad pin and bond pad) in the pin, which the sign-off extraction leaves
+out, so a board timed with them sees a little less margin than sign-off does
+(run record "Hand-off views", section "Against the sign-off timing").
+
+Open items and known weaknesses
+-------------------------------
+
+- The views in ``handoff/`` at this commit come from the earlier layout of
+  commit febe48c (die 2,525.04 um). The run above failed ``rebuilt`` on 14 of
+  17 of them, all but the three SDC views. Until ``make handoff-update``
+  copies the new views in, take them from ``make handoff``.
+- The run above also failed ``record``, because ``runs/signoff.csv`` still
+  holds the figures of febe48c (core and die area, setup slack, wire length
+  and excepted endpoints differ).
+- ``host_ready``, ``rst_n`` and ``link_hold`` are bounded only by maximum
+  delays that leave out the clock latency. The Liberty views count these arcs
+  from the clock pin, so a board that times the chip as a black box sees the
+  tree's latency on top (``link_hold`` reads -0.953 ns at slow in the Liberty
+  view and +1.490 ns flat). The layout's own flat timing misses the
+  ``host_ready`` bound at slow by 0.012 ns, where the sign-off command passes
+  it with +0.518 ns.
+- The Liberty views use the layout's nominal extraction at every corner,
+  where sign-off takes maximum RC at slow and minimum at fast. Capture and
+  shift have SDC views but no Liberty view.
+- The 10 pF board load lies above the output pad's Liberty limits (2.1 pF and
+  1.2 ns at slow). Sign-off takes the delay from the pad's tables, which reach
+  that load, and does not judge the slew at the 19 board-facing pad pins.
+- The own IR analysis reads 1.5 to 2.5 times the sign-off command's drop at
+  the same power. Both pass with a wide margin, and the cause was not found.
+- The equivalence checker cannot prove the scan groups' cloned clock gates.
+  It reads the netlist with the clones folded back, and the clones are checked
+  by structure and by the shift simulation. The sign-off command's own
+  equivalence check compares with ``test_mode`` and ``scan_en`` low only.
+- Two drawn mutants survive the bench: ``test_mode && scan_en`` stuck at 0 in
+  the SRAM wrapper's shift guard, which shows only with the scan chains of
+  the netlist, and an inverted start condition of the scanner's threshold
+  load.
+- The sign-off crossing check lists, without proving, ``rst_n`` into the
+  shift phase counter and ``rst_n`` in the test modes. Testers release
+  ``rst_n`` with ``scan_en`` low.
+- No run covers the order in which ``VDD`` and ``IOVDD`` come up.
