@@ -8,9 +8,9 @@ third round came from the layout and sign-off results. The
 table keeps each fault, the fix, and the test or run that covers it. Bench runs
 are named by their plusargs (``test=dense``), and the assertions are in the RTL.
 Every test and run named here has run and passes: the bench runs and the RTL
-assertions in the sign-off bench check, the shift simulation and the IR
-analyses in ``make signoff``, and the timing and route checks in the whole
-sign-off run recorded in the runs.
+assertions in the sign-off bench check, the shift guard bench in the sign-off
+mutant check, the shift simulation and the IR analyses in ``make signoff``, and
+the timing and route checks in the whole sign-off run recorded in the runs.
 
 First round
 -----------
@@ -194,3 +194,27 @@ These cases came from the layout and the sign-off results.
        2,460 um, which sets the die (design plan, Sizes and margins).
      - The ``die_area_um2`` goal of the sign-off run (6.06 mm2 against at most
        6.15 mm2)
+   * - 19
+     - The own IR analysis reads about five times the sign-off command's drop
+       on the same layout, and the cause is not found. The shift target rests
+       on the own analysis alone.
+     - serious
+     - The grid was solved in the power run, where ``setRC.tcl`` had set the
+       layers' resistance from signal-wire fits (Metal1 ten times the kit's
+       figure) and the loaded libraries made the solver add each cell's own
+       power to the given load. The grid is now solved in a run of its own
+       without either, and under the sign-off's load it gives the sign-off's
+       drop at every node. Func VDD on the layout of febe48c went from 0.631%
+       to 0.076% at 1.25 times the power.
+     - Run record "Power grid", section "Own analysis against the sign-off"
+       (commit 120b351), ``make power-tests`` (load on a missing cell)
+   * - 20
+     - One mutant survives (the SRAM wrapper's shift guard). With
+       ``test_mode && scan_en`` stuck at 0 in one wrapper, its macro is
+       accessed in shift, yet every run passes, because no run shifts while a
+       page is being read or written.
+     - minor
+     - No RTL change. A run shifts random data with data in all four pages
+       and frames waiting, and a watch bound into every macro fails on
+       ``A_MEN`` high at a shift edge or on any word that the shift changed.
+     - ``test=scan_guard`` in the shift guard bench

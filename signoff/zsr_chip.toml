@@ -233,3 +233,13 @@ built = "$build/handoff/ir_shift_VDD.tsv"
 [[rebuilt]]
 committed = "handoff/ir_shift_VSS.tsv"
 built = "$build/handoff/ir_shift_VSS.tsv"
+
+# shift guard bench
+# The chip bench again, with a watch bound into every SRAM macro that fails on A_MEN high in shift
+# or on a word changed by it. The watch reaches inside the design, which the chip bench must not,
+# so this bench stands apart and runs only in the mutant and coverage checks.
+[[extra_bench]]
+top = "zsr_chip_tb"
+files = ["tb/zsr_model_pkg.sv", "tb/zsr_chip_tb.sv", "tb/sram_shift_probe.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=scan_guard"]

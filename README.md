@@ -19,16 +19,18 @@ south-east, logic between the channel mouths, 71 pads with bond pads.*
 SIGNOFF PASS on the final layout, and every own check passes but one, the
 starting utilization of the floorplan (below). The figures come from the
 whole sign-off run and the project's own checks at commit febe48c
-(`make signoff`, run record "Whole sign-off runs", and `runs/signoff.csv`).
+(`make signoff`, run record "Whole sign-off runs", and `runs/signoff.csv`),
+except the own IR rows, which were taken again on that layout after the own
+analysis was corrected (run record "Power grid").
 
 ## Targets
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Setup and hold, func, capture and shift, slow and fast, 5% OCV | clean | worst setup +0.172 ns, worst hold +0.110 ns, 63 of 63 slack items | sign-off `slack` |
-| Static IR drop, workload | 1.6% per rail at its power (2% at 1.25 x) | VDD 0.096%, VSS 0.075% (1.03 and 0.81 mV at 22.9 mW) | sign-off `ir` |
-| Static IR drop at 1.25 x power, func | 2% per rail | VDD 0.63%, VSS 0.15% | own, `make power-check` |
-| Static IR drop at 1.25 x power, shift with random fill | 2% per rail | VDD 0.54%, VSS 0.59% | own, `make power-check` |
+| Static IR drop, workload | 1.6% per rail at its power (2% at 1.25 x) | VDD 0.096%, VSS 0.075% (1.03 and 0.81 mV with 12.3 mW on the core rails) | sign-off `ir` |
+| Static IR drop at 1.25 x power, func | 2% per rail | VDD 0.076%, VSS 0.066% | own, `make power-check` at commit 120b351 on the layout of febe48c |
+| Static IR drop at 1.25 x power, shift with random fill | 2% per rail | VDD 0.072%, VSS 0.078% | own, `make power-check` at commit 120b351 on the layout of febe48c |
 | Standard-cell power between frames | at most 15% of full load | 12.2% (0.85 mW idle, 6.97 mW full load) | own, `make power-check` |
 | Scan group balance | each within 5% of a quarter | +0.3%, -0.4%, 0.0%, 0.0% (753, 748, 751, 751 of 3,003) | own, `make scan-check` |
 | Scan shift through every chain | all 16 chains | 16 chains of 187 to 189, groups in turn | own, final netlist |
@@ -50,9 +52,12 @@ with a strap from every core supply pad, scan replacement, groups and chains,
 placement, clock trees with the early SRAM clock, repair at both corners,
 routing, GDS with seal ring and fill, the hand-off views (`make handoff`), and
 the whole sign-off run. The bench passes all twelve runs and covers every RTL
-line and branch; its mutant runs catch 29 of 30 drawn mutants and 19 of 20 in
-control logic. The RTL froze at commit f84e218. Later RTL changes need a
-reason from a report, a review or a failing test.
+line and branch, and its mutant runs catch 29 of 30 drawn mutants and 19 of 20
+in control logic. Together with the shift guard bench, which watches every
+SRAM macro through a random shift, they catch 30 of 30 and 19 of 20 (sign-off
+lock, design, bench, mutant and coverage checks at commit 8aed9d2). The RTL
+froze at commit f84e218. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 Open, in `signoff/pending`: the starting utilization. The two macro blocks,
 784 um tall and one above the other with 150 um between their channel mouths,
@@ -62,13 +67,13 @@ nothing was added to reach it. A tighter floorplan reached 48.3% but
 overflowed at a channel mouth and lost 0.7 ns, so it was not kept (run
 record "Starting utilization").
 
-Known weaknesses: the equivalence checker cannot prove the scan groups'
-cloned clock gates, so it reads the netlist with the clones folded back and
-the clones are checked by structure and by the shift simulation only; one
-mutant survives (the SRAM wrapper's shift guard, which shows only with scan
-chains on the netlist and is covered by the shift simulation there); the own
-IR analysis reads 3 to 4 times the sign-off figure on the same layout, and
-both are kept.
+Known weaknesses: the equivalence checker cannot prove the scan groups' cloned
+clock gates, so it reads the netlist with the clones folded back and the
+clones are checked by structure and by the shift simulation only; the mutant
+of the SRAM wrapper's shift guard is caught only by the shift guard bench,
+which reaches inside the design and so counts in the mutant check but not at a
+release; the own IR analysis reads 3 to 4 times the sign-off figure on the
+same layout, and both are kept.
 
 ## Use
 
@@ -94,7 +99,7 @@ scripts' platform files in `$FLOW_HOME`. Builds go to `build/`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of `zsr_chip`, one module per file |
-| `tb/` | reference model and self-checking chip testbench |
+| `tb/` | reference model, self-checking chip testbench, SRAM shift watch |
 | `sdc/` | constraints by mode: `func`, `capture`, `shift`, and `flow` for the layout |
 | `flow/` | layout stages and their settings |
 | `tools/` | synthesis script, tool command lines, tool versions |
