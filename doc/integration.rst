@@ -681,33 +681,36 @@ group's edge.
 IR drop
 -------
 
-.. list-table:: Static IR drop at the slow corner, whole sign-off run at commit 8795797
+.. list-table:: Worst static IR drop at the slow corner
    :header-rows: 1
 
-   * - Analysis
-     - Power
+   * - Run
+     - Load
      - VDD
      - VSS
      - Limit
-   * - sign-off ``ir``, func
-     - workload
+   * - whole sign-off run at commit 8795797, sign-off ``ir``
+     - workload in func, 12.6 mW on the core rails
      - 0.116% (1.26 mV)
      - 0.110% (1.18 mV)
      - 1.6%
-   * - own, func
-     - 1.25 x workload
-     - 0.364% (3.93 mV)
-     - 0.202% (2.18 mV)
+   * - run record "Power grid", own analysis, layout of febe48c
+     - 1.25 x workload in func
+     - 0.076% (0.82 mV)
+     - 0.066% (0.71 mV)
      - 2%
-   * - own, shift with random data
-     - 1.25 x shift
-     - 0.296% (3.20 mV)
-     - 0.144% (1.56 mV)
+   * - run record "Power grid", own analysis, layout of febe48c
+     - 1.25 x shift with random data
+     - 0.072% (0.78 mV)
+     - 0.078% (0.84 mV)
      - 2%
 
 Both analyses are static, fed at the twelve core supply pads, and leave out
-the pads' own current. ``IOVDD`` and ``IOVSS`` are not analysed. The maps of
-the own analysis are among the hand-off views.
+the pads' own current. ``IOVDD`` and ``IOVSS`` are not analysed. The whole
+sign-off run at commit 8795797 still used the own analysis that the run record
+"Power grid" (section "Own analysis against the sign-off") found to read high,
+so its own figures and maps are not given here. The corrected own analysis has
+not yet run on the current layout.
 
 Hand-off views
 --------------
@@ -779,16 +782,18 @@ Open items and known weaknesses
 - The 10 pF board load lies above the output pad's Liberty limits (2.1 pF and
   1.2 ns at slow). Sign-off takes the delay from the pad's tables, which reach
   that load, and does not judge the slew at the 19 board-facing pad pins.
-- The own IR analysis reads 1.5 to 2.5 times the sign-off command's drop at
-  the same power. Both pass with a wide margin, and the cause was not found.
+- The corrected own IR analysis has run only on the layout of febe48c, and
+  its load there was lower than the sign-off command's on the clock cells
+  (11.35 against 12.32 mW), for a reason not yet checked.
 - The equivalence checker cannot prove the scan groups' cloned clock gates.
   It reads the netlist with the clones folded back, and the clones are checked
   by structure and by the shift simulation. The sign-off command's own
   equivalence check compares with ``test_mode`` and ``scan_en`` low only.
-- Two drawn mutants survive the bench: ``test_mode && scan_en`` stuck at 0 in
-  the SRAM wrapper's shift guard, which shows only with the scan chains of
-  the netlist, and an inverted start condition of the scanner's threshold
-  load.
+- In the run above two drawn mutants survived the bench, the SRAM wrapper's
+  shift guard ``test_mode && scan_en`` stuck at 0 and an inverted start
+  condition of the scanner's threshold load. From commit 8aed9d2 a
+  shift guard bench catches the first, but it reaches inside the design, so
+  it counts in the mutant check and not at a release. The second remains.
 - The sign-off crossing check lists, without proving, ``rst_n`` into the
   shift phase counter and ``rst_n`` in the test modes. Testers release
   ``rst_n`` with ``scan_en`` low.
