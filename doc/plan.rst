@@ -322,8 +322,9 @@ Outputs leave on the core edge at which ``out_clk`` rises. ``out_clk`` and the
 data pads have matched delays of 4.27 ns rising and 4.05 ns falling at the slow
 corner, so at the pins the data trails ``out_clk`` by the clock-to-output and
 wire delay of its register, under 1 ns. The host samples at the next rising
-edge, 14.598 ns later, and the budget allows the data up to 6.5 ns after it,
-leaving about 7 ns of setup margin. Hold is measured at the launching edge
+edge, 14.598 ns later. The output delay of 6.5 ns is the host's need ahead of
+that edge, so the data must settle within 8.1 ns of the launching edge, which
+leaves about 7 ns of setup margin. Hold is measured at the launching edge
 itself, which the multicycle of one hold period selects, and needs the data to
 trail ``out_clk`` at the pins. About 0.9 ns of delay ahead of the data pads
 keeps that true at both corners.
