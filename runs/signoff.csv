@@ -4,18 +4,18 @@ zsr_chip,bench_idle_end_ns,66108
 zsr_chip,bench_idle_start_ns,26111
 zsr_chip,bench_page_cycles,256
 zsr_chip,bench_scan_width,16
-zsr_chip,cell_area_um2,331231
-zsr_chip,core_area_um2,3.23698e+06
-zsr_chip,die_area_um2,6.37583e+06
-zsr_chip,excepted_endpoints,188
+zsr_chip,cell_area_um2,337448
+zsr_chip,core_area_um2,2.70323e+06
+zsr_chip,die_area_um2,6.05544e+06
+zsr_chip,excepted_endpoints,186
 zsr_chip,exceptions,17
-zsr_chip,hold_slack_ns,0.109534
+zsr_chip,hold_slack_ns,0.108118
 zsr_chip,max_delays_ns,12
 zsr_chip,multicycles,3
 zsr_chip,page_cycles_times_width,4096
 zsr_chip,period_ns,7.299
-zsr_chip,power_mw,22.9015
-zsr_chip,setup_slack_ns,0.172263
+zsr_chip,power_mw,23.1646
+zsr_chip,setup_slack_ns,0.407927
 zsr_chip,synth_cells,12270
 zsr_chip,timed_endpoints,24826
-zsr_chip,wire_length_um,1.45199e+06
+zsr_chip,wire_length_um,1.63394e+06
