@@ -83,16 +83,9 @@ cause was later found in the own analysis, which now gives 0.076% on that
 layout (run record "Power grid", section "Own analysis against the
 sign-off"). The maps below are from the corrected analysis.
 
-.. figure:: ../doc/images/ir_func_VDD.png
-
-   VDD drop in func mode at 1.25 times the workload's power (``make ir-pictures``).
-
-.. figure:: ../doc/images/ir_shift_VDD.png
-
-   VDD drop in shift mode with random fill at 1.25 times its power.
-
-The worst drop in both modes is at the end of a Metal1 rail in an SRAM
-channel, fed by one TopMetal1 strap up to 57 um away.
+On that layout the worst drop in both modes was at the end of a Metal1 rail
+in an SRAM channel, fed by one TopMetal1 strap up to 57 um away. The maps in
+``doc/images`` are now those of the new floorplan (third run, below).
 
 Rebuild from a clean checkout
 -----------------------------
@@ -111,3 +104,67 @@ recorded ones:
 
 The lock check is not applicable there only because the clone has no locked
 limits beside it.
+
+Third run, new floorplan
+------------------------
+
+Commit 2f6c05f, the layout of the one-tier floorplan (run record "Starting
+utilization"). The shift guard bench and the corrected own IR analysis were
+merged while the run went on, so its bench and mutant checks read the
+testbench of b1794dc and its own IR figures the old analysis. Every design
+check passed. The rebuilt check failed because the committed hand-off views
+were still those of febe48c, and the record check because ``runs/signoff.csv``
+held the figures of febe48c:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 99 s
+   PASS  ir           2 of 2 items passed, 403 s
+   PASS  mutants      2 of 2 items passed, 432 s
+   PASS  lvs          23 of 23 items passed, 752 s
+   PASS  drc          3 of 3 items passed, 1335 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 308 s
+   FAIL  rebuilt      3 of 17 items passed, 0 s
+   FAIL  record       17 of 22 items passed, 0 s
+         fail setup_slack_ns: 0.40793, recorded as 0.17226 (within 0.146)
+         fail die_area_um2: 6.0554e+06, recorded as 6.3758e+06 (within 1.28e+05)
+   figures: die_area_um2=6.0554e+06 core_area_um2=2.7032e+06 cell_area_um2=3.3745e+05
+            power_mw=23.165 setup_slack_ns=0.40793 hold_slack_ns=0.10812
+   SIGNOFF FAIL zsr_chip (not signed off): 30 passed; failed: rebuilt, record
+
+The views were then rebuilt from the final layout and committed (89e39e7), and
+a run with ``--record`` over the checks that give the recorded figures wrote
+``runs/signoff.csv`` (4fba3c3). The own checks on the same layout, IR with the
+corrected analysis (``make power-check`` at b1794dc):
+
+.. code-block:: text
+
+   PASS func VDD: 0.123 % (1.326 mV) at 1.25 times the power (limit 2.0 % at 1.25 times)
+   PASS func VSS: 0.116 % (1.257 mV) at 1.25 times the power (limit 2.0 % at 1.25 times)
+   PASS shift VDD: 0.099 % (1.064 mV) at 1.25 times the power (limit 2.0 % at 1.25 times)
+   PASS shift VSS: 0.094 % (1.016 mV) at 1.25 times the power (limit 2.0 % at 1.25 times)
+   PASS standard-cell power between frames 0.9308 mW, full load 7.1009 mW, ratio 13.11 % (limit 15 %)
+   PASS hold buffers in final.odb: 463 cells, 4699.3 um2 of 337414.9 um2 standard-cell area, 1.39 % (limit 8 %)
+   PASS group on u_core/u_test_control/_07_           753 flops   +0.3% behind 6 gates
+   PASS slow: Liberty read-back against the flat timing
+
+The sign-off command's drop on the same layout is 0.116% on VDD at 1.0 times
+the workload's power. The own figure at 1.25 times reads less because the own
+load puts less power on the clock buffers (run record "Power grid").
+
+.. figure:: ../doc/images/ir_func_VDD.png
+
+   VDD drop in func mode at 1.25 times the workload's power (``make ir-pictures``).
+
+.. figure:: ../doc/images/ir_func_VSS.png
+
+   VSS drop in func mode at 1.25 times the workload's power.
+
+.. figure:: ../doc/images/ir_shift_VDD.png
+
+   VDD drop in shift mode with random fill at 1.25 times its power.
+
+.. figure:: ../doc/images/ir_shift_VSS.png
+
+   VSS drop in shift mode with random fill at 1.25 times its power.
