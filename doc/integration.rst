@@ -8,12 +8,9 @@ what the hand-off views hold. What is seen at the ports and registers (link
 protocol, registers, output frames, resets, test modes) is in the interface
 specification.
 
-The figures come from the whole sign-off run at commit 8795797 (``make
-signoff`` on the final layout of that commit, with the project's own checks
-and the Liberty read-back) unless a table names another run. In that
-run every check of the design passed. The sign-off verdict was FAIL on the two
-checks that compare the build with committed files, ``rebuilt`` and
-``record`` (see Open items and known weaknesses).
+The figures come from the whole sign-off run of release 1.0 (``make signoff``
+from a clean checkout of commit e6eba70, with the project's own checks and the
+Liberty read-back), which gave SIGNOFF PASS, unless a table names another run.
 
 Supplies
 --------
@@ -472,7 +469,7 @@ the window that ``test=idle`` prints. Both are analysed on the final layout at
 the slow corner (1.08 V, 125 C) in func mode. Shift is the own analysis with
 random scan data at a 100 MHz test clock.
 
-.. list-table:: Power in mW, whole sign-off run at commit 8795797
+.. list-table:: Power in mW, whole sign-off run at commit e6eba70
    :header-rows: 1
 
    * - Condition
@@ -554,7 +551,7 @@ the host spans two core periods and hold is checked at the launching edge
 itself. The layout puts delay ahead of the data pads so that the data leaves
 the pins after ``out_clk``.
 
-.. list-table:: Ports in func mode, Liberty views of the whole sign-off run at commit 8795797 (ns)
+.. list-table:: Ports in func mode, Liberty views of the whole sign-off run at commit e6eba70 (ns)
    :header-rows: 1
 
    * - Corner
@@ -634,7 +631,7 @@ three. Before the first shift it shows the last flop of its chain, and after
 chain's length. A full load is 189 shifts of every group, 756 edges, and the
 tester pads the shorter chains at their start.
 
-.. list-table:: Scan groups, whole sign-off run at commit 8795797
+.. list-table:: Scan groups, whole sign-off run at commit e6eba70
    :header-rows: 1
 
    * - Group
@@ -689,28 +686,28 @@ IR drop
      - VDD
      - VSS
      - Limit
-   * - whole sign-off run at commit 8795797, sign-off ``ir``
+   * - whole sign-off run at commit e6eba70, sign-off ``ir``
      - workload in func, 12.6 mW on the core rails
      - 0.116% (1.26 mV)
      - 0.110% (1.18 mV)
      - 1.6%
-   * - run record "Power grid", own analysis, layout of febe48c
+   * - whole sign-off run at commit e6eba70, own analysis
      - 1.25 x workload in func
-     - 0.076% (0.82 mV)
-     - 0.066% (0.71 mV)
+     - 0.123% (1.33 mV)
+     - 0.116% (1.26 mV)
      - 2%
-   * - run record "Power grid", own analysis, layout of febe48c
+   * - whole sign-off run at commit e6eba70, own analysis
      - 1.25 x shift with random data
-     - 0.072% (0.78 mV)
-     - 0.078% (0.84 mV)
+     - 0.099% (1.06 mV)
+     - 0.094% (1.02 mV)
      - 2%
 
 Both analyses are static, fed at the twelve core supply pads, and leave out
-the pads' own current. ``IOVDD`` and ``IOVSS`` are not analysed. The whole
-sign-off run at commit 8795797 still used the own analysis that the run record
-"Power grid" (section "Own analysis against the sign-off") found to read high,
-so its own figures and maps are not given here. The corrected own analysis has
-not yet run on the current layout.
+the pads' own current. ``IOVDD`` and ``IOVSS`` are not analysed. The own
+analysis solves the grid as the sign-off command does (run record "Power
+grid", section "Own analysis against the sign-off"), but its load puts less
+power on the clock buffers, so its figure at 1.25 times is close to the
+sign-off command's at 1.0 times.
 
 Hand-off views
 --------------
@@ -762,13 +759,6 @@ out, so a board timed with them sees a little less margin than sign-off does
 Open items and known weaknesses
 -------------------------------
 
-- The views in ``handoff/`` at this commit come from the earlier layout of
-  commit febe48c (die 2,525.04 um). The run above failed ``rebuilt`` on 14 of
-  17 of them, all but the three SDC views. Until ``make handoff-update``
-  copies the new views in, take them from ``make handoff``.
-- The run above also failed ``record``, because ``runs/signoff.csv`` still
-  holds the figures of febe48c (core and die area, setup slack, wire length
-  and excepted endpoints differ).
 - ``host_ready``, ``rst_n`` and ``link_hold`` are bounded only by maximum
   delays that leave out the clock latency. The Liberty views count these arcs
   from the clock pin, so a board that times the chip as a black box sees the
@@ -782,18 +772,18 @@ Open items and known weaknesses
 - The 10 pF board load lies above the output pad's Liberty limits (2.1 pF and
   1.2 ns at slow). Sign-off takes the delay from the pad's tables, which reach
   that load, and does not judge the slew at the 19 board-facing pad pins.
-- The corrected own IR analysis has run only on the layout of febe48c, and
-  its load there was lower than the sign-off command's on the clock cells
-  (11.35 against 12.32 mW), for a reason not yet checked.
+- The own IR analysis puts less power on the clock cells than the sign-off
+  command's load, for a reason not yet checked. The shift figure rests on the
+  own analysis alone.
 - The equivalence checker cannot prove the scan groups' cloned clock gates.
   It reads the netlist with the clones folded back, and the clones are checked
   by structure and by the shift simulation. The sign-off command's own
   equivalence check compares with ``test_mode`` and ``scan_en`` low only.
-- In the run above two drawn mutants survived the bench, the SRAM wrapper's
-  shift guard ``test_mode && scan_en`` stuck at 0 and an inverted start
-  condition of the scanner's threshold load. From commit 8aed9d2 a
-  shift guard bench catches the first, but it reaches inside the design, so
-  it counts in the mutant check and not at a release. The second remains.
+- The shift guard mutant (``test_mode && scan_en`` stuck at 0 in an SRAM
+  wrapper) is caught only by the shift guard bench, which reaches inside the
+  design, so it counts in the mutant check and not at a release. The control
+  mutant that inverts the start condition of the scanner's threshold load
+  survives every run.
 - The sign-off crossing check lists, without proving, ``rst_n`` into the
   shift phase counter and ``rst_n`` in the test modes. Testers release
   ``rst_n`` with ``scan_en`` low.

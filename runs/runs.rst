@@ -144,10 +144,39 @@ area is the standard cells of the layout, without pads, macros and fillers.
      - 
      - 
      - 
+   * - `Starting utilization <utilization.rst>`_, third attempt
+     - 19b46b4
+     - detailed route
+     - +0.408
+     - 0
+     - +0.108
+     - 0
+     - 0 router
+     - 337,447
+   * - `Whole sign-off <signoff-runs.rst>`_, third, new floorplan
+     - 2f6c05f
+     - sign-off, rebuilt and record stale
+     - +0.408
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 337,447
+   * - `Release 1.0 <release-1.0.rst>`_, clean checkout
+     - e6eba70
+     - sign-off and release, SIGNOFF PASS
+     - +0.408
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 337,447
 
-A trial of a tighter floorplan for the utilization target is recorded in
-`Starting utilization <utilization.rst>`_ (48.3%, one overflowing edge, placed
-func WNS -0.94 ns, not kept).
+The three floorplan attempts for the 50% starting utilization are recorded in
+`Starting utilization <utilization.rst>`_: the stacked blocks (41.5%, kept
+until commit 19b46b4), a tighter version of them (48.3%, one overflowing edge,
+placed func WNS -0.94 ns, not kept), and the one-tier arrangement (49.8%,
+kept).
 
 RTL freeze
 ----------

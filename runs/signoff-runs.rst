@@ -168,3 +168,19 @@ load puts less power on the clock buffers (run record "Power grid").
 .. figure:: ../doc/images/ir_shift_VSS.png
 
    VSS drop in shift mode with random fill at 1.25 times its power.
+
+Rebuild of release 1.0
+----------------------
+
+``make signoff`` on a fresh clone of commit e6eba70, inside the project's
+folder so that the lock check runs, gave SIGNOFF PASS with every figure
+within the recorded ones, and the release run on that build passed too (run
+record "Release 1.0"):
+
+.. code-block:: text
+
+   PASS  rebuilt      17 of 17 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1266 s
+   PASS  faults       8 of 8 items passed, 135 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS zsr_chip: 32 passed; not applicable: frozen, levels
