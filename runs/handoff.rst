@@ -229,3 +229,27 @@ Open
 - The capture and shift modes have SDC views but no Liberty view, and are not
   read back. The GDS, netlist and SPEF are not committed, and sign-off does not
   compare them with a rebuild.
+
+On the layout of release 1.0
+----------------------------
+
+The read-back ran again in the release build (commit e6eba70) on the
+one-tier floorplan, and passed at all three corners:
+
+.. code-block:: text
+
+   slow: clock-to-output against out_clk, late: Liberty 3.9553 to 4.6089 ns, Liberty less flat +5.0 to +7.0 ps over 17 outputs (limit 15 ps)
+   slow: clock-to-output against out_clk, early: Liberty 1.7759 to 2.3970 ns, Liberty less flat -8.3 to -6.9 ps over 17 outputs (limit 15 ps)
+   typical: late +2.5 to +2.6 ps, early -3.5 to -3.1 ps
+   fast: late +2.2 to +2.4 ps, early -2.4 to -2.3 ps
+   bound only, not judged: host_ready setup Liberty +2.1144 ns, flat -0.0123 ns (slow)
+   bound only, not judged: link_hold setup Liberty -0.9525 ns, flat +1.4896 ns (slow)
+   PASS slow, PASS typical, PASS fast
+
+Every judged port slack has the same sign in the Liberty and in the flat
+timing. The Liberty reads the outputs 78 to 175 ps worse than the flat
+timing at slow, for the reconvergence credit that a black box cannot take.
+The layout's own flat timing misses the ``host_ready`` bound at slow by
+12 ps, where the sign-off command passes it with +0.518 ns; the difference is
+the 1.85 pF that the flow's extraction puts on the pad net and the sign-off
+extraction leaves out.
