@@ -78,7 +78,8 @@ First round
        between the channels and the logic.
      - serious
      - Upright face-to-face pairs with a 90 um channel opening onto the logic,
-       input pages north-west and output pages south-east.
+       at first in an input block north-west and an output block south-east,
+       and since finding 15 in one tier along the north edge.
      - Global route of the placed netlist, congestion map in ``runs/``
    * - 8
      - Data and ``out_clk`` leave through matched pads, so over one core period
