@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Changed copies of the scanner and the page writer for the scanner variant bench
+# Changed copies of the scanner and the page writer for the scanner variant bench and the page
+# writer proof
 # Words: the folder that gets the copies.
 set -euo pipefail
 out=$1
@@ -19,7 +20,9 @@ sed '/assert property/d' rtl/page_writer.sv > "$out/page_writer_design.sv"
 # mutant 101
 variant '!start' > "$out/scanner_mutant.sv"
 
-# planted: the threshold copied at each compare, one edge after the last that serves a part's first word
+# The threshold copied at each read that leaves the SRAM, the last edge that serves a part's first
+# compare, and at each compare, one edge after it, which is planted to fail.
+variant 'sram_valid' > "$out/scanner_last_edge.sv"
 variant 'data_valid' > "$out/scanner_late.sv"
 
 # planted: every opening writes both page records, so a full page's record changes under its scan
@@ -27,5 +30,6 @@ sed 's/page_record\[fill_page\] <= opened_record;/page_record <= {2{opened_recor
   > "$out/page_writer_rewrite.sv"
 
 grep -q "if (!start) begin" "$out/scanner_mutant.sv"
+grep -q "if (sram_valid) begin" "$out/scanner_last_edge.sv"
 grep -q "if (data_valid) begin" "$out/scanner_late.sv"
 grep -q "page_record <= {2{opened_record}};" "$out/page_writer_rewrite.sv"
