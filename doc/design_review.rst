@@ -9,8 +9,10 @@ table keeps each fault, the fix, and the test or run that covers it. Bench runs
 are named by their plusargs (``test=dense``), and the assertions are in the RTL.
 Every test and run named here has run and passes: the bench runs and the RTL
 assertions in the sign-off bench check, the shift guard bench in the sign-off
-mutant check, the shift simulation and the IR analyses in ``make signoff``, and
-the timing and route checks in the whole sign-off run recorded in the runs.
+mutant check, the scanner variant bench in ``make check``, the page writer
+proof in ``make mutant-proof``, the shift simulation and the IR analyses in
+``make signoff``, and the timing and route checks in the whole sign-off run
+recorded in the runs.
 
 First round
 -----------
@@ -218,3 +220,16 @@ These cases came from the layout and the sign-off results.
        and frames waiting, and a watch bound into every macro fails on
        ``A_MEN`` high at a shift edge or on any word that the shift changed.
      - ``test=scan_guard`` in the shift guard bench
+   * - 21
+     - One control mutant survives, the scanner's threshold copy taken when
+       ``start`` is low, and every run passes with it.
+     - minor
+     - No RTL change, since the mutant is equivalent. It copies the page's
+       threshold at every scanner edge but the one that ends ``start``, and
+       the edge after that one is a scanner edge, because ``active`` opens the
+       gate. The first word of a part is compared in the third cycle after
+       ``start``, two edges after that copy, and the page stays full with its
+       record unchanged until it is released. The mutant's stale value before
+       that edge is never compared.
+     - The scanner variant bench in ``make check`` and ``make mutant-proof``
+       for the page writer's part (run record "Threshold mutant")

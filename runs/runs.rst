@@ -149,6 +149,11 @@ A trial of a tighter floorplan for the utilization target is recorded in
 `Starting utilization <utilization.rst>`_ (48.3%, one overflowing edge, placed
 func WNS -0.94 ns, not kept).
 
+The mutant that survives the sign-off mutant check, the scanner's threshold
+copy on an inverted ``start``, is shown equivalent in
+`Threshold mutant <mutants.rst>`_ (no difference in 8,000,000 cycles beside the
+design's scanner, the page writer's part proved, both planted changes caught).
+
 RTL freeze
 ----------
 
