@@ -178,6 +178,11 @@ until commit 19b46b4), a tighter version of them (48.3%, one overflowing edge,
 placed func WNS -0.94 ns, not kept), and the one-tier arrangement (49.8%,
 kept).
 
+The mutant that survives the sign-off mutant check, the scanner's threshold
+copy on an inverted ``start``, is shown equivalent in
+`Threshold mutant <mutants.rst>`_ (no difference in 8,000,000 cycles beside the
+design's scanner, the page writer's part proved, both planted changes caught).
+
 RTL freeze
 ----------
 
