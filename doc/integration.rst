@@ -783,7 +783,9 @@ Open items and known weaknesses
   wrapper) is caught only by the shift guard bench, which reaches inside the
   design, so it counts in the mutant check and not at a release. The control
   mutant that inverts the start condition of the scanner's threshold load
-  survives every run.
+  survives every run. It is shown equivalent by simulation beside the design
+  scanner, with the page writer's part proved (run record "Threshold
+  mutant").
 - The sign-off crossing check lists, without proving, ``rst_n`` into the
   shift phase counter and ``rst_n`` in the test modes. Testers release
   ``rst_n`` with ``scan_en`` low.

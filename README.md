@@ -79,7 +79,11 @@ Open: nothing in `signoff/pending`. Known weaknesses:
 - The shift guard mutant is caught only by the shift guard bench, which
   reaches inside the design, so it counts in the mutant check but not at a
   release. The control mutant that inverts the start condition of the
-  scanner's threshold load survives every run.
+  scanner's threshold load survives every run. It is equivalent: a copy of
+  the scanner with it runs beside the design scanner in `make check` with no
+  difference at any output, while two planted changes are caught, and
+  `make mutant-proof` proves the page writer's part of the argument (run
+  record "Threshold mutant"). The scanner's part is not proved.
 - The own IR analysis now solves the grid as the sign-off command does (run
   record "Power grid"), but its own load puts less power on the clock
   buffers, so its figure at 1.25 times (0.123% on VDD) is close to the
