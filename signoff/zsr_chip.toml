@@ -11,6 +11,10 @@ synth = "$build/synth/zsr_chip.v"
 def = "$build/layout/final.def"
 gds = "$build/gds/zsr_chip.gds"
 
+# The kit's whole DRC deck: its extra rules too, which a design of over 10,000 cells otherwise leaves out.
+[decks]
+extra_rules = true
+
 # pad cells at each corner
 [[corner]]
 name = "slow_1p08V_125C"
