@@ -53,3 +53,23 @@ final-checks: power-check tm2-spacing handoff
 # The maps of both rails in both modes, for the README and the run records
 ir-pictures: power-check
 	for map in func_VDD func_VSS shift_VDD shift_VSS; do cp $(BUILD)/handoff/ir_$$map.png doc/images/ir_$$map.png; done
+
+# Release 1.2 changes the threshold rule by an ECO. The released sources stay as they are, and the
+# patches in eco/ are applied to a copy of them under the build folder.
+ECO_DIR := $(BUILD)/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-source
+
+eco-source: $(ECO_SOURCE)/patched
+
+$(ECO_DIR)/source.stamp: $(ECO_PATCHES) $(RTL_SOURCES) $(sort $(wildcard tb/*.sv)) FORCE
+	$(stamp)
+
+$(ECO_SOURCE)/patched: $(ECO_DIR)/source.stamp
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+	touch $@

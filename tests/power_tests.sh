@@ -24,7 +24,7 @@ expect_fail() {
   fi
 }
 
-python3 tests/cases/power_cases.py signoff/zsr_chip.toml "$layout_def" "$work" > "$work/cases.log"
+python3 tests/cases/power_cases.py signoff/zsr_chip_common.toml "$layout_def" "$work" > "$work/cases.log"
 GOOD_DB=$place_db BAD_DB=$work/hold_heavy.odb $POWER_LAYOUT_TOOL -exit tests/cases/hold_heavy.tcl \
   > "$work/hold_heavy.log" 2>&1
 
