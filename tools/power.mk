@@ -7,7 +7,7 @@ POWER_DEF ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.def) $(LAYOUT_DIR)/3_pla
 POWER_NETLIST ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.v) $(LAYOUT_DIR)/3_place.v)
 HOLD_STAGES := 3_place 4_cts 5_groute 6_route 7_finish final
 HOLD_DB ?= $(shell ls -t $(foreach stage,$(HOLD_STAGES),$(wildcard $(LAYOUT_DIR)/$(stage).odb)) 2>/dev/null | head -n 1)
-POWER_CONFIG := signoff/zsr_chip.toml
+POWER_CONFIG := signoff/zsr_chip_common.toml
 
 OPENROAD_POWER := openroad -no_init -threads 4 -exit
 POWER_MODELS := $(KIT_LIB)/sg13g2_stdcell/verilog/sg13g2_udp.v \
