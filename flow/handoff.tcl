@@ -29,12 +29,28 @@ switch -glob $view {
     stamp_view $handoff_dir/$top.lef # {}
   }
 
-  spef {
+  spef_* {
+    # Sign-off extracts once with the nominal rules and scales every capacitance by 1.12 for the
+    # maximum RC corner and by 0.88 for the minimum one, resistance staying nominal. The SPEF unit
+    # carries the factor in the same way.
+    set rc [string range $view 5 end]
+    set scale [dict get {max 1.12 nom 1 min 0.88} $rc]
     read_db $final_db
     foreach lib $slow_libs { read_liberty $lib }
     set_extraction_rules_file $rcx_rules
     extract_parasitics
-    write_spef $handoff_dir/$top.spef
+    set spef $handoff_dir/${top}_$rc.spef
+    write_spef $spef.next
+    set stream [open $spef.next r]
+    set text [read $stream]
+    close $stream
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
+      error "no *C_UNIT 1 PF line in the extracted SPEF"
+    }
+    set stream [open $spef w]
+    puts -nonewline $stream $text
+    close $stream
+    file delete $spef.next
   }
 
   sdc_* {
@@ -50,6 +66,7 @@ switch -glob $view {
 
   lib_* {
     # One corner a session: with several loaded, the fast model takes the slow clock-to-output.
+    # The parasitics are the hand-off SPEF of the corner's RC, which make names.
     set corner [string range $view 4 end]
     set libs [dict get [list slow $slow_libs typical $typical_libs fast $fast_libs] $corner]
     define_corners $corner
@@ -61,9 +78,7 @@ switch -glob $view {
     set ::clock_tree_built 1
     read_constraints sdc/func.sdc
     set_propagated_clock [all_clocks]
-    source $rc_settings
-    set_extraction_rules_file $rcx_rules
-    extract_parasitics -for_timing
+    read_spef $::env(ZSR_SPEF)
     write_timing_model -corner $corner -library_name ${top}_$corner $handoff_dir/${top}_$corner.lib
     stamp_view $handoff_dir/${top}_$corner.lib /* */
   }

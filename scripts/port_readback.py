@@ -12,6 +12,8 @@ CLOCK_TO_OUTPUT_PS = 15.0
 # The layout's reports print two decimals.
 FLOW_REPORT_NS = 0.006
 SIGNOFF_CORNERS = {"slow": "slow_", "typical": "typ_", "fast": "fast_"}
+# Sign-off times each corner with these RC corners, and so do the views and the flat sessions.
+RC_CORNERS = {"slow": "max", "typical": "nom", "fast": "min"}
 
 
 class Unreadable(Exception):
@@ -32,6 +34,20 @@ def read_ports(path):
                 row[key] = None if row[key] == "-" else float(row[key])
         ports[row["port"]] = row
     return ports
+
+
+def timed_on(path):
+    """The SPEF named on the first line of a flat session's table"""
+    with open(path) as stream:
+        match = re.search(r" with (\S+\.spef)$", stream.readline().strip())
+    if not match:
+        raise Unreadable(f"{path} names no SPEF on its first line")
+    return match.group(1)
+
+
+def clock_to_output(ports, port, side):
+    figures = [ports[port][f"{side}_data_ns"], ports[port][f"{side}_clock_ns"]]
+    return None if None in figures else figures[0] - figures[1]
 
 
 def flow_port_slacks(path):
@@ -109,8 +125,13 @@ def compare_corner(corner, readback_dir, layout_dir, signoff_dir, out):
     faults = []
     model = read_ports(os.path.join(readback_dir, f"model_{corner}.tsv"))
     flat = read_ports(os.path.join(readback_dir, f"flat_{corner}.tsv"))
+    nominal = read_ports(os.path.join(readback_dir, f"nominal_{corner}.tsv"))
     if sorted(model) != sorted(flat):
         faults.append(f"ports differ: {sorted(set(model) ^ set(flat))}")
+    for name, want in ((f"flat_{corner}.tsv", f"zsr_chip_{RC_CORNERS[corner]}.spef"), (f"nominal_{corner}.tsv", "zsr_chip_nom.spef")):
+        spef = timed_on(os.path.join(readback_dir, name))
+        if spef != want:
+            faults.append(f"{name} is timed on {spef}, not on {want}")
 
     # setup and hold by port
     judged = {"setup": 0, "hold": 0}
@@ -159,23 +180,32 @@ def compare_corner(corner, readback_dir, layout_dir, signoff_dir, out):
                   f"Liberty less flat {min(differences):+.1f} to {max(differences):+.1f} ps over "
                   f"{len(values)} outputs (limit {CLOCK_TO_OUTPUT_PS:.0f} ps)\n")
 
-    # the layout's own report of the same flat timing
+    # What the corner's RC moves in the flat timing, against the nominal RC
+    for side, label in (("setup", "late"), ("hold", "early")):
+        moves = [1e3 * (clock_to_output(flat, port, side) - clock_to_output(nominal, port, side))
+                 for port in flat if port in nominal
+                 and None not in (clock_to_output(flat, port, side), clock_to_output(nominal, port, side))]
+        if moves:
+            out.write(f"flat clock-to-output against out_clk, {label}: {RC_CORNERS[corner]} RC less nominal "
+                      f"{min(moves):+.1f} to {max(moves):+.1f} ps over {len(moves)} outputs\n")
+
+    # the layout's own report, at the nominal RC
     report = os.path.join(layout_dir, f"final_timing_func_{corner}.rpt")
     reported = flow_port_slacks(report)
     agree = 0
     for side in ("setup", "hold"):
         for port, slack in reported[side].items():
-            if port not in flat or flat[port][f"{side}_ns"] is None:
-                faults.append(f"{port} {side}: in {os.path.basename(report)}, not in the flat session")
-            elif abs(flat[port][f"{side}_ns"] - slack) > FLOW_REPORT_NS:
-                faults.append(f"{port} {side}: flat session {flat[port][f'{side}_ns']:+.4f} ns, "
+            if port not in nominal or nominal[port][f"{side}_ns"] is None:
+                faults.append(f"{port} {side}: in {os.path.basename(report)}, not in the nominal flat session")
+            elif abs(nominal[port][f"{side}_ns"] - slack) > FLOW_REPORT_NS:
+                faults.append(f"{port} {side}: nominal flat session {nominal[port][f'{side}_ns']:+.4f} ns, "
                               f"{os.path.basename(report)} {slack:+.2f} ns")
             else:
                 agree += 1
             if port in model and model[port][f"{side}_ns"] is not None and sign(model[port][f"{side}_ns"]) != sign(slack):
                 faults.append(f"{port} {side}: Liberty {model[port][f'{side}_ns']:+.4f} ns, "
                               f"{os.path.basename(report)} {slack:+.2f} ns")
-    out.write(f"{os.path.basename(report)}: {agree} output slacks, each within {FLOW_REPORT_NS} ns of the flat session\n")
+    out.write(f"{os.path.basename(report)}: {agree} output slacks, each within {FLOW_REPORT_NS} ns of the nominal flat session\n")
 
     # the sign-off command's paths at the ports
     prefix = SIGNOFF_CORNERS[corner]
@@ -184,6 +214,7 @@ def compare_corner(corner, readback_dir, layout_dir, signoff_dir, out):
         raise Unreadable(f"{signoff_dir} has {len(folders)} folders of the {corner} corner")
     paths = signoff_paths(os.path.join(folders[0], "setup.rpt")) + signoff_paths(os.path.join(folders[0], "hold.rpt"))
     seen = 0
+    apart = {"setup": [], "hold": []}
     for side, port, slack, data, clock in paths:
         if port not in model or model[port][f"{side}_ns"] is None:
             continue
@@ -193,6 +224,7 @@ def compare_corner(corner, readback_dir, layout_dir, signoff_dir, out):
         if data is not None and model[port][f"{side}_data_ns"] is not None:
             offset = 1e3 * ((model[port][f"{side}_data_ns"] - model[port][f"{side}_clock_ns"]) - (data - clock))
             note += f", clock-to-output against out_clk {data - clock:.4f} ns, Liberty less sign-off {offset:+.1f} ps"
+            apart[side].append(offset)
         out.write(f"sign-off {os.path.basename(folders[0])} {side} {port}: {slack:+.4f} ns, Liberty {mine:+.4f} ns{note}\n")
         if bound:
             continue
@@ -201,6 +233,12 @@ def compare_corner(corner, readback_dir, layout_dir, signoff_dir, out):
             faults.append(f"{port} {side}: Liberty {mine:+.4f} ns, sign-off {slack:+.4f} ns")
     if not seen:
         faults.append(f"the sign-off reports of {corner} hold no port path timed against a clock")
+    # Sign-off reads another revision of the cell Liberty and leaves the pad nets out, so this is
+    # shown and not judged.
+    for side, label in (("setup", "late"), ("hold", "early")):
+        if apart[side]:
+            out.write(f"clock-to-output against out_clk, {label}: Liberty less sign-off {min(apart[side]):+.1f} to "
+                      f"{max(apart[side]):+.1f} ps over {len(apart[side])} outputs in the sign-off reports, not judged\n")
 
     # Ports under a bare set_max_delay -ignore_clock_latency count from the clock pin in the Liberty,
     # so the tree's latency comes on top of the bound there. They are shown and not judged.

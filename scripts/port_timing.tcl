@@ -1,5 +1,5 @@
 # Setup and hold at the chip's ports in func mode at one corner, read either from a hand-off Liberty
-# view as a black box on the board (PORT_MODEL) or from the routed layout (PORT_DB)
+# view as a black box on the board (PORT_MODEL) or from the routed layout and a SPEF (PORT_DB, PORT_SPEF)
 source flow/settings.tcl
 
 set corner $::env(PORT_CORNER)
@@ -67,9 +67,8 @@ set ::clock_tree_built 1
 read_sdc sdc/func.sdc
 set_propagated_clock [all_clocks]
 if {![info exists ::env(PORT_MODEL)]} {
-  source $rc_settings
-  set_extraction_rules_file $rcx_rules
-  extract_parasitics -for_timing
+  read_spef $::env(PORT_SPEF)
+  set source_name "$source_name with [file tail $::env(PORT_SPEF)]"
 }
 
 # The worst path of a side through a port: its slack, whether a port budget on a clock (clock) or a
