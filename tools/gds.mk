@@ -10,11 +10,15 @@ CHIP_GDS := $(GDS_DIR)/zsr_chip.gds
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func capture shift
+# Each Liberty view is timed on the SPEF of its corner's RC, as sign-off times that corner.
+HANDOFF_RC := slow:max typical:nom fast:min
+rc_of = $(word 2,$(subst :, ,$(filter $(1):%,$(HANDOFF_RC))))
 # The small views are kept in the repository's handoff/ folder, and sign-off compares them with a rebuild.
 HANDOFF_SMALL := zsr_chip.lef $(foreach corner,$(HANDOFF_CORNERS),zsr_chip_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),zsr_chip_$(mode).sdc) scan_chains.txt scan_chains.def \
   $(foreach mode,func shift,$(foreach net,VDD VSS,ir_$(mode)_$(net).png ir_$(mode)_$(net).tsv))
-HANDOFF_VIEWS := $(HANDOFF_DIR)/zsr_chip.gds $(HANDOFF_DIR)/zsr_chip.v $(HANDOFF_DIR)/zsr_chip.spef \
+HANDOFF_SPEFS := $(foreach rc,max nom min,$(HANDOFF_DIR)/zsr_chip_$(rc).spef)
+HANDOFF_VIEWS := $(HANDOFF_DIR)/zsr_chip.gds $(HANDOFF_DIR)/zsr_chip.v $(HANDOFF_SPEFS) \
   $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SMALL))
 READBACK_DIR := $(HANDOFF_DIR)/readback
 SIGNOFF_FUNC_TIMING ?= $(BUILD)/signoff/zsr_chip/timing/func
@@ -76,13 +80,16 @@ $(HANDOFF_DIR)/zsr_chip.lef: flow/handoff.tcl $(FINAL_DB)
 	@mkdir -p $(@D)
 	ZSR_VIEW=lef laypnr -exit flow/handoff.tcl > $(HANDOFF_DIR)/lef.log 2>&1
 
-$(HANDOFF_DIR)/zsr_chip.spef: flow/handoff.tcl $(FINAL_DB)
+$(HANDOFF_SPEFS): $(HANDOFF_DIR)/zsr_chip_%.spef: flow/handoff.tcl $(FINAL_DB)
 	@mkdir -p $(@D)
-	ZSR_VIEW=spef laypnr -exit flow/handoff.tcl > $(HANDOFF_DIR)/spef.log 2>&1
+	ZSR_VIEW=spef_$* laypnr -exit flow/handoff.tcl > $(HANDOFF_DIR)/spef_$*.log 2>&1
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF_DIR)/zsr_chip_$(corner).lib $(READBACK_DIR)/flat_$(corner).tsv: \
+  $(HANDOFF_DIR)/zsr_chip_$(call rc_of,$(corner)).spef))
 
 $(HANDOFF_DIR)/zsr_chip_%.lib: flow/handoff.tcl $(SDC_FILES) $(FINAL_DB)
 	@mkdir -p $(@D)
-	ZSR_VIEW=lib_$* laypnr -exit flow/handoff.tcl > $(HANDOFF_DIR)/lib_$*.log 2>&1
+	ZSR_VIEW=lib_$* ZSR_SPEF=$(filter %.spef,$^) laypnr -exit flow/handoff.tcl > $(HANDOFF_DIR)/lib_$*.log 2>&1
 
 $(HANDOFF_DIR)/zsr_chip_%.sdc: flow/handoff.tcl $(SDC_FILES) $(FINAL_DB)
 	@mkdir -p $(@D)
@@ -97,11 +104,12 @@ $(HANDOFF_DIR)/scan_chains.txt: flow/scan_chains.tcl flow/settings.tcl $(FINAL_D
 $(HANDOFF_DIR)/scan_chains.def: $(HANDOFF_DIR)/scan_chains.txt
 
 # Liberty read-back: the Liberty views as a black box on the board against the flat timing of the
-# final layout, one corner a session each, and against the layout's and the sign-off command's reports
+# final layout on the same SPEF, one corner a session each, and against the sign-off command's reports.
+# The layout's own reports are at the nominal RC, so they are held against a flat session on that.
 handoff-readback: scripts/port_readback.py $(foreach corner,$(HANDOFF_CORNERS),$(READBACK_DIR)/model_$(corner).tsv \
-  $(READBACK_DIR)/flat_$(corner).tsv $(LAYOUT_DIR)/final_timing_func_$(corner).rpt)
+  $(READBACK_DIR)/flat_$(corner).tsv $(READBACK_DIR)/nominal_$(corner).tsv $(LAYOUT_DIR)/final_timing_func_$(corner).rpt)
 	python3 scripts/port_readback.py $(READBACK_DIR) $(LAYOUT_DIR) $(SIGNOFF_FUNC_TIMING) $(HANDOFF_CORNERS) \
-	  > $(READBACK_DIR)/readback.txt; status=$$?; grep -E "^(PASS|FAIL)|^clock-to-output|^bound" $(READBACK_DIR)/readback.txt; exit $$status
+	  > $(READBACK_DIR)/readback.txt; status=$$?; grep -E "^(PASS|FAIL)|^clock-to-output|^flat clock|^bound" $(READBACK_DIR)/readback.txt; exit $$status
 
 $(READBACK_DIR)/model_%.tsv: scripts/port_timing.tcl $(SDC_FILES) $(HANDOFF_DIR)/zsr_chip_%.lib $(HANDOFF_DIR)/zsr_chip.lef
 	@mkdir -p $(@D)
@@ -110,9 +118,15 @@ $(READBACK_DIR)/model_%.tsv: scripts/port_timing.tcl $(SDC_FILES) $(HANDOFF_DIR)
 
 $(READBACK_DIR)/flat_%.tsv: scripts/port_timing.tcl $(SDC_FILES) $(FINAL_DB)
 	@mkdir -p $(@D)
-	PORT_CORNER=$* PORT_DB=$(FINAL_DB) PORT_OUT=$@ laypnr -exit scripts/port_timing.tcl \
+	PORT_CORNER=$* PORT_DB=$(FINAL_DB) PORT_SPEF=$(filter %.spef,$^) PORT_OUT=$@ laypnr -exit scripts/port_timing.tcl \
 	  > $(@:.tsv=.log) 2>&1 || { tail -n 3 $(@:.tsv=.log); exit 1; }
 
-# The read-back must fail where the fast view carries the slow corner's figures.
-handoff-readback-test: $(foreach corner,$(HANDOFF_CORNERS),$(READBACK_DIR)/flat_$(corner).tsv) $(HANDOFF_DIR)/zsr_chip_slow.lib
+$(READBACK_DIR)/nominal_%.tsv: scripts/port_timing.tcl $(SDC_FILES) $(FINAL_DB) $(HANDOFF_DIR)/zsr_chip_nom.spef
+	@mkdir -p $(@D)
+	PORT_CORNER=$* PORT_DB=$(FINAL_DB) PORT_SPEF=$(filter %.spef,$^) PORT_OUT=$@ laypnr -exit scripts/port_timing.tcl \
+	  > $(@:.tsv=.log) 2>&1 || { tail -n 3 $(@:.tsv=.log); exit 1; }
+
+# The read-back must fail where the fast view carries the slow corner's figures, or where the fast
+# flat session is timed on the nominal SPEF.
+handoff-readback-test: $(foreach table,model flat nominal,$(READBACK_DIR)/$(table)_fast.tsv) $(HANDOFF_DIR)/zsr_chip_slow.lib
 	tests/readback_test.sh $(BUILD) $(SIGNOFF_FUNC_TIMING)
