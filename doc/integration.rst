@@ -551,7 +551,7 @@ the host spans two core periods and hold is checked at the launching edge
 itself. The layout puts delay ahead of the data pads so that the data leaves
 the pins after ``out_clk``.
 
-.. list-table:: Ports in func mode, Liberty views of the whole sign-off run at commit e6eba70 (ns)
+.. list-table:: Ports in func mode, Liberty views at their RC corners on the layout of release 1.0, read-back of run record "Hand-off views" (ns)
    :header-rows: 1
 
    * - Corner
@@ -562,12 +562,12 @@ the pins after ``out_clk``.
      - ``out_data``, ``out_valid`` after ``out_clk``, latest
      - the same, earliest
    * - slow
-     - +3.356
-     - +1.430
-     - +3.291
-     - +1.778
-     - 4.609
-     - 1.776
+     - +3.328
+     - +1.422
+     - +3.247
+     - +1.821
+     - 4.657
+     - 1.816
    * - typical
      - +4.237
      - +1.228
@@ -576,19 +576,22 @@ the pins after ``out_clk``.
      - 2.901
      - 0.889
    * - fast
-     - +4.720
-     - +1.112
-     - +5.899
-     - +0.432
-     - 1.973
-     - 0.457
+     - +4.733
+     - +1.094
+     - +5.915
+     - +0.413
+     - 1.955
+     - 0.441
 
 These are the hand-off Liberty views timed as a black box on the board
-(``make handoff-readback``), which agree with the flat timing of the final
-layout within 15 ps on the ``out_clk`` delays at every corner. The sign-off
-command's own timing of the same ports, where it lists them, is 0.09 to
-0.30 ns better. In capture and shift the worst setup slack of the whole chip
-is the tester's output budget, +0.408 ns at slow (``out_data[11]``).
+(``make handoff-readback``). Each view is timed on the parasitics of its
+corner's RC, as sign-off times that corner: maximum RC at slow, nominal at
+typical and minimum at fast. They agree with the flat timing of the final
+layout on the same parasitics within 15 ps on the ``out_clk`` delays at every
+corner. The sign-off command's own timing of the same ports, where it lists
+them, is 0.10 to 0.31 ns better. In capture and shift the worst setup slack of
+the whole chip is the tester's output budget, +0.408 ns at slow
+(``out_data[11]``).
 
 Test
 ----
@@ -729,13 +732,13 @@ views just built.
    * - Final netlist
      - ``zsr_chip.v``
      - no
-   * - Parasitics of the layout's extraction
-     - ``zsr_chip.spef``
+   * - Parasitics at maximum, nominal and minimum RC
+     - ``zsr_chip_max.spef``, ``zsr_chip_nom.spef``, ``zsr_chip_min.spef``
      - no
    * - Abstract with pins and blocked layers
      - ``zsr_chip.lef``
      - yes
-   * - Timing models in func mode, one corner each
+   * - Timing models in func mode, one corner each, at that corner's RC
      - ``zsr_chip_slow.lib``, ``zsr_chip_typical.lib``, ``zsr_chip_fast.lib``
      - yes
    * - Constraints of each mode on the final layout
@@ -749,12 +752,36 @@ views just built.
        ``ir_shift_VSS.tsv`` and a ``.png`` of each
      - yes
 
+The three SPEFs come from one extraction of the final layout with the
+platform's nominal rules. As in the sign-off command's own parasitics, the
+maximum and minimum RC corners scale every capacitance by 1.12 and 0.88
+through the file's capacitance unit, and keep the resistance nominal. The
+slow Liberty view is timed on ``zsr_chip_max.spef``, the typical view on
+``zsr_chip_nom.spef`` and the fast view on ``zsr_chip_min.spef``, each in a
+session of its own corner. A board timed flat with the netlist should take
+the SPEF that goes with its corner in the same way.
+
+Only func mode has Liberty views. In func mode the chip is timed together
+with the front-end on ``link_clk`` and with the host on ``out_clk``, and
+their timing needs a model of the chip's paths. In capture and shift the
+chip faces a tester alone. The tester sets its own input edges and output
+strobes, so it needs only the budgets it must keep on ``test_clk`` (inputs
+change 1.0 to 4.0 ns after a rising edge, outputs are settled 1.0 ns before
+the next one). Those budgets are in the capture and shift SDC views, and
+sign-off times the flat layout against them at all three corners.
+
 ``make handoff-readback`` times each Liberty view as the only cell of a board
-netlist and compares it with the flat timing of the final layout. In the run
-above it passed at all three corners. The Liberty views keep each pad net
-(port, pad pin and bond pad) in the pin, which the sign-off extraction leaves
-out, so a board timed with them sees a little less margin than sign-off does
-(run record "Hand-off views", section "Against the sign-off timing").
+netlist and compares it with the flat timing of the final layout on the same
+SPEF. It passed at all three corners on the layout of release 1.0. Against
+the sign-off command's timing the views put ``out_data`` later against
+``out_clk`` for setup and earlier for hold, so a board timed with them sees
+less margin than sign-off does. At slow the difference is 172 to 204 ps for
+setup and 143 to 168 ps for hold. Most of it comes from two sources. The
+flow and the views read the kit's cell Liberty, while sign-off reads the
+flow platform's older revision of it, whose input pins have a single
+capacitance in place of a range. The views also keep each pad net (port, pad
+pin and bond pad) in the pin, which the sign-off extraction leaves out. The
+run record "Hand-off views" gives the split.
 
 Open items and known weaknesses
 -------------------------------
@@ -762,13 +789,16 @@ Open items and known weaknesses
 - ``host_ready``, ``rst_n`` and ``link_hold`` are bounded only by maximum
   delays that leave out the clock latency. The Liberty views count these arcs
   from the clock pin, so a board that times the chip as a black box sees the
-  tree's latency on top (``link_hold`` reads -0.953 ns at slow in the Liberty
-  view and +1.490 ns flat). The layout's own flat timing misses the
-  ``host_ready`` bound at slow by 0.012 ns, where the sign-off command passes
-  it with +0.518 ns.
-- The Liberty views use the layout's nominal extraction at every corner,
-  where sign-off takes maximum RC at slow and minimum at fast. Capture and
-  shift have SDC views but no Liberty view.
+  tree's latency on top (``link_hold`` reads -1.070 ns at slow in the Liberty
+  view and +1.441 ns flat). The flat timing of the layout misses the
+  ``host_ready`` bound at slow by 0.108 ns at maximum RC and by 0.012 ns at
+  nominal RC, where the sign-off command passes it with +0.518 ns. The pad
+  net's capacitance, which the sign-off extraction leaves out, slows the
+  board driver's edge into the pad.
+- The Liberty views read 0.10 to 0.31 ns less port slack than the sign-off
+  command where it lists the port, mostly because sign-off reads an older
+  revision of the cell Liberty and leaves the pad nets out. The read-back
+  shows this difference and does not judge it.
 - The 10 pF board load lies above the output pad's Liberty limits (2.1 pF and
   1.2 ns at slow). Sign-off takes the delay from the pad's tables, which reach
   that load, and does not judge the slew at the 19 board-facing pad pins.

@@ -253,3 +253,265 @@ The layout's own flat timing misses the ``host_ready`` bound at slow by
 12 ps, where the sign-off command passes it with +0.518 ns; the difference is
 the 1.85 pF that the flow's extraction puts on the pad net and the sign-off
 extraction leaves out.
+
+Liberty and SPEF at their RC corners
+------------------------------------
+
+Sign-off times the slow corner with maximum RC and the fast corner with
+minimum RC, while the Liberty views were all written on the layout's nominal
+extraction and a single nominal SPEF was handed off. In the release 1.0
+sign-off run the three parasitics files of the timing check are one
+extraction with the platform's nominal rules. Their bodies are equal, and
+only the capacitance unit differs (``*C_UNIT 1.12 PF`` at slow,
+``*C_UNIT 1 PF`` at typical, ``*C_UNIT 0.88 PF`` at fast), so maximum RC
+there means every capacitance, coupling included, times 1.12 with the
+resistance left nominal.
+
+``flow/handoff.tcl`` now writes the hand-off SPEF in the same way, as
+``zsr_chip_max.spef``, ``zsr_chip_nom.spef`` and ``zsr_chip_min.spef`` from
+one extraction each, with only the unit line changed. Each Liberty view reads
+the SPEF of its corner's RC in a session of its own corner, in place of
+extracting. The read-back's flat session reads the same SPEF, so the Liberty
+is still compared with the flat timing of the same parasitics. The layout's
+own reports stay at nominal RC, so a second flat session on
+``zsr_chip_nom.spef`` is held against them. We checked that the timer takes
+the unit: the flat ``core_clk`` net at slow went from 1.864 pF to 2.058 pF
+(pin loads are not scaled), and reading the nominal SPEF gave the same
+arrivals as the extraction handed to the timer directly.
+
+Commands, in a build whose final layout is byte for byte that of the
+release 1.0 run:
+
+.. code-block:: text
+
+   make handoff
+   make handoff-readback
+   make handoff-readback-test
+   make handoff-update
+   signoff run signoff/zsr_chip.toml -D build=build --only rebuilt --out build/signoff/rc_rebuilt -j 4
+
+Read-back
+~~~~~~~~~
+
+All three corners pass. Each corner has 84 port slacks timed against a clock
+(25 inputs and 17 outputs, setup and hold), and every one of them is positive
+in the Liberty and in the flat timing, before and after.
+
+.. list-table:: Liberty views, func mode, before (nominal RC) and after (the corner's RC)
+   :header-rows: 1
+
+   * - Figure
+     - slow, before
+     - slow, after
+     - typical
+     - fast, before
+     - fast, after
+   * - Clock-to-output against ``out_clk``, late (ns)
+     - 3.955 to 4.609
+     - 4.010 to 4.657
+     - 2.472 to 2.901
+     - 1.652 to 1.973
+     - 1.617 to 1.955
+   * - The same, early (ns)
+     - 1.776 to 2.397
+     - 1.816 to 2.405
+     - 0.889 to 1.289
+     - 0.457 to 0.734
+     - 0.441 to 0.733
+   * - Liberty less flat, late (ps)
+     - +5.0 to +7.0
+     - +4.8 to +7.1
+     - +2.5 to +2.6
+     - +2.2 to +2.4
+     - +2.3 to +2.4
+   * - Liberty less flat, early (ps)
+     - -8.3 to -6.9
+     - -8.6 to -7.0
+     - -3.5 to -3.1
+     - -2.4 to -2.3
+     - -2.3 to -2.2
+   * - Liberty less sign-off, late (ps)
+     - +129.8 to +155.9
+     - +171.7 to +203.9
+     - +117.5 to +133.5
+     - +96.0 to +112.4
+     - +86.4 to +94.7
+   * - Liberty less sign-off, early (ps)
+     - -201.9 to -156.1
+     - -168.4 to -143.4
+     - -113.8 to -91.1
+     - -42.2 to -37.8
+     - -59.2 to -52.2
+   * - Worst output setup slack (ns)
+     - +3.291
+     - +3.247
+     - +4.981
+     - +5.899
+     - +5.915
+   * - Worst output hold slack (ns)
+     - +1.778
+     - +1.821
+     - +0.873
+     - +0.431
+     - +0.413
+   * - ``core_clk`` minimum period (ns)
+     - 6.537
+     - 6.766
+     - 4.231
+     - 2.874
+     - 2.820
+
+The sign-off figures are the five outputs of each side that the release run's
+reports list. The typical view times as before. In the flat timing the corner's
+RC moves the clock-to-output of the 17 outputs by +15.3 to +107.2 ps late and
+-10.7 to +55.7 ps early at slow, and by -40.2 to -7.2 ps late and -20.3 to
++7.4 ps early at fast. The read-back prints these lines:
+
+.. code-block:: text
+
+   slow: flat clock-to-output against out_clk, late: max RC less nominal +15.3 to +107.2 ps over 17 outputs
+   slow: clock-to-output against out_clk, late: Liberty less flat +4.8 to +7.1 ps over 17 outputs (limit 15 ps)
+   slow: clock-to-output against out_clk, late: Liberty less sign-off +171.7 to +203.9 ps over 5 outputs in the sign-off reports, not judged
+   slow: bound only, not judged: host_ready setup Liberty +2.0786 ns, flat -0.1077 ns
+   PASS slow, PASS typical, PASS fast
+
+So the views now agree with the flat timing of their own RC corner as
+closely as before, but they do not agree with sign-off's clock-to-output at
+any corner. At slow the worst late gap grew by 48 ps and the worst early one
+shrank by 34 ps. At fast the worst late gap shrank by 18 ps and the worst
+early one grew by 17 ps. The read-back shows the gap and does not judge it.
+
+Where the gap to sign-off comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We split the gap in OpenROAD sessions on the release run's own sign-off
+database and func constraints, one session for each step, changing one thing
+at a time: the sign-off run's SPEF of the corner, the same with the kit's
+cell Liberty in place of the flow platform's copy that sign-off reads, then
+the hand-off SPEF of the corner without the 51 pad nets, then with them. The
+last two rows are the read-back's own flat session and Liberty view.
+
+.. list-table:: Clock-to-output of out_data against out_clk, layout of release 1.0 (ns)
+   :header-rows: 1
+
+   * - Timing
+     - slow, ``out_data[0]`` late
+     - slow, ``out_data[13]`` early
+     - fast, ``out_data[0]`` late
+     - fast, ``out_data[13]`` early
+   * - sign-off
+     - 4.4530
+     - 1.9654
+     - 1.8604
+     - 0.4991
+   * - kit's cell Liberty
+     - 4.5647
+     - 1.8702
+     - 1.9239
+     - 0.4430
+   * - hand-off SPEF, pad nets left out
+     - 4.5870
+     - 1.9031
+     - 1.9283
+     - 0.4717
+   * - hand-off SPEF
+     - 4.6592
+     - 1.8177
+     - 1.9553
+     - 0.4406
+   * - flat, layout tool
+     - 4.6499
+     - 1.8298
+     - 1.9528
+     - 0.4434
+   * - Liberty view
+     - 4.6569
+     - 1.8212
+     - 1.9551
+     - 0.4411
+
+The cell Liberty is the largest step (+112 ps and -95 ps at slow). The kit's
+revision of ``sg13g2_stdcell`` (0.1.4) gives each input pin a capacitance
+range where the platform's older copy (0.1.3) gives one value, and late paths
+take the top of the range, early paths the bottom. With the range lines taken
+out of a copy of the kit's slow file, the session gave sign-off's figures
+exactly (4.4530 and 1.9654 ns), so the whole step is the ranges. The pad nets
+come next (+72 ps and -85 ps). The two extractions differ by 4 to 33 ps, and
+the layout tool and OpenROAD by 3 to 12 ps on the same SPEF.
+
+The 218 ps of ``out_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Section "Against the sign-off timing" put most of the 218 ps by which
+sign-off's ``out_clk`` arrives later than the flat OpenROAD session on the
+hand-off SPEF without pad nets down to the RC corner. We took the same steps
+back on the signed-off layout of commit febe48c, where that figure was
+measured, and on the release layout (slow corner, ``out_clk`` at the pin as
+``out_data[8]``'s setup captures it):
+
+.. list-table:: out_clk at the pin at slow, setup capture (ns from the clock edge)
+   :header-rows: 1
+
+   * - Timing
+     - febe48c
+     - release 1.0
+   * - sign-off (maximum RC)
+     - 7.4479
+     - 6.9546
+   * - sign-off's extraction at nominal RC
+     - 7.3127
+     - 6.8855
+   * - the same with the kit's cell Liberty
+     - 7.2685
+     - 6.8376
+   * - hand-off SPEF at nominal RC, pad nets left out
+     - 7.2301
+     - 6.7906
+
+On febe48c the first and last rows give the section's 7.448 and 7.230 ns
+again. There the RC corner is 135 of the 218 ps (62%), the cell Liberty 44 ps
+and the extraction 38 ps, so the claim holds for the arrival. It does not
+hold for the clock-to-output, which is what a board times: the data arrives
+89 ps later with it, and of the 142 ps by which sign-off's clock-to-output of
+``out_data[8]`` was shorter (3.1816 against 3.3235 ns), the RC corner gives
+46 ps and the cell Liberty 95 ps. On the release layout the RC corner gives
+69 of 164 ps (42%), and it lengthens sign-off's clock-to-output of
+``out_data[0]`` by 39 ps instead. This is why the late gap grew at slow once
+the Liberty was moved to maximum RC.
+
+Checks
+~~~~~~
+
+``make handoff-readback-test`` now also puts the nominal flat session in for
+the fast one:
+
+.. code-block:: text
+
+   FAIL fast out_data[0] setup: clock-to-output against out_clk 4.6269 ns in the Liberty, 1.9528 ns flat
+   FAIL fast flat_fast.tsv is timed on zsr_chip_nom.spef, not on zsr_chip_min.spef
+   readback tests: 2 passed, 0 failed
+
+The names of the Liberty views did not change, so the ``rebuilt`` entries
+stay. On the refreshed views:
+
+.. code-block:: text
+
+   PASS  rebuilt      17 of 17 items passed, 0 s
+
+A second build of the three SPEFs and Liberty views from scratch was equal
+byte for byte.
+
+Not run
+~~~~~~~
+
+- No whole sign-off run. The views will be written again from the final
+  release build.
+- The split was made at slow and fast only, for two outputs each. The
+  hold-side split on febe48c and the typical corner were not taken.
+- The SPEFs were read only by the layout tool and OpenROAD.
+- The cell Liberty that sign-off reads and the one the flow and the views
+  read were not brought together. That would close most of the gap, and it
+  is a choice for the sign-off configuration or the flow's settings, not for
+  the views.
+- Capture and shift still have SDC views only (integration notes, section
+  "Hand-off views").
