@@ -1,6 +1,7 @@
 # Hand-off views of the final layout, one view a session
 source flow/settings.tcl
 source flow/checks.tcl
+source flow/signoff_libs.tcl
 set_thread_count $backend_threads
 
 set view $::env(ZSR_VIEW)
@@ -68,7 +69,7 @@ switch -glob $view {
     # One corner a session: with several loaded, the fast model takes the slow clock-to-output.
     # The parasitics are the hand-off SPEF of the corner's RC, which make names.
     set corner [string range $view 4 end]
-    set libs [dict get [list slow $slow_libs typical $typical_libs fast $fast_libs] $corner]
+    set libs [signoff_libs [dict get [list slow $slow_libs typical $typical_libs fast $fast_libs] $corner]]
     define_corners $corner
     read_db $final_db
     foreach lib $libs { read_liberty $lib }

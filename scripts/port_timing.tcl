@@ -1,9 +1,15 @@
 # Setup and hold at the chip's ports in func mode at one corner, read either from a hand-off Liberty
 # view as a black box on the board (PORT_MODEL) or from the routed layout and a SPEF (PORT_DB, PORT_SPEF)
 source flow/settings.tcl
+source flow/signoff_libs.tcl
 
 set corner $::env(PORT_CORNER)
 set libs [dict get [list slow $slow_libs typical $typical_libs fast $fast_libs] $corner]
+# The flat session that the views are held to times the cells as the views do. The nominal one is
+# held to the layout's own reports, which use the kit's Liberty.
+if {[info exists ::env(PORT_CELLS)] && $::env(PORT_CELLS) eq "signoff"} {
+  set libs [signoff_libs $libs]
+}
 set out_file $::env(PORT_OUT)
 file mkdir [file dirname $out_file]
 
