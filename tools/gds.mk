@@ -87,7 +87,7 @@ $(HANDOFF_SPEFS): $(HANDOFF_DIR)/zsr_chip_%.spef: flow/handoff.tcl $(FINAL_DB)
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF_DIR)/zsr_chip_$(corner).lib $(READBACK_DIR)/flat_$(corner).tsv: \
   $(HANDOFF_DIR)/zsr_chip_$(call rc_of,$(corner)).spef))
 
-$(HANDOFF_DIR)/zsr_chip_%.lib: flow/handoff.tcl $(SDC_FILES) $(FINAL_DB)
+$(HANDOFF_DIR)/zsr_chip_%.lib: flow/handoff.tcl flow/signoff_libs.tcl $(SDC_FILES) $(FINAL_DB)
 	@mkdir -p $(@D)
 	ZSR_VIEW=lib_$* ZSR_SPEF=$(filter %.spef,$^) laypnr -exit flow/handoff.tcl > $(HANDOFF_DIR)/lib_$*.log 2>&1
 
@@ -116,9 +116,9 @@ $(READBACK_DIR)/model_%.tsv: scripts/port_timing.tcl $(SDC_FILES) $(HANDOFF_DIR)
 	PORT_CORNER=$* PORT_MODEL=$(HANDOFF_DIR)/zsr_chip_$*.lib PORT_OUT=$@ openroad -exit -no_init scripts/port_timing.tcl \
 	  > $(@:.tsv=.log) 2>&1 || { tail -n 3 $(@:.tsv=.log); exit 1; }
 
-$(READBACK_DIR)/flat_%.tsv: scripts/port_timing.tcl $(SDC_FILES) $(FINAL_DB)
+$(READBACK_DIR)/flat_%.tsv: scripts/port_timing.tcl flow/signoff_libs.tcl $(SDC_FILES) $(FINAL_DB)
 	@mkdir -p $(@D)
-	PORT_CORNER=$* PORT_DB=$(FINAL_DB) PORT_SPEF=$(filter %.spef,$^) PORT_OUT=$@ laypnr -exit scripts/port_timing.tcl \
+	PORT_CORNER=$* PORT_CELLS=signoff PORT_DB=$(FINAL_DB) PORT_SPEF=$(filter %.spef,$^) PORT_OUT=$@ laypnr -exit scripts/port_timing.tcl \
 	  > $(@:.tsv=.log) 2>&1 || { tail -n 3 $(@:.tsv=.log); exit 1; }
 
 $(READBACK_DIR)/nominal_%.tsv: scripts/port_timing.tcl $(SDC_FILES) $(FINAL_DB) $(HANDOFF_DIR)/zsr_chip_nom.spef
