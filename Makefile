@@ -60,7 +60,7 @@ ECO_DIR := $(BUILD)/eco
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco-source
+.PHONY: eco-source eco-function eco-released-bench eco-bench-tests
 
 eco-source: $(ECO_SOURCE)/patched
 
@@ -73,3 +73,33 @@ $(ECO_SOURCE)/patched: $(ECO_DIR)/source.stamp
 	cp -r rtl tb $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
 	touch $@
+
+# design and bench of the ECO's configuration, on the patched copy
+eco-function: eco-source
+	signoff run signoff/zsr_chip_eco.toml -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/eco_bench -j $(CORES)
+
+# The released bench must fail on the ECO's sources or netlist, and at a counter equal to the
+# threshold. A watch bound into the bench takes the entries of the first failing frame from the pins
+# and passes them only if they are the page's counters at or above the threshold, with the extra
+# ones all equal to it. ECO_BENCH_NETLIST runs a netlist in place of the patched sources.
+ECO_BENCH_DIR ?= $(ECO_DIR)/released_bench
+ECO_BENCH_RUN ?= idle
+ECO_BENCH_SOURCES ?= $(addprefix $(ECO_SOURCE)/,$(RTL_SOURCES))
+ECO_BENCH_NETLIST ?=
+ECO_BENCH_LOG = $(ECO_BENCH_DIR)/$(ECO_BENCH_RUN).log
+
+eco-released-bench: eco-source
+	@mkdir -p $(ECO_BENCH_DIR)
+	$(RELEASED_BENCH_SIM) $(if $(ECO_BENCH_NETLIST),rtl/zsr_pkg.sv $(ECO_BENCH_NETLIST),$(ECO_BENCH_SOURCES)) \
+	  tb/zsr_model_pkg.sv tb/zsr_chip_tb.sv tests/eco/released_bench_watch.sv $(CELL_MODELS) \
+	  +test=$(ECO_BENCH_RUN) > $(ECO_BENCH_LOG) 2>&1 || true
+	@if grep -q "^BENCH PASS" $(ECO_BENCH_LOG); then echo "the released bench passed"; exit 1; fi
+	@grep -m 1 -E "^BENCH FAIL|rror" $(ECO_BENCH_LOG) || true
+	@grep -E "^(released bench watch|RELEASED BENCH)" $(ECO_BENCH_LOG) || true
+	@grep -q "^RELEASED BENCH EQUAL-THRESHOLD MISMATCH" $(ECO_BENCH_LOG)
+
+eco-bench-tests: eco-source
+	tests/eco_bench_tests.sh $(BUILD)
+
+check: eco-function eco-released-bench
+check-tests: eco-bench-tests
