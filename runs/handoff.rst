@@ -501,17 +501,62 @@ stay. On the refreshed views:
 A second build of the three SPEFs and Liberty views from scratch was equal
 byte for byte.
 
+Sign-off's cell Liberty
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The views exist so that integration times the pins as sign-off did, so they
+now take the cell Liberty that sign-off reads, the platform's copy, while the
+flow keeps the kit's revision for closure (its ranges make it the more
+pessimistic of the two). The flat session that the views are held to takes
+the same copy. The nominal flat session stays on the kit's file, since it is
+held to the layout's own reports. Read-back on the release layout after the
+change (``make handoff handoff-readback``, commit 6e33817):
+
+.. list-table:: Liberty less sign-off, clock-to-output of out_data against out_clk (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Late, kit's cells
+     - Late, sign-off's cells
+     - Early, kit's cells
+     - Early, sign-off's cells
+   * - slow (maximum RC)
+     - +171.7 to +203.9
+     - +80.0 to +95.1
+     - -168.4 to -143.4
+     - -63.4 to -50.2
+   * - typical (nominal RC)
+     - +117.5 to +133.5
+     - +51.8 to +56.2
+     - -113.8 to -91.1
+     - -39.2 to -22.4
+   * - fast (minimum RC)
+     - +86.4 to +94.7
+     - +36.0 to +39.8
+     - -59.2 to -52.2
+     - -8.7 to -3.0
+
+The views still agree with the flat timing within 7.1 ps at slow and 2.5 ps
+at typical and fast, and every judged port slack keeps its sign at the three
+corners. What remains of the gap to sign-off is the pad nets, which the views
+time and sign-off's extraction leaves out (about 72 ps of it at slow, from the
+split above), and the two extractors. It makes the views pessimistic on both
+sides, longer late and shorter early, which is the safe direction for a
+board. With the pad nets in, the flat session at slow and maximum RC also
+reads the 5 ns bound from ``host_ready`` to its synchronizer as missed by
+0.103 ns, where sign-off passes it by 0.518 ns. The bound only keeps that wire
+short ahead of a synchronizer, and the read-back does not judge bounds. The
+Liberty view reads the 7 ns bound to ``link_hold`` as -1.017 ns at slow, since
+the model's arc carries the clock latency that the bound ignores, against
++1.467 ns flat.
+
 Not run
 ~~~~~~~
 
-- No whole sign-off run. The views will be written again from the final
-  release build.
 - The split was made at slow and fast only, for two outputs each. The
   hold-side split on febe48c and the typical corner were not taken.
 - The SPEFs were read only by the layout tool and OpenROAD.
-- The cell Liberty that sign-off reads and the one the flow and the views
-  read were not brought together. That would close most of the gap, and it
-  is a choice for the sign-off configuration or the flow's settings, not for
-  the views.
+- The views were not written without the pad nets, which would bring them to
+  sign-off's figures but hide a real load from the board's timing.
 - Capture and shift still have SDC views only (integration notes, section
   "Hand-off views").
