@@ -562,34 +562,34 @@ the pins after ``out_clk``.
      - ``out_data``, ``out_valid`` after ``out_clk``, latest
      - the same, earliest
    * - slow
-     - +3.328
-     - +1.422
-     - +3.247
-     - +1.821
-     - 4.657
-     - 1.816
+     - +3.350
+     - +1.443
+     - +3.356
+     - +1.920
+     - 4.548
+     - 1.914
    * - typical
-     - +4.237
-     - +1.228
-     - +4.981
-     - +0.873
-     - 2.901
-     - 0.889
+     - +4.253
+     - +1.239
+     - +5.059
+     - +0.941
+     - 2.822
+     - 0.957
    * - fast
-     - +4.733
-     - +1.094
-     - +5.915
-     - +0.413
-     - 1.955
-     - 0.441
+     - +4.745
+     - +1.103
+     - +5.974
+     - +0.464
+     - 1.896
+     - 0.492
 
 These are the hand-off Liberty views timed as a black box on the board
 (``make handoff-readback``). Each view is timed on the parasitics of its
 corner's RC, as sign-off times that corner: maximum RC at slow, nominal at
-typical and minimum at fast. They agree with the flat timing of the final
-layout on the same parasitics within 15 ps on the ``out_clk`` delays at every
-corner. The sign-off command's own timing of the same ports, where it lists
-them, is 0.10 to 0.31 ns better. In capture and shift the worst setup slack of
+typical and minimum at fast, and with the cell Liberty that sign-off reads.
+They agree with the flat timing of the final layout on the same parasitics
+within 15 ps on the ``out_clk`` delays at every corner. The sign-off command's
+own timing of the same ports, where it lists them, is up to 95 ps better. In capture and shift the worst setup slack of
 the whole chip is the tester's output budget, +0.408 ns at slow
 (``out_data[11]``).
 
@@ -775,13 +775,12 @@ netlist and compares it with the flat timing of the final layout on the same
 SPEF. It passed at all three corners on the layout of release 1.0. Against
 the sign-off command's timing the views put ``out_data`` later against
 ``out_clk`` for setup and earlier for hold, so a board timed with them sees
-less margin than sign-off does. At slow the difference is 172 to 204 ps for
-setup and 143 to 168 ps for hold. Most of it comes from two sources. The
-flow and the views read the kit's cell Liberty, while sign-off reads the
-flow platform's older revision of it, whose input pins have a single
-capacitance in place of a range. The views also keep each pad net (port, pad
-pin and bond pad) in the pin, which the sign-off extraction leaves out. The
-run record "Hand-off views" gives the split.
+less margin than sign-off does: 80 to 95 ps for setup and 50 to 63 ps for
+hold at slow, and under 40 ps at fast. The views are timed with the cell
+Liberty that sign-off reads, the flow platform's copy, in which each input pin
+has one capacitance. Most of the rest is the pad nets (port, pad pin and bond
+pad), which the views keep in the pin and the sign-off extraction leaves out.
+The run record "Hand-off views" gives the split.
 
 Open items and known weaknesses
 -------------------------------
@@ -789,16 +788,15 @@ Open items and known weaknesses
 - ``host_ready``, ``rst_n`` and ``link_hold`` are bounded only by maximum
   delays that leave out the clock latency. The Liberty views count these arcs
   from the clock pin, so a board that times the chip as a black box sees the
-  tree's latency on top (``link_hold`` reads -1.070 ns at slow in the Liberty
-  view and +1.441 ns flat). The flat timing of the layout misses the
-  ``host_ready`` bound at slow by 0.108 ns at maximum RC and by 0.012 ns at
-  nominal RC, where the sign-off command passes it with +0.518 ns. The pad
-  net's capacitance, which the sign-off extraction leaves out, slows the
-  board driver's edge into the pad.
-- The Liberty views read 0.10 to 0.31 ns less port slack than the sign-off
-  command where it lists the port, mostly because sign-off reads an older
-  revision of the cell Liberty and leaves the pad nets out. The read-back
-  shows this difference and does not judge it.
+  tree's latency on top (``link_hold`` reads -1.017 ns at slow in the Liberty
+  view and +1.467 ns flat). The flat timing of the layout misses the
+  ``host_ready`` bound at slow by 0.103 ns at maximum RC, where the sign-off
+  command passes it with +0.518 ns. The pad net's capacitance, which the
+  sign-off extraction leaves out, slows the board driver's edge into the pad.
+- The Liberty views read up to 95 ps less port slack than the sign-off
+  command where it lists the port, mostly because sign-off leaves the pad
+  nets out of its extraction. The read-back shows this difference and does
+  not judge it.
 - The 10 pF board load lies above the output pad's Liberty limits (2.1 pF and
   1.2 ns at slow). Sign-off takes the delay from the pad's tables, which reach
   that load, and does not judge the slew at the 19 board-facing pad pins.
