@@ -14,21 +14,84 @@ read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 read_def $def_file
-read_sdc sdc/$mode.sdc
+
+# A clock of the SDC would set its whole network to the clock's rate over the simulated activity, and
+# test_clk's tree stands still in the workload. So a simulated run reads only the board's loads and
+# drivers, and every pin takes the simulation's activity.
+if {[info exists ::env(POWER_ACTIVITY)]} {
+  read_sdc sdc/board.sdc
+} else {
+  read_sdc sdc/$mode.sdc
+}
 source $platform/setRC.tcl
+
+# The layout is flat and keeps the hierarchy in its names (u_core/...), a few of them with the slash
+# escaped. Those are made plain for the session, so that one form reads back from the SPEF, and the
+# tables keep the layout's own names.
+set block [ord::get_db_block]
+set layout_names {}
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[regsub -all {\\/} [$object getName] / plain]} {
+    dict set layout_names $plain [$object getName]
+    $object rename $plain
+  }
+}
 
 # parasitics
 set routed 0
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
     set routed 1
     break
   }
 }
-if {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-} else {
+if {!$routed} {
   estimate_parasitics -placement
+} else {
+  # The extractor hands nothing to the timing engine, which then sees no wire at all, so its
+  # result goes through a SPEF. The slow corner takes the kit's max RC, 1.12 times the nominal
+  # capacitance as the sign-off scales it, and the divider becomes one that no name holds. A SPEF
+  # given in POWER_SPEF, such as the sign-off's, is read as it stands.
+  if {[info exists ::env(POWER_SPEF)]} {
+    set spef $::env(POWER_SPEF)
+  } else {
+    set spef $out_dir/parasitics.spef
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out_dir/nominal.spef
+    set stream [open $out_dir/nominal.spef]
+    set text [read $stream]
+    close $stream
+    set max_rc_scale 1.12
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $max_rc_scale PF" text] || ![regsub {\*DIVIDER /} $text {*DIVIDER |} text]} {
+      puts "FAIL the extractor's SPEF has no C_UNIT of 1 PF or no / divider"
+      exit 1
+    }
+    set stream [open $spef w]
+    puts -nonewline $stream $text
+    close $stream
+    file delete $out_dir/nominal.spef
+  }
+  sta::set_path_divider |
+  read_spef $spef
+  sta::set_path_divider /
+
+  # Every routed net must carry its wire.
+  set scene [sta::cmd_scene]
+  set bare {}
+  set routed_nets 0
+  foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ni {SIGNAL CLOCK} || [$db_net getWire] eq "NULL"} continue
+    incr routed_nets
+    if {[$net wire_capacitance $scene max] <= 0.0} {
+      lappend bare [get_full_name $net]
+    }
+  }
+  puts "parasitics: [expr {$routed_nets - [llength $bare]}] of $routed_nets routed nets with wire capacitance from $spef"
+  if {$bare ne ""} {
+    puts "FAIL [llength $bare] of $routed_nets routed nets have no wire capacitance, such as [lindex $bare 0]"
+    exit 1
+  }
 }
 
 # activity
@@ -142,7 +205,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   set total [lindex [sta::instance_power $cell $scene] 3]
   dict set classes $class [expr {[dict get $classes $class] + $total}]
   if {$class ne "pads"} {
-    lappend instance_power [$inst getName] $total
+    set name [$inst getName]
+    if {[dict exists $layout_names $name]} {
+      set name [dict get $layout_names $name]
+    }
+    lappend instance_power $name $total
   }
 }
 set summary [open $out_dir/power.tsv w]

@@ -4,6 +4,7 @@ set -euo pipefail
 build=$1
 layout_def=$2
 place_db=$3
+spef=$4
 work=$build/power_tests
 mkdir -p "$work"
 passed=0
@@ -24,7 +25,7 @@ expect_fail() {
   fi
 }
 
-python3 tests/cases/power_cases.py signoff/zsr_chip_common.toml "$layout_def" "$work" > "$work/cases.log"
+python3 tests/cases/power_cases.py signoff/zsr_chip_common.toml "$layout_def" "$work" "$spef" > "$work/cases.log"
 GOOD_DB=$place_db BAD_DB=$work/hold_heavy.odb $POWER_LAYOUT_TOOL -exit tests/cases/hold_heavy.tcl \
   > "$work/hold_heavy.log" 2>&1
 
@@ -33,6 +34,10 @@ expect_fail "feed points" "^FAIL VDD: the configuration has" "$work/stale_source
   --check "$work/stale_sources.toml"
 expect_fail "supply pads" "^FAIL found 11 core supply pads" "$work/lost_pad.log" \
   openroad -no_init -exit -python scripts/supply_sources.py "$work/lost_pad.def" "$work/sources_lost"
+expect_fail "wire capacitance" "^FAIL 1 of [0-9]+ routed nets have no wire capacitance, such as clknet_leaf_0_u_core__1708_" \
+  "$work/spef_gap.log" \
+  env POWER_DEF="$layout_def" POWER_MODE=shift POWER_OUT="$work/spef_gap" POWER_SPEF="$work/spef_gap.spef" \
+  openroad -no_init -threads 4 -exit scripts/power_analysis.tcl
 expect_fail "IR load" "^FAIL instances not in the layout: 1 of 1 " "$work/ir_unknown.log" \
   env POWER_DEF="$layout_def" POWER_OUT="$work/ir_unknown" POWER_SOURCES="$work/sources_stale" \
   openroad -no_init -exit scripts/ir_analysis.tcl

@@ -1,12 +1,30 @@
-"""Broken inputs for the power checks: a stale feed point, a lost supply pad, a load on a missing cell, and
-tables over the limits."""
+"""Broken inputs for the power checks: a stale feed point, a lost supply pad, a load on a missing cell,
+parasitics that miss a clock net, and tables over the limits."""
 
 import os
 import re
 import sys
 
 
-def main(config_file, def_file, out_dir):
+GAP_NET = "clknet_leaf_0_u_core__1708_"
+
+
+def drop_net(spef_file, net, out_file):
+    with open(spef_file) as stream:
+        text = stream.read()
+    match = re.search(rf"^(\*\d+) {re.escape(net)}$", text, re.M)
+    if not match:
+        return False
+    start = text.find(f"\n*D_NET {match.group(1)} ")
+    end = text.find("*END\n", start)
+    if start < 0 or end < 0:
+        return False
+    with open(out_file, "w") as stream:
+        stream.write(text[:start + 1] + text[end + len("*END\n"):])
+    return True
+
+
+def main(config_file, def_file, out_dir, spef_file):
     os.makedirs(out_dir, exist_ok=True)
 
     # a VDD feed point 50 um off its pad
@@ -36,6 +54,11 @@ def main(config_file, def_file, out_dir):
     with open(os.path.join(out_dir, "ir_unscaled.tsv"), "w") as stream:
         stream.write("net\tscale\tworst_drop_mv\tworst_drop_pct\nVDD\t1.00\t10.000\t0.926\nVSS\t1.00\t8.000\t0.741\n")
 
+    # parasitics without one clock net of the layout
+    if not drop_net(spef_file, GAP_NET, os.path.join(out_dir, "spef_gap.spef")):
+        print(f"FAIL {spef_file} has no net {GAP_NET}")
+        return 1
+
     # a load on a cell that the layout lacks
     os.makedirs(os.path.join(out_dir, "ir_unknown"), exist_ok=True)
     with open(os.path.join(out_dir, "ir_unknown", "instance_power.tsv"), "w") as stream:
@@ -49,4 +72,4 @@ def main(config_file, def_file, out_dir):
     return 0
 
 
-sys.exit(main(*sys.argv[1:4]))
+sys.exit(main(*sys.argv[1:5]))
