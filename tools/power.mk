@@ -88,11 +88,11 @@ IR_RUN = POWER_DEF=$(POWER_DEF) POWER_OUT=$(@D) POWER_SCALE=1.25 POWER_SOURCES=$
   $(OPENROAD_POWER) scripts/ir_analysis.tcl
 
 $(POWER_DIR)/func/ir.tsv: $(POWER_DEF) $(POWER_DIR)/sim/workload.tcl $(POWER_DIR)/sources/sources.tsv \
-  scripts/power_analysis.tcl scripts/ir_analysis.tcl
+  scripts/power_analysis.tcl scripts/ir_analysis.tcl sdc/board.sdc
 	POWER_DEF=$(POWER_DEF) POWER_MODE=func POWER_OUT=$(@D) POWER_ACTIVITY=$(POWER_DIR)/sim/workload.tcl \
 	  $(OPENROAD_POWER) scripts/power_analysis.tcl > $(POWER_DIR)/func.log 2>&1 \
 	  || { grep -E "^(FAIL|Error)" $(POWER_DIR)/func.log; exit 1; }
-	@grep -E "^(activity|power) " $(POWER_DIR)/func.log
+	@grep -E "^(parasitics|activity|power)[: ]" $(POWER_DIR)/func.log
 	$(IR_RUN) > $(POWER_DIR)/func_ir.log 2>&1 || { grep -E "^(FAIL|Error)" $(POWER_DIR)/func_ir.log; exit 1; }
 	@grep -E "^(load|ir) " $(POWER_DIR)/func_ir.log
 
@@ -100,7 +100,7 @@ $(POWER_DIR)/shift/ir.tsv: $(POWER_DEF) $(POWER_DIR)/sources/sources.tsv scripts
   scripts/ir_analysis.tcl sdc/shift.sdc
 	POWER_DEF=$(POWER_DEF) POWER_MODE=shift POWER_OUT=$(@D) $(OPENROAD_POWER) scripts/power_analysis.tcl \
 	  > $(POWER_DIR)/shift.log 2>&1 || { grep -E "^(FAIL|Error)" $(POWER_DIR)/shift.log; exit 1; }
-	@grep -E "^(shift|power) " $(POWER_DIR)/shift.log
+	@grep -E "^(parasitics|shift|power)[: ]" $(POWER_DIR)/shift.log
 	$(IR_RUN) > $(POWER_DIR)/shift_ir.log 2>&1 || { grep -E "^(FAIL|Error)" $(POWER_DIR)/shift_ir.log; exit 1; }
 	@grep -E "^(load|ir) " $(POWER_DIR)/shift_ir.log
 
@@ -108,11 +108,11 @@ $(POWER_DIR)/shift/ir.tsv: $(POWER_DEF) $(POWER_DIR)/sources/sources.tsv scripts
 idle-power: $(POWER_DIR)/idle/power.tsv $(POWER_DIR)/func/ir.tsv scripts/idle_ratio.py
 	python3 scripts/idle_ratio.py $(POWER_DIR)/idle/power.tsv $(POWER_DIR)/func/power.tsv $(POWER_DIR)/idle/ratio.tsv
 
-$(POWER_DIR)/idle/power.tsv: $(POWER_DEF) $(POWER_DIR)/sim/idle.tcl scripts/power_analysis.tcl
+$(POWER_DIR)/idle/power.tsv: $(POWER_DEF) $(POWER_DIR)/sim/idle.tcl scripts/power_analysis.tcl sdc/board.sdc
 	POWER_DEF=$(POWER_DEF) POWER_MODE=func POWER_OUT=$(@D) POWER_ACTIVITY=$(POWER_DIR)/sim/idle.tcl \
 	  $(OPENROAD_POWER) scripts/power_analysis.tcl > $(POWER_DIR)/idle.log 2>&1 \
 	  || { grep -E "^(FAIL|Error)" $(POWER_DIR)/idle.log; exit 1; }
-	@grep -E "^(activity|power) " $(POWER_DIR)/idle.log
+	@grep -E "^(parasitics|activity|power)[: ]" $(POWER_DIR)/idle.log
 
 # hold buffers on the latest layout database
 hold-area:
@@ -122,6 +122,7 @@ hold-area:
 	  > $(POWER_DIR)/hold_area.log 2>&1 || { grep -E "^(FAIL|Error)" $(POWER_DIR)/hold_area.log; exit 1; }
 	@grep -E "^(PASS|FAIL)" $(POWER_DIR)/hold_area.log
 
-# Each check must fail on an input that breaks what it checks.
-power-tests: $(POWER_DEF) $(PLACE_DB)
-	POWER_LAYOUT_TOOL=laypnr tests/power_tests.sh $(BUILD) $(POWER_DEF) $(PLACE_DB)
+# Each check must fail on an input that breaks what it checks. The parasitics case starts from the
+# func run's SPEF.
+power-tests: $(POWER_DEF) $(PLACE_DB) $(POWER_DIR)/func/ir.tsv
+	POWER_LAYOUT_TOOL=laypnr tests/power_tests.sh $(BUILD) $(POWER_DEF) $(PLACE_DB) $(POWER_DIR)/func/parasitics.spef
