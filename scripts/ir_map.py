@@ -1,6 +1,7 @@
 """Static IR drop maps of one mode as binned tables and PNG pictures."""
 
 import csv
+import math
 import os
 import struct
 import sys
@@ -10,6 +11,53 @@ BIN_UM = 20.0
 PIXELS_PER_BIN = 4
 SUPPLY_V = 1.08
 GENERATOR = "scripts/ir_map.py"
+TEXT_SCALE = 2
+TICKS = 5
+HEADER = 74
+BAR = 24
+LEGEND = 240
+
+# 5 x 7 glyphs, one string of five bits a row
+FONT = {
+    " ": ["00000"] * 7,
+    "0": ["01110", "10001", "10011", "10101", "11001", "10001", "01110"],
+    "1": ["00100", "01100", "00100", "00100", "00100", "00100", "01110"],
+    "2": ["01110", "10001", "00001", "00010", "00100", "01000", "11111"],
+    "3": ["11111", "00010", "00100", "00010", "00001", "10001", "01110"],
+    "4": ["00010", "00110", "01010", "10010", "11111", "00010", "00010"],
+    "5": ["11111", "10000", "11110", "00001", "00001", "10001", "01110"],
+    "6": ["00110", "01000", "10000", "11110", "10001", "10001", "01110"],
+    "7": ["11111", "00001", "00010", "00100", "01000", "01000", "01000"],
+    "8": ["01110", "10001", "10001", "01110", "10001", "10001", "01110"],
+    "9": ["01110", "10001", "10001", "01111", "00001", "00010", "01100"],
+    ".": ["00000", "00000", "00000", "00000", "00000", "01100", "01100"],
+    ",": ["00000", "00000", "00000", "00000", "01100", "00100", "01000"],
+    "%": ["11000", "11001", "00010", "00100", "01000", "10011", "00011"],
+    "-": ["00000", "00000", "00000", "11111", "00000", "00000", "00000"],
+    "(": ["00010", "00100", "01000", "01000", "01000", "00100", "00010"],
+    ")": ["01000", "00100", "00010", "00010", "00010", "00100", "01000"],
+    "D": ["11100", "10010", "10001", "10001", "10001", "10010", "11100"],
+    "S": ["01111", "10000", "10000", "01110", "00001", "00001", "11110"],
+    "V": ["10001", "10001", "10001", "10001", "01010", "01010", "00100"],
+    "a": ["00000", "00000", "01110", "00001", "01111", "10001", "01111"],
+    "c": ["00000", "00000", "01110", "10000", "10000", "10001", "01110"],
+    "d": ["00001", "00001", "01101", "10011", "10001", "10001", "01111"],
+    "e": ["00000", "00000", "01110", "10001", "11111", "10000", "01110"],
+    "f": ["00110", "01001", "01000", "11100", "01000", "01000", "01000"],
+    "h": ["10000", "10000", "10110", "11001", "10001", "10001", "10001"],
+    "i": ["00100", "00000", "01100", "00100", "00100", "00100", "01110"],
+    "l": ["01100", "00100", "00100", "00100", "00100", "00100", "01110"],
+    "m": ["00000", "00000", "11010", "10101", "10101", "10001", "10001"],
+    "n": ["00000", "00000", "10110", "11001", "10001", "10001", "10001"],
+    "o": ["00000", "00000", "01110", "10001", "10001", "10001", "01110"],
+    "p": ["00000", "00000", "11110", "10001", "11110", "10000", "10000"],
+    "r": ["00000", "00000", "10110", "11001", "10000", "10000", "10000"],
+    "s": ["00000", "00000", "01110", "10000", "01110", "00001", "11110"],
+    "t": ["01000", "01000", "11100", "01000", "01000", "01001", "00110"],
+    "u": ["00000", "00000", "10001", "10001", "10001", "10011", "01101"],
+    "w": ["00000", "00000", "10001", "10001", "10101", "10101", "01010"],
+    "x": ["00000", "00000", "10001", "01010", "00100", "01010", "10001"],
+}
 
 
 def die_size(def_file):
@@ -70,34 +118,86 @@ def write_png(path, pixels, text):
                      + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
-def picture(grid, scale_mv, sources):
+def text_width(text):
+    return len(text) * 6 * TEXT_SCALE - TEXT_SCALE
+
+
+def draw_text(pixels, left, top, text, rgb=(0, 0, 0)):
+    for index, char in enumerate(text):
+        glyph = FONT[char]
+        for row, bits in enumerate(glyph):
+            for column, bit in enumerate(bits):
+                if bit == "1":
+                    for dy in range(TEXT_SCALE):
+                        for dx in range(TEXT_SCALE):
+                            y = top + row * TEXT_SCALE + dy
+                            x = left + (index * 6 + column) * TEXT_SCALE + dx
+                            if 0 <= y < len(pixels) and 0 <= x < len(pixels[0]):
+                                pixels[y][x] = rgb
+
+
+def fill(pixels, left, top, width, height, rgb):
+    for y in range(max(top, 0), min(top + height, len(pixels))):
+        for x in range(max(left, 0), min(left + width, len(pixels[0]))):
+            pixels[y][x] = rgb
+
+
+def drop_label(millivolts):
+    return f"{millivolts:.3f} mV {100 * millivolts / 1e3 / SUPPLY_V:.3f} %"
+
+
+def picture(grid, scale_mv, sources, worst, title):
     bins = len(grid)
     size = bins * PIXELS_PER_BIN
-    bar = 24
-    pixels = [[(255, 255, 255)] * (size + bar + 8) for _ in range(size)]
+    glyph_height = 7 * TEXT_SCALE
+    pixels = [[(255, 255, 255)] * (size + 8 + BAR + LEGEND) for _ in range(HEADER + size)]
     for row in range(bins):
         for column in range(bins):
             value = grid[row][column]
             rgb = (225, 225, 225) if value is None else colour(value * 1e3 / scale_mv)
-            for dy in range(PIXELS_PER_BIN):
-                line = pixels[size - 1 - (row * PIXELS_PER_BIN + dy)]
-                for dx in range(PIXELS_PER_BIN):
-                    line[column * PIXELS_PER_BIN + dx] = rgb
+            fill(pixels, column * PIXELS_PER_BIN, HEADER + size - (row + 1) * PIXELS_PER_BIN,
+                 PIXELS_PER_BIN, PIXELS_PER_BIN, rgb)
 
     # feed points as black squares
     for x, y in sources:
         cx = int(x / BIN_UM * PIXELS_PER_BIN)
-        cy = size - 1 - int(y / BIN_UM * PIXELS_PER_BIN)
-        for dy in range(-4, 5):
-            for dx in range(-4, 5):
-                if 0 <= cy + dy < size and 0 <= cx + dx < size:
-                    pixels[cy + dy][cx + dx] = (0, 0, 0)
+        cy = HEADER + size - 1 - int(y / BIN_UM * PIXELS_PER_BIN)
+        fill(pixels, cx - 4, cy - 4, 9, 9, (0, 0, 0))
 
-    # colour bar from no drop at the bottom to the scale at the top
+    # title and worst node
+    worst_x, worst_y, worst_mv = worst
+    draw_text(pixels, 8, 8, title)
+    draw_text(pixels, 8, 8 + glyph_height + 8, f"worst {worst_mv:.3f} mV, {100 * worst_mv / 1e3 / SUPPLY_V:.3f} % of {SUPPLY_V:.2f} V")
+    fill(pixels, 8, 8 + 2 * (glyph_height + 8), glyph_height, glyph_height, (0, 0, 0))
+    draw_text(pixels, 8 + glyph_height + 8, 8 + 2 * (glyph_height + 8), "feed points")
+
+    # The worst node gets a ring and its value, on the side of the ring that stays inside the map.
+    cx = int(worst_x / BIN_UM * PIXELS_PER_BIN)
+    cy = HEADER + size - 1 - int(worst_y / BIN_UM * PIXELS_PER_BIN)
+    for radius, rgb in ((10, (255, 255, 255)), (9, (0, 0, 0)), (8, (0, 0, 0)), (7, (255, 255, 255))):
+        for step in range(360):
+            angle = step * math.pi / 180
+            x = cx + int(round(radius * math.cos(angle)))
+            y = cy + int(round(radius * math.sin(angle)))
+            if HEADER <= y < HEADER + size and 0 <= x < size:
+                pixels[y][x] = rgb
+    label = f"{worst_mv:.3f} mV"
+    width = text_width(label)
+    left = cx + 14 if cx + 14 + width + 4 < size else cx - 14 - width
+    top = min(max(cy - glyph_height // 2, HEADER + 2), HEADER + size - glyph_height - 2)
+    fill(pixels, left - 3, top - 3, width + 6, glyph_height + 6, (255, 255, 255))
+    draw_text(pixels, left, top, label)
+
+    # colour bar from no drop at the bottom to the scale at the top, with ticks in mV and percent
+    bar_left = size + 8
     for line in range(size):
-        rgb = colour(1.0 - line / (size - 1))
-        for dx in range(bar):
-            pixels[line][size + 8 + dx] = rgb
+        fill(pixels, bar_left, HEADER + line, BAR, 1, colour(1.0 - line / (size - 1)))
+    for tick in range(TICKS):
+        fraction = tick / (TICKS - 1)
+        y = HEADER + int(round((1.0 - fraction) * (size - 1)))
+        fill(pixels, bar_left, min(y, HEADER + size - 2), BAR, 2, (0, 0, 0))
+        top = min(max(y - glyph_height // 2, HEADER), HEADER + size - glyph_height)
+        draw_text(pixels, bar_left + BAR + 8, top, drop_label(fraction * scale_mv))
     return pixels
 
 
@@ -111,7 +211,8 @@ def main(run_dir, sources_dir, handoff_dir, mode, def_file):
     for net in ("VDD", "VSS"):
         drops = read_drops(os.path.join(run_dir, f"{net}.voltage.csv"), net)
         grid = bin_worst(drops, bins)
-        worst_mv = max(drop for _, _, drop in drops) * 1e3
+        worst_x, worst_y, worst_drop = max(drops, key=lambda node: node[2])
+        worst_mv = worst_drop * 1e3
         scale_mv = max(worst_mv, 1e-3)
         with open(os.path.join(sources_dir, "sources.tsv")) as stream:
             sources = [(float(row["x_um"]), float(row["y_um"]))
@@ -130,9 +231,11 @@ def main(run_dir, sources_dir, handoff_dir, mode, def_file):
                     if value is not None:
                         table.write(f"{column * BIN_UM:.0f}\t{row * BIN_UM:.0f}\t{value * 1e3:.3f}\n")
         title = f"static IR drop of {net} in {mode} mode from {layout}, 0 to {scale_mv:.3f} mV"
-        write_png(os.path.join(handoff_dir, f"{name}.png"), picture(grid, scale_mv, sources),
-                  [("Software", GENERATOR), ("Title", title)])
-        print(f"{name}: worst {worst_mv:.3f} mV, colour bar 0 to {scale_mv:.3f} mV, black squares are the feed points")
+        heading = f"{mode} {net}, {float(summary[net]['scale']):.2f} x power, slow corner"
+        pixels = picture(grid, scale_mv, sources, (worst_x, worst_y, worst_mv), heading)
+        write_png(os.path.join(handoff_dir, f"{name}.png"), pixels, [("Software", GENERATOR), ("Title", title)])
+        print(f"{name}: worst {worst_mv:.3f} mV at ({worst_x:.1f}, {worst_y:.1f}), colour bar 0 to {scale_mv:.3f} mV, "
+              f"black squares are the feed points")
     return 0
 
 
