@@ -469,7 +469,7 @@ the window that ``test=idle`` prints. Both are analysed on the final layout at
 the slow corner (1.08 V, 125 C) in func mode. Shift is the own analysis with
 random scan data at a 100 MHz test clock.
 
-.. list-table:: Power in mW, whole sign-off run at commit e6eba70
+.. list-table:: Power in mW on the layout of commit e6eba70
    :header-rows: 1
 
    * - Condition
@@ -479,31 +479,31 @@ random scan data at a 100 MHz test clock.
      - Pads
      - Total
    * - Full load
-     - sign-off ``power``
+     - sign-off ``power``, whole sign-off run at e6eba70
      - 8.20
      - 4.38
      - 10.58
      - 23.16
    * - Full load
-     - own, ``make power-check``
-     - 7.10
+     - own, ``make power-check`` at 2a03251
+     - 8.22
      - 4.37
-     - 10.55
-     - 22.03
+     - 10.59
+     - 23.19
    * - Between frames
-     - own, ``make power-check``
-     - 0.93
+     - own, ``make power-check`` at 2a03251
+     - 1.13
      - 0.67
      - 6.98
-     - 8.58
+     - 8.78
    * - Shift, random data
-     - own, ``make power-check``
-     - 9.11
+     - own, ``make power-check`` at 2a03251
+     - 11.54
      - 1.91
-     - 12.11
-     - 23.14
+     - 12.19
+     - 25.65
 
-Between frames the standard cells take 13.1% of their full-load power, within
+Between frames the standard cells take 13.8% of their full-load power, within
 the 15% target, because every unit clock gate is closed. The pads fall by only
 a third, since ``out_clk`` keeps driving its 10 pF load between frames. The
 sign-off figure splits the standard cells into 2.84 mW of clock tree, 4.54 mW
@@ -691,23 +691,26 @@ IR drop
      - 0.116% (1.26 mV)
      - 0.110% (1.18 mV)
      - 1.6%
-   * - whole sign-off run at commit e6eba70, own analysis
+   * - ``make power-check`` at 2a03251 on the layout of e6eba70, own analysis
      - 1.25 x workload in func
-     - 0.123% (1.33 mV)
-     - 0.116% (1.26 mV)
+     - 0.146% (1.58 mV)
+     - 0.138% (1.49 mV)
      - 2%
-   * - whole sign-off run at commit e6eba70, own analysis
+   * - ``make power-check`` at 2a03251 on the layout of e6eba70, own analysis
      - 1.25 x shift with random data
-     - 0.099% (1.06 mV)
-     - 0.094% (1.02 mV)
+     - 0.123% (1.33 mV)
+     - 0.117% (1.27 mV)
      - 2%
 
 Both analyses are static, fed at the twelve core supply pads, and leave out
 the pads' own current. ``IOVDD`` and ``IOVSS`` are not analysed. The own
 analysis solves the grid as the sign-off command does (run record "Power
-grid", section "Own analysis against the sign-off"), but its load puts less
-power on the clock buffers, so its figure at 1.25 times is close to the
-sign-off command's at 1.0 times.
+grid", section "Own analysis against the sign-off"), and its func load is
+the sign-off's within 0.1% (section "Clock load of the own analysis"). At
+1.0 times it gives 1.266 mV on VDD and 1.189 mV on VSS at the sign-off's
+worst nodes, 0.6% and 0.5% above the sign-off. In both modes the worst VDD
+node lies beside the SRAM clock buffer ``sram_clock_9`` (1866.0, 1651.9) in
+the channel between the SRAMs.
 
 Hand-off views
 --------------
@@ -772,9 +775,9 @@ Open items and known weaknesses
 - The 10 pF board load lies above the output pad's Liberty limits (2.1 pF and
   1.2 ns at slow). Sign-off takes the delay from the pad's tables, which reach
   that load, and does not judge the slew at the 19 board-facing pad pins.
-- The own IR analysis puts less power on the clock cells than the sign-off
-  command's load, for a reason not yet checked. The shift figure rests on the
-  own analysis alone.
+- The shift IR figure rests on the own analysis alone, whose shift load is
+  set without simulation (random scan data, each group clocked on one
+  test-clock edge in four).
 - The equivalence checker cannot prove the scan groups' cloned clock gates.
   It reads the netlist with the clones folded back, and the clones are checked
   by structure and by the shift simulation. The sign-off command's own

@@ -154,3 +154,134 @@ The following were not checked:
 - the figures of the strap fix at the top of this record, which were taken
   with the old analysis and read high in the same way,
 - the pads' own supplies and dynamic drop.
+
+Clock load of the own analysis
+------------------------------
+
+The clock cells drew less in our load than in the sign-off's on the release
+layout too (2.09 against 2.76 mW in func), and the gap was largest on the long
+clock nets. At ``clkbuf_leaf_0_u_core__1708_``, a ``buf_16`` that drives three
+clock gates over 0.114 pF of wire, the internal power agreed (15.80 against
+15.78 uW) while the switching power was 2.47 against 22.57 uW. That is the
+power of the three gate pins alone, so the net had no wire in our run.
+
+We took that cell and the SRAM clock buffers as the case and compared one
+input at a time. The activity was not the cause. The workload gives the
+ungated core clock 0.2740 transitions per ns and the page writer's gated
+leaves 0.2532, as does the sign-off's activity at the same pins, and the clock
+gates' outputs carry it to the leaf buffers in both runs. The clock slew was
+low in our run (0.042 against 0.122 ns at that buffer's input), but only
+because the nets had no wire, and it moved the internal power by under 4%.
+The parasitics were the cause. OpenROAD's ``extract_parasitics`` fills the
+extractor's own database and hands nothing to the timing engine, so every net
+of the power run had its pin capacitance only:
+
+.. code-block:: text
+
+   Found 19339 unannotated drivers.
+   WIRE 19343 nets, 19343 without wire capacitance, total 0.0 pF
+
+The clock cells show it most because their nets are long and switch on every
+edge, but the logic lost as much in proportion (0.48 against 0.90 mW).
+
+Writing the extraction to a SPEF and reading it back needs care with the
+names. The layout is flat and keeps the hierarchy in its names
+(``u_core/_1904_``), eight flops and eight nets with the slash escaped. Read
+back with ``/`` as the divider, every such name was taken for a path, and
+over 1,000 nets were left without wire (``net u_core/... not found``).
+Two more differences came up on the way. The sign-off takes the slow corner
+at the kit's max RC, the nominal capacitance times 1.12, where we had the
+nominal one. And our power run read ``func.sdc``, whose ``test_clk`` made the
+power engine run that clock's whole tree at 100 MHz over the simulated
+activity, in which the tree stands still (0.30 mW, most of it in the 18
+buffers of ``test_clk``'s tree and the two shift phase flops).
+
+The power run now writes the extraction, scales its capacitance to max RC,
+renames the escaped names to the plain form for the session and reads the
+SPEF back with a divider that no name holds. It stops if a routed net has no
+wire capacitance, and a simulated run reads only the board constraints
+(commit a726843, with the make rules in 2a03251). Given the sign-off's own
+SPEF instead of ours, it gives the same 8.2245 mW of standard-cell power.
+
+.. code-block:: text
+
+   parasitics: 19287 of 19287 routed nets with wire capacitance from build/power/func/parasitics.spef
+   power cells 8.2245 mW
+   power macros 4.3733 mW
+
+.. list-table:: Func load at 1.0 times, layout of e6eba70 (clock cells are the tree and SRAM clock buffers, the clock gates and the root multiplexers)
+   :header-rows: 1
+
+   * - Load
+     - Core rails
+     - Clock cells
+     - ``clkbuf_leaf_0_u_core__1708_``
+     - ``sram_clock_root``
+     - VDD at the sign-off's worst node
+     - VSS at the sign-off's worst node
+   * - own, before
+     - 11.47 mW
+     - 2.09 mW
+     - 18.3 uW
+     - 24.3 uW
+     - 1.061 mV (-15.7%)
+     - 1.006 mV (-15.0%)
+   * - own, after
+     - 12.60 mW
+     - 2.80 mW
+     - 38.6 uW
+     - 61.8 uW
+     - 1.266 mV (+0.6%)
+     - 1.189 mV (+0.5%)
+   * - sign-off ``power`` and ``ir``
+     - 12.58 mW
+     - 2.76 mW
+     - 38.4 uW
+     - 61.3 uW
+     - 1.258 mV
+     - 1.183 mV
+
+The sign-off's worst nodes are (1866.0, 1651.9) on VDD, beside the SRAM
+clock buffer ``sram_clock_9`` in the channel between the SRAMs, and (1885.7,
+1655.6) on VSS, and they are now ours as well. At every node within half of
+the worst drop our figure is 0.996 to 1.012 times the sign-off's (0.58 to
+1.07 before).
+
+.. list-table:: Worst static drop at 1.25 times each mode's power, own analysis, layout of e6eba70
+   :header-rows: 1
+
+   * - Load
+     - func VDD
+     - func VSS
+     - shift VDD
+     - shift VSS
+   * - before
+     - 1.326 mV, 0.123%
+     - 1.257 mV, 0.116%
+     - 1.064 mV, 0.099%
+     - 1.016 mV, 0.094%
+   * - after, ``make power-check`` at 2a03251
+     - 1.582 mV, 0.146%
+     - 1.486 mV, 0.138%
+     - 1.327 mV, 0.123%
+     - 1.266 mV, 0.117%
+
+All four are within the 2% limit. Shift rose most (9.11 to 11.54 mW in the
+standard cells), since its clock trees, scan flops and enables all switch
+their wire now. The standard cells between frames rose from 13.11% to 13.80%
+of full load (1.13 against 8.22 mW), within 15%.
+
+What stays is small. We read the kit's Liberty (0.1.4) and the sign-off the
+platform's copy (0.1.3), whose pin capacitances differ a little. With the
+platform's copy our clock tree buffers give the sign-off's 2.366 mW, against
+2.402 mW with the kit's, and our core load 12.535 mW. The registers draw 0.7%
+less than in the sign-off's run, whose activity comes from its own simulation
+of the same workload (135,371 against our 135,359 ns).
+
+The following were not run or checked:
+
+- a whole sign-off run, since the layout did not change,
+- the shift load against a second analysis, since the sign-off has none,
+- a bad input for the SPEF header check (C_UNIT of 1 PF and a ``/``
+  divider), which guards the extractor's output format only,
+- the pads' own supplies and dynamic drop.
