@@ -188,7 +188,8 @@ Writing the extraction to a SPEF and reading it back needs care with the
 names. The layout is flat and keeps the hierarchy in its names
 (``u_core/_1904_``), eight flops and eight nets with the slash escaped. Read
 back with ``/`` as the divider, every such name was taken for a path, and
-over 1,000 nets were left without wire (``net u_core/... not found``).
+17,955 of the 19,287 routed nets were left without wire (``net u_core/...
+not found``).
 Two more differences came up on the way. The sign-off takes the slow corner
 at the kit's max RC, the nominal capacitance times 1.12, where we had the
 nominal one. And our power run read ``func.sdc``, whose ``test_clk`` made the
