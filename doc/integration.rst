@@ -706,7 +706,8 @@ Both analyses are static, fed at the twelve core supply pads, and leave out
 the pads' own current. ``IOVDD`` and ``IOVSS`` are not analysed. The own
 analysis solves the grid as the sign-off command does (run record "Power
 grid", section "Own analysis against the sign-off"), and its func load is
-the sign-off's within 0.1% (section "Clock load of the own analysis"). At
+the sign-off's within 0.1% (same record, section "Clock load of the own
+analysis"). At
 1.0 times it gives 1.266 mV on VDD and 1.189 mV on VSS at the sign-off's
 worst nodes, 0.6% and 0.5% above the sign-off. In both modes the worst VDD
 node lies beside the SRAM clock buffer ``sram_clock_9`` (1866.0, 1651.9) in

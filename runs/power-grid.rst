@@ -170,8 +170,9 @@ input at a time. The activity was not the cause. The workload gives the
 ungated core clock 0.2740 transitions per ns and the page writer's gated
 leaves 0.2532, as does the sign-off's activity at the same pins, and the clock
 gates' outputs carry it to the leaf buffers in both runs. The clock slew was
-low in our run (0.042 against 0.122 ns at that buffer's input), but only
-because the nets had no wire, and it moved the internal power by under 4%.
+low in our run (0.042 ns at that buffer's input, 0.122 ns with the wire),
+but only because the nets had no wire, and it moved the internal power by
+under 4%.
 The parasitics were the cause. OpenROAD's ``extract_parasitics`` fills the
 extractor's own database and hands nothing to the timing engine, so every net
 of the power run had its pin capacitance only:
@@ -194,8 +195,11 @@ Two more differences came up on the way. The sign-off takes the slow corner
 at the kit's max RC, the nominal capacitance times 1.12, where we had the
 nominal one. And our power run read ``func.sdc``, whose ``test_clk`` made the
 power engine run that clock's whole tree at 100 MHz over the simulated
-activity, in which the tree stands still (0.30 mW, most of it in the 18
-buffers of ``test_clk``'s tree and the two shift phase flops).
+activity, in which the tree stands still. With the SPEF read back, the SDC
+added 0.30 mW: 0.14 mW in the 18 buffers of ``test_clk``'s tree and the two
+shift phase flops, and 0.16 mW elsewhere, mostly in the registers' internal
+power, which we did not trace further since their clock pins took the same
+activity either way.
 
 The power run now writes the extraction, scales its capacitance to max RC,
 renames the escaped names to the plain form for the session and reads the
