@@ -173,24 +173,29 @@ gates' outputs carry it to the leaf buffers in both runs. The clock slew was
 low in our run (0.042 ns at that buffer's input, 0.122 ns with the wire),
 but only because the nets had no wire, and it moved the internal power by
 under 4%.
+
 The parasitics were the cause. OpenROAD's ``extract_parasitics`` fills the
 extractor's own database and hands nothing to the timing engine, so every net
-of the power run had its pin capacitance only:
+of the power run had its pin capacitance only. After the extraction the
+timing engine reported every driver unannotated, and each of the 19,343 nets
+read 0 pF of wire:
 
 .. code-block:: text
 
    Found 19339 unannotated drivers.
-   WIRE 19343 nets, 19343 without wire capacitance, total 0.0 pF
+   Found 0 partially unannotated drivers.
 
-The clock cells show it most because their nets are long and switch on every
-edge, but the logic lost as much in proportion (0.48 against 0.90 mW).
+The clock cells show it most at the worst node because their nets are long
+and switch on every edge. The logic lost even more in proportion (0.48
+against 0.90 mW), spread thinly over the core.
 
 Writing the extraction to a SPEF and reading it back needs care with the
 names. The layout is flat and keeps the hierarchy in its names
-(``u_core/_1904_``), eight flops and eight nets with the slash escaped. Read
+(``u_core/_1904_``), and eight flops and eight nets have the slash escaped. Read
 back with ``/`` as the divider, every such name was taken for a path, and
 17,955 of the 19,287 routed nets were left without wire (``net u_core/...
 not found``).
+
 Two more differences came up on the way. The sign-off takes the slow corner
 at the kit's max RC, the nominal capacitance times 1.12, where we had the
 nominal one. And our power run read ``func.sdc``, whose ``test_clk`` made the
