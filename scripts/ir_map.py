@@ -167,7 +167,8 @@ def picture(grid, scale_mv, sources, worst, title):
     # title and worst node
     worst_x, worst_y, worst_mv = worst
     draw_text(pixels, 8, 8, title)
-    draw_text(pixels, 8, 8 + glyph_height + 8, f"worst {worst_mv:.3f} mV, {100 * worst_mv / 1e3 / SUPPLY_V:.3f} % of {SUPPLY_V:.2f} V")
+    worst_pct = 100 * worst_mv / 1e3 / SUPPLY_V
+    draw_text(pixels, 8, 8 + glyph_height + 8, f"worst {worst_mv:.3f} mV, {worst_pct:.3f} % of {SUPPLY_V:.2f} V")
     fill(pixels, 8, 8 + 2 * (glyph_height + 8), glyph_height, glyph_height, (0, 0, 0))
     draw_text(pixels, 8 + glyph_height + 8, 8 + 2 * (glyph_height + 8), "feed points")
 
