@@ -35,12 +35,14 @@ check-tests: $(PLACE_DB) tm2-spacing-test
 
 # Every check of the sign-off command on the final layout and GDS, then the project's own checks of
 # the targets that the command does not measure. Each stops make on a failure that is not pending.
-# The Liberty read-back compares with the sign-off command's timing reports, so it comes last.
+# The Liberty read-back compares with the sign-off command's timing reports, so it follows that run.
+# The ECO of release 1.2 is then built on the final layout and judged in the same way.
 signoff: finish gds
 	status=0; \
 	$(MAKE) final-checks || status=1; \
 	$(SIGNOFF) --out $(BUILD)/signoff/zsr_chip -j $(CORES) || status=1; \
 	$(MAKE) handoff-readback || status=1; \
+	$(MAKE) eco-signoff-all || status=1; \
 	exit $$status
 
 final-checks: power-check tm2-spacing handoff
@@ -103,3 +105,28 @@ eco-bench-tests: eco-source
 
 check: eco-function eco-released-bench
 check-tests: eco-bench-tests
+
+# The ECO's own checks and its sign-off, on the ECO's final layout. The power runs take their
+# activity from the patched bench, and the released bench must fail on the ECO's netlist.
+ECO_BENCH_FILES := $(ECO_SOURCE)/rtl/zsr_pkg.sv $(ECO_SOURCE)/tb/zsr_model_pkg.sv $(ECO_SOURCE)/tb/zsr_chip_tb.sv
+
+.PHONY: eco-final-checks eco-signoff-all
+
+eco-final-checks: eco
+	$(MAKE) power-check POWER_DEF=$(ECO_LAYOUT_DIR)/final.def POWER_NETLIST=$(ECO_LAYOUT_DIR)/final.v \
+	  HOLD_DB=$(ECO_LAYOUT_DIR)/final.odb POWER_DIR=$(ECO_DIR)/power POWER_HANDOFF=$(ECO_DIR)/handoff \
+	  BENCH_FILES="$(ECO_BENCH_FILES)"
+	$(MAKE) scan-check SCAN_CHAIN_DB=$(ECO_LAYOUT_DIR)/final.odb SCAN_DEF=$(ECO_LAYOUT_DIR)/final.def \
+	  SCAN_NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_CHECK_DIR=$(ECO_DIR)/scan_check HANDOFF_DIR=$(ECO_DIR)/handoff
+	$(MAKE) tm2-spacing GDS_DIR=$(ECO_DIR)/gds GDS_DEF=$(ECO_LAYOUT_DIR)/final.def
+	CHECK_DEF=$(ECO_LAYOUT_DIR)/final.def CHECK_CHAINS=1 openroad -exit -no_init scripts/check_floorplan.tcl \
+	  > $(ECO_LAYOUT_DIR)/final_floorplan_check.log 2>&1 || (grep -E "^(FAIL|OPEN)" $(ECO_LAYOUT_DIR)/final_floorplan_check.log; exit 1)
+	@grep -E "^(FAIL|OPEN|SKIP)|floorplan check" $(ECO_LAYOUT_DIR)/final_floorplan_check.log
+	$(MAKE) eco-cones eco-equivalence
+	$(MAKE) eco-released-bench ECO_BENCH_NETLIST=$(ECO_LAYOUT_DIR)/final.v ECO_BENCH_DIR=$(ECO_DIR)/released_bench_netlist
+
+eco-signoff-all: eco
+	status=0; \
+	$(MAKE) eco-final-checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
