@@ -7,3 +7,28 @@ patience = 3
 synth = "$build/eco/synth/zsr_chip.v"
 def = "$build/eco/layout/final.def"
 gds = "$build/eco/gds/zsr_chip.gds"
+
+# The ECO starts from the release's final layout, which make rebuilds from the locked RTL.
+[frozen]
+start = "$build/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+
+# Bounds from the netlist difference, set before the first run of the ECO: an OR for each of the 16
+# compares, no cell removed or moved, and 39 nets with changed pins (16 counter bit 0 nets, 4 inverted
+# threshold bit 0 nets, 16 new OR outputs, and the threshold register's output, next state and new
+# stored-value nets).
+[[goal]]
+figure = "cells_added"
+max = 16
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 39
