@@ -4,7 +4,6 @@ source flow/settings.tcl
 source flow/checks.tcl
 source flow/backend.tcl
 set_thread_count $backend_threads
-set route_threads $backend_threads
 
 define_corners slow fast
 read_db $::env(ZSR_ECO_START)
@@ -47,22 +46,58 @@ proc reconnect {inst pin net} {
   $inst setDoNotTouch $held
 }
 
-# The site run of fillers nearest to a point that takes a cell of the given width; returns the row's
-# y, orientation and the x where the cell goes, with the fillers it covers.
-proc free_site {x y width} {
+# Metal1 and Metal2 wiring over the rows, as spans {x_low x_high} by row. A new cell goes where its
+# pins are clear of it, so that the router reaches them without moving the wires of other nets.
+proc row_wiring {} {
+  set block [ord::get_db_block]
+  set row_height [[lindex [$block getRows] 0] getBBox]
+  set row_height [$row_height getDY]
+  set low_layers {Metal1 Metal2}
+  set spans {}
+  set item [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $item begin $wire
+    while {[$item next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {[[$via getBottomLayer] getName] ni $low_layers} continue
+      } elseif {[[$shape getTechLayer] getName] ni $low_layers} {
+        continue
+      }
+      for {set row [expr {[$shape yMin] / $row_height}]} {$row * $row_height < [$shape yMax]} {incr row} {
+        dict lappend spans [expr {$row * $row_height}] [list [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+  return $spans
+}
+
+# The place nearest to a point, in a run of fillers, for a cell of the given width whose span is clear
+# of wiring by a margin; returns the row's y, its orientation, the cell's x and the fillers it covers.
+proc free_site {x y width wiring} {
   set block [ord::get_db_block]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  set reach [expr {40 * $site_width}]
+  set margin $site_width
+  set reach [expr {60 * $site_width}]
   set rows {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
     set box [$inst getBBox]
-    if {abs([$box yMin] - $y) > 8 * [$box getDY] || abs([$box xMin] - $x) > $reach} continue
+    if {abs([$box yMin] - $y) > 10 * [$box getDY] || abs([$box xMin] - $x) > $reach} continue
     dict lappend rows "[$box yMin] [$inst getOrient]" [list [$box xMin] [$box xMax] $inst]
   }
   set best {}
   dict for {row fillers} $rows {
     lassign $row row_y orient
+    set wires {}
+    if {[dict exists $wiring $row_y]} {
+      foreach span [dict get $wiring $row_y] {
+        if {[lindex $span 1] > $x - $reach - $margin && [lindex $span 0] < $x + $reach + $margin} { lappend wires $span }
+      }
+    }
     set runs {}
     set run {}
     foreach filler [lsort -integer -index 0 $fillers] {
@@ -76,11 +111,17 @@ proc free_site {x y width} {
     foreach run $runs {
       set low [lindex $run 0 0]
       set high [lindex $run end 1]
-      if {$high - $low < $width} continue
-      set place [expr {max($low, min($high - $width, $x - $width / 2))}]
-      set place [expr {$low + (($place - $low) / $site_width) * $site_width}]
-      set distance [expr {abs($place + $width / 2 - $x) + abs($row_y - $y)}]
-      if {![llength $best] || $distance < [lindex $best 0]} {
+      for {set place $low} {$place + $width <= $high} {incr place $site_width} {
+        set distance [expr {abs($place + $width / 2 - $x) + abs($row_y - $y)}]
+        if {[llength $best] && $distance >= [lindex $best 0]} continue
+        set clear 1
+        foreach span $wires {
+          if {[lindex $span 1] > $place - $margin && [lindex $span 0] < $place + $width + $margin} {
+            set clear 0
+            break
+          }
+        }
+        if {!$clear} continue
         set covered [lmap filler $run {
           if {[lindex $filler 1] <= $place || [lindex $filler 0] >= $place + $width} continue
           lindex $filler 2
@@ -89,14 +130,14 @@ proc free_site {x y width} {
       }
     }
   }
-  if {![llength $best]} { error "no free site within reach of ($x, $y)" }
+  if {![llength $best]} { error "no free site clear of wiring within reach of ($x, $y)" }
   lrange $best 1 end
 }
 
-proc place_beside {inst neighbour} {
+proc place_beside {inst neighbour wiring} {
   set box [$neighbour getBBox]
   set width [[$inst getMaster] getWidth]
-  lassign [free_site [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] $width] row_y orient place covered
+  lassign [free_site [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] $width $wiring] row_y orient place covered
   foreach filler $covered { odb::dbInst_destroy $filler }
   $inst setOrient $orient
   $inst setLocation $place $row_y
@@ -105,6 +146,7 @@ proc place_beside {inst neighbour} {
 }
 
 # changes
+set wiring [row_wiring]
 set edits [open $layout_dir/threshold_edits.tsv]
 set added 0
 set fillers_taken 0
@@ -122,7 +164,7 @@ while {[gets $edits line] >= 0} {
       set load [find_inst $load]
       reconnect $load $counter_pin $net
       reconnect $load $threshold_pin $net
-      incr fillers_taken [place_beside $cell $load]
+      incr fillers_taken [place_beside $cell $load $wiring]
       incr added
     }
     storage {
@@ -133,18 +175,17 @@ while {[gets $edits line] >= 0} {
       set inverter [find_inst $inverter_name]
       set q_net [find_net $q_name]
       set next_net [[$inverter findITerm A] getNet]
-      set old_d [[$register findITerm D] getNet]
-      set stored [odb::dbNet_create $block [file dirname $name]/threshold_stored_0]
+      # The net between the inverter and D carries the stored value from Q now.
+      set stored [[$register findITerm D] getNet]
       set scan_loads [lmap iterm [$q_net getITerms] {
         if {[[$iterm getMTerm] getName] ne "SCD"} continue
         set iterm
       }]
+      reconnect $register D $next_net
+      reconnect $inverter Y $q_net
+      reconnect $inverter A $stored
       reconnect $register Q $stored
       foreach iterm $scan_loads { reconnect [$iterm getInst] SCD $stored }
-      reconnect $inverter A $stored
-      reconnect $inverter Y $q_net
-      reconnect $register D $next_net
-      if {[llength [$old_d getITerms]] == 0} { odb::dbNet_destroy $old_d }
     }
     default { error "unknown change: $line" }
   }
@@ -172,7 +213,51 @@ puts "start cells moved or resized: [llength $moved] $moved"
 write_db $layout_dir/1_edit.odb
 
 # route
-reroute_changes $before $nets_before $layout_dir/2_route_drc.rpt
+# The router moves wires of unchanged nets to make way for the new ones. So, while the changed nets
+# are routed, every other signal net is held: its wire is set aside and its shapes stand in as
+# special wires, which the router leaves where they are.
+proc hold_net {net} {
+  set wire [$net getWire]
+  set shapes [odb::dbSWire_create $net ROUTED]
+  set item [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $item begin $wire
+  while {[$item next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set box [$via getBBox]
+      odb::dbSBox_create $shapes $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+    } else {
+      odb::dbSBox_create $shapes [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  $wire detach
+  $net setSpecial
+  return $wire
+}
+
+proc release_net {net wire} {
+  foreach shapes [$net getSWires] { odb::dbSWire_destroy $shapes }
+  $net clearSpecial
+  $wire attach $net
+}
+
+set changed [changed_instances $before]
+set touched [destroy_changed_wires $nets_before $changed]
+puts "[dict size $changed] cells new, resized or moved, wires of $touched nets taken up"
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  lappend held $net [hold_net $net]
+}
+puts "[expr {[llength $held] / 2}] nets held"
+detailed_route -output_drc $layout_dir/2_route_drc.rpt
+foreach {net wire} $held { release_net $net $wire }
+check_route_clean $layout_dir/2_route_drc.rpt
 if {[check_antennas -report_file $layout_dir/2_route_antenna.rpt]} {
   error "antenna violations after the ECO route, see $layout_dir/2_route_antenna.rpt"
 }
