@@ -1,11 +1,4 @@
-"""Threshold compare cones of the scanner and the threshold register of the register bank, in a flat
-netlist of the layout or in the scanner module of a synthesized netlist.
-
-  edits NETLIST --out FILE   the release's cones (counter above threshold), the change that makes each one
-                             "at or above", checked on every input, and the register's inverted storage
-  check NETLIST              every cone is "at or above", on every input (exit 1 otherwise)
-  cones NETLIST              cells and nets of each cone, for the netlist difference
-"""
+"""The scanner's threshold compares and the register bank's threshold register, for the threshold rule ECO."""
 import argparse
 import collections
 import os
@@ -456,8 +449,10 @@ def list_cones(args, netlist):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("action", choices=["edits", "check", "cones"])
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("action", choices=["edits", "check", "cones"],
+                        help="edits: the release's compares, each change checked, and the edit list; "
+                             "check: every compare is 'at or above' (exit 1 otherwise); cones: cells and nets of each")
     parser.add_argument("netlist")
     parser.add_argument("--module", default="zsr_chip", help="module to read: zsr_chip (flat layout) or scanner")
     parser.add_argument("--scanner", default="u_core/u_scanner/", help="instance prefix of the scanner's cells")
