@@ -50,8 +50,7 @@ proc reconnect {inst pin net} {
 # pins are clear of it, so that the router reaches them without moving the wires of other nets.
 proc row_wiring {} {
   set block [ord::get_db_block]
-  set row_height [[lindex [$block getRows] 0] getBBox]
-  set row_height [$row_height getDY]
+  set row_height [[[lindex [$block getRows] 0] getBBox] getDY]
   set low_layers {Metal1 Metal2}
   set spans {}
   set item [odb::dbWireShapeItr]
@@ -76,7 +75,8 @@ proc row_wiring {} {
 }
 
 # The place nearest to a point, in a run of fillers, for a cell of the given width whose span is clear
-# of wiring by a margin; returns the row's y, its orientation, the cell's x and the fillers it covers.
+# of wiring by a margin. It comes back as the row's y, its orientation, the cell's x and the fillers
+# that the cell covers.
 proc free_site {x y width wiring} {
   set block [ord::get_db_block]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -168,7 +168,7 @@ while {[gets $edits line] >= 0} {
       incr added
     }
     storage {
-      # The register keeps its place and scan position and holds the inverted value; the inverter
+      # The register keeps its place and scan position, and holds the inverted value. The inverter
       # that drove its D now drives the register's loads.
       lassign $fields kind name inverter_name q_name
       set register [find_inst $name]

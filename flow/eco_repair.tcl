@@ -1,6 +1,6 @@
 # Timing of the ECO layout in one mode at one corner, with that mode's constraints, and a repair round
-# where an end inside the core misses setup or hold; with no target database, the release's misses in
-# the same view are listed instead
+# where an end inside the core misses setup or hold. With no target database, the release's misses in
+# the same view are listed instead.
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/backend.tcl
