@@ -122,7 +122,7 @@ eco-final-checks: eco
 	CHECK_DEF=$(ECO_LAYOUT_DIR)/final.def CHECK_CHAINS=1 openroad -exit -no_init scripts/check_floorplan.tcl \
 	  > $(ECO_LAYOUT_DIR)/final_floorplan_check.log 2>&1 || (grep -E "^(FAIL|OPEN)" $(ECO_LAYOUT_DIR)/final_floorplan_check.log; exit 1)
 	@grep -E "^(FAIL|OPEN|SKIP)|floorplan check" $(ECO_LAYOUT_DIR)/final_floorplan_check.log
-	$(MAKE) eco-cones eco-equivalence
+	$(MAKE) eco-cones eco-cones-test eco-equivalence
 	$(MAKE) eco-released-bench ECO_BENCH_NETLIST=$(ECO_LAYOUT_DIR)/final.v ECO_BENCH_DIR=$(ECO_DIR)/released_bench_netlist
 
 eco-signoff-all: eco
