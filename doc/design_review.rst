@@ -4,8 +4,8 @@ Design review
 The plan was checked against the requirements case by case, by reading.
 Concrete cases were worked through it, and only faults that a case could show
 were kept. A second round of cases followed once the plan was fixed, and a
-third round came from the layout and sign-off results. The
-table keeps each fault, the fix, and the test or run that covers it. Bench runs
+third round came from the layout and sign-off results, and a fourth from
+reading the first release's hand-off. The table keeps each fault, the fix, and the test or run that covers it. Bench runs
 are named by their plusargs (``test=dense``), and the assertions are in the RTL.
 Every test and run named here has run and passes: the bench runs and the RTL
 assertions in the sign-off bench check, the shift guard bench in the sign-off
@@ -234,3 +234,67 @@ These cases came from the layout and the sign-off results.
        that edge is never compared.
      - The scanner variant bench in ``make check`` and ``make mutant-proof``
        for the page writer's part (run record "Threshold mutant")
+
+Fourth round
+------------
+
+These cases came from reading the release 1.0 hand-off as chip integration
+would before accepting it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - The kit's extra DRC rules never ran on the chip, because the sign-off
+       command leaves them out over 10,000 cells unless asked, and always at
+       a release.
+     - serious
+     - The sign-off configuration asks for them. They ran on the release
+       1.0 layout (292 rules in six parts) and none fired, so the flow did
+       not change. The main deck's 875 Pad.fR markers lie inside the kit's
+       bond pad and I/O cells and are not counted.
+     - ``drc`` in every whole sign-off run (run record "GDS and decks",
+       section "The kit's extra rules")
+   * - 23
+     - The Liberty views were written on the nominal extraction at every
+       corner with one nominal SPEF, while sign-off times slow at maximum RC
+       and fast at minimum RC.
+     - minor
+     - One SPEF for each RC corner, scaled as sign-off scales its own
+       extraction, and each Liberty view timed on its corner's SPEF in a
+       session of that corner alone. The views also take the cell Liberty
+       that sign-off reads, which brought the late clock-to-output at slow
+       from 172 to 204 ps over sign-off's down to 80 to 95 ps. The rest is
+       the pad nets, which the views keep.
+     - ``make handoff-readback`` (every port slack keeps its sign at three
+       corners), ``make handoff-readback-test`` (a flat table of the wrong
+       RC corner fails), the ``rebuilt`` check (run record "Hand-off views")
+   * - 24
+     - The own IR load put 24% less power on the clock cells than sign-off
+       (2.09 against 2.76 mW on the release layout), so its drop at 1.0
+       times read 15.7% low at sign-off's worst node, and the shift target
+       rests on this analysis alone.
+     - serious
+     - The extraction never reached the power run's timing engine, so every
+       net had pin capacitance only. The power run now reads the extraction
+       back through a SPEF at the slow corner's maximum RC, fails if a routed
+       net has no wire, and reads only the board constraints with simulated
+       activity. At 1.0 times the drop at sign-off's worst node is within
+       0.6% of sign-off's on VDD and 0.5% on VSS.
+     - ``make power-check``, ``make power-tests`` (a SPEF without a clock
+       net fails), run record "Power grid", section "Clock load of the own
+       analysis"
+   * - 25
+     - The IR maps' colour bar had no figures, so a reader of the hand-off
+       could not tell 1 mV from 20 mV.
+     - minor
+     - Each map prints its scale in mV and in percent of 1.08 V, a heading
+       with mode, rail, power scale and worst drop, and rings the worst node
+       with its value.
+     - The maps in ``handoff/`` and ``doc/images``, compared by ``rebuilt``
