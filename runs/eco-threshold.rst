@@ -46,7 +46,7 @@ counter and threshold.
      - 51 cells
    * - ``config_bank``, ``threshold[0]``
      - register, AOI load mux, inverter into D
-     - register (reset value inverted), AOI load mux, inverter after Q
+     - register holding the inverted value, AOI load mux, inverter after Q
 
 The ECO synthesis rebuilt every cone (134 AOI22 where the release had 119, and
 other mixes), so copying its cones would replace 375 cells. The release's
