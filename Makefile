@@ -17,6 +17,8 @@ help:
 	@echo "make signoff                           the full sign-off run on what the flow has built"
 	@echo "make handoff handoff-update            hand-off views of the final layout, small ones copied to handoff/"
 	@echo "make handoff-readback                  Liberty views against the flat timing, after make signoff"
+	@echo "make eco-source eco-synth eco-layout    release 1.2: patched sources, their synthesis, the ECO on the final layout"
+	@echo "make eco-final-checks eco-signoff       own checks and sign-off of the ECO's layout"
 
 # The checks of every landing. Each stops make on a failure.
 check: function place groute equivalence early floorplan-check check-tests
@@ -112,7 +114,7 @@ ECO_BENCH_FILES := $(ECO_SOURCE)/rtl/zsr_pkg.sv $(ECO_SOURCE)/tb/zsr_model_pkg.s
 
 .PHONY: eco-final-checks eco-signoff-all
 
-eco-final-checks: eco
+eco-final-checks: eco-layout
 	$(MAKE) power-check POWER_DEF=$(ECO_LAYOUT_DIR)/final.def POWER_NETLIST=$(ECO_LAYOUT_DIR)/final.v \
 	  HOLD_DB=$(ECO_LAYOUT_DIR)/final.odb POWER_DIR=$(ECO_DIR)/power POWER_HANDOFF=$(ECO_DIR)/handoff \
 	  BENCH_FILES="$(ECO_BENCH_FILES)"
@@ -125,7 +127,7 @@ eco-final-checks: eco
 	$(MAKE) eco-cones eco-cones-test eco-equivalence
 	$(MAKE) eco-released-bench ECO_BENCH_NETLIST=$(ECO_LAYOUT_DIR)/final.v ECO_BENCH_DIR=$(ECO_DIR)/released_bench_netlist
 
-eco-signoff-all: eco
+eco-signoff-all: eco-layout
 	status=0; \
 	$(MAKE) eco-final-checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \

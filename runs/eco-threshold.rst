@@ -8,7 +8,7 @@ scanner, and the register bank's ``threshold[0]`` holds its value inverted, as
 synthesis maps a register that resets to 1. No start cell moves, and the 39
 nets whose pins change are the only ones routed again.
 
-The stage runs as ``make eco`` on ``build/layout/final.odb``, the release's
+The stage runs as ``make eco-layout`` on ``build/layout/final.odb``, the release's
 final database, and writes ``build/eco/layout/final.def``, ``final.v`` and
 ``build/eco/gds/zsr_chip.gds``. Every step keeps a database: ``1_edit.odb``
 (the edit and its placement), ``2_route.odb``, and one ``3_repair_*.odb`` for
@@ -227,7 +227,7 @@ In ``eco_try`` the copy of the sources had the RTL patch alone, so the model
 still counted hits above the threshold and the workload failed on the new
 netlist, as it must.
 
-A second ``make eco`` after the last script change gave the same final DEF
+A second ``make eco-layout`` after the last script change gave the same final DEF
 and netlist byte for byte, and a GDS that differs only in its time stamps.
 
 Not run
