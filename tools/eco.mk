@@ -16,7 +16,7 @@ ECO_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/backend.tcl
 ECO_TIMING := $(foreach mode,func capture shift,$(foreach corner,slow typical fast,$(ECO_LAYOUT_DIR)/final_timing_$(mode)_$(corner).rpt))
 ECO_CORES ?= 4
 
-.PHONY: eco-synth eco eco-timing eco-cones eco-cones-test eco-equivalence eco-signoff eco-decks
+.PHONY: eco-synth eco-layout eco-timing eco-cones eco-cones-test eco-equivalence eco-signoff eco-decks
 
 eco-synth: $(ECO_NETLIST)
 eco-timing: $(ECO_TIMING)
@@ -79,7 +79,7 @@ $(ECO_LAYOUT_DIR)/final_timing_%.rpt: flow/report.tcl $(ECO_SCRIPTS) $(SDC_FILES
 	  laypnr -exit flow/report.tcl > $(@:.rpt=.log) 2>&1
 
 # GDS with seal ring and fill by the release's rules, from the ECO's DEF into its own folder
-eco: $(ECO_DEF) $(ECO_TIMING)
+eco-layout: $(ECO_DEF) $(ECO_TIMING)
 	$(MAKE) $(ECO_GDS) GDS_DEF=$(ECO_DEF) GDS_DIR=$(ECO_BUILD)/gds
 
 # every compare of the ECO's layout is "at or above", and the release's are not
@@ -107,9 +107,9 @@ $(ECO_EQ_DIR)/report.json: tools/eqcheck_job.sh tools/eqcheck_pads.v tools/eqche
 	@tail -n 1 $(ECO_EQ_DIR)/eqcheck.out
 
 # sign-off of the ECO
-eco-signoff: eco-source eco-synth eco
+eco-signoff: eco-source eco-synth eco-layout
 	signoff run signoff/zsr_chip_eco.toml -D build=$(BUILD) --out $(BUILD)/signoff/zsr_chip_eco -j $(ECO_CORES)
 
 # The whole-die DRC with the extra rules takes over an hour.
-eco-decks: eco
+eco-decks: eco-layout
 	signoff run signoff/zsr_chip_eco.toml -D build=$(BUILD) --only drc,lvs --out $(BUILD)/signoff/eco_decks -j $(ECO_CORES)
