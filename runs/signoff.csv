@@ -19,3 +19,23 @@ zsr_chip,setup_slack_ns,0.407927
 zsr_chip,synth_cells,12270
 zsr_chip,timed_endpoints,24826
 zsr_chip,wire_length_um,1.63394e+06
+zsr_chip_eco,bench_dense_page_cycles,266
+zsr_chip_eco,bench_idle_end_ns,66108
+zsr_chip_eco,bench_idle_start_ns,26111
+zsr_chip_eco,bench_page_cycles,256
+zsr_chip_eco,bench_scan_width,16
+zsr_chip_eco,cell_area_um2,337593
+zsr_chip_eco,core_area_um2,2.70323e+06
+zsr_chip_eco,die_area_um2,6.05544e+06
+zsr_chip_eco,excepted_endpoints,186
+zsr_chip_eco,exceptions,17
+zsr_chip_eco,hold_slack_ns,0.108118
+zsr_chip_eco,max_delays_ns,12
+zsr_chip_eco,multicycles,3
+zsr_chip_eco,page_cycles_times_width,4096
+zsr_chip_eco,period_ns,7.299
+zsr_chip_eco,power_mw,23.1634
+zsr_chip_eco,setup_slack_ns,0.407986
+zsr_chip_eco,synth_cells,12204
+zsr_chip_eco,timed_endpoints,24825
+zsr_chip_eco,wire_length_um,1.63423e+06
