@@ -230,11 +230,31 @@ netlist, as it must.
 A second ``make eco-layout`` after the last script change gave the same final DEF
 and netlist byte for byte, and a GDS that differs only in its time stamps.
 
+Whole sign-off runs
+-------------------
+
+Once the bench and model patches were in ``eco/``, the whole ECO sign-off
+ran first on a working build with ``--record``, which wrote the ECO's rows of
+``runs/signoff.csv`` (commit f74ea39), and then in the clean-checkout
+``make signoff`` of releases 1.1 and 1.2 (run record "Release 1.1 and 1.2").
+The working build's run:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 133 s
+   PASS  slack        63 of 63 items passed, 276 s
+   PASS  equiv        6 of 6 items passed, 722 s
+   PASS  mutants      2 of 2 items passed, 1043 s
+   PASS  drc          3 of 3 items passed, 1424 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS zsr_chip_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   frozen figures: cells_added=16 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=39
+
 Not run
 -------
 
-The whole ECO sign-off run (``make eco-signoff``) was not run, since the
-bench, mutant and coverage checks wait for the bench and model patches. The
-goals on the design's own figures (page cycles, die area) are measured only
-in a whole run. No repair round ran, so the repair step's route, which does
-not hold unchanged nets, is untried on this layout.
+No repair round ran, since no end missed, so the repair step's route, which
+does not hold unchanged nets, is untried on this layout. The ECO has no
+hand-off views of its own; its pins, clock tree and sign-off slack equal
+release 1.1's.
