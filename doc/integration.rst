@@ -8,9 +8,10 @@ what the hand-off views hold. What is seen at the ports and registers (link
 protocol, registers, output frames, resets, test modes) is in the interface
 specification.
 
-The figures come from the whole sign-off run of release 1.0 (``make signoff``
-from a clean checkout of commit e6eba70, with the project's own checks and the
+The figures come from the whole sign-off run of release 1.1 (``make signoff``
+from a clean checkout of commit f74ea39, with the project's own checks and the
 Liberty read-back), which gave SIGNOFF PASS, unless a table names another run.
+Release 1.1 has the layout of release 1.0.
 
 Supplies
 --------
@@ -469,7 +470,7 @@ the window that ``test=idle`` prints. Both are analysed on the final layout at
 the slow corner (1.08 V, 125 C) in func mode. Shift is the own analysis with
 random scan data at a 100 MHz test clock.
 
-.. list-table:: Power in mW on the layout of commit e6eba70
+.. list-table:: Power in mW, release 1.1
    :header-rows: 1
 
    * - Condition
@@ -479,25 +480,25 @@ random scan data at a 100 MHz test clock.
      - Pads
      - Total
    * - Full load
-     - sign-off ``power``, whole sign-off run at e6eba70
+     - sign-off ``power``, whole sign-off run
      - 8.20
      - 4.38
      - 10.58
      - 23.16
    * - Full load
-     - own, ``make power-check`` at 2a03251
+     - own, ``make power-check``
      - 8.22
      - 4.37
      - 10.59
      - 23.19
    * - Between frames
-     - own, ``make power-check`` at 2a03251
+     - own, ``make power-check``
      - 1.13
      - 0.67
      - 6.98
      - 8.78
    * - Shift, random data
-     - own, ``make power-check`` at 2a03251
+     - own, ``make power-check``
      - 11.54
      - 1.91
      - 12.19
@@ -551,7 +552,7 @@ the host spans two core periods and hold is checked at the launching edge
 itself. The layout puts delay ahead of the data pads so that the data leaves
 the pins after ``out_clk``.
 
-.. list-table:: Ports in func mode, Liberty views at their RC corners on the layout of release 1.0, read-back of run record "Hand-off views" (ns)
+.. list-table:: Ports in func mode, Liberty views at their RC corners, read-back of run record "Hand-off views" (ns)
    :header-rows: 1
 
    * - Corner
@@ -634,7 +635,7 @@ three. Before the first shift it shows the last flop of its chain, and after
 chain's length. A full load is 189 shifts of every group, 756 edges, and the
 tester pads the shorter chains at their start.
 
-.. list-table:: Scan groups, whole sign-off run at commit e6eba70
+.. list-table:: Scan groups, whole sign-off run
    :header-rows: 1
 
    * - Group
@@ -689,17 +690,17 @@ IR drop
      - VDD
      - VSS
      - Limit
-   * - whole sign-off run at commit e6eba70, sign-off ``ir``
+   * - whole sign-off run, sign-off ``ir``
      - workload in func, 12.6 mW on the core rails
      - 0.116% (1.26 mV)
      - 0.110% (1.18 mV)
      - 1.6%
-   * - ``make power-check`` at 2a03251 on the layout of e6eba70, own analysis
+   * - ``make power-check``, own analysis
      - 1.25 x workload in func
      - 0.146% (1.58 mV)
      - 0.138% (1.49 mV)
      - 2%
-   * - ``make power-check`` at 2a03251 on the layout of e6eba70, own analysis
+   * - ``make power-check``, own analysis
      - 1.25 x shift with random data
      - 0.123% (1.33 mV)
      - 0.117% (1.27 mV)
@@ -710,8 +711,7 @@ the pads' own current. ``IOVDD`` and ``IOVSS`` are not analysed. The own
 analysis solves the grid as the sign-off command does (run record "Power
 grid", section "Own analysis against the sign-off"), and its func load is
 the sign-off's within 0.1% (same record, section "Clock load of the own
-analysis"). At
-1.0 times it gives 1.266 mV on VDD and 1.189 mV on VSS at the sign-off's
+analysis"). At 1.0 times it gives 1.266 mV on VDD and 1.189 mV on VSS at the sign-off's
 worst nodes, 0.6% and 0.5% above the sign-off. In both modes the worst VDD
 node lies beside the SRAM clock buffer ``sram_clock_9`` (1866.0, 1651.9) in
 the channel between the SRAMs.
@@ -776,7 +776,7 @@ sign-off times the flat layout against them at all three corners.
 
 ``make handoff-readback`` times each Liberty view as the only cell of a board
 netlist and compares it with the flat timing of the final layout on the same
-SPEF. It passed at all three corners on the layout of release 1.0. Against
+SPEF. It passed at all three corners in the release 1.1 run. Against
 the sign-off command's timing the views put ``out_data`` later against
 ``out_clk`` for setup and earlier for hold, so a board timed with them sees
 less margin than sign-off does: 80 to 95 ps for setup and 50 to 63 ps for
@@ -785,6 +785,21 @@ Liberty that sign-off reads, the flow platform's copy, in which each input pin
 has one capacitance. Most of the rest is the pad nets (port, pad pin and bond
 pad), which the views keep in the pin and the sign-off extraction leaves out.
 The run record "Hand-off views" gives the split.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one rule changed: a counter is a hit when it
+is at or above ``THRESHOLD``, and the register resets to 1 (specification
+"Threshold rule change in release 1.2"). A host that wrote ``T`` to release
+1.1 writes ``T + 1`` to release 1.2 for the same hits, and an unconfigured chip
+sends the same entries from both. Word 2 of each frame shows 1 after a reset.
+
+The change is an ECO on the release 1.1 layout. Pads, pins, the outline, the
+clock tree and the scan chains are those of release 1.1 (sign-off ``frozen``),
+and the sign-off slack is the same in every mode and corner, so the pin timing
+and the hand-off views of release 1.1 hold for release 1.2. The power and IR
+figures above were measured on both layouts and agree to the printed digits.
 
 Open items and known weaknesses
 -------------------------------
