@@ -171,6 +171,69 @@ area is the standard cells of the layout, without pads, macros and fillers.
      - 0
      - 0
      - 337,447
+   * - `GDS and decks <gds-and-decks.rst>`_, the kit's extra rules
+     - 30b3533
+     - DRC with the extra rules on the release 1.0 layout, PASS, none fired
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - `Hand-off views <handoff.rst>`_, Liberty and SPEF at their RC corners
+     - 6e33817
+     - hand-off views and read-back at the corners' RC on sign-off's cell Liberty, PASS at 3 corners
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `Power grid <power-grid.rst>`_, clock load of the own analysis
+     - 2a03251
+     - own IR at sign-off's load within 0.6% at its worst node, func and shift again at 1.25 x
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `ECO bench <eco-bench.rst>`_, threshold rule of release 1.2
+     - 8cf50ba
+     - function on the patched copy: bench 12 of 12, lines 582 of 582, branches 252 of 252, mutants 30 of 30 and 19 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `Threshold rule ECO <eco-threshold.rst>`_
+     - f74ea39
+     - ECO sign-off with --record, SIGNOFF PASS; 16 cells added, 0 moved, 39 nets rerouted
+     - +0.408
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 337,593
+   * - `Release 1.1 and 1.2 <release-1.1.rst>`_, clean checkout, release
+     - f74ea39
+     - release configuration, sign-off and release, SIGNOFF PASS
+     - +0.408
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 337,447
+   * - `Release 1.1 and 1.2 <release-1.1.rst>`_, clean checkout, ECO
+     - f74ea39
+     - ECO sign-off and release, SIGNOFF PASS
+     - +0.408
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 337,593
 
 The three floorplan attempts for the 50% starting utilization are recorded in
 `Starting utilization <utilization.rst>`_: the stacked blocks (41.5%, kept

@@ -17,13 +17,16 @@ north edge (input pages west, output pages east), the output pages' third
 column lying along the south edge, the logic band between them, 71 pads with
 bond pads.*
 
-**Status: signed off, release 1.0 at commit e6eba70.** `make signoff` from a
-clean checkout of commit e6eba70 gave SIGNOFF PASS, and every own check passed.
-`signoff run signoff/zsr_chip.toml --release` on that build gave SIGNOFF PASS.
-The figures below come from that run (run records "Whole sign-off runs" and
-"Release 1.0", and `runs/signoff.csv`). At a release the mutant check counts
-the chip bench alone (29 of 30, bar 85%), and the release DRC leaves out the
-kit's extra rules for a design of this size.
+**Status: signed off. Release 1.1 and its threshold-rule ECO, release 1.2,
+at commit f74ea39.** `make signoff` from a clean checkout of that commit,
+with an empty build folder, gave SIGNOFF PASS for both configurations, the
+release's (`signoff/zsr_chip.toml`) and the ECO's (`signoff/zsr_chip_eco.toml`),
+with the kit's extra DRC rules in both, and every own check passed on both
+final layouts. `signoff run ... --release` on that build gave SIGNOFF PASS for
+both. The figures below come from that run (run records "Release 1.1 and
+1.2" and "Threshold rule ECO", and `runs/signoff.csv`). At a release the
+mutant check counts the chip bench alone (29 of 30, bar 85%), and the command
+leaves the extra DRC rules out of every release run.
 
 ## Targets
 
@@ -31,30 +34,72 @@ kit's extra rules for a design of this size.
 |---|---|---|---|
 | Setup and hold, func, capture and shift, slow and fast, 5% OCV | clean | worst setup +0.408 ns, worst hold +0.108 ns, 63 of 63 slack items | sign-off `slack` |
 | Static IR drop, workload | 1.6% per rail at its power (2% at 1.25 x) | VDD 0.116% (1.26 mV), VSS 0.110% (1.18 mV) | sign-off `ir` |
-| Static IR drop at 1.25 x power, func | 2% per rail | VDD 0.123%, VSS 0.116% | own, `make power-check` |
-| Static IR drop at 1.25 x power, shift with random fill | 2% per rail | VDD 0.099%, VSS 0.094% | own, `make power-check` |
+| Static IR drop at 1.25 x power, func | 2% per rail | VDD 0.146% (1.58 mV), VSS 0.138% (1.49 mV) | own, `make power-check` |
+| Static IR drop at 1.25 x power, shift with random fill | 2% per rail | VDD 0.123% (1.33 mV), VSS 0.117% (1.27 mV) | own, `make power-check` |
 | Power, workload at the slow corner | | 23.2 mW (10.6 mW of it in the pads) | sign-off `power` |
-| Standard-cell power between frames | at most 15% of full load | 13.1% (0.93 mW idle, 7.10 mW full load) | own, `make power-check` |
+| Standard-cell power between frames | at most 15% of full load | 13.8% (1.13 mW idle, 8.22 mW full load) | own, `make power-check` |
 | Scan group balance | each within 5% of a quarter | +0.3%, +0.2%, -0.2%, -0.2% (753, 752, 749, 749 of 3,003) | own, `make scan-check` |
 | Scan shift through every chain | all 16 chains | 16 chains of 187 to 189, groups in turn, 948 test_clk edges | own, final netlist |
 | Hold buffers | under 8% of cell area | 1.39% (463 cells, 4,699 of 337,415 um2) | own, `make power-check` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 violations | own, `make tm2-spacing` |
-| DRC and LVS | clean, no waiver | clean | sign-off `drc`, `lvs` |
+| DRC, main and extra rules, and LVS | clean, no waiver | clean | sign-off `drc`, `lvs` |
 | Page throughput, `page_cycles * scan_width` | at most 4,096 | 256 x 16 = 4,096 | sign-off `goals`, workload run |
 | Core utilization at the start | 50% | 49.8% at the floorplan (1,644.3 um core), 53.8% final | floorplan check |
 | Die area | at most 6.15 mm2 | 6.06 mm2 (2,460.8 um square) | sign-off `goals` |
 | Placed cells | about 30,000 (estimate) | 18,494 placed, 12,270 synthesized | sign-off `placement`, `size` |
 
 The IR maps of both rails in both modes are in `doc/images` (`ir_func_VDD.png`
-and the like) and in `handoff/`.
+and the like) and in `handoff/`. Each gives its scale in mV and in percent of
+1.08 V and marks the worst node. At 1.0 times the func power the own analysis
+gives the sign-off command's drop at its worst node within 0.6%.
 
 The SDC sets no clock-path slew limit, so the clock slew is judged only by
 the sign-off command's own limit (150 ps at typical), which passes (56 ps).
 
+## Release 1.2: threshold rule ECO
+
+Release 1.2 makes a counter a hit when it is at or above `THRESHOLD` (it was
+above), and `THRESHOLD` resets to 1, so an unconfigured chip sends what
+release 1.1 sent (specification "Threshold rule change in release 1.2"). The
+released sources stay as they are. The RTL, model and bench changes are
+patches in `eco/` that `make eco-source` applies to a copy under `build/`, and
+the layout change is a scripted stage on release 1.1's final database
+(`make eco-layout`). Each of the 16 compares gets an OR gate on its bit-0 pair,
+and the register's bit 0 holds its value inverted, so no start cell moves and
+only the nets whose pins change are routed again (run record "Threshold rule
+ECO"). The ECO's own sign-off configuration holds ports, pins, pin order,
+outline and clock tree frozen, with goals set from the netlist difference
+before its first run.
+
+| ECO target | Goal | Measured (sign-off `frozen`, `goals`) |
+|---|---|---|
+| Cells added | at most 16 | 16 |
+| Cells removed | 0 | 0 |
+| Cells moved | 0 | 0 |
+| Nets rerouted | at most 39 | 39 |
+
+| Slack, sign-off, ns | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Setup, func, slow | +0.518 | +0.518 |
+| Setup, capture, slow (internal) | +1.590 | +1.590 |
+| Setup, shift, slow (internal) | +2.855 | +2.855 |
+| Setup, every mode and corner, ports included | +0.408 | +0.408 |
+| Hold, every mode, fast | +0.108 | +0.108 |
+| Hold, every mode, slow | +0.323 | +0.323 |
+
+The ECO's layout passes the same own checks as the release's: IR in both
+modes on both rails (the same figures as above), power between frames
+(13.8%), scan groups and the shift of all 16 chains with the register in its
+place, hold buffers (1.39%), TM2.bR and the floorplan check. The equivalence
+checker proves the ECO's netlist equal to the patched RTL, every compare is
+checked on all 2^24 inputs, and the released bench fails on the ECO's netlist
+at a counter equal to the threshold, as it must. The patched bench and model
+show the rule at its edges (run record "ECO bench").
+
 ## Closed and open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-with three rounds of findings (`doc/design_review.rst`), the RTL, its
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, and
+`doc/threshold_eco.rst` for release 1.2), the review with four rounds of findings (`doc/design_review.rst`), the RTL, its
 reference model and testbench, the constraints of the three modes, synthesis,
 the floorplan at 50% starting utilization with a pad ring that sets a
 2,460.8 um die, a power grid with a TopMetal1 strap pair down every SRAM
@@ -64,6 +109,10 @@ round in each test mode, GDS with seal ring and fill, the hand-off views
 (committed in `handoff/` and compared with each rebuild), the Liberty
 read-back, the integration notes (`doc/integration.rst`), eight planted faults
 of the chip's own requirements, each caught, and the whole sign-off run.
+Release 1.1 added the kit's extra DRC rules to every sign-off run (none
+fires), Liberty views and SPEF at their RC corners on sign-off's cell Liberty,
+and an own IR analysis whose load matches sign-off's. Release 1.2 is the
+threshold rule ECO above, with its own sign-off configuration.
 
 The bench passes all twelve runs and covers every RTL line and branch. Its
 mutant runs, with the shift guard bench that watches every SRAM macro through
@@ -84,19 +133,35 @@ Open: nothing in `signoff/pending`. Known weaknesses:
   difference at any output, while two planted changes are caught, and
   `make mutant-proof` proves the page writer's part of the argument (run
   record "Threshold mutant"). The scanner's part is not proved.
-- The own IR analysis now solves the grid as the sign-off command does (run
-  record "Power grid"), but its own load puts less power on the clock
-  buffers, so its figure at 1.25 times (0.123% on VDD) is close to the
-  sign-off's at 1.0 times (0.116%). Both are kept, and both are far under
-  the limit. The shift target rests on the own analysis alone.
-- The Liberty views use the nominal extraction at every corner, and have no
-  capture or shift view (run record "Hand-off views").
+- The own IR analysis takes the sign-off command's func load within 0.1%
+  and gives its drop at its worst node within 0.6% at 1.0 times (run record
+  "Power grid", section "Clock load of the own analysis"). The shift target
+  rests on the own analysis alone.
+- The Liberty views, timed with sign-off's cell Liberty at their corners' RC,
+  read up to 95 ps less port slack than the sign-off command, because they
+  keep the pad nets that its extraction leaves out. With those nets the flat
+  timing at slow and maximum RC reads the 5 ns bound from `host_ready` to its
+  synchronizer as missed by 0.103 ns, where sign-off passes it by 0.518 ns.
+  Capture and shift have SDC views only, which is what a tester needs (run
+  record "Hand-off views").
+- The flow's own timing reports, which use the kit's newer cell Liberty, show
+  misses that sign-off reads as met: -0.159 ns at the output ports in capture
+  and shift, and -0.012 ns into the `host_ready` synchronizer in func at slow.
+- The main DRC deck's recommended rule on the metal leaving a pad opening
+  (Pad.fR, 7 um) marks 875 places where the platform's bond pad overlaps its
+  I/O cell, inside the two kit cells. The sign-off command does not count
+  them, and no extra rule fires.
+- ECO: no drawn mutant falls on the new low-nibble compare, which the edge
+  pages of the patched bench and three broken copies cover. The ECO's edit
+  generator relies on the register names and on one bit-0 pair in each
+  compare, and stops if either fails. Its timing repair rounds were never
+  needed, so their route is untried.
 - No run covers the power-up order of `VDD` and `IOVDD`.
 
 ## Use
 
-    make check      # the checks of every landing (about 3 minutes on 8 cores)
-    make signoff    # the whole flow to GDS, the own checks, then the sign-off command (about 40 minutes on 8 cores)
+    make check      # the checks of every landing (about 5 minutes on 4 cores)
+    make signoff    # the whole flow to GDS and the ECO, the own checks, then the sign-off command on both (about 100 minutes on 8 cores)
     make help       # the stages
 
 `make check` runs the sign-off command's lock, design, bench, mutant and
@@ -104,8 +169,9 @@ coverage checks, the flow through placement and a global-route trial (which
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro, an unconnected supply or route overflow), the equivalence of
 the placed netlist with the RTL, the early sign-off run on the placed layout,
-the floorplan, layer and scan checks, and the tests that show each own check
-failing on a bad input. `.ci/run` calls it.
+the floorplan, layer and scan checks, the ECO configuration's design and bench
+checks on the patched sources, and the tests that show each own check failing
+on a bad input. `.ci/run` calls it.
 
 The project needs the installed sign-off command `signoff`, which judges the
 design, and the synthesis, layout, simulation and equivalence tools described
@@ -118,6 +184,7 @@ scripts' platform files in `$FLOW_HOME`. Builds go to `build/`.
 |---|---|
 | `rtl/` | SystemVerilog of `zsr_chip`, one module per file |
 | `tb/` | reference model, self-checking chip testbench, SRAM shift watch |
+| `eco/` | patches of release 1.2 to the RTL, the model and the bench, and the ECO's design description |
 | `sdc/` | constraints by mode: `func`, `capture`, `shift`, and `flow` for the layout |
 | `flow/` | layout stages and their settings |
 | `tools/` | synthesis script, tool command lines, tool versions |
