@@ -99,8 +99,8 @@ show the rule at its edges (run record "ECO bench").
 ## Closed and open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, and
-`doc/threshold_eco.rst` for release 1.2), the review with four rounds of findings (`doc/design_review.rst`), the RTL, its
-reference model and testbench, the constraints of the three modes, synthesis,
+`doc/threshold_eco.rst` for release 1.2), the review with four rounds of
+findings (`doc/design_review.rst`), the RTL, its reference model and testbench, the constraints of the three modes, synthesis,
 the floorplan at 50% starting utilization with a pad ring that sets a
 2,460.8 um die, a power grid with a TopMetal1 strap pair down every SRAM
 channel, scan replacement, groups and chains, placement, clock trees with the
@@ -117,8 +117,8 @@ threshold rule ECO above, with its own sign-off configuration.
 The bench passes all twelve runs and covers every RTL line and branch. Its
 mutant runs, with the shift guard bench that watches every SRAM macro through
 a random shift, catch 30 of 30 drawn mutants and 19 of 20 in control logic.
-The RTL froze at commit f84e218. Later RTL changes need a reason from a
-report, a review or a failing test.
+The RTL froze at commit f84e218 and is locked as released. Release 1.2's
+change is a patch in `eco/`, applied to a copy at build time.
 
 Open: nothing in `signoff/pending`. Known weaknesses:
 
@@ -161,7 +161,7 @@ Open: nothing in `signoff/pending`. Known weaknesses:
 ## Use
 
     make check      # the checks of every landing (about 5 minutes on 4 cores)
-    make signoff    # the whole flow to GDS and the ECO, the own checks, then the sign-off command on both (about 100 minutes on 8 cores)
+    make signoff    # the whole flow to GDS and the ECO, the own checks, then the sign-off command on both (75 minutes on 8 cores)
     make help       # the stages
 
 `make check` runs the sign-off command's lock, design, bench, mutant and
