@@ -160,7 +160,7 @@ Open: nothing in `signoff/pending`. Known weaknesses:
 
 ## Use
 
-    make check      # the checks of every landing (about 5 minutes on 4 cores)
+    make check      # the checks of every landing (about 4 minutes on 8 cores)
     make signoff    # the whole flow to GDS and the ECO, the own checks, then the sign-off command on both (75 minutes on 8 cores)
     make help       # the stages
 
