@@ -2,6 +2,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/signoff_libs.tcl
+source flow/pad_nets.tcl
 set_thread_count $backend_threads
 
 set view $::env(ZSR_VIEW)
@@ -47,6 +48,12 @@ switch -glob $view {
     close $stream
     if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
       error "no *C_UNIT 1 PF line in the extracted SPEF"
+    }
+    if {[pad_nets_physical]} {
+      lassign [bond_pad_spef $text] text changed
+      if {$changed != [llength [pad_net_names]]} {
+        error "$changed of [llength [pad_net_names]] pad nets rewritten"
+      }
     }
     set stream [open $spef w]
     puts -nonewline $stream $text

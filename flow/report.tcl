@@ -2,6 +2,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/backend.tcl
+source flow/pad_nets.tcl
 set_thread_count $backend_threads
 
 set stage $::env(ZSR_STAGE)
@@ -26,6 +27,7 @@ if {[string match 4_* $stage]} {
 } else {
   set_extraction_rules_file $rcx_rules
   extract_parasitics -for_timing
+  pad_net_parasitics
 }
 
 set report $layout_dir/${stage}_timing_${mode}_$corner.rpt
