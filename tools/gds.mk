@@ -23,7 +23,8 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/zsr_chip.gds $(HANDOFF_DIR)/zsr_chip.v $(HANDOFF
 READBACK_DIR := $(HANDOFF_DIR)/readback
 SIGNOFF_FUNC_TIMING ?= $(BUILD)/signoff/zsr_chip/timing/func
 
-.PHONY: gds tm2-spacing tm2-spacing-test decks handoff handoff-update handoff-readback handoff-readback-test
+.PHONY: gds tm2-spacing tm2-spacing-test decks handoff handoff-update handoff-readback handoff-readback-test \
+  pad-nets-check
 
 gds: $(CHIP_GDS)
 tm2-spacing: $(GDS_DIR)/tm2_spacing.rpt
@@ -130,3 +131,9 @@ $(READBACK_DIR)/nominal_%.tsv: scripts/port_timing.tcl $(SDC_FILES) $(FINAL_DB) 
 # flat session is timed on the nominal SPEF.
 handoff-readback-test: $(foreach table,model flat nominal,$(READBACK_DIR)/$(table)_fast.tsv) $(HANDOFF_DIR)/zsr_chip_slow.lib
 	tests/readback_test.sh $(BUILD) $(SIGNOFF_FUNC_TIMING)
+
+# Every pad net of the hand-off SPEF must carry the bond pad's own capacitance, within the range
+# derived in run record "Pad nets' load". The views of releases 1.0 to 1.2 are written without
+# ZSR_PAD_NETS=bond_pad and fail it.
+pad-nets-check: scripts/pad_net_check.py $(HANDOFF_SPEFS)
+	python3 scripts/pad_net_check.py $(HANDOFF_SPEFS)
