@@ -368,7 +368,11 @@ Not checked
 - Releases 1.0 to 1.2 keep the plain extraction. Only a release that sets the
   variable for all its layout and hand-off steps gets the fix, and a build
   made without it must be remade to take it, since make sees no file change.
-  The layout sessions' part of the fix (timing ECO, threshold ECO, output
-  delay) was not run, because it would build a new layout.
+  Of the layout sessions' part of the fix only the threshold ECO's listing
+  session ran with the variable (``flow/eco_repair.tcl`` without a target,
+  func at slow). It took the pad load and listed no release miss inside the
+  core, where it lists ``u_core/u_host_ready_sync/stage`` without the
+  variable. The timing ECO, the repair rounds and the output delay sessions
+  were not run with it, because they would build a new layout.
 - ``make pad-nets-check`` is not part of ``make signoff`` or ``make check``,
   because the committed views of release 1.1 would fail it.
