@@ -91,7 +91,7 @@ $(FINAL_DB): $(LAYOUT_DIR)/final.stamp $(ECO_DB)
 
 # One session for each mode and corner, as sign-off times them
 define stage_timing
-$(LAYOUT_DIR)/$(1)_timing_%.rpt: flow/report.tcl $(BACKEND_SCRIPTS) $(SDC_FILES) $(2)
+$(LAYOUT_DIR)/$(1)_timing_%.rpt: flow/report.tcl flow/pad_nets.tcl $(BACKEND_SCRIPTS) $(SDC_FILES) $(2)
 	ZSR_STAGE=$(1) ZSR_MODE=$$(word 1,$$(subst _, ,$$*)) ZSR_CORNER=$$(word 2,$$(subst _, ,$$*)) \
 	  laypnr -exit flow/report.tcl > $$(@:.rpt=.log) 2>&1
 endef

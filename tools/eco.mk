@@ -74,7 +74,7 @@ $(ECO_FINAL_DB): flow/eco_finish.tcl $(ECO_SCRIPTS) $(ECO_LAYOUT_DIR)/3_repair_s
 $(ECO_DEF): $(ECO_FINAL_DB)
 
 # one session for each mode and corner, with the release's report script
-$(ECO_LAYOUT_DIR)/final_timing_%.rpt: flow/report.tcl $(ECO_SCRIPTS) $(SDC_FILES) $(ECO_FINAL_DB)
+$(ECO_LAYOUT_DIR)/final_timing_%.rpt: flow/report.tcl flow/pad_nets.tcl $(ECO_SCRIPTS) $(SDC_FILES) $(ECO_FINAL_DB)
 	ZSR_BUILD=$(ECO_BUILD) ZSR_STAGE=final ZSR_MODE=$(word 1,$(subst _, ,$*)) ZSR_CORNER=$(word 2,$(subst _, ,$*)) \
 	  laypnr -exit flow/report.tcl > $(@:.rpt=.log) 2>&1
 

@@ -81,7 +81,7 @@ $(HANDOFF_DIR)/zsr_chip.lef: flow/handoff.tcl $(FINAL_DB)
 	@mkdir -p $(@D)
 	ZSR_VIEW=lef laypnr -exit flow/handoff.tcl > $(HANDOFF_DIR)/lef.log 2>&1
 
-$(HANDOFF_SPEFS): $(HANDOFF_DIR)/zsr_chip_%.spef: flow/handoff.tcl $(FINAL_DB)
+$(HANDOFF_SPEFS): $(HANDOFF_DIR)/zsr_chip_%.spef: flow/handoff.tcl flow/pad_nets.tcl $(FINAL_DB)
 	@mkdir -p $(@D)
 	ZSR_VIEW=spef_$* laypnr -exit flow/handoff.tcl > $(HANDOFF_DIR)/spef_$*.log 2>&1
 
