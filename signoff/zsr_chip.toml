@@ -2,6 +2,20 @@ include = ["signoff/zsr_chip.limits.toml", "signoff/zsr_chip_common.toml"]
 design = "design.json"
 patience = 3
 
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["sdc/func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/shift.sdc"]
+
 [files]
 synth = "$build/synth/zsr_chip.v"
 def = "$build/layout/final.def"

@@ -1,5 +1,5 @@
-# The part of the sign-off configuration that the released layout and its ECO share: corners,
-# pad views, board load, modes, power, crossings and scan
+# The part of the sign-off configuration that every release shares: corners, pad views, board load,
+# power, crossings and scan
 
 [vars]
 build = "build"
@@ -38,19 +38,6 @@ netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
 [[timing.macro_pin]]
 name = ["pad_out_clk/pad", "pad_out_valid/pad", "pad_out_data_*/pad", "pad_link_hold/pad"]
 reason = "the 10 pF board load is above the output pad's Liberty limits (2.1 pF and 1.2 ns at slow), which lie below any board load, while its delay tables reach it"
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["sdc/func.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["sdc/capture.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["sdc/shift.sdc"]
 
 # power and IR drop
 # The sustained full-load run at the slow corner, fed at the twelve core supply pads where each

@@ -3,6 +3,20 @@ design = "eco/design.json"
 patience = 3
 
 # The ECO's netlist, layout and GDS, built from the patched copy of the sources
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["sdc/func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/shift.sdc"]
+
 [files]
 synth = "$build/eco/synth/zsr_chip.v"
 def = "$build/eco/layout/final.def"

@@ -1,0 +1,56 @@
+# Release 1.3: the chip of release 1.2 with its timing ECO, signed off on the kit's own standard-cell
+# Liberty (revision 0.1.4, with pin capacitance ranges) at every corner. Releases 1.0 to 1.2 were
+# signed off on the layout flow platform's copy (revision 0.1.3), which the configurations
+# signoff/zsr_chip.toml and signoff/zsr_chip_eco.toml keep.
+include = ["signoff/zsr_chip.limits.toml", "signoff/zsr_chip_common.toml"]
+design = "eco/design.json"
+patience = 3
+
+[vars]
+# the layout judged: r13 is release 1.3's timing ECO; -D layout=eco judges release 1.2's layout
+layout = "r13"
+
+# the kit's standard cells in place of the platform's copy; the pad cells stay as in the shared part
+[[corner]]
+name = "slow_1p08V_125C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+
+
+# Modes, with the bond pads' load on every signal port, which sign-off's extraction leaves out
+[[mode]]
+name = "func"
+sdc = ["sdc/func.sdc", "sdc/pad_load.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/capture.sdc", "sdc/pad_load.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/shift.sdc", "sdc/pad_load.sdc"]
+
+# The function is release 1.2's: its patched sources and their netlist
+[files]
+synth = "$build/eco/synth/zsr_chip.v"
+def = "$build/$layout/layout/final.def"
+gds = "$build/$layout/gds/zsr_chip.gds"
+
+# shift guard bench on the patched copy, as in release 1.2's configuration
+[[extra_bench]]
+top = "zsr_chip_tb"
+files = ["build/eco/source/tb/zsr_model_pkg.sv", "build/eco/source/tb/zsr_chip_tb.sv", "build/eco/source/tb/sram_shift_probe.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=scan_guard"]
+
+# The timing ECO starts from release 1.2's final layout.
+[frozen]
+start = "$build/eco/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic"]
