@@ -12,7 +12,8 @@ EARLY_DIR := $(BUILD)/signoff/early
 export ZSR_BUILD := $(BUILD)
 
 RTL_SOURCES := rtl/zsr_pkg.sv $(filter-out rtl/zsr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC_FILES := $(sort $(wildcard sdc/*.sdc))
+# The bond pad load of sdc/pad_load.sdc is read by release 1.3's own stages alone.
+SDC_FILES := $(filter-out sdc/pad_load.sdc,$(sort $(wildcard sdc/*.sdc)))
 SYNTH_KEEP := zsr_core link_receiver link_fifo config_bank page_writer scanner compactor \
   run_length_coder input_bank output_bank test_control clock_divider sram_256x64 \
   clock_gate clock_mux scan_out_mux synchronizer reset_sync
