@@ -19,6 +19,8 @@ help:
 	@echo "make handoff-readback                  Liberty views against the flat timing, after make signoff"
 	@echo "make eco-source eco-synth eco-layout    release 1.2: patched sources, their synthesis, the ECO on the final layout"
 	@echo "make eco-final-checks eco-signoff       own checks and sign-off of the ECO's layout"
+	@echo "make r13-layout r13-final-checks        release 1.3: the timing ECO on release 1.2's layout, its own checks"
+	@echo "make r13-signoff r13-handoff            release 1.3's sign-off on the kit's cell Liberty, its hand-off views"
 
 # The checks of every landing. Each stops make on a failure.
 check: function place groute equivalence early floorplan-check check-tests
@@ -38,13 +40,15 @@ check-tests: $(PLACE_DB) tm2-spacing-test
 # Every check of the sign-off command on the final layout and GDS, then the project's own checks of
 # the targets that the command does not measure. Each stops make on a failure that is not pending.
 # The Liberty read-back compares with the sign-off command's timing reports, so it follows that run.
-# The ECO of release 1.2 is then built on the final layout and judged in the same way.
+# The ECO of release 1.2 is then built on the final layout and judged in the same way, and release
+# 1.3's timing ECO on that.
 signoff: finish gds
 	status=0; \
 	$(MAKE) final-checks || status=1; \
 	$(SIGNOFF) --out $(BUILD)/signoff/zsr_chip -j $(CORES) || status=1; \
 	$(MAKE) handoff-readback || status=1; \
 	$(MAKE) eco-signoff-all || status=1; \
+	$(MAKE) r13-signoff-all || status=1; \
 	exit $$status
 
 final-checks: power-check tm2-spacing handoff
@@ -131,4 +135,31 @@ eco-signoff-all: eco-layout
 	status=0; \
 	$(MAKE) eco-final-checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	exit $$status
+
+# Release 1.3's own checks and its sign-off, on its final layout. The power runs take their activity
+# from release 1.2's bench, whose function release 1.3 keeps.
+R13_DIR := $(BUILD)/r13
+
+.PHONY: r13-final-checks r13-signoff-all
+
+r13-final-checks: r13-layout
+	$(MAKE) power-check POWER_DEF=$(R13_DIR)/layout/final.def POWER_NETLIST=$(R13_DIR)/layout/final.v \
+	  HOLD_DB=$(R13_DIR)/layout/final.odb POWER_DIR=$(R13_DIR)/power POWER_HANDOFF=$(R13_DIR)/handoff \
+	  BENCH_FILES="$(ECO_BENCH_FILES)"
+	$(MAKE) scan-check SCAN_CHAIN_DB=$(R13_DIR)/layout/final.odb SCAN_DEF=$(R13_DIR)/layout/final.def \
+	  SCAN_NETLIST=$(R13_DIR)/layout/final.v SCAN_CHECK_DIR=$(R13_DIR)/scan_check HANDOFF_DIR=$(R13_DIR)/handoff
+	$(MAKE) tm2-spacing GDS_DIR=$(R13_DIR)/gds GDS_DEF=$(R13_DIR)/layout/final.def
+	CHECK_DEF=$(R13_DIR)/layout/final.def CHECK_CHAINS=1 openroad -exit -no_init scripts/check_floorplan.tcl \
+	  > $(R13_DIR)/layout/final_floorplan_check.log 2>&1 || (grep -E "^(FAIL|OPEN)" $(R13_DIR)/layout/final_floorplan_check.log; exit 1)
+	@grep -E "^(FAIL|OPEN|SKIP)|floorplan check" $(R13_DIR)/layout/final_floorplan_check.log
+	python3 scripts/threshold_cones.py check $(R13_DIR)/layout/final.v > $(R13_DIR)/layout/cones.log 2>&1 \
+	  || { tail -n 3 $(R13_DIR)/layout/cones.log; exit 1; }
+	@tail -n 1 $(R13_DIR)/layout/cones.log
+	$(MAKE) r13-equivalence
+
+r13-signoff-all: r13-layout
+	status=0; \
+	$(MAKE) r13-final-checks || status=1; \
+	$(MAKE) r13-signoff || status=1; \
 	exit $$status

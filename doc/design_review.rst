@@ -4,8 +4,9 @@ Design review
 The plan was checked against the requirements case by case, by reading.
 Concrete cases were worked through it, and only faults that a case could show
 were kept. A second round of cases followed once the plan was fixed, and a
-third round came from the layout and sign-off results, and a fourth from
-reading the first release's hand-off. The table keeps each fault, the fix, and the test or run that covers it. Bench runs
+third round came from the layout and sign-off results, a fourth from
+reading the first release's hand-off, and a fifth from the plan of release
+1.3, before its ECO's first run. The table keeps each fault, the fix, and the test or run that covers it. Bench runs
 are named by their plusargs (``test=dense``), and the assertions are in the RTL.
 Every test and run named here has run and passes: the bench runs and the RTL
 assertions in the sign-off bench check, the shift guard bench in the sign-off
@@ -298,3 +299,99 @@ would before accepting it.
        with mode, rail, power scale and worst drop, and rings the worst node
        with its value.
      - The maps in ``handoff/`` and ``doc/images``, compared by ``rebuilt``
+
+Fifth round
+-----------
+
+These cases came from the plan of release 1.3 (specification "Release 1.3:
+the kit's cell Liberty and the timing ECO"), read by one reviewer before the
+ECO's first run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - Release 1.3's changes to the views, the pad nets and the scan
+       description would land in scripts that releases 1.1 and 1.2 are
+       rebuilt from, so their committed views and the 1.2 ECO's start and
+       goals would move.
+     - serious
+     - Release 1.3 has its own scripts (its timing view, the ECO stage, its
+       route), its own build folder and its own hand-off folder. Its
+       switches in the shared hand-off and report scripts are off by
+       default, the bond pad load file stays out of the released stages'
+       inputs, and the modes moved out of the shared configuration
+       unchanged.
+     - ``make signoff`` from a clean checkout: the release and ECO
+       configurations pass with their hand-off views equal to a rebuild
+       (run record "Release 1.3")
+   * - 27
+     - A pending row with a reason starting ``tool:`` cannot hold the pad
+       load, because sign-off passes the port items without it and a row
+       under which nothing fails must go, so sign-off would pass without a
+       real load.
+     - serious
+     - The bond pad's load goes into sign-off's own timing by
+       ``sdc/pad_load.sdc`` in release 1.3's modes (0.155 pF for setup,
+       0.085 pF for hold, on top of the board's 10 pF), a tightening.
+     - ``slack`` in release 1.3's sign-off run (run record "Timing ECO of
+       release 1.3")
+   * - 28
+     - Splitting the pad nets' 1.62 pF by the node that the extractor charged
+       gives views with different loads, and the I/O cell's share is not
+       its metal at all.
+     - serious
+     - One figure from the bond pad's geometry (0.12 pF, 0.085 to
+       0.155 pF), the same in every timing. The flow's view drops the
+       extracted pad nets and reads the load file, as sign-off does, and the
+       hand-off SPEF carries 0.12 pF scaled by the corner.
+     - ``make pad-nets-check`` on the hand-off SPEF (run record "Pad nets'
+       load")
+   * - 29
+     - The ``host_ready`` miss is put down to the synchronizer's distance
+       from the pad, where six hold cells add 3.2 ns to the 5 ns path and
+       one corner at a time needs much less.
+     - serious
+     - The ECO removes hold cells, largest delay first, while the hold slack
+       at fast stays above the bound's slack at slow.
+     - ``make r13-edits`` and the sign-off ``slack`` and ``frozen`` checks
+       (run record "Timing ECO of release 1.3")
+   * - 30
+     - The plan names none of the own checks or the function checks for
+       release 1.3, so ``make signoff`` would judge it by the sign-off
+       command alone.
+     - serious
+     - ``make r13-final-checks``: IR on both rails in both modes, power
+       between frames, hold buffers, scan groups and shift, TM2.bR, the
+       floorplan, the 16 compares and equivalence with the patched RTL.
+     - ``make signoff`` (run record "Release 1.3")
+   * - 31
+     - A pad load delays an input and so helps hold, so trimming hold cells
+       against a view with the pad load could pass there and miss in a view
+       without it.
+     - minor
+     - Hold is judged with the load file's lower figure (0.085 pF) at minimum
+       RC, and the flow's reports and sign-off are rerun on the ECO's layout.
+     - the flow's final reports of release 1.3 and its sign-off run
+   * - 32
+     - Goals taken from a list written before a repair round would miss the
+       repair's own edits.
+     - minor
+     - The stage has no repair round. The edit list is fixed in a step of its
+       own before the database is touched, and the goals come from it.
+     - ``frozen`` and ``goals`` equal to the list (one cell removed, two nets)
+   * - 33
+     - The frozen kinds were left conditional, which a configuration cannot
+       state.
+     - minor
+     - The list was fixed from the edit list: ports, pins, pin order,
+       outline, logic, clock tree and placement (bar the removed cell) are
+       kept; the netlist and the base layers are not, with reasons.
+     - ``frozen`` in release 1.3's sign-off run
+

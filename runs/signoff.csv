@@ -39,3 +39,23 @@ zsr_chip_eco,setup_slack_ns,0.407986
 zsr_chip_eco,synth_cells,12204
 zsr_chip_eco,timed_endpoints,24825
 zsr_chip_eco,wire_length_um,1.63423e+06
+zsr_chip_r13,bench_dense_page_cycles,266
+zsr_chip_r13,bench_idle_end_ns,66108
+zsr_chip_r13,bench_idle_start_ns,26111
+zsr_chip_r13,bench_page_cycles,256
+zsr_chip_r13,bench_scan_width,16
+zsr_chip_r13,cell_area_um2,337578
+zsr_chip_r13,core_area_um2,2.70323e+06
+zsr_chip_r13,die_area_um2,6.05544e+06
+zsr_chip_r13,excepted_endpoints,186
+zsr_chip_r13,exceptions,17
+zsr_chip_r13,hold_slack_ns,0.088111
+zsr_chip_r13,max_delays_ns,12
+zsr_chip_r13,multicycles,3
+zsr_chip_r13,page_cycles_times_width,4096
+zsr_chip_r13,period_ns,7.299
+zsr_chip_r13,power_mw,23.3676
+zsr_chip_r13,setup_slack_ns,0.293956
+zsr_chip_r13,synth_cells,12204
+zsr_chip_r13,timed_endpoints,24825
+zsr_chip_r13,wire_length_um,1.63423e+06

@@ -50,7 +50,33 @@ files = ["build/eco/source/tb/zsr_model_pkg.sv", "build/eco/source/tb/zsr_chip_t
 timescale = "1ns/1ps"
 plusargs = ["+test=scan_guard"]
 
-# The timing ECO starts from release 1.2's final layout.
+# The timing ECO starts from release 1.2's final layout and removes one hold cell. Everything else
+# is kept: the netlist loses the cell and one net, so it is left out, and so are the base layers,
+# whose fill and fillers are placed again around the cell's site.
 [frozen]
 start = "$build/eco/layout/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "logic"]
+keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
+except = ["u_core/u_host_ready_sync/hold10674"]
+reason = "the hold cell that the ECO removes from host_ready's path"
+
+# Bounds from the edit list, set before the first sign-off run of the ECO: one hold cell removed, and
+# two nets changed, the cell's input net, which takes its loads, and its output net, which goes.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 1
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2
