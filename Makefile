@@ -141,7 +141,13 @@ eco-signoff-all: eco-layout
 # from release 1.2's bench, whose function release 1.3 keeps.
 R13_DIR := $(BUILD)/r13
 
-.PHONY: r13-final-checks r13-signoff-all
+.PHONY: r13-function r13-final-checks r13-signoff-all
+
+# design and bench of release 1.3's configuration, which takes release 1.2's patched sources
+r13-function: eco-source
+	signoff run signoff/zsr_chip_r13.toml -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/r13_bench -j $(CORES)
+
+check: r13-function
 
 r13-final-checks: r13-layout
 	$(MAKE) power-check POWER_DEF=$(R13_DIR)/layout/final.def POWER_NETLIST=$(R13_DIR)/layout/final.v \

@@ -203,12 +203,14 @@ carry 0.1344 and 0.1056 pF, and the Liberty views and the flat read-back
 follow.
 
 The fix acts only when ``ZSR_PAD_NETS=bond_pad`` is set, in the final timing
-reports (``flow/report.tcl``), the hand-off SPEF, the timing ECO and its
-test-mode rounds, the threshold ECO's sessions and the output delay sessions
-on the routed layout. Without it every session runs as before, which keeps the
-layouts and hand-off views of releases 1.0 to 1.2 as they were built. The
-release 1.1 views rebuilt on this branch without the variable (LEF, three
-Liberty views, three SDC views) are equal to the committed ones byte for byte.
+reports (``flow/report.tcl``) and the hand-off SPEF. Without it every session
+runs as before, which keeps the layouts and hand-off views of releases 1.0 to
+1.2 as they were built. The release 1.1 views rebuilt without the variable
+(LEF, three Liberty views, three SDC views) are equal to the committed ones
+byte for byte. Release 1.3's own sessions (its ECO and its reports) take the
+same figure another way, as sign-off does: they leave the pad nets out of the
+extraction and read ``sdc/pad_load.sdc`` (specification "Release 1.3: the
+kit's cell Liberty and the timing ECO").
 
 ``make pad-nets-check`` reads the three hand-off SPEF files and fails where a
 pad net lies outside 0.085 to 0.155 pF, the hand estimate's range. On release
@@ -365,14 +367,13 @@ Not checked
 - The 0.12 pF is a hand estimate, not a field solution. The wiring inside the
   pad cell from its strip to the protection devices is in no model and was not
   estimated.
-- Releases 1.0 to 1.2 keep the plain extraction. Only a release that sets the
-  variable for all its layout and hand-off steps gets the fix, and a build
-  made without it must be remade to take it, since make sees no file change.
-  Of the layout sessions' part of the fix only the threshold ECO's listing
-  session ran with the variable (``flow/eco_repair.tcl`` without a target,
-  func at slow). It took the pad load and listed no release miss inside the
-  core, where it lists ``u_core/u_host_ready_sync/stage`` without the
-  variable. The timing ECO, the repair rounds and the output delay sessions
-  were not run with it, because they would build a new layout.
-- ``make pad-nets-check`` is not part of ``make signoff`` or ``make check``,
-  because the committed views of release 1.1 would fail it.
+- Releases 1.0 to 1.2 keep the plain extraction. A build made without the
+  variable must be remade to take it, since make sees no file change. A hook
+  for the layout sessions (the ECO rounds and the output delay sessions) was
+  tried on a branch and not taken, since it changed scripts that the released
+  layouts are rebuilt from. With it, the threshold ECO's listing session
+  (``flow/eco_repair.tcl``, func at slow) took the pad load and listed no
+  release miss inside the core, where it lists
+  ``u_core/u_host_ready_sync/stage`` without it.
+- ``make pad-nets-check`` does not run on the views of release 1.1, which
+  would fail it. It runs on release 1.3's hand-off SPEF.
