@@ -3,11 +3,23 @@ source flow/settings.tcl
 source flow/checks.tcl
 source flow/signoff_libs.tcl
 source flow/pad_nets.tcl
+source flow/release13.tcl
 set_thread_count $backend_threads
 
 set view $::env(ZSR_VIEW)
 set handoff_dir $build_dir/handoff
 set final_db $layout_dir/final.odb
+set database_name [file tail $final_db]
+
+# Release 1.3 is timed on the kit's cell Liberty and the technology LEF's cut resistances, with the
+# pad nets on the bond pad's own load. Releases 1.1 and 1.2 keep sign-off's platform copy.
+set release13 [expr {[info exists ::env(ZSR_RELEASE)] && $::env(ZSR_RELEASE) eq "1.3"}]
+if {$release13} {
+  set database_name "release 1.3's $database_name"
+  if {![pad_nets_physical]} {
+    error "release 1.3's views need ZSR_PAD_NETS=bond_pad"
+  }
+}
 
 # The writer's own stamp on the first line gives way to one that names this script, the view and
 # the database, so that the committed copies name their generator and nothing of the machine.
@@ -19,7 +31,7 @@ proc stamp_view {file open close} {
     set text [string range $text [expr {[string first \n $text] + 1}] end]
   }
   set stream [open $file w]
-  puts $stream [string trimright "$open $::top $::view view, written by flow/handoff.tcl from [file tail $::final_db] $close"]
+  puts $stream [string trimright "$open $::top $::view view, written by flow/handoff.tcl from $::database_name $close"]
   puts -nonewline $stream $text
   close $stream
 }
@@ -39,6 +51,9 @@ switch -glob $view {
     set scale [dict get {max 1.12 nom 1 min 0.88} $rc]
     read_db $final_db
     foreach lib $slow_libs { read_liberty $lib }
+    if {$release13} {
+      r13_cut_resistances
+    }
     set_extraction_rules_file $rcx_rules
     extract_parasitics
     set spef $handoff_dir/${top}_$rc.spef
@@ -76,7 +91,10 @@ switch -glob $view {
     # One corner a session: with several loaded, the fast model takes the slow clock-to-output.
     # The parasitics are the hand-off SPEF of the corner's RC, which make names.
     set corner [string range $view 4 end]
-    set libs [signoff_libs [dict get [list slow $slow_libs typical $typical_libs fast $fast_libs] $corner]]
+    set libs [dict get [list slow $slow_libs typical $typical_libs fast $fast_libs] $corner]
+    if {!$release13} {
+      set libs [signoff_libs $libs]
+    }
     define_corners $corner
     read_db $final_db
     foreach lib $libs { read_liberty $lib }

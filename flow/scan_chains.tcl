@@ -64,6 +64,35 @@ proc scan_out_mux {block index} {
   return $inst
 }
 
+# Since release 1.2 the threshold register's bit 0 stores its value inverted: D takes the load mux's
+# inverted output and an inverter behind Q feeds the readers. A tester sees the inverse of
+# THRESHOLD[0] where this flop shifts out, so release 1.3's description marks it.
+set inverted_bits {}
+set database_name [file tail $::env(ZSR_CHAIN_DB)]
+if {[info exists ::env(ZSR_RELEASE)] && $::env(ZSR_RELEASE) eq "1.3"} {
+  set inverted_bits {u_core/u_config_bank/threshold[0]$_DFFE_PN0P_ THRESHOLD[0]}
+  set database_name "release 1.3's $database_name"
+}
+
+# The flop must show the inverted storage in the database: its Q reaches its readers through one
+# inverter alone, beside the next flop's scan input, and its D is not driven by an inverter.
+proc check_inverted {inst} {
+  set name [$inst getName]
+  set q [[$inst findITerm Q] getNet]
+  set readers {}
+  foreach iterm [$q getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+    lappend readers [master_name [$iterm getInst]]
+  }
+  if {[llength $readers] != 1 || ![string match sg13g2_inv_* [lindex $readers 0]]} {
+    error "[plain $name] drives [join $readers {, }] from Q, not one inverter"
+  }
+  set driver [[driver_of [[$inst findITerm D] getNet]] getInst]
+  if {[string match sg13g2_inv_* [master_name $driver]]} {
+    error "[plain $name] takes D from the inverter [$driver getName], so it stores its bit as it is"
+  }
+}
+
 # chains, traced back from each scan-out mux
 set chains {}
 for {set index 0} {$index < $group_count * $chain_count} {incr index} {
@@ -123,10 +152,32 @@ if {[llength [lsort -unique [dict values $group_enables]]] != $group_count} {
   error "two groups share a scan enable"
 }
 
+dict for {name bit} $inverted_bits {
+  set found {}
+  foreach chain $chains {
+    foreach cell [dict get $chain cells] {
+      if {[plain [[lindex $cell 1] getName]] eq $name} { lappend found [lindex $cell 1] }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "$name lies [llength $found] times in the chains"
+  }
+  check_inverted [lindex $found 0]
+}
+
+proc inverted_note {inst} {
+  set name [plain [$inst getName]]
+  if {![dict exists $::inverted_bits $name]} { return "" }
+  return "inverted [dict get $::inverted_bits $name]"
+}
+
 # text description
 set stream [open $out_dir/scan_chains.txt w]
-set header "written by flow/scan_chains.tcl from [file tail $::env(ZSR_CHAIN_DB)]"
+set header "written by flow/scan_chains.tcl from $database_name"
 puts $stream "# Scan chains of [$block getName], $header"
+if {[dict size $inverted_bits]} {
+  puts $stream "# A flop marked \"inverted BIT\" stores the inverse of register bit BIT, and that inverse is what it shifts out."
+}
 puts $stream ""
 puts $stream [format "%-6s %-6s %-14s %-13s %7s %8s" group chain scan_in scan_out length latches]
 foreach chain $chains {
@@ -149,7 +200,7 @@ foreach chain $chains {
     lassign $cell kind inst
     if {$kind eq "flop"} {
       incr position
-      puts $stream [format "  %4d %s" $position [plain [$inst getName]]]
+      puts $stream [string trimright [format "  %4d %s  %s" $position [plain [$inst getName]] [inverted_note $inst]]]
     } else {
       puts $stream "  lockup [plain [$inst getName]]"
     }
@@ -172,7 +223,8 @@ foreach chain $chains {
   foreach cell [dict get $chain cells] {
     lassign $cell kind inst
     if {$kind eq "flop"} {
-      puts $stream "      ( [$inst getName] IN SCD OUT Q )"
+      set note [inverted_note $inst]
+      puts $stream [string trimright "      ( [$inst getName] IN SCD OUT Q ) [expr {$note eq {} ? {} : "# $note"}]"]
     } else {
       puts $stream "      ( [$inst getName] IN D OUT Q )"
     }
@@ -187,5 +239,8 @@ foreach chain $chains {
   set kinds [lmap cell [dict get $chain cells] {lindex $cell 0}]
   puts [format "chain %2d %s to %s: %d flops, %d lockup latches" [dict get $chain index] [dict get $chain scan_in] \
     [dict get $chain scan_out] [llength [lsearch -all $kinds flop]] [llength [lsearch -all $kinds latch]]]
+}
+dict for {name bit} $inverted_bits {
+  puts "marked $name as storing $bit inverted"
 }
 puts "wrote $out_dir/scan_chains.txt and scan_chains.def"
