@@ -14,6 +14,10 @@ FLOW_REPORT_NS = 0.006
 SIGNOFF_CORNERS = {"slow": "slow_", "typical": "typ_", "fast": "fast_"}
 # Sign-off times each corner with these RC corners, and so do the views and the flat sessions.
 RC_CORNERS = {"slow": "max", "typical": "nom", "fast": "min"}
+# ports under set_max_delay -ignore_clock_latency alone
+BOUND_PORTS = ("host_ready", "link_hold", "rst_n")
+BOUND_REASON = ("the Liberty counts the arc from the clock pin, so the clock tree's latency is inside its figure, "
+                "while the bound leaves the latency out")
 
 
 class Unreadable(Exception):
@@ -121,7 +125,7 @@ def sign(value):
     return "+" if value >= 0 else "-"
 
 
-def compare_corner(corner, readback_dir, layout_dir, signoff_dir, out):
+def compare_corner(corner, readback_dir, layout_dir, signoff_dir, out, reports_at_corner=False, judge_bounds=False):
     faults = []
     model = read_ports(os.path.join(readback_dir, f"model_{corner}.tsv"))
     flat = read_ports(os.path.join(readback_dir, f"flat_{corner}.tsv"))
@@ -189,23 +193,37 @@ def compare_corner(corner, readback_dir, layout_dir, signoff_dir, out):
             out.write(f"flat clock-to-output against out_clk, {label}: {RC_CORNERS[corner]} RC less nominal "
                       f"{min(moves):+.1f} to {max(moves):+.1f} ps over {len(moves)} outputs\n")
 
-    # the layout's own report, at the nominal RC
+    # The layout's own report, at the nominal RC, or at the corner's where the release's timing view
+    # scales it as sign-off does. That view loads each pad with the bond pad's whole range from
+    # sdc/pad_load.sdc (0.155 pF for setup, 0.085 pF for hold) where the SPEF holds its nominal 0.12 pF,
+    # so there the report may read less slack than the flat session, and never more.
     report = os.path.join(layout_dir, f"final_timing_func_{corner}.rpt")
     reported = flow_port_slacks(report)
+    held, session = (flat, f"{RC_CORNERS[corner]} RC flat session") if reports_at_corner else (nominal, "nominal flat session")
     agree = 0
+    below = []
     for side in ("setup", "hold"):
         for port, slack in reported[side].items():
-            if port not in nominal or nominal[port][f"{side}_ns"] is None:
-                faults.append(f"{port} {side}: in {os.path.basename(report)}, not in the nominal flat session")
-            elif abs(nominal[port][f"{side}_ns"] - slack) > FLOW_REPORT_NS:
-                faults.append(f"{port} {side}: nominal flat session {nominal[port][f'{side}_ns']:+.4f} ns, "
+            if port not in held or held[port][f"{side}_ns"] is None:
+                faults.append(f"{port} {side}: in {os.path.basename(report)}, not in the {session}")
+                continue
+            apart = held[port][f"{side}_ns"] - slack
+            if reports_at_corner and -FLOW_REPORT_NS <= apart:
+                below.append(apart)
+            elif abs(apart) > FLOW_REPORT_NS:
+                faults.append(f"{port} {side}: {session} {held[port][f'{side}_ns']:+.4f} ns, "
                               f"{os.path.basename(report)} {slack:+.2f} ns")
             else:
                 agree += 1
             if port in model and model[port][f"{side}_ns"] is not None and sign(model[port][f"{side}_ns"]) != sign(slack):
                 faults.append(f"{port} {side}: Liberty {model[port][f'{side}_ns']:+.4f} ns, "
                               f"{os.path.basename(report)} {slack:+.2f} ns")
-    out.write(f"{os.path.basename(report)}: {agree} output slacks, each within {FLOW_REPORT_NS} ns of the nominal flat session\n")
+    if reports_at_corner:
+        if below:
+            out.write(f"{os.path.basename(report)}: {len(below)} output slacks, each at most {FLOW_REPORT_NS} ns above the "
+                      f"{session}, {1e3 * min(below):+.1f} to {1e3 * max(below):+.1f} ps below it with the bond pad's range\n")
+    else:
+        out.write(f"{os.path.basename(report)}: {agree} output slacks, each within {FLOW_REPORT_NS} ns of the {session}\n")
 
     # the sign-off command's paths at the ports
     prefix = SIGNOFF_CORNERS[corner]
@@ -215,6 +233,7 @@ def compare_corner(corner, readback_dir, layout_dir, signoff_dir, out):
     paths = signoff_paths(os.path.join(folders[0], "setup.rpt")) + signoff_paths(os.path.join(folders[0], "hold.rpt"))
     seen = 0
     apart = {"setup": [], "hold": []}
+    signoff_bounds = {}
     for side, port, slack, data, clock in paths:
         if port not in model or model[port][f"{side}_ns"] is None:
             continue
@@ -227,6 +246,7 @@ def compare_corner(corner, readback_dir, layout_dir, signoff_dir, out):
             apart[side].append(offset)
         out.write(f"sign-off {os.path.basename(folders[0])} {side} {port}: {slack:+.4f} ns, Liberty {mine:+.4f} ns{note}\n")
         if bound:
+            signoff_bounds[(port, side)] = min(slack, signoff_bounds.get((port, side), slack))
             continue
         seen += 1
         if sign(mine) != sign(slack):
@@ -241,9 +261,27 @@ def compare_corner(corner, readback_dir, layout_dir, signoff_dir, out):
                       f"{max(apart[side]):+.1f} ps over {len(apart[side])} outputs in the sign-off reports, not judged\n")
 
     # Ports under a bare set_max_delay -ignore_clock_latency count from the clock pin in the Liberty,
-    # so the tree's latency comes on top of the bound there. They are shown and not judged.
+    # so the tree's latency comes on top of the bound there. The flat timing alone can judge them.
+    if not judge_bounds:
+        for port, side, mine, theirs in bounds:
+            out.write(f"bound only, not judged: {port} {side} Liberty {mine:+.4f} ns, flat {theirs:+.4f} ns\n")
+        return faults
+    judged_bounds = set()
     for port, side, mine, theirs in bounds:
-        out.write(f"bound only, not judged: {port} {side} Liberty {mine:+.4f} ns, flat {theirs:+.4f} ns\n")
+        if flat[port][f"{side}_by"] != "bound":
+            faults.append(f"{port} {side}: bounded in the Liberty, timed against a clock flat")
+            continue
+        judged_bounds.add(port)
+        verdict = "PASS" if theirs >= 0 else "FAIL"
+        signoff = signoff_bounds.get((port, side))
+        seen_by = f", sign-off {signoff:+.4f} ns" if signoff is not None else ""
+        out.write(f"bound {port} {side}: flat {theirs:+.4f} ns {verdict}{seen_by}, Liberty {mine:+.4f} ns not judged\n")
+        if theirs < 0:
+            faults.append(f"{port} {side}: the flat timing misses its bound by {-theirs:.4f} ns")
+    missing = sorted(set(BOUND_PORTS) - judged_bounds)
+    if missing:
+        faults.append(f"no bound judged on {', '.join(missing)}")
+    out.write(f"bounds are judged on the flat timing alone: {BOUND_REASON}\n")
     return faults
 
 
@@ -251,14 +289,21 @@ def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
-def main(readback_dir, layout_dir, signoff_dir, *corners):
-    if not corners or any(corner not in SIGNOFF_CORNERS for corner in corners):
-        print(f"usage: port_readback.py READBACK_DIR LAYOUT_DIR SIGNOFF_FUNC_DIR {{{' '.join(SIGNOFF_CORNERS)}}}...")
+def main(*args):
+    options = [arg for arg in args if arg.startswith("--")]
+    args = [arg for arg in args if not arg.startswith("--")]
+    known = ("--reports-at-corner", "--judge-bounds")
+    if len(args) < 4 or any(corner not in SIGNOFF_CORNERS for corner in args[3:]) or set(options) - set(known):
+        print(f"usage: port_readback.py [{'] ['.join(known)}] READBACK_DIR LAYOUT_DIR SIGNOFF_FUNC_DIR "
+              f"{{{' '.join(SIGNOFF_CORNERS)}}}...")
         return 1
+    readback_dir, layout_dir, signoff_dir, *corners = args
     failed = 0
     for corner in corners:
         try:
-            faults = compare_corner(corner, readback_dir, layout_dir, signoff_dir, sys.stdout)
+            faults = compare_corner(corner, readback_dir, layout_dir, signoff_dir, sys.stdout,
+                                    reports_at_corner="--reports-at-corner" in options,
+                                    judge_bounds="--judge-bounds" in options)
         except Unreadable as problem:
             faults = [str(problem)]
         for fault in faults:
