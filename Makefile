@@ -19,6 +19,8 @@ help:
 	@echo "make handoff-readback                  Liberty views against the flat timing, after make signoff"
 	@echo "make eco-source eco-synth eco-layout    release 1.2: patched sources, their synthesis, the ECO on the final layout"
 	@echo "make eco-final-checks eco-signoff       own checks and sign-off of the ECO's layout"
+	@echo "make r13-handoff r13-handoff-update     release 1.3's hand-off views, small ones copied to handoff/release-1.3"
+	@echo "make r13-readback r13-readback-test     release 1.3's Liberty views against its flat timing, bounds judged flat"
 
 # The checks of every landing. Each stops make on a failure.
 check: function place groute equivalence early floorplan-check check-tests

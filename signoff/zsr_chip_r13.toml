@@ -54,3 +54,72 @@ plusargs = ["+test=scan_guard"]
 [frozen]
 start = "$build/eco/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic"]
+
+# release 1.3's hand-off views, rebuilt by make r13-handoff and copied by make r13-handoff-update
+[[rebuilt]]
+committed = "handoff/release-1.3/zsr_chip.lef"
+built = "$build/r13/handoff/zsr_chip.lef"
+
+[[rebuilt]]
+committed = "handoff/release-1.3/zsr_chip_slow.lib"
+built = "$build/r13/handoff/zsr_chip_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/release-1.3/zsr_chip_typical.lib"
+built = "$build/r13/handoff/zsr_chip_typical.lib"
+
+[[rebuilt]]
+committed = "handoff/release-1.3/zsr_chip_fast.lib"
+built = "$build/r13/handoff/zsr_chip_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/release-1.3/zsr_chip_func.sdc"
+built = "$build/r13/handoff/zsr_chip_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/release-1.3/zsr_chip_capture.sdc"
+built = "$build/r13/handoff/zsr_chip_capture.sdc"
+
+[[rebuilt]]
+committed = "handoff/release-1.3/zsr_chip_shift.sdc"
+built = "$build/r13/handoff/zsr_chip_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/release-1.3/scan_chains.txt"
+built = "$build/r13/handoff/scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/release-1.3/scan_chains.def"
+built = "$build/r13/handoff/scan_chains.def"
+
+[[rebuilt]]
+committed = "handoff/release-1.3/ir_func_VDD.png"
+built = "$build/r13/handoff/ir_func_VDD.png"
+
+[[rebuilt]]
+committed = "handoff/release-1.3/ir_func_VSS.png"
+built = "$build/r13/handoff/ir_func_VSS.png"
+
+[[rebuilt]]
+committed = "handoff/release-1.3/ir_shift_VDD.png"
+built = "$build/r13/handoff/ir_shift_VDD.png"
+
+[[rebuilt]]
+committed = "handoff/release-1.3/ir_shift_VSS.png"
+built = "$build/r13/handoff/ir_shift_VSS.png"
+
+[[rebuilt]]
+committed = "handoff/release-1.3/ir_func_VDD.tsv"
+built = "$build/r13/handoff/ir_func_VDD.tsv"
+
+[[rebuilt]]
+committed = "handoff/release-1.3/ir_func_VSS.tsv"
+built = "$build/r13/handoff/ir_func_VSS.tsv"
+
+[[rebuilt]]
+committed = "handoff/release-1.3/ir_shift_VDD.tsv"
+built = "$build/r13/handoff/ir_shift_VDD.tsv"
+
+[[rebuilt]]
+committed = "handoff/release-1.3/ir_shift_VSS.tsv"
+built = "$build/r13/handoff/ir_shift_VSS.tsv"
