@@ -69,9 +69,13 @@ proc scan_out_mux {block index} {
 # THRESHOLD[0] where this flop shifts out, so release 1.3's description marks it.
 set inverted_bits {}
 set database_name [file tail $::env(ZSR_CHAIN_DB)]
+# DEF puts each pin of an ordered scan cell in parentheses of its own. The committed descriptions of
+# releases 1.1 and 1.2 put the whole cell in one pair, which the DEF reader rejects, and keep it.
+set def_cell {( %s IN %s OUT %s )}
 if {[info exists ::env(ZSR_RELEASE)] && $::env(ZSR_RELEASE) eq "1.3"} {
   set inverted_bits {u_core/u_config_bank/threshold[0]$_DFFE_PN0P_ THRESHOLD[0]}
   set database_name "release 1.3's $database_name"
+  set def_cell {%s ( IN %s ) ( OUT %s )}
 }
 
 # The flop must show the inverted storage in the database: its Q reaches its readers through one
@@ -224,9 +228,9 @@ foreach chain $chains {
     lassign $cell kind inst
     if {$kind eq "flop"} {
       set note [inverted_note $inst]
-      puts $stream [string trimright "      ( [$inst getName] IN SCD OUT Q ) [expr {$note eq {} ? {} : "# $note"}]"]
+      puts $stream [string trimright "      [format $def_cell [$inst getName] SCD Q] [expr {$note eq {} ? {} : "# $note"}]"]
     } else {
-      puts $stream "      ( [$inst getName] IN D OUT Q )"
+      puts $stream "      [format $def_cell [$inst getName] D Q]"
     }
   }
   puts $stream "    + STOP PIN out_data\[$index\] ;"
