@@ -12,9 +12,9 @@ R13_SIGNOFF_FUNC_TIMING ?= $(BUILD)/signoff/zsr_chip_r13/timing/func
 # Every session reads release 1.3's database and its timing view, with the pad nets on the bond pad.
 R13_VIEW_ENV := ZSR_BUILD=$(R13_BUILD) ZSR_RELEASE=1.3 ZSR_PAD_NETS=bond_pad
 
-.PHONY: r13-handoff r13-handoff-update r13-power-check r13-readback r13-readback-test r13-scan-mark-test
+.PHONY: r13-handoff r13-handoff-update r13-power-check r13-scan-def-check r13-readback r13-readback-test r13-scan-tests
 
-r13-handoff: $(R13_HANDOFF_VIEWS) r13-power-check
+r13-handoff: $(R13_HANDOFF_VIEWS) r13-power-check r13-scan-def-check
 
 r13-handoff-update: r13-handoff
 	@mkdir -p $(R13_COMMITTED)
@@ -65,13 +65,26 @@ $(R13_HANDOFF_DIR)/scan_chains.txt: flow/scan_chains.tcl flow/settings.tcl $(R13
 
 $(R13_HANDOFF_DIR)/scan_chains.def: $(R13_HANDOFF_DIR)/scan_chains.txt
 
-# The mark must fail on release 1.1's layout, whose threshold[0] stores its bit as it is.
-r13-scan-mark-test: $(FINAL_DB)
-	@mkdir -p $(BUILD)/check_tests/scan_mark
-	@if ZSR_RELEASE=1.3 ZSR_CHAIN_DB=$(FINAL_DB) ZSR_HANDOFF=$(BUILD)/check_tests/scan_mark laypnr -exit flow/scan_chains.tcl \
-	  > $(BUILD)/check_tests/scan_mark/scan_chains.log 2>&1; then \
+# The DEF reader must take the scan description into the layout it was traced from.
+r13-scan-def-check: scripts/scan_def_check.tcl $(R13_HANDOFF_DIR)/scan_chains.def $(R13_DEF)
+	CHECK_DEF=$(R13_DEF) CHECK_SCAN_DEF=$(R13_HANDOFF_DIR)/scan_chains.def openroad -exit -no_init scripts/scan_def_check.tcl \
+	  > $(R13_HANDOFF_DIR)/scan_def_check.log 2>&1 || { grep -E "^FAIL|ERROR" $(R13_HANDOFF_DIR)/scan_def_check.log; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(R13_HANDOFF_DIR)/scan_def_check.log
+
+# The mark must fail on release 1.1's layout, whose threshold[0] stores its bit as it is, and the DEF
+# check on the committed description of release 1.1, whose cells are written in the rejected form.
+SCAN_TEST_DIR := $(BUILD)/check_tests/r13_scan
+
+r13-scan-tests: $(FINAL_DB) $(LAYOUT_DIR)/final.def scripts/scan_def_check.tcl
+	@mkdir -p $(SCAN_TEST_DIR)
+	@if ZSR_RELEASE=1.3 ZSR_CHAIN_DB=$(FINAL_DB) ZSR_HANDOFF=$(SCAN_TEST_DIR) laypnr -exit flow/scan_chains.tcl \
+	  > $(SCAN_TEST_DIR)/scan_chains.log 2>&1; then \
 	  echo "scan mark: passed release 1.1's layout"; exit 1; fi
-	@grep -m 1 "threshold\[0\].* not one inverter" $(BUILD)/check_tests/scan_mark/scan_chains.log
+	@grep -m 1 "threshold\[0\].* not one inverter" $(SCAN_TEST_DIR)/scan_chains.log
+	@if CHECK_DEF=$(LAYOUT_DIR)/final.def CHECK_SCAN_DEF=handoff/scan_chains.def openroad -exit -no_init scripts/scan_def_check.tcl \
+	  > $(SCAN_TEST_DIR)/scan_def_check.log 2>&1; then \
+	  echo "scan DEF check: passed release 1.1's committed description"; exit 1; fi
+	@grep -m 1 -E "^FAIL|DEFPARS" $(SCAN_TEST_DIR)/scan_def_check.log
 
 # Liberty read-back of release 1.3. Its flat sessions time the cells on the kit's Liberty, as the
 # views do, and its own final reports are at the corner's RC, so they are held to the flat session.
