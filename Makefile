@@ -21,6 +21,8 @@ help:
 	@echo "make eco-final-checks eco-signoff       own checks and sign-off of the ECO's layout"
 	@echo "make r13-layout r13-final-checks        release 1.3: the timing ECO on release 1.2's layout, its own checks"
 	@echo "make r13-signoff r13-handoff            release 1.3's sign-off on the kit's cell Liberty, its hand-off views"
+	@echo "make r13-handoff r13-handoff-update     release 1.3's hand-off views, small ones copied to handoff/release-1.3"
+	@echo "make r13-readback r13-readback-test     release 1.3's Liberty views against its flat timing, bounds judged flat"
 
 # The checks of every landing. Each stops make on a failure.
 check: function place groute equivalence early floorplan-check check-tests
