@@ -166,8 +166,13 @@ r13-final-checks: r13-layout
 	@tail -n 1 $(R13_DIR)/layout/cones.log
 	$(MAKE) r13-equivalence
 
+# The hand-off views come before the sign-off run, which compares them with the committed copies, and
+# the read-back after it, which compares the views with its timing.
 r13-signoff-all: r13-layout
 	status=0; \
 	$(MAKE) r13-final-checks || status=1; \
+	$(MAKE) r13-handoff || status=1; \
+	python3 scripts/pad_net_check.py $(R13_HANDOFF_SPEFS) || status=1; \
 	$(MAKE) r13-signoff || status=1; \
+	$(MAKE) r13-readback r13-readback-test r13-scan-tests || status=1; \
 	exit $$status
