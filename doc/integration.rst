@@ -11,6 +11,7 @@ specification.
 The figures come from the whole sign-off run of release 1.1 (``make signoff``
 from a clean checkout of commit f74ea39, with the project's own checks and the
 Liberty read-back), which gave SIGNOFF PASS, unless a table names another run.
+Release 1.3's own figures are in its section.
 Release 1.1 has the layout of release 1.0.
 
 Supplies
@@ -801,21 +802,88 @@ and the sign-off slack is the same in every mode and corner, so the pin timing
 and the hand-off views of release 1.1 hold for release 1.2. The power and IR
 figures above were measured on both layouts and agree to the printed digits.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 signed off again with the standard cells timed on
+the kit's own cell Liberty (revision 0.1.4), where releases 1.0 to 1.2 used the
+flow platform's copy (0.1.3). Its function, pins, outline, clock tree and scan
+chains are those of release 1.2. An ECO took one hold cell out of the path
+from the ``host_ready`` pad to its synchronizer (specification "Release 1.3:
+the kit's cell Liberty and the timing ECO").
+
+The bond pad outside each pad cell adds 0.12 pF to its pad net (0.085 to
+0.155 pF), which no Liberty holds (run record "Pad nets' load"). Release 1.3's
+sign-off puts it on every port by ``sdc/pad_load.sdc``, on top of the board's
+10 pF at the outputs. The hand-off SPEF of release 1.3 carries it on each pad
+net, scaled by the corner like every other capacitance, so the SDC views
+leave the file out, and a board that times the chip flat on the SPEF must not
+add it again. Earlier hand-off SPEFs gave each pad net 1.62 pF at nominal RC,
+almost all of it the extractor counting the bond pad's six plates each to the
+substrate.
+
+Release 1.3's views are kept in ``handoff/release-1.3`` under the same names
+and are built by ``make r13-handoff`` from its final database, with the kit's
+cell Liberty, the technology LEF's cut resistances and each corner's RC.
+``make r13-readback`` passed at all three corners: the views agree with the
+flat timing within 6.4 ps on the outputs' delay against ``out_clk``, and
+against sign-off they read up to 16 ps (setup) and 40 ps (hold) more margin
+at slow. The ``-ignore_clock_latency`` bounds are judged on the flat timing:
+at slow ``host_ready`` +0.745 ns, ``rst_n`` +0.848 ns and ``link_hold``
++1.722 ns.
+
+.. list-table:: Worst slack in ns, release 1.3 (run record "Timing ECO of release 1.3")
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, sign-off
+     - Setup, flow
+     - Setup, flat
+     - Hold, sign-off
+   * - func, slow
+     - +0.397
+     - +0.320
+     - +0.320
+     - +0.322
+   * - func, fast
+     - +3.212
+     - +3.209
+     - +3.195
+     - +0.107
+   * - capture and shift, slow
+     - +0.294
+     - +0.302
+     - +0.289
+     - +0.322
+   * - capture and shift, fast
+     - +4.006
+     - +3.990
+     - +3.996
+     - +0.088
+
+From release 1.2 on, the flop ``u_core/u_config_bank/threshold[0]$_DFFE_PN0P_``
+stores the inverse of ``THRESHOLD[0]``, so a tester reads and loads that
+position of its chain inverted. Release 1.3's scan description marks it, and
+only release 1.3's ``scan_chains.def`` is taken by a DEF reader.
+
 Open items and known weaknesses
 -------------------------------
 
 - ``host_ready``, ``rst_n`` and ``link_hold`` are bounded only by maximum
   delays that leave out the clock latency. The Liberty views count these arcs
   from the clock pin, so a board that times the chip as a black box sees the
-  tree's latency on top (``link_hold`` reads -1.017 ns at slow in the Liberty
-  view and +1.467 ns flat). The flat timing of the layout misses the
-  ``host_ready`` bound at slow by 0.103 ns at maximum RC, where the sign-off
-  command passes it with +0.518 ns. The pad net's capacitance, which the
-  sign-off extraction leaves out, slows the board driver's edge into the pad.
-- The Liberty views read up to 95 ps less port slack than the sign-off
-  command where it lists the port, mostly because sign-off leaves the pad
-  nets out of its extraction. The read-back shows this difference and does
-  not judge it.
+  tree's latency on top (``link_hold`` reads -0.847 ns at slow in release
+  1.3's Liberty view and +1.722 ns flat). Release 1.3's read-back judges the
+  bounds on the flat timing. Release 1.1's flat timing misses the
+  ``host_ready`` bound by 0.103 ns on its 1.62 pF pad nets, and its read-back
+  still lists the bounds without judging them.
+- Release 1.1's Liberty views read up to 95 ps less port slack than the
+  sign-off command, mostly for the 1.62 pF pad nets. Release 1.3's read up to
+  16 ps (setup) and 40 ps (hold) more, which the read-back shows and does not
+  judge.
+- The hand estimate of the bond pad's capacitance is not a field solution,
+  and the wiring inside the pad cell from its strip to its devices is in no
+  model.
 - The 10 pF board load lies above the output pad's Liberty limits (2.1 pF and
   1.2 ns at slow). Sign-off takes the delay from the pad's tables, which reach
   that load, and does not judge the slew at the 19 board-facing pad pins.
