@@ -1,5 +1,5 @@
 Release 1.3: the kit's cell Liberty and the timing ECO
-=====================================================
+======================================================
 
 Releases 1.0 to 1.2 were signed off with the standard cells timed on the
 layout flow platform's copy of the cell Liberty (revision 0.1.3, one

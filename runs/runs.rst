@@ -234,6 +234,51 @@ area is the standard cells of the layout, without pads, macros and fillers.
      - 0
      - 0
      - 337,593
+   * - `Timing ECO of release 1.3 <eco-timing.rst>`_, baseline on the kit's Liberty, release 1.2's layout
+     - bf739c4
+     - sign-off, SIGNOFF FAIL (``frozen`` on its own start, ``record`` not yet written)
+     - +0.358
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 337,593
+   * - `Three timings on the same paths <three-timings.rst>`_, release 1.2's layout
+     - a269365
+     - analysis, steps add up to each timing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `Pad nets' load <pad-nets.rst>`_, release 1.2's layout
+     - 3e781e3
+     - analysis, 1.62 pF of which 0.12 pF physical
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `Timing ECO of release 1.3 <eco-timing.rst>`_, first sign-off
+     - 8be7924
+     - ECO sign-off, SIGNOFF PASS (no hand-off views listed yet)
+     - +0.294
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 337,578
+   * - `Timing ECO of release 1.3 <eco-timing.rst>`_, with its hand-off
+     - 8c3a64d
+     - ECO sign-off, SIGNOFF PASS, rebuilt 17 of 17
+     - +0.294
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 337,578
 
 The three floorplan attempts for the 50% starting utilization are recorded in
 `Starting utilization <utilization.rst>`_: the stacked blocks (41.5%, kept
