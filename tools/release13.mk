@@ -71,3 +71,41 @@ $(R13_EQ_DIR)/report.json: tools/eqcheck_job.sh tools/eqcheck_pads.v tools/eqche
 
 r13-signoff: eco-source eco-synth r13-layout
 	signoff run signoff/zsr_chip_r13.toml -D build=$(BUILD) --out $(BUILD)/signoff/zsr_chip_r13 -j $(R13_CORES)
+
+# Flat timing of whole modes on the hand-off SPEF of the corner's RC: release 1.3's with its own views'
+# conventions, and release 1.2's as its views were written (the platform's cell Liberty, the 1.62 pF
+# pad nets), which the sign check must fail.
+FLAT_CASES := $(foreach mode,func capture shift,$(foreach corner,slow fast,$(mode)_$(corner)))
+R13_FLAT := $(foreach case,$(FLAT_CASES),$(R13_BUILD)/flat/$(case).tsv)
+ECO_FLAT := $(foreach case,$(FLAT_CASES),$(ECO_BUILD)/flat/$(case).tsv)
+flat_rc = $(if $(filter slow,$(1)),max,min)
+
+.PHONY: r13-timing-check r13-timing-check-test
+
+$(R13_BUILD)/flat/%.tsv: scripts/flat_timing.tcl $(SDC_FILES) $(R13_FINAL_DB) $(R13_HANDOFF_SPEFS)
+	@mkdir -p $(@D)
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_CELLS=kit FLAT_DB=$(R13_FINAL_DB) \
+	  FLAT_SPEF=$(R13_BUILD)/handoff/zsr_chip_$(call flat_rc,$(word 2,$(subst _, ,$*))).spef FLAT_OUT=$@ \
+	  laypnr -exit scripts/flat_timing.tcl > $(@:.tsv=.log) 2>&1 || { tail -n 3 $(@:.tsv=.log); exit 1; }
+
+$(ECO_BUILD)/handoff/zsr_chip_%.spef: flow/handoff.tcl $(ECO_FINAL_DB)
+	@mkdir -p $(@D)
+	ZSR_BUILD=$(ECO_BUILD) ZSR_VIEW=spef_$* laypnr -exit flow/handoff.tcl > $(ECO_BUILD)/handoff/spef_$*.log 2>&1 \
+	  || { tail -n 3 $(ECO_BUILD)/handoff/spef_$*.log; exit 1; }
+
+$(ECO_BUILD)/flat/%.tsv: scripts/flat_timing.tcl $(SDC_FILES) $(ECO_FINAL_DB) $(ECO_BUILD)/handoff/zsr_chip_max.spef \
+  $(ECO_BUILD)/handoff/zsr_chip_min.spef
+	@mkdir -p $(@D)
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_CELLS=platform FLAT_DB=$(ECO_FINAL_DB) \
+	  FLAT_SPEF=$(ECO_BUILD)/handoff/zsr_chip_$(call flat_rc,$(word 2,$(subst _, ,$*))).spef FLAT_OUT=$@ \
+	  laypnr -exit scripts/flat_timing.tcl > $(@:.tsv=.log) 2>&1 || { tail -n 3 $(@:.tsv=.log); exit 1; }
+
+# No negative setup or hold in release 1.3's own reports or its flat timing, in any mode at slow or fast
+r13-timing-check: scripts/timing_signs.py $(R13_TIMING) $(R13_FLAT)
+	python3 scripts/timing_signs.py $(R13_TIMING) $(R13_FLAT) > $(R13_BUILD)/timing_signs.log; status=$$?; \
+	  grep -E "^FAIL|^timing signs" $(R13_BUILD)/timing_signs.log; exit $$status
+
+r13-timing-check-test: scripts/timing_signs.py $(ECO_FLAT)
+	@if python3 scripts/timing_signs.py $(ECO_FLAT) > $(ECO_BUILD)/flat/timing_signs.log; then \
+	  echo "timing signs: passed release 1.2's flat timing"; exit 1; fi
+	@grep -E "^FAIL" $(ECO_BUILD)/flat/timing_signs.log
