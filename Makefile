@@ -173,6 +173,7 @@ r13-signoff-all: r13-layout
 	$(MAKE) r13-final-checks || status=1; \
 	$(MAKE) r13-handoff || status=1; \
 	python3 scripts/pad_net_check.py $(R13_HANDOFF_SPEFS) || status=1; \
+	$(MAKE) r13-timing-check r13-timing-check-test || status=1; \
 	$(MAKE) r13-signoff || status=1; \
 	$(MAKE) r13-readback r13-readback-test r13-scan-tests || status=1; \
 	exit $$status
