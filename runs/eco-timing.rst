@@ -156,7 +156,10 @@ load). The flow is its final reports (release 1.2: ``flow/report.tcl``, figures
 of the run record "Pad nets' load"; release 1.3: ``make r13-timing``). Flat is
 ``scripts/flat_timing.tcl`` on the final database and the hand-off SPEF of the
 corner's RC (release 1.2: the platform's cell Liberty and the 1.62 pF pad
-nets, as its views were written; release 1.3: its own views' conventions). The
+nets, as its views were written; release 1.3: its own views' conventions).
+``make r13-timing-check`` fails on a negative figure of release 1.3's reports
+or flat timing, and ``make r13-timing-check-test`` shows it failing on release
+1.2's flat timing. The
 spread is the largest less the smallest of the three.
 
 .. list-table:: Setup
