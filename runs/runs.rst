@@ -279,6 +279,15 @@ area is the standard cells of the layout, without pads, macros and fillers.
      - 0
      - 0
      - 337,578
+   * - `Release 1.3 <release-1.3.rst>`_, clean checkout, releases 1.1, 1.2 and 1.3 and their release runs
+     - d3a24c7
+     - sign-off of all three and release, SIGNOFF PASS
+     - +0.294
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 337,578
 
 The three floorplan attempts for the 50% starting utilization are recorded in
 `Starting utilization <utilization.rst>`_: the stacked blocks (41.5%, kept

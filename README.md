@@ -17,7 +17,7 @@ north edge (input pages west, output pages east), the output pages' third
 column lying along the south edge, the logic band between them, 71 pads with
 bond pads.*
 
-**Status: signed off. Release 1.3 at commit @@COMMIT@@, on top of release 1.2.**
+**Status: signed off. Release 1.3 at commit d3a24c7, on top of release 1.2.**
 `make signoff` from a clean checkout of that commit, with an empty build
 folder, built releases 1.1, 1.2 and 1.3 in turn and gave SIGNOFF PASS for all
 three configurations (`signoff/zsr_chip.toml`, `signoff/zsr_chip_eco.toml`,
@@ -230,8 +230,8 @@ Open: nothing in `signoff/pending`. Known weaknesses:
 
 ## Use
 
-    make check      # the checks of every landing (about 4 minutes on 8 cores)
-    make signoff    # the whole flow to GDS and the ECO, the own checks, then the sign-off command on both (75 minutes on 8 cores)
+    make check      # the checks of every landing (about 4 minutes on 8 cores, 247 s in a clean clone)
+    make signoff    # releases 1.1, 1.2 and 1.3 in turn: layout to GDS, own checks, hand-off, sign-off command (100 minutes on 8 cores)
     make help       # the stages
 
 `make check` runs the sign-off command's lock, design, bench, mutant and
@@ -239,8 +239,8 @@ coverage checks, the flow through placement and a global-route trial (which
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro, an unconnected supply or route overflow), the equivalence of
 the placed netlist with the RTL, the early sign-off run on the placed layout,
-the floorplan, layer and scan checks, the ECO configuration's design and bench
-checks on the patched sources, and the tests that show each own check failing
+the floorplan, layer and scan checks, the design and bench checks of the
+release 1.2 and 1.3 configurations on the patched sources, and the tests that show each own check failing
 on a bad input. `.ci/run` calls it.
 
 The project needs the installed sign-off command `signoff`, which judges the
