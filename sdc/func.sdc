@@ -6,7 +6,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # clocks
-create_clock -name core_clk -period 7.299 [get_ports core_clk]
+# The core clock runs at 137 MHz, or at a speed grade's period given by ZSR_CORE_PERIOD.
+set core_period 7.299
+if {[info exists ::env(ZSR_CORE_PERIOD)]} { set core_period $::env(ZSR_CORE_PERIOD) }
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name link_clk -period 10.0 [get_ports link_clk]
 # The forwarded output clock leaves the divider through its pad, so the host's data counts from the pin.
 create_generated_clock -name out_clk -source [get_ports core_clk] -master_clock core_clk -divide_by 2 [get_ports out_clk]

@@ -27,8 +27,10 @@ set_false_path -hold -to [get_ports link_hold]
 
 # The link FIFO crosses on Gray pointers through synchronizers, and the soft reset request and its
 # acknowledgment through synchronizers. Data and pointers must settle within the faster period so
-# that a pointer never runs ahead of its word; hold between unrelated clocks has no meaning.
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks link_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks core_clk] -to [get_clocks link_clk]
+# that a pointer never runs ahead of its word; hold between unrelated clocks has no meaning. The
+# bound is the faster period rounded down to half a nanosecond: 7.0 ns at 137 MHz, 6.5 ns at 150 MHz.
+set crossing_bound [expr {floor(2.0 * min($core_period, 10.0)) / 2.0}]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks link_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_clocks link_clk]
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
