@@ -603,3 +603,6 @@ proc rebuild_scan_enable_tree {pad} {
   }
   puts $summary
 }
+
+# the sign-off view, for a grade that asks for it
+source flow/view.tcl

@@ -3,11 +3,20 @@ source flow/settings.tcl
 source flow/checks.tcl
 source flow/backend.tcl
 set_thread_count $backend_threads
-define_corners slow fast
-read_db $layout_dir/3_place.odb
-read_corner_libraries
-read_flow_constraints
-source $rc_settings
+if {$signoff_view} {
+  read_db $layout_dir/3_place.odb
+  load_view {slow fast}
+  # The data outputs' hold against out_clk is padded ahead of their pads by the next stage, one
+  # corner at a time, so this stage's hold repair leaves them alone.
+  set_mode func
+  set_false_path -hold -to [get_ports $host_outputs]
+} else {
+  define_corners slow fast
+  read_db $layout_dir/3_place.odb
+  read_corner_libraries
+  read_flow_constraints
+  source $rc_settings
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
@@ -70,7 +79,12 @@ detailed_placement
 
 # Port budgets count from the tree, so the constraints are read again with the tree built.
 set ::clock_tree_built 1
-read_flow_constraints
+if {$signoff_view} {
+  view_propagate
+  set_mode func
+} else {
+  read_flow_constraints
+}
 estimate_parasitics -placement
 
 # register trees behind the SRAM clock
@@ -78,7 +92,7 @@ estimate_parasitics -placement
 # by the planned advance at the slow corner.
 set delays {}
 lassign [centroid [list $core_mux]] x y
-while {[sram_advance slow] < $sram_advance_least && [llength $delays] < 4} {
+while {[sram_advance $view_scene_slow] < $sram_advance_least && [llength $delays] < 4} {
   set loads {}
   foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "sram_clock_root"} continue
@@ -100,7 +114,7 @@ repair_design
 # setup, then hold with margin
 # Repair closes the ends it can reach where a few stay behind.
 set_opt_config -close_reachable 1
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_margin
 set before_hold [core_cells]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

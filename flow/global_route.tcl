@@ -3,12 +3,17 @@ source flow/settings.tcl
 source flow/checks.tcl
 source flow/backend.tcl
 set_thread_count $backend_threads
-define_corners slow fast
-read_db $layout_dir/4_cts.odb
-read_corner_libraries
 set ::clock_tree_built 1
-read_flow_constraints
-source $rc_settings
+if {$signoff_view} {
+  read_db $layout_dir/4_cts.odb
+  load_view {slow fast}
+} else {
+  define_corners slow fast
+  read_db $layout_dir/4_cts.odb
+  read_corner_libraries
+  read_flow_constraints
+  source $rc_settings
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 set_opt_config -close_reachable 1
@@ -26,7 +31,7 @@ report_stage_timing "global route"
 # and new cells incrementally.
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_margin
 set before_hold [core_cells]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -13,9 +13,13 @@ set database_name [file tail $final_db]
 
 # Release 1.3 is timed on the kit's cell Liberty and the technology LEF's cut resistances, with the
 # pad nets on the bond pad's own load. Releases 1.1 and 1.2 keep sign-off's platform copy.
-set release13 [expr {[info exists ::env(ZSR_RELEASE)] && $::env(ZSR_RELEASE) eq "1.3"}]
-if {$release13} {
+set release13 [expr {$signoff_view || ([info exists ::env(ZSR_RELEASE)] && $::env(ZSR_RELEASE) eq "1.3")}]
+if {$signoff_view} {
+  set database_name "the $grade MHz grade's $database_name"
+} elseif {$release13} {
   set database_name "release 1.3's $database_name"
+}
+if {$release13} {
   if {![pad_nets_physical]} {
     error "release 1.3's views need ZSR_PAD_NETS=bond_pad"
   }

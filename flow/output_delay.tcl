@@ -9,16 +9,23 @@ set_thread_count $backend_threads
 # Forwarded clocks are judged with one corner loaded, as sign-off does, so each corner has a session.
 set corner $::env(ZSR_CORNER)
 set routed [expr {$::env(ZSR_ROUTED) eq "1"}]
-define_corners $corner
-read_db $layout_dir/$::env(ZSR_FROM).odb
-foreach lib [dict get [list slow $slow_libs fast $fast_libs] $corner] { read_liberty $lib }
 set ::clock_tree_built 1
-read_constraints sdc/func.sdc
-set_propagated_clock [all_clocks]
-source $rc_settings
+if {$signoff_view} {
+  read_db $layout_dir/$::env(ZSR_FROM).odb
+  load_view $corner func
+} else {
+  define_corners $corner
+  read_db $layout_dir/$::env(ZSR_FROM).odb
+  foreach lib [dict get [list slow $slow_libs fast $fast_libs] $corner] { read_liberty $lib }
+  read_constraints sdc/func.sdc
+  set_propagated_clock [all_clocks]
+  source $rc_settings
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
-if {$routed} {
+if {$routed && $signoff_view} {
+  view_extract
+} elseif {$routed} {
   set_extraction_rules_file $rcx_rules
   extract_parasitics -for_timing
 } else {
@@ -79,7 +86,11 @@ puts "$corner: [llength $added] delay cells ahead of the data pads, see $report"
 if {$routed} {
   reroute_changes $before $nets_before $layout_dir/$::env(ZSR_TO)_drc.rpt
   check_antennas -report_file $layout_dir/$::env(ZSR_TO)_antenna.rpt
-  extract_parasitics -for_timing
+  if {$signoff_view} {
+    view_extract
+  } else {
+    extract_parasitics -for_timing
+  }
   set out [open $report a]
   puts $out "after the route"
   foreach port [get_ports $host_outputs] {

@@ -1,11 +1,16 @@
 # Global and detailed placement
 source flow/settings.tcl
 source flow/checks.tcl
+source flow/backend.tcl
 set_thread_count $threads
 read_db $layout_dir/2_power.odb
-foreach lib $slow_libs { read_liberty $lib }
-read_constraints $flow_sdc
-source $rc_settings
+if {$signoff_view} {
+  load_view {slow}
+} else {
+  foreach lib $slow_libs { read_liberty $lib }
+  read_constraints $flow_sdc
+  source $rc_settings
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 

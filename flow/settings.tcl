@@ -136,3 +136,42 @@ set route_threads 8
 set rcx_rules $platform/rcx_patterns.rules
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# speed grade
+# ZSR_GRADE=150 lays out the 150 MHz grade (core clock 6.666 ns from ZSR_CORE_PERIOD in the
+# constraints). Its stages time and repair in the sign-off view of flow/view.tcl: every mode with its
+# own constraints and the bond pads' load, the kit's cell Liberty, the technology LEF's cut
+# resistances and each corner's RC. The 137 MHz releases keep the flow's own view and margins, so
+# that they rebuild as released.
+set grade 137
+if {[info exists ::env(ZSR_GRADE)]} { set grade $::env(ZSR_GRADE) }
+set signoff_view [expr {$grade ne "137"}]
+if {$signoff_view && ($grade ne "150" || [file tail $build_dir] ne "g150" ||
+    ![info exists ::env(ZSR_CORE_PERIOD)] || $::env(ZSR_CORE_PERIOD) != 6.666)} {
+  error "grade $grade needs ZSR_CORE_PERIOD 6.666 and a build folder g150"
+}
+set view_scene_slow slow
+if {$signoff_view} {
+  set view_scene_slow func_slow
+  # Repair margins, derived. With the RC corner, the cut resistances, the bond pads and the modes in
+  # the view, what stays outside it is the extractor and the timer (run record "Three timings on the
+  # same paths", section Terms): sign-off read the slowest func path (group_end) 53 ps (extractor)
+  # and 18 ps (timer) worse than the layout tool, 71 ps, and the worst fast hold 4 ps worse
+  # (extractor 3, timer 1.6). The timers differ by -18 to +9 ps on the same parasitics, either
+  # way, so hold keeps the timer's 18 ps on top of the extractor's 3 ps. Setup: 71 ps, to 0.075 ns.
+  # Hold: 21 ps, to 0.025 ns.
+  set place_setup_margin 0.075
+  set hold_margin 0.025
+  # The gcells at the lower pin corner of output page 0's middle macro carry the read data of its
+  # upper words out of the channel to the coder, timing-critical at this clock, and hold only the five
+  # vertical tracks on Metal2 and on Metal4 that the macro leaves. 0.35 on Metal2 and 0.1 on Metal4
+  # give each a sixth. Both layers are about 10% used, so the room costs the detailed route little.
+  set route_adjustments {Metal2 0.35 Metal3 0.4 Metal4 0.1 Metal5 0.15}
+  # Every wire of a macro pair passes its channel's mouth, and the cells that placement puts just
+  # inside it left a vertical edge of the output pairs' mouths one track short on Metal4. The soft
+  # blockage at each mouth reaches two gcell rows into the channel.
+  set channel_mouth_inside 14.4
+}
+# The releases' repairs after placement aim at no setup margin.
+set setup_repair_margin {}
+if {$signoff_view} { set setup_repair_margin [list -setup_margin $place_setup_margin] }

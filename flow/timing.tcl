@@ -1,17 +1,24 @@
 # Slow-corner timing of the placed layout in one mode, func, capture or shift
 source flow/settings.tcl
 source flow/checks.tcl
+source flow/backend.tcl
 set_thread_count $threads
 read_db $layout_dir/3_place.odb
-foreach lib $slow_libs { read_liberty $lib }
 
 set mode func
 if {[info exists ::env(ZSR_MODE)]} {
   set mode $::env(ZSR_MODE)
 }
-read_constraints sdc/$mode.sdc
+if {$signoff_view} {
+  load_view {slow} $mode
+} else {
+  foreach lib $slow_libs { read_liberty $lib }
+  read_constraints sdc/$mode.sdc
+}
 check_constraints $mode
-source $rc_settings
+if {!$signoff_view} {
+  source $rc_settings
+}
 estimate_parasitics -placement
 
 set report $layout_dir/3_place_timing_$mode.rpt
