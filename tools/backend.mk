@@ -7,7 +7,7 @@ GLOBAL_ROUTE_DB := $(LAYOUT_DIR)/5_groute.odb
 ROUTE_DB := $(LAYOUT_DIR)/6_route.odb
 ECO_DB := $(LAYOUT_DIR)/7_eco.odb
 FINAL_DB := $(LAYOUT_DIR)/final.odb
-BACKEND_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/backend.tcl
+BACKEND_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/backend.tcl flow/view.tcl flow/release13.tcl
 BACKEND_MODES := func capture shift
 
 # report names STAGE_timing_MODE_CORNER.rpt

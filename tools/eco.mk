@@ -23,7 +23,9 @@ eco-timing: $(ECO_TIMING)
 eco-equivalence: $(ECO_EQ_DIR)/report.json
 
 # synthesis of the patched copy, with the release's script and settings
+ifneq ($(ZSR_GRADE),150)
 $(ECO_RTL): $(ECO_BUILD)/source/patched
+endif
 
 $(ECO_SYNTH_DIR)/synth.stamp: tools/synth.tcl $(ECO_RTL) $(SDC_FILES) FORCE
 	$(stamp)

@@ -22,6 +22,11 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/zsr_chip.gds $(HANDOFF_DIR)/zsr_chip.v $(HANDOFF
   $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SMALL))
 READBACK_DIR := $(HANDOFF_DIR)/readback
 SIGNOFF_FUNC_TIMING ?= $(BUILD)/signoff/zsr_chip/timing/func
+# The releases' views keep sign-off's platform copy of the cell Liberty and the extracted pad nets. A
+# grade sets these for its own view (tools/grade150.mk).
+HANDOFF_ENV ?=
+READBACK_CELLS ?= signoff
+READBACK_OPTIONS ?=
 
 .PHONY: gds tm2-spacing tm2-spacing-test decks handoff handoff-update handoff-readback handoff-readback-test \
   pad-nets-check
@@ -79,22 +84,22 @@ $(HANDOFF_DIR)/zsr_chip.v: $(FINAL_DB)
 
 $(HANDOFF_DIR)/zsr_chip.lef: flow/handoff.tcl $(FINAL_DB)
 	@mkdir -p $(@D)
-	ZSR_VIEW=lef laypnr -exit flow/handoff.tcl > $(HANDOFF_DIR)/lef.log 2>&1
+	$(HANDOFF_ENV) ZSR_VIEW=lef laypnr -exit flow/handoff.tcl > $(HANDOFF_DIR)/lef.log 2>&1
 
 $(HANDOFF_SPEFS): $(HANDOFF_DIR)/zsr_chip_%.spef: flow/handoff.tcl flow/pad_nets.tcl $(FINAL_DB)
 	@mkdir -p $(@D)
-	ZSR_VIEW=spef_$* laypnr -exit flow/handoff.tcl > $(HANDOFF_DIR)/spef_$*.log 2>&1
+	$(HANDOFF_ENV) ZSR_VIEW=spef_$* laypnr -exit flow/handoff.tcl > $(HANDOFF_DIR)/spef_$*.log 2>&1
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF_DIR)/zsr_chip_$(corner).lib $(READBACK_DIR)/flat_$(corner).tsv: \
   $(HANDOFF_DIR)/zsr_chip_$(call rc_of,$(corner)).spef))
 
 $(HANDOFF_DIR)/zsr_chip_%.lib: flow/handoff.tcl flow/signoff_libs.tcl $(SDC_FILES) $(FINAL_DB)
 	@mkdir -p $(@D)
-	ZSR_VIEW=lib_$* ZSR_SPEF=$(filter %.spef,$^) laypnr -exit flow/handoff.tcl > $(HANDOFF_DIR)/lib_$*.log 2>&1
+	$(HANDOFF_ENV) ZSR_VIEW=lib_$* ZSR_SPEF=$(filter %.spef,$^) laypnr -exit flow/handoff.tcl > $(HANDOFF_DIR)/lib_$*.log 2>&1
 
 $(HANDOFF_DIR)/zsr_chip_%.sdc: flow/handoff.tcl $(SDC_FILES) $(FINAL_DB)
 	@mkdir -p $(@D)
-	ZSR_VIEW=sdc_$* laypnr -exit flow/handoff.tcl > $(HANDOFF_DIR)/sdc_$*.log 2>&1
+	$(HANDOFF_ENV) ZSR_VIEW=sdc_$* laypnr -exit flow/handoff.tcl > $(HANDOFF_DIR)/sdc_$*.log 2>&1
 
 # The scan checks trace their own description from the stage they check, this one the final layout.
 $(HANDOFF_DIR)/scan_chains.txt: flow/scan_chains.tcl flow/settings.tcl $(FINAL_DB)
@@ -109,7 +114,7 @@ $(HANDOFF_DIR)/scan_chains.def: $(HANDOFF_DIR)/scan_chains.txt
 # The layout's own reports are at the nominal RC, so they are held against a flat session on that.
 handoff-readback: scripts/port_readback.py $(foreach corner,$(HANDOFF_CORNERS),$(READBACK_DIR)/model_$(corner).tsv \
   $(READBACK_DIR)/flat_$(corner).tsv $(READBACK_DIR)/nominal_$(corner).tsv $(LAYOUT_DIR)/final_timing_func_$(corner).rpt)
-	python3 scripts/port_readback.py $(READBACK_DIR) $(LAYOUT_DIR) $(SIGNOFF_FUNC_TIMING) $(HANDOFF_CORNERS) \
+	python3 scripts/port_readback.py $(READBACK_OPTIONS) $(READBACK_DIR) $(LAYOUT_DIR) $(SIGNOFF_FUNC_TIMING) $(HANDOFF_CORNERS) \
 	  > $(READBACK_DIR)/readback.txt; status=$$?; grep -E "^(PASS|FAIL)|^clock-to-output|^flat clock|^bound" $(READBACK_DIR)/readback.txt; exit $$status
 
 $(READBACK_DIR)/model_%.tsv: scripts/port_timing.tcl $(SDC_FILES) $(HANDOFF_DIR)/zsr_chip_%.lib $(HANDOFF_DIR)/zsr_chip.lef
@@ -119,7 +124,7 @@ $(READBACK_DIR)/model_%.tsv: scripts/port_timing.tcl $(SDC_FILES) $(HANDOFF_DIR)
 
 $(READBACK_DIR)/flat_%.tsv: scripts/port_timing.tcl flow/signoff_libs.tcl $(SDC_FILES) $(FINAL_DB)
 	@mkdir -p $(@D)
-	PORT_CORNER=$* PORT_CELLS=signoff PORT_DB=$(FINAL_DB) PORT_SPEF=$(filter %.spef,$^) PORT_OUT=$@ laypnr -exit scripts/port_timing.tcl \
+	PORT_CORNER=$* PORT_CELLS=$(READBACK_CELLS) PORT_DB=$(FINAL_DB) PORT_SPEF=$(filter %.spef,$^) PORT_OUT=$@ laypnr -exit scripts/port_timing.tcl \
 	  > $(@:.tsv=.log) 2>&1 || { tail -n 3 $(@:.tsv=.log); exit 1; }
 
 $(READBACK_DIR)/nominal_%.tsv: scripts/port_timing.tcl $(SDC_FILES) $(FINAL_DB) $(HANDOFF_DIR)/zsr_chip_nom.spef

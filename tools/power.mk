@@ -18,8 +18,9 @@ POWER_MODELS := $(KIT_LIB)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 BENCH_FILES := rtl/zsr_pkg.sv tb/zsr_model_pkg.sv tb/zsr_chip_tb.sv
 # The netlist runs on the kit's models without their timing, so glitches are not counted, as in the
 # sign-off's own power run. The SRAM model behaves only with FUNCTIONAL defined.
+POWER_PERIOD ?= 7.299
 POWER_SIM := poppy sim -nospecify -DFUNCTIONAL --timescale 1ns/1ps --top zsr_chip_tb --threads 4 \
-  --build-threads 4 --activity-scope zsr_chip_tb.dut +period_ns=7.299
+  --build-threads 4 --activity-scope zsr_chip_tb.dut +period_ns=$(POWER_PERIOD)
 
 .PHONY: power-sources power-sim ir-maps idle-power hold-area power-check power-tests
 

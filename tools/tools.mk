@@ -90,14 +90,14 @@ $(LAYOUT_DIR)/2_power.stamp: flow/power.tcl flow/settings.tcl flow/checks.tcl $(
 $(POWER_DB): $(LAYOUT_DIR)/2_power.stamp $(SCAN_DB)
 	laypnr -exit flow/power.tcl > $(LAYOUT_DIR)/2_power.log 2>&1
 
-$(LAYOUT_DIR)/3_place.stamp: flow/place.tcl flow/settings.tcl flow/checks.tcl $(SDC_FILES) $(LAYOUT_DIR)/2_power.stamp FORCE
+$(LAYOUT_DIR)/3_place.stamp: flow/place.tcl flow/settings.tcl flow/checks.tcl flow/backend.tcl flow/view.tcl flow/release13.tcl $(SDC_FILES) $(LAYOUT_DIR)/2_power.stamp FORCE
 	$(stamp)
 
 $(PLACE_DB): $(LAYOUT_DIR)/3_place.stamp $(POWER_DB)
 	laypnr -exit flow/place.tcl > $(LAYOUT_DIR)/3_place.log 2>&1
 
 # Each mode is timed with its own constraints, and a gap in them stops the step.
-$(LAYOUT_DIR)/3_place_timing_%.rpt: flow/timing.tcl flow/checks.tcl $(LAYOUT_DIR)/3_place.stamp $(PLACE_DB)
+$(LAYOUT_DIR)/3_place_timing_%.rpt: flow/timing.tcl flow/checks.tcl flow/backend.tcl flow/view.tcl $(LAYOUT_DIR)/3_place.stamp $(PLACE_DB)
 	ZSR_MODE=$* laypnr -exit flow/timing.tcl > $(LAYOUT_DIR)/3_place_timing_$*.log 2>&1
 
 $(LAYOUT_DIR)/4_groute.stamp: flow/groute.tcl flow/settings.tcl $(LAYOUT_DIR)/3_place.stamp FORCE
