@@ -43,8 +43,17 @@ check-tests: $(PLACE_DB) tm2-spacing-test
 # the targets that the command does not measure. Each stops make on a failure that is not pending.
 # The Liberty read-back compares with the sign-off command's timing reports, so it follows that run.
 # The ECO of release 1.2 is then built on the final layout and judged in the same way, and release
-# 1.3's timing ECO on that.
-signoff: finish gds
+# 1.3's timing ECO on that. The 150 MHz grade is laid out from its sources, so it runs beside that
+# chain, with its own share of the cores. The patched sources that both read are made first.
+signoff: eco-source
+	$(MAKE) -k -j 2 signoff-releases signoff-grade G150_SOURCE_READY=1
+
+.PHONY: signoff-releases signoff-grade
+
+signoff-grade:
+	$(MAKE) g150-signoff-all G150_SOURCE_READY=1
+
+signoff-releases: finish gds
 	status=0; \
 	$(MAKE) final-checks || status=1; \
 	$(SIGNOFF) --out $(BUILD)/signoff/zsr_chip -j $(CORES) || status=1; \
@@ -104,8 +113,8 @@ eco-released-bench: eco-source
 	  tb/zsr_model_pkg.sv tb/zsr_chip_tb.sv tests/eco/released_bench_watch.sv $(CELL_MODELS) \
 	  +test=$(ECO_BENCH_RUN) > $(ECO_BENCH_LOG) 2>&1 || true
 	@if grep -q "^BENCH PASS" $(ECO_BENCH_LOG); then echo "the released bench passed"; exit 1; fi
-	@grep -m 1 -E "^BENCH FAIL|rror" $(ECO_BENCH_LOG) || true
-	@grep -E "^(released bench watch|RELEASED BENCH)" $(ECO_BENCH_LOG) || true
+	@grep -m 1 -E "^BENCH FAIL|rror" $(ECO_BENCH_LOG) | sed 's/^/expected: /' || true
+	@grep -E "^(released bench watch|RELEASED BENCH)" $(ECO_BENCH_LOG) | sed 's/^/expected: /' || true
 	@grep -q "^RELEASED BENCH EQUAL-THRESHOLD MISMATCH" $(ECO_BENCH_LOG)
 
 eco-bench-tests: eco-source
@@ -177,3 +186,20 @@ r13-signoff-all: r13-layout
 	$(MAKE) r13-signoff || status=1; \
 	$(MAKE) r13-readback r13-readback-test r13-scan-tests || status=1; \
 	exit $$status
+
+# Releases 1.1 to 1.3 rebuild byte for byte from these sources: their final DEFs against the checksums of
+# release 1.3's clean make signoff (commit d3a24c7). The test compares release 1.2's DEF with 1.1's sum.
+RELEASE_DEF_SUMS := 7e53dc1a07ca893af3a17dc7692a70111e07ab1da52a1859a47bb52109d41ac2:$(LAYOUT_DIR)/final.def \
+  ddef7a63c006873c8cc3b3a51c1ac6492d7c302856f3c3cc774f4df570fc91f5:$(ECO_LAYOUT_DIR)/final.def \
+  58eb73e820051e62d86cb2088fc9149f12343b7927a113d40edd0b20451e1b12:$(R13_LAYOUT_DIR)/final.def
+release_sums = $(foreach pair,$(1),$(word 1,$(subst :, ,$(pair)))  $(word 2,$(subst :, ,$(pair)))\n)
+
+.PHONY: release-defs-check release-defs-check-test
+
+release-defs-check: $(LAYOUT_DIR)/final.def $(ECO_DEF) $(R13_DEF)
+	@printf '$(call release_sums,$(RELEASE_DEF_SUMS))' | sed 's/^ //' | sha256sum -c
+
+release-defs-check-test: $(ECO_DEF)
+	@if printf '%s  %s\n' $(word 1,$(subst :, ,$(word 1,$(RELEASE_DEF_SUMS)))) $(ECO_DEF) | sha256sum -c > /dev/null 2>&1; then \
+	  echo "release DEF check: passed a DEF under another release's sum"; exit 1; fi
+	@echo "release DEF check: fails on release 1.2's DEF under release 1.1's sum"

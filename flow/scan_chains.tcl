@@ -72,9 +72,15 @@ set database_name [file tail $::env(ZSR_CHAIN_DB)]
 # DEF puts each pin of an ordered scan cell in parentheses of its own. The committed descriptions of
 # releases 1.1 and 1.2 put the whole cell in one pair, which the DEF reader rejects, and keep it.
 set def_cell {( %s IN %s OUT %s )}
-if {$signoff_view || ([info exists ::env(ZSR_RELEASE)] && $::env(ZSR_RELEASE) eq "1.3")} {
+# The speed grade synthesizes the patched register afresh. Its bit 0 resets to 1, and the kit's scan
+# flops only reset to 0, so that flop stores the inverse too, under the name of a set register.
+if {$signoff_view} {
+  set inverted_bits {u_core/u_config_bank/threshold[0]$_DFFE_PN1P_ THRESHOLD[0]}
+  set database_name "the $grade MHz grade's $database_name"
+  set def_cell {%s ( IN %s ) ( OUT %s )}
+} elseif {[info exists ::env(ZSR_RELEASE)] && $::env(ZSR_RELEASE) eq "1.3"} {
   set inverted_bits {u_core/u_config_bank/threshold[0]$_DFFE_PN0P_ THRESHOLD[0]}
-  set database_name [expr {$signoff_view ? "the $grade MHz grade's $database_name" : "release 1.3's $database_name"}]
+  set database_name "release 1.3's $database_name"
   set def_cell {%s ( IN %s ) ( OUT %s )}
 }
 

@@ -29,7 +29,7 @@ if python3 scripts/port_readback.py $options "$work" "$layout" "$signoff_timing"
   echo "readback: passed a fast view with the slow corner's figures"
   failed=$((failed + 1))
 elif grep -qE "^FAIL fast out_data\[[0-9]+\] (setup|hold): clock-to-output against out_clk" "$work/readback.txt"; then
-  grep -m 2 "^FAIL fast out_data" "$work/readback.txt"
+  grep -m 2 "^FAIL fast out_data" "$work/readback.txt" | sed 's/^/expected: /'
   passed=$((passed + 1))
 else
   echo "readback: failed, but not on the clock-to-output of the outputs:"
@@ -45,7 +45,7 @@ if python3 scripts/port_readback.py $options "$work/nominal" "$layout" "$signoff
   echo "readback: passed a flat session on the nominal SPEF as the fast corner's"
   failed=$((failed + 1))
 elif grep -q "^FAIL fast flat_fast.tsv is timed on zsr_chip_nom.spef, not on zsr_chip_min.spef" "$work/nominal/readback.txt"; then
-  grep -m 1 "^FAIL fast flat_fast.tsv" "$work/nominal/readback.txt"
+  grep -m 1 "^FAIL fast flat_fast.tsv" "$work/nominal/readback.txt" | sed 's/^/expected: /'
   passed=$((passed + 1))
 else
   echo "readback: failed, but not on the SPEF of the flat session:"
@@ -66,7 +66,7 @@ if [[ " $options " == *" --judge-bounds "* ]]; then
     echo "readback: passed a flat host_ready bound slack of -0.05 ns"
     failed=$((failed + 1))
   elif grep -q "^FAIL fast host_ready setup: the flat timing misses its bound by 0.0500 ns" "$work/bound/readback.txt"; then
-    grep -m 1 "^FAIL fast host_ready" "$work/bound/readback.txt"
+    grep -m 1 "^FAIL fast host_ready" "$work/bound/readback.txt" | sed 's/^/expected: /'
     passed=$((passed + 1))
   else
     echo "readback: failed, but not on the host_ready bound:"
