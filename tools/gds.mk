@@ -135,7 +135,7 @@ $(READBACK_DIR)/nominal_%.tsv: scripts/port_timing.tcl $(SDC_FILES) $(FINAL_DB) 
 # The read-back must fail where the fast view carries the slow corner's figures, or where the fast
 # flat session is timed on the nominal SPEF.
 handoff-readback-test: $(foreach table,model flat nominal,$(READBACK_DIR)/$(table)_fast.tsv) $(HANDOFF_DIR)/zsr_chip_slow.lib
-	tests/readback_test.sh $(BUILD) $(SIGNOFF_FUNC_TIMING)
+	READBACK_OPTIONS="$(READBACK_OPTIONS)" tests/readback_test.sh $(BUILD) $(SIGNOFF_FUNC_TIMING)
 
 # Every pad net of the hand-off SPEF must carry the bond pad's own capacitance, within the range
 # derived in run record "Pad nets' load". The views of releases 1.0 to 1.2 are written without

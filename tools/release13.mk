@@ -108,4 +108,5 @@ r13-timing-check: scripts/timing_signs.py $(R13_TIMING) $(R13_FLAT)
 r13-timing-check-test: scripts/timing_signs.py $(ECO_FLAT)
 	@if python3 scripts/timing_signs.py $(ECO_FLAT) > $(ECO_BUILD)/flat/timing_signs.log; then \
 	  echo "timing signs: passed release 1.2's flat timing"; exit 1; fi
-	@grep -E "^FAIL" $(ECO_BUILD)/flat/timing_signs.log
+	@grep -E "^FAIL" $(ECO_BUILD)/flat/timing_signs.log | sed 's/^/expected: /'
+	@grep -q -E "^FAIL" $(ECO_BUILD)/flat/timing_signs.log

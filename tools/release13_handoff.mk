@@ -80,11 +80,13 @@ r13-scan-tests: $(FINAL_DB) $(LAYOUT_DIR)/final.def scripts/scan_def_check.tcl
 	@if ZSR_RELEASE=1.3 ZSR_CHAIN_DB=$(FINAL_DB) ZSR_HANDOFF=$(SCAN_TEST_DIR) laypnr -exit flow/scan_chains.tcl \
 	  > $(SCAN_TEST_DIR)/scan_chains.log 2>&1; then \
 	  echo "scan mark: passed release 1.1's layout"; exit 1; fi
-	@grep -m 1 "threshold\[0\].* not one inverter" $(SCAN_TEST_DIR)/scan_chains.log
+	@grep -m 1 "threshold\[0\].* not one inverter" $(SCAN_TEST_DIR)/scan_chains.log | sed 's/^/expected: /'
+	@grep -q "threshold\[0\].* not one inverter" $(SCAN_TEST_DIR)/scan_chains.log
 	@if CHECK_DEF=$(LAYOUT_DIR)/final.def CHECK_SCAN_DEF=handoff/scan_chains.def openroad -exit -no_init scripts/scan_def_check.tcl \
 	  > $(SCAN_TEST_DIR)/scan_def_check.log 2>&1; then \
 	  echo "scan DEF check: passed release 1.1's committed description"; exit 1; fi
-	@grep -m 1 -E "^FAIL|DEFPARS" $(SCAN_TEST_DIR)/scan_def_check.log
+	@grep -m 1 -E "^FAIL|DEFPARS" $(SCAN_TEST_DIR)/scan_def_check.log | sed 's/^/expected: /'
+	@grep -q -E "^FAIL|DEFPARS" $(SCAN_TEST_DIR)/scan_def_check.log
 
 # Liberty read-back of release 1.3. Its flat sessions time the cells on the kit's Liberty, as the
 # views do, and its own final reports are at the corner's RC, so they are held to the flat session.
