@@ -6,7 +6,7 @@ source flow/backend.tcl
 set_thread_count $backend_threads
 set ::clock_tree_built 1
 if {$signoff_view} {
-  read_db $layout_dir/6_route.odb
+  read_db $layout_dir/7_0_trim.odb
   load_view {slow fast}
 } else {
   define_corners slow fast

@@ -42,12 +42,15 @@ proc load_view {corners {modes ""}} {
   puts "view: modes $modes at corners $corners, scenes [view_scenes]"
 }
 
-# After the tree, every mode's clocks are propagated.
+# After the tree, every mode's clocks are propagated, and the SRAM clock pins lose the planned advance
+# that stood for their tree before it was built.
 proc view_propagate {} {
   if {![info exists ::clock_tree_built] || !$::clock_tree_built} return
+  set pins [sram_clock_pins]
   foreach mode [lsort -unique [lmap scene [view_scenes] { lindex [split $scene _] 0 }]] {
     set_mode $mode
     set_propagated_clock [all_clocks]
+    unset_clock_latency $pins
   }
 }
 
