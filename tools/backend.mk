@@ -62,7 +62,11 @@ $(ROUTE_DB): $(LAYOUT_DIR)/6_route.stamp $(GLOBAL_ROUTE_DB) $(GLOBAL_ROUTE_TIMIN
 $(LAYOUT_DIR)/7_eco.stamp: flow/eco.tcl $(BACKEND_SCRIPTS) $(LAYOUT_DIR)/6_route.stamp FORCE
 	$(stamp)
 
-$(LAYOUT_DIR)/7_1_eco.odb: $(LAYOUT_DIR)/7_eco.stamp $(ROUTE_DB) $(ROUTE_TIMING)
+# The grade first trims the bounded inputs' hold cells to what hold needs on the routed layout.
+$(LAYOUT_DIR)/7_0_trim.odb: flow/hold_trim.tcl $(BACKEND_SCRIPTS) $(ROUTE_DB)
+	laypnr -exit flow/hold_trim.tcl > $(LAYOUT_DIR)/7_0_trim.log 2>&1
+
+$(LAYOUT_DIR)/7_1_eco.odb: $(LAYOUT_DIR)/7_eco.stamp $(ROUTE_DB) $(ROUTE_TIMING) $(if $(filter 150,$(ZSR_GRADE)),$(LAYOUT_DIR)/7_0_trim.odb)
 	laypnr -exit flow/eco.tcl > $(LAYOUT_DIR)/7_1_eco.log 2>&1
 
 # A setup round in each test mode, with that mode's own constraints.

@@ -53,6 +53,12 @@ g150-final-checks: g150-layout
 	@tail -n 1 $(G150_LAYOUT_DIR)/cones.log
 	$(MAKE) g150-equivalence
 
+# picture of the grade's final layout for the README
+.PHONY: g150-picture
+g150-picture: g150-layout
+	$(G150_MAKE) $(G150_LAYOUT_DIR)/final.png
+	cp $(G150_LAYOUT_DIR)/final_small.png doc/images/zsr_chip_150_final.png
+
 # Equivalence of the grade's final layout with the patched RTL
 g150-equivalence: $(G150_EQ_DIR)/report.json
 
