@@ -60,6 +60,7 @@ signoff-releases: finish gds
 	$(MAKE) handoff-readback || status=1; \
 	$(MAKE) eco-signoff-all || status=1; \
 	$(MAKE) r13-signoff-all || status=1; \
+	$(MAKE) release-defs-check release-defs-check-test || status=1; \
 	exit $$status
 
 final-checks: power-check tm2-spacing handoff

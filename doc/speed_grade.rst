@@ -157,9 +157,15 @@ or repairs sees what sign-off judges:
   fast), in estimates and in extraction.
 * Extraction leaves the pad nets out and takes the bond pad's load from the
   constraints, as sign-off does.
+* Before the clock tree, the SRAM clock pins are timed with the 0.9 ns
+  advance that their own tree will give them, so that placement sees the
+  paths into and out of the macros as they will be.
 * Hold is repaired with each corner as its own scene, so a divided clock's
   latency no longer mixes the corners, and no bounded path gets delay for a
-  hold that only a mixed view sees.
+  hold that only a mixed view sees. After the route, the hold cells in the
+  buffer trees of the bounded inputs (``host_ready`` and ``rst_n``) are taken
+  out where every capture and shift scene keeps its hold margin without them,
+  so these paths keep only the delay that their hold needs.
 * The repair margins are derived from what stays outside the view, the
   extractor and the timer: 0.075 ns for setup (71 ps on the slowest func
   path) and 0.025 ns for hold (18 ps of timer and 3 ps of extractor), where
