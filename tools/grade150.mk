@@ -143,7 +143,7 @@ $(G150_BUILD)/steps/step_%.tsv: scripts/view_steps.tcl flow/view.tcl flow/backen
 g150-function: eco-source
 	signoff run signoff/zsr_chip_150.toml -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/g150_bench -j $(CORES)
 
-check: g150-function
+check: g150-function g150-place
 
 g150-signoff: $(G150_SOURCE) g150-layout
 	signoff run signoff/zsr_chip_150.toml -D build=$(BUILD) --out $(BUILD)/signoff/zsr_chip_150 -j $(G150_CORES)
