@@ -428,7 +428,12 @@ def check(args, netlist):
         cells, outputs = cones.cone(counter)
         result = cones.judge(counter, columns, ones)
         kinds = set(result.values())
-        verdict = "PASS" if kinds and kinds <= {"at or above", "below"} else "FAIL"
+        if args.partial:
+            # A fresh synthesis may read part of a compare outside its cone. The cone must still give
+            # the whole compare under the new rule, and nothing of it under the old one.
+            verdict = "PASS" if kinds & {"at or above", "below"} and not kinds & {"above", "not above"} else "FAIL"
+        else:
+            verdict = "PASS" if kinds and kinds <= {"at or above", "below"} else "FAIL"
         failures += verdict == "FAIL"
         print(f"{verdict} counter {counter:2d}: {len(cells)} cells, {', '.join(f'{n} {k}' for n, k in result.items())}")
     print(f"{COUNTERS - failures} of {COUNTERS} compares are 'at or above' on all {1 << 2 * BITS} inputs")
@@ -458,6 +463,8 @@ def main():
     parser.add_argument("--scanner", default="u_core/u_scanner/", help="instance prefix of the scanner's cells")
     parser.add_argument("--bank", default="u_core/u_config_bank/", help="instance prefix of the register bank's cells")
     parser.add_argument("--out", help="edit list to write")
+    parser.add_argument("--partial", action="store_true",
+                        help="check: let a cone's other outputs be parts of its compare, read outside it")
     args = parser.parse_args()
     library = read_liberty(os.path.join(os.environ["PDK_ROOT"], KIT_LIB))
     netlist = Netlist(read_module(args.netlist, args.module), library)
