@@ -39,6 +39,8 @@ foreach clone [$block getInsts] {
     error "[$clone getName] is no copy of a unit gate"
   }
   foreach pin {CLK GATE} {
+    # One net is one source, whatever logic drives it.
+    if {[[$gate findITerm $pin] getNet] eq [[$clone findITerm $pin] getNet]} continue
     set origin [source_of [[$gate findITerm $pin] getNet]]
     if {$origin eq "NULL" || [source_of [[$clone findITerm $pin] getNet]] ne $origin} {
       error "[$clone getName]/$pin has another source than [$gate getName]/$pin"

@@ -48,7 +48,7 @@ g150-final-checks: g150-layout
 	CHECK_DEF=$(G150_LAYOUT_DIR)/final.def CHECK_CHAINS=1 openroad -exit -no_init scripts/check_floorplan.tcl \
 	  > $(G150_LAYOUT_DIR)/final_floorplan_check.log 2>&1 || (grep -E "^(FAIL|OPEN)" $(G150_LAYOUT_DIR)/final_floorplan_check.log; exit 1)
 	@grep -E "^(FAIL|OPEN|SKIP)|floorplan check" $(G150_LAYOUT_DIR)/final_floorplan_check.log
-	python3 scripts/threshold_cones.py check $(G150_LAYOUT_DIR)/final.v > $(G150_LAYOUT_DIR)/cones.log 2>&1 \
+	python3 scripts/threshold_cones.py check --partial $(G150_LAYOUT_DIR)/final.v > $(G150_LAYOUT_DIR)/cones.log 2>&1 \
 	  || { tail -n 3 $(G150_LAYOUT_DIR)/cones.log; exit 1; }
 	@tail -n 1 $(G150_LAYOUT_DIR)/cones.log
 	$(MAKE) g150-equivalence
@@ -58,6 +58,17 @@ g150-final-checks: g150-layout
 g150-picture: g150-layout
 	$(G150_MAKE) $(G150_LAYOUT_DIR)/final.png
 	cp $(G150_LAYOUT_DIR)/final_small.png doc/images/zsr_chip_150_final.png
+
+# The grade's compare check lets parts of a compare be read outside its cone. It must still fail on
+# release 1.1's placed netlist, whose compares keep the old rule.
+.PHONY: g150-cones-test
+g150-cones-test: $(PLACE_DB)
+	@mkdir -p $(BUILD)/check_tests
+	@if python3 scripts/threshold_cones.py check --partial $(LAYOUT_DIR)/3_place.v > $(BUILD)/check_tests/g150_cones.log 2>&1; then \
+	  echo "compare check: passed release 1.1's compares"; exit 1; fi
+	@tail -n 1 $(BUILD)/check_tests/g150_cones.log | sed 's/^/expected: /'
+
+check-tests: g150-cones-test
 
 # Equivalence of the grade's final layout with the patched RTL
 g150-equivalence: $(G150_EQ_DIR)/report.json
