@@ -19,6 +19,26 @@ zsr_chip,setup_slack_ns,0.407927
 zsr_chip,synth_cells,12270
 zsr_chip,timed_endpoints,24826
 zsr_chip,wire_length_um,1.63394e+06
+zsr_chip_150,bench_dense_page_cycles,266
+zsr_chip_150,bench_idle_end_ns,65719
+zsr_chip_150,bench_idle_start_ns,25720
+zsr_chip_150,bench_page_cycles,256
+zsr_chip_150,bench_scan_width,16
+zsr_chip_150,cell_area_um2,331823
+zsr_chip_150,core_area_um2,2.70323e+06
+zsr_chip_150,die_area_um2,6.05544e+06
+zsr_chip_150,excepted_endpoints,186
+zsr_chip_150,exceptions,17
+zsr_chip_150,hold_slack_ns,0.046171
+zsr_chip_150,max_delays_ns,18.5
+zsr_chip_150,multicycles,3
+zsr_chip_150,page_cycles_times_width,4096
+zsr_chip_150,period_ns,6.666
+zsr_chip_150,power_mw,24.5807
+zsr_chip_150,setup_slack_ns,0.116071
+zsr_chip_150,synth_cells,12269
+zsr_chip_150,timed_endpoints,24825
+zsr_chip_150,wire_length_um,1.71068e+06
 zsr_chip_eco,bench_dense_page_cycles,266
 zsr_chip_eco,bench_idle_end_ns,66108
 zsr_chip_eco,bench_idle_start_ns,26111
