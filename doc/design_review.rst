@@ -5,8 +5,9 @@ The plan was checked against the requirements case by case, by reading.
 Concrete cases were worked through it, and only faults that a case could show
 were kept. A second round of cases followed once the plan was fixed, and a
 third round came from the layout and sign-off results, a fourth from
-reading the first release's hand-off, and a fifth from the plan of release
-1.3, before its ECO's first run. The table keeps each fault, the fix, and the test or run that covers it. Bench runs
+reading the first release's hand-off, a fifth from the plan of release
+1.3, before its ECO's first run, and a sixth from the plan of the 150 MHz
+grade, before its first layout. The table keeps each fault, the fix, and the test or run that covers it. Bench runs
 are named by their plusargs (``test=dense``), and the assertions are in the RTL.
 Every test and run named here has run and passes: the bench runs and the RTL
 assertions in the sign-off bench check, the shift guard bench in the sign-off
@@ -395,3 +396,126 @@ ECO's first run.
        kept; the netlist and the base layers are not, with reasons.
      - ``frozen`` in release 1.3's sign-off run
 
+Sixth round
+-----------
+
+Rows 34 to 37 are the four faults of the flow's timing view that the 150 MHz
+grade set out to close. Rows 38 to 45 came from the grade's plan
+(specification "The 150 MHz speed grade"), read by one reviewer with the
+requirements before the grade's first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34
+     - The releases' repair stages time the joined flow constraints with
+       ``test_mode`` and ``scan_en`` free. On release 1.1's routed layout
+       they read setup -3.272 ns at 615 ends. The worst is ``out_valid``
+       launched by ``test_clk`` through the functional output delay cells
+       and the scan-out mux's functional input to the tester's 1.0 ns
+       output budget. No mode times that path: in func it is timed against
+       ``out_clk`` (+4.5 ns), and in capture and shift ``test_mode`` selects
+       the scan data.
+     - serious
+     - The grade's stages load each mode with its own constraints as a
+       scene for each mode and corner, and repair only what those scenes
+       time.
+     - ``make g150-view-steps`` (step 0 against step 1) and the grade's
+       layout (run record "150 MHz speed grade")
+   * - 35
+     - The stages before the ECO time at nominal RC, with the database's
+       cut resistances (2 ohm for 20 ohm) and the extracted 1.62 pF pad
+       nets, so each reads the ports and the wires otherwise than sign-off.
+     - serious
+     - In the grade every stage that times or repairs takes the LEF's cut
+       resistances and the corner's RC in estimates and extraction, drops
+       the pad nets from extraction and reads the bond pads' load. The cell
+       Liberty was the kit's in every stage already.
+     - ``make g150-view-steps`` (steps 2 to 4); the routed layout's view
+       equals the sign-off figures within 9 ps
+   * - 36
+     - The clock tree stage repairs hold with both corners loaded, and the
+       flow's own additions give ``host_ready`` and ``rst_n`` an input delay
+       of 0 ns for hold where the tester gives 1.0 ns, so ``host_ready``
+       got 3.2 ns of delay cells against a 5 ns bound.
+     - serious
+     - Scenes time each corner alone, and the modes' constraints keep the
+       tester's 1.0 ns. Hold repair sees the bound's setup in the func scene
+       at slow at the same time.
+     - the grade's sign-off run: ``host_ready`` bound +0.545 ns at slow,
+       flat read-back +0.519 ns
+   * - 37
+     - The repair margins (0.05 ns setup, 0.1 ns hold) are set, not
+       derived.
+     - minor
+     - Derived from the terms left outside the grade's view, the extractor
+       and the timer: 0.075 ns setup, 0.025 ns hold (flow settings, speed
+       grade).
+     - the grade's three timings agree within 61 ps (run record "150 MHz
+       speed grade")
+   * - 38
+     - Before the tree the view keeps clocks ideal, so placement repair
+       sees the SRAM clock pins 0.9 ns later than their tree will clock
+       them, and misjudges every path into and out of the macros.
+     - serious
+     - Before the tree the view puts the planned advance on the SRAM clock
+       pins as a clock latency, and takes it off once the tree stands.
+     - the grade's placed timing and the SRAM advance in its tree stage
+       report
+   * - 39
+     - The placement margin comes from routed comparisons only, while
+       placement times estimated wires.
+     - minor
+     - Kept: placement repair is followed by repair on the tree, on global
+       routes and on the extracted route, each in the view and each with
+       the margin, so the placement margin only sets where they start.
+     - the grade's stage logs
+   * - 40
+     - The grade, the build folder and the period come from three variables
+       that nothing ties together, so a grade layout at 7.299 ns could
+       overwrite a release.
+     - serious
+     - The flow settings stop a grade session unless the period is 6.666 ns
+       and the build folder is the grade's, and make sets all three from
+       the grade.
+     - every grade session (flow settings, speed grade)
+   * - 41
+     - An integrator who loads a hand-off SDC without the period variable
+       times the grade at 7.299 ns.
+     - serious
+     - The hand-off SDC is written by the timer with every value resolved
+       (``core_clk`` 6.666 ns, crossing bound 6.5 ns).
+     - ``rebuilt`` in the grade's sign-off run
+   * - 42
+     - The grade's locked limits hold no figure for hold buffer area, scan
+       balance, power between frames or shift IR.
+     - minor
+     - No change to the limits: these targets are the chip's, judged by the
+       project's own checks, as for the 137 MHz part.
+     - ``make g150-final-checks`` in ``make signoff``
+   * - 43
+     - IR drop and power between frames grow with the clock, while the grid
+       and the gating stay. The idle ratio of release 1.3 (13.80%) leaves
+       little room.
+     - minor
+     - Measured on the grade's layout before its sign-off.
+     - ``make g150-final-checks`` (run record "150 MHz speed grade")
+   * - 44
+     - The output limits the frame rate only above about 19% hit occupancy
+       (two words a hit), not at full occupancy as written.
+     - minor
+     - The specification gives the range, 19% to 37% by entry form.
+     - specification "The 150 MHz speed grade", output bandwidth
+   * - 45
+     - The plan does not say what release 1.3 changed, so a change of 1.3
+       could be lost from the grade's sources.
+     - minor
+     - Release 1.3 changed no function (one hold cell removed by its ECO),
+       so release 1.2's patched sources and bench are the grade's.
+     - ``bench`` and ``equiv`` in the grade's sign-off run

@@ -11,7 +11,8 @@ specification.
 The figures come from the whole sign-off run of release 1.1 (``make signoff``
 from a clean checkout of commit f74ea39, with the project's own checks and the
 Liberty read-back), which gave SIGNOFF PASS, unless a table names another run.
-Release 1.3's own figures are in its section.
+Release 1.3's own figures are in its section, and so are those of the 150 MHz
+grade (release 1.4).
 Release 1.1 has the layout of release 1.0.
 
 Supplies
@@ -865,6 +866,90 @@ From release 1.2 on, the flop ``u_core/u_config_bank/threshold[0]$_DFFE_PN0P_``
 stores the inverse of ``THRESHOLD[0]``, so a tester reads and loads that
 position of its chain inverted. Release 1.3's scan description marks it, and
 only release 1.3's ``scan_chains.def`` is taken by a DEF reader.
+
+The 150 MHz grade
+-----------------
+
+The 150 MHz grade is release 1.2's function on the same die, pads, pin order
+and package, laid out from its sources for a 6.666 ns core clock
+(specification "The 150 MHz speed grade"). The board, the front-end, the
+tester and the supplies see the chip as above, with these differences.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 137 MHz part
+     - 150 MHz grade
+   * - ``core_clk`` from its pad
+     - 7.299 ns
+     - 6.666 ns
+   * - ``out_clk``, forwarded at half the core clock
+     - 14.598 ns (68.5 MHz)
+     - 13.332 ns (75 MHz)
+   * - Output words per second
+     - 68.5 million
+     - 75 million
+   * - Latest output change after the launching ``out_clk`` edge, so that
+       the host has 6.5 ns of setup
+     - 8.098 ns
+     - 6.832 ns
+
+At the pins the host samples ``out_data`` and ``out_valid`` on the rising edge
+of ``out_clk``. It needs at most 6.5 ns of setup before that edge and 0 ns of
+hold after it, with 10 pF of board on each line, exactly as for the 137 MHz
+part. The link, ``host_ready``, ``rst_n``, ``link_hold`` and every test-mode
+budget are unchanged. On chip the link crossing is held to 6.5 ns, the faster
+period rounded down to half a nanosecond.
+
+The grade's views are in ``handoff/grade-150`` under the same names, built by
+``make g150-handoff`` from its final database in the timing view of release
+1.3 (the kit's cell Liberty, the technology LEF's cut resistances, each
+corner's RC, the bond pad's 0.12 pF on each pad net of the SPEF). The SDC views
+carry every value resolved at 6.666 ns. The scan description marks
+``u_core/u_config_bank/threshold[0]$_DFFE_PN1P_``, which stores the inverse of
+``THRESHOLD[0]``: the register resets to 1, and the kit's scan flops only
+reset to 0.
+
+``make g150-readback`` passed at all three corners. At slow the views agree
+with the flat timing within 6.5 ps on the outputs' delay against ``out_clk``,
+and the data change 1.34 to 3.82 ns after the rising edge of ``out_clk`` that
+launches them, well inside the 6.832 ns before the host's 6.5 ns of setup and
+after its 0 ns of hold. The ``-ignore_clock_latency`` bounds, judged on the
+flat timing at slow, read +1.621 ns (``host_ready``), +1.053 ns (``rst_n``) and
++1.740 ns (``link_hold``).
+
+.. list-table:: Power of the grade at the slow corner, own analysis (mW)
+   :header-rows: 1
+
+   * - Case
+     - Standard cells
+     - SRAMs
+     - Pads
+     - Total
+   * - Full load at 6.666 ns
+     - 8.81
+     - 4.46
+     - 11.10
+     - 24.37
+   * - Between frames
+     - 1.26
+     - 0.73
+     - 7.64
+     - 9.63
+   * - Shift, random data
+     - 11.54
+     - 1.91
+     - 12.18
+     - 25.64
+
+Between frames the standard cells take 14.3% of their full-load power,
+within the 15% target but closer to it than the 137 MHz part (13.8%), since
+the clock tree and the idle registers follow the clock while the workload's
+data rate follows the link (full load +7%, between frames +11% against
+release 1.3). The sign-off command's power run of the workload at 6.666 ns
+gives 24.58 mW, 11.26 mW of it in the pads, and a static IR drop of 0.168%
+(1.82 mV) at that power.
 
 Open items and known weaknesses
 -------------------------------
