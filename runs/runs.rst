@@ -288,6 +288,33 @@ area is the standard cells of the layout, without pads, macros and fillers.
      - 0
      - 0
      - 337,578
+   * - `150 MHz speed grade <speed-grade.rst>`_, layout run 7, first routed layout at 6.666 ns
+     - 349b804 (its flow, bar the ECO round's margin rule)
+     - sign-off ``slack`` and ``electrical`` only
+     - +0.429
+     - 0
+     - +0.002
+     - 0
+     - 0 (router)
+     - 339,740
+   * - `150 MHz speed grade <speed-grade.rst>`_, layout run 8, ECO round below the margins
+     - 349b804
+     - sign-off ``slack`` and ``electrical`` only
+     - +0.429
+     - 0
+     - +0.063
+     - 0
+     - 0 (router)
+     - 339,935
+   * - `150 MHz speed grade <speed-grade.rst>`_, layout run 11, SRAM advance and hold trim
+     - 718d935
+     - whole sign-off, SIGNOFF FAIL (``record`` not yet written, 30 passed)
+     - +0.116
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 331,823
 
 The three floorplan attempts for the 50% starting utilization are recorded in
 `Starting utilization <utilization.rst>`_: the stacked blocks (41.5%, kept
