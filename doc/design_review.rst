@@ -7,7 +7,7 @@ were kept. A second round of cases followed once the plan was fixed, and a
 third round came from the layout and sign-off results, a fourth from
 reading the first release's hand-off, a fifth from the plan of release
 1.3, before its ECO's first run, and a sixth from the plan of the 150 MHz
-grade, before its first layout. The table keeps each fault, the fix, and the test or run that covers it. Bench runs
+grade, before its first complete layout. The table keeps each fault, the fix, and the test or run that covers it. Bench runs
 are named by their plusargs (``test=dense``), and the assertions are in the RTL.
 Every test and run named here has run and passes: the bench runs and the RTL
 assertions in the sign-off bench check, the shift guard bench in the sign-off
@@ -402,7 +402,10 @@ Sixth round
 Rows 34 to 37 are the four faults of the flow's timing view that the 150 MHz
 grade set out to close. Rows 38 to 45 came from the grade's plan
 (specification "The 150 MHz speed grade"), read by one reviewer with the
-requirements before the grade's first layout.
+requirements after the grade's trial placement. The first layout attempts
+(runs 1 to 5 of run record "150 MHz speed grade") had started and stopped at
+global route by the time the findings came back, and every layout from run 6
+on, the first complete one included, carries the fixes below.
 
 .. list-table::
    :header-rows: 1
