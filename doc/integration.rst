@@ -954,6 +954,10 @@ gives 24.58 mW, 11.26 mW of it in the pads, and a static IR drop of 0.168%
 Open items and known weaknesses
 -------------------------------
 
+- The 150 MHz grade's tightest paths are the test-mode outputs at slow
+  (``out_clk`` +0.116 ns in sign-off against the tester's 1.0 ns output
+  budget), and its standard-cell power between frames is 14.3% of full load,
+  against the 15% target.
 - ``host_ready``, ``rst_n`` and ``link_hold`` are bounded only by maximum
   delays that leave out the clock latency. The Liberty views count these arcs
   from the clock pin, so a board that times the chip as a black box sees the
