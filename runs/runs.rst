@@ -315,6 +315,15 @@ area is the standard cells of the layout, without pads, macros and fillers.
      - 0
      - 0
      - 331,823
+   * - `Release 1.4 <release-1.4.rst>`_, clean checkout, releases 1.1 to 1.3 and the 150 MHz grade and their release runs
+     - 731166a
+     - sign-off of all four and release, SIGNOFF PASS
+     - +0.116
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 331,823
 
 The three floorplan attempts for the 50% starting utilization are recorded in
 `Starting utilization <utilization.rst>`_: the stacked blocks (41.5%, kept

@@ -5,7 +5,8 @@ front-end, built in IHP SG13G2. It takes each detector frame's 12-bit counters
 over a 24-lane link, buffers them a page of 4,096 at a time in twelve
 256 x 64 SRAMs, keeps the counters above a threshold with a 16-wide scanner
 and a compactor, and sends the hits to the host as run-length coded frames
-with CRC-16 on a 16-bit output. The core runs at 137 MHz. The chip has 71 pads,
+with CRC-16 on a 16-bit output. The core runs at 137 MHz, and at 150 MHz in
+the speed grade of release 1.4. The chip has 71 pads,
 a seal ring and fill, and a staggered-shift scan: four groups of four chains
 that shift on successive test clock edges, so that only a quarter of the
 flops switch at once.
@@ -17,20 +18,24 @@ north edge (input pages west, output pages east), the output pages' third
 column lying along the south edge, the logic band between them, 71 pads with
 bond pads.*
 
-**Status: signed off. Release 1.3 at commit d3a24c7, on top of release 1.2.**
-`make signoff` from a clean checkout of that commit, with an empty build
-folder, built releases 1.1, 1.2 and 1.3 in turn and gave SIGNOFF PASS for all
-three configurations (`signoff/zsr_chip.toml`, `signoff/zsr_chip_eco.toml`,
-`signoff/zsr_chip_r13.toml`), with the kit's extra DRC rules in each, and
-every own check passed on the three final layouts. `signoff run ... --release`
-on that build gave SIGNOFF PASS for all three. The figures below are release
-1.3's from that run (run records "Release 1.3" and "Timing ECO of release
-1.3", and `runs/signoff.csv`). Releases 1.0 to 1.2 were signed off with the
+**Status: signed off. Release 1.4 (the 150 MHz grade) at commit 731166a,
+beside releases 1.1 to 1.3 at 137 MHz.** `make signoff` from a clean checkout
+of that commit, with an empty build folder, built releases 1.1, 1.2 and 1.3
+in turn and the 150 MHz grade beside them in 98 minutes on 15 cores, and gave
+SIGNOFF PASS for all four configurations (`signoff/zsr_chip.toml`,
+`zsr_chip_eco.toml`, `zsr_chip_r13.toml`, `zsr_chip_150.toml`), with the
+kit's extra DRC rules in each. Every own check passed on the four final
+layouts, and the final DEFs of releases 1.1 to 1.3 have the checksums of
+release 1.3's clean run. `signoff run ... --release` on that build gave
+SIGNOFF PASS for all four. The targets below are release 1.3's at 137 MHz
+(run records "Release 1.3" and "Timing ECO of release 1.3"); the grade's are
+in its section (run records "Release 1.4" and "150 MHz speed grade"), and
+`runs/signoff.csv` holds both. Releases 1.0 to 1.2 were signed off with the
 standard cells timed on the layout flow platform's copy of the kit's cell
-Liberty (revision 0.1.3), and their configurations keep it. Release 1.3 is
-signed off on the kit's own revision (0.1.4). At a release the mutant check
-counts the chip bench alone (29 of 30, bar 85%), and the command leaves the
-extra DRC rules out of every release run.
+Liberty (revision 0.1.3), and their configurations keep it. Releases 1.3 and
+1.4 are signed off on the kit's own revision (0.1.4). At a release the mutant
+check counts the chip bench alone (29 of 30, bar 85%), and the command leaves
+the extra DRC rules out of every release run.
 
 ## Targets
 
@@ -147,11 +152,84 @@ description marks the threshold register bit that has shifted out the inverse
 of `THRESHOLD[0]` since release 1.2, and its read-back judges the
 `-ignore_clock_latency` bounds on the flat timing.
 
+## Release 1.4: 150 MHz speed grade
+
+Release 1.4 is a faster speed grade of the same chip: release 1.2's function,
+pads, pin order, die and bond pads, laid out from its patched sources with
+the core clock at 150 MHz (6.666 ns) and the output forwarded at 75 MHz
+(specification "The 150 MHz speed grade"). It carries 9.5% more output words
+per second than the 137 MHz part. Its configuration is
+`signoff/zsr_chip_150.toml`, with the locked limits of the grade, the kit's
+cell Liberty and the bond pad load in every mode, and its own design
+description at 6.666 ns (`grade150/design.json`), so that the bench and the
+power runs are clocked at the grade's period. Its hand-off views are in
+`handoff/grade-150`.
+
+![Routed layout of the 150 MHz grade](doc/images/zsr_chip_150_final.png)
+
+*Routed layout of the grade (`make g150-picture`): the 137 MHz part's die,
+pad ring and macros.*
+
+The grade is built by the flow's own stages, selected by `ZSR_GRADE=150`, in
+`build/g150` (`make g150-layout`). In the grade every stage that times or
+repairs sees what sign-off judges: each mode with its own constraints and the
+bond pads' load, as a scene for each mode and corner in one session, the
+kit's cell Liberty, the technology LEF's cut resistances and each corner's
+RC, with the pad nets out of the extraction. Repair margins are derived from
+what stays outside that view (0.075 ns setup, 0.025 ns hold). Timed in the
+releases' repair view, the grade's routed layout reads -4.306 ns at 608 ends,
+none of which any mode times (run record "150 MHz speed grade", view steps).
+After the route, the hold cells on the bounded inputs `host_ready` and `rst_n`
+are trimmed to what their hold needs. Releases 1.1 to 1.3 keep their own
+view and rebuild byte for byte (`make release-defs-check`).
+
+No RTL change was needed. Release 1.3's worst func path (`select_page` to
+`group_end`, +0.397 ns at 7.299 ns) reads +1.197 ns at 6.666 ns: synthesis of
+the patched compare and the repair in the func scene made its data path
+1.47 ns shorter than release 1.2's ECO had left it.
+
+| Target of the grade | Specification | Measured | Source |
+|---|---|---|---|
+| Setup and hold, func, capture and shift, slow and fast, 5% OCV, kit's cell Liberty, bond pad load | clean | worst setup +0.116 ns (`out_clk` in capture and shift), func +0.576 ns, worst hold +0.046 ns | sign-off `slack` |
+| The same in the flow's final reports and the flat timing of the hand-off | clean, within 100 ps of sign-off | setup +0.098 and +0.085 ns, func +0.602 and +0.603 ns, hold +0.046 and +0.046 ns; at most 31 ps apart | `make g150-timing-check` |
+| Bounds from `host_ready`, `rst_n` to their first flops, to `link_hold` | 5.0 ns, 5.0 ns, 7.0 ns | +1.642, +1.083 ns (sign-off); flat +1.621, +1.053, +1.740 ns | sign-off `slack`, `make g150-readback` |
+| Link crossing bound, link FIFO words to `in_word` | 6.5 ns (7.0 ns at 137 MHz) | +3.989 ns at slow | sign-off `slack` |
+| Static IR drop, workload at 6.666 ns | 1.6% per rail at its power | 0.168% (1.82 mV) | sign-off `ir` |
+| Static IR drop at 1.25 x power, func and shift | 2% per rail | func VDD 0.183%, VSS 0.210%; shift VDD 0.135%, VSS 0.132% | own, `make g150-final-checks` |
+| Power, workload at the slow corner | | 24.6 mW (11.3 mW of it in the pads) | sign-off `power` |
+| Standard-cell power between frames | at most 15% of full load | 14.3% (1.26 mW idle, 8.81 mW full load) | own |
+| Scan group balance | each within 5% of a quarter | +0.2%, 0.0%, +0.2%, -0.4% (752, 751, 752, 748 of 3,003) | own |
+| Scan shift through every chain | all 16 chains | 16 chains of 187 and 188, 944 test_clk edges | own, final netlist |
+| Hold buffers | under 8% of cell area | 1.24% (289 cells, 4,111 of 331,774 um2) | own |
+| TM2.bR, floorplan, the 16 compares, equivalence with the patched RTL | clean | passed; 16 of 16 compares at or above; EQUIVALENT | own |
+| DRC, main and extra rules, and LVS | clean, no waiver | clean | sign-off `drc`, `lvs` |
+| Page throughput, `page_cycles * scan_width` | at most 4,096 | 256 x 16 = 4,096 | sign-off `goals` |
+| Core utilization at the start, die area | 50%, at most 6.15 mm2 | 49.8% (53.6% final), 6.06 mm2 | floorplan check, sign-off `goals` |
+| Placed cells | about 30,000 (estimate) | 18,574 placed, 12,269 synthesized | sign-off `placement`, `size` |
+
+| Worst slack, ns: sign-off / flow / flat | 150 MHz grade | Release 1.3, 137 MHz |
+|---|---|---|
+| Setup, func, slow | +0.576 / +0.602 / +0.603 | +0.397 / +0.320 / +0.320 |
+| Setup, func, fast | +3.404 / +3.400 / +3.387 | +3.212 / +3.209 / +3.195 |
+| Setup, capture and shift, slow | +0.116 / +0.098 / +0.085 | +0.294 / +0.302 / +0.289 |
+| Setup, capture, fast | +3.596 / +3.580 / +3.584 | +4.006 / +3.990 / +3.996 |
+| Setup, shift, fast | +3.952 / +3.932 / +3.938 | +4.006 / +3.990 / +3.996 |
+| Hold, func, slow | +0.180 / +0.178 / +0.178 | +0.322 / +0.323 / +0.323 |
+| Hold, capture and shift, slow | +0.101 / +0.097 / +0.108 | +0.322 / +0.323 / +0.323 |
+| Hold, every mode, fast | +0.046 / +0.046 / +0.046 | +0.088 / +0.092 / +0.092 (func +0.107) |
+
+The grade's own checks, its hand-off views (LEF, Liberty at the three RC
+corners on the kit's cell Liberty, SDC per mode with every value resolved at
+6.666 ns, scan description with the inverted threshold bit marked, IR maps of
+both rails in both modes, and the SPEF, built and not committed) and the
+read-back with the bounds judged on the flat timing all pass (run record
+"150 MHz speed grade").
+
 ## Closed and open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, and
 `doc/threshold_eco.rst` for release 1.2, `doc/timing_eco.rst` for
-release 1.3), the review with five rounds of
+release 1.3, `doc/speed_grade.rst` for the 150 MHz grade), the review with six rounds of
 findings (`doc/design_review.rst`), the RTL, its reference model and testbench, the constraints of the three modes, synthesis,
 the floorplan at 50% starting utilization with a pad ring that sets a
 2,460.8 um die, a power grid with a TopMetal1 strap pair down every SRAM
@@ -167,7 +245,10 @@ and an own IR analysis whose load matches sign-off's. Release 1.2 is the
 threshold rule ECO above, with its own sign-off configuration. Release 1.3 is
 signed off on the kit's cell Liberty, with the bond pad load in every timing,
 its three timings agreeing within 77 ps, and the timing ECO above; the review
-has a fifth round on its plan.
+has a fifth round on its plan. Release 1.4 is the 150 MHz grade above, laid
+out by the flow's stages in the sign-off view, signed off with its own checks,
+hand-off and read-back; the review has a sixth round on its plan and on the
+flow's view.
 
 The bench passes all twelve runs and covers every RTL line and branch. Its
 mutant runs, with the shift guard bench that watches every SRAM macro through
@@ -200,13 +281,29 @@ Open: nothing in `signoff/pending`. Known weaknesses:
   (hold) more port margin than sign-off at slow, which the read-back shows and
   does not judge, and its check of the flow's reports against the flat timing
   fails only a report above the flat figure.
-- The clock tree stage's hold repair still runs with both corners loaded,
-  which padded `host_ready` 1 ns beyond what one corner at a time needs.
-  Release 1.3 trims that path by ECO. Other inputs padded in the same way
-  (`rst_n`, the link lanes in test modes) were left, since none is near a
-  bound. The flow's stages before the ECO time at nominal RC with the
-  database's cut resistances (a tenth of the LEF's), and only release 1.3's
-  ECO and reports use its corrected view.
+- Releases 1.1 to 1.3 keep the flow's old repair view so that they rebuild
+  byte for byte: joined constraints with `test_mode` and `scan_en` free, both
+  corners in one session, nominal RC and the database's cut resistances.
+  Only the 150 MHz grade is laid out in the sign-off view. In release 1.3 the
+  link lanes' and `rst_n`'s hold cells from that view were left, since none
+  is near a bound.
+- The grade's tightest paths are the capture and shift outputs at slow
+  (`out_clk` +0.116 ns in sign-off), which carry the four buffers that put
+  the register trees behind the SRAM clock. Its power between frames is
+  14.3% of full load, against the 15% target.
+- The grade's hold trim covers the buffer trees of `host_ready` and `rst_n`
+  and counts a removed cell's delay against every cell above or below it,
+  which is conservative where paths part. `host_ready` keeps +0.101 ns of hold
+  at slow in capture and shift.
+- The compare check of the grade runs with `--partial`: after a fresh
+  synthesis and repair, counters 7 and 9 read parts of their compare outside
+  the compare's cone, which the strict form (for the ECO's netlists) fails.
+  The whole new-rule compare is found in every cone, the check fails on
+  release 1.1's compares, and equivalence with the patched RTL covers the
+  function.
+- The grade's repair margins are derived from routed comparisons; the
+  estimate's own error at placement is not measured, and the grade's layout
+  kept the 137 MHz part's floorplan with one change at the channel mouths.
 - Releases 1.1 and 1.2 keep their hand-off as signed off: their views carry
   the 1.62 pF pad nets, their read-back lists the `-ignore_clock_latency`
   bounds without judging them (their flat timing misses `host_ready` by
@@ -231,7 +328,7 @@ Open: nothing in `signoff/pending`. Known weaknesses:
 ## Use
 
     make check      # the checks of every landing (about 4 minutes on 8 cores, 247 s in a clean clone)
-    make signoff    # releases 1.1, 1.2 and 1.3 in turn: layout to GDS, own checks, hand-off, sign-off command (100 minutes on 8 cores)
+    make signoff    # releases 1.1, 1.2 and 1.3 in turn beside the 150 MHz grade: layout to GDS, own checks, hand-off, sign-off command (98 minutes on 15 cores)
     make help       # the stages
 
 `make check` runs the sign-off command's lock, design, bench, mutant and
@@ -240,8 +337,9 @@ stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro, an unconnected supply or route overflow), the equivalence of
 the placed netlist with the RTL, the early sign-off run on the placed layout,
 the floorplan, layer and scan checks, the design and bench checks of the
-release 1.2 and 1.3 configurations on the patched sources, and the tests that show each own check failing
-on a bad input. `.ci/run` calls it.
+release 1.2 and 1.3 configurations and of the 150 MHz grade on the patched
+sources, the grade's flow through placement and a global-route trial, and the
+tests that show each own check failing on a bad input. `.ci/run` calls it.
 
 The project needs the installed sign-off command `signoff`, which judges the
 design, and the synthesis, layout, simulation and equivalence tools described
@@ -255,11 +353,12 @@ scripts' platform files in `$FLOW_HOME`. Builds go to `build/`.
 | `rtl/` | SystemVerilog of `zsr_chip`, one module per file |
 | `tb/` | reference model, self-checking chip testbench, SRAM shift watch |
 | `eco/` | patches of release 1.2 to the RTL, the model and the bench, and the ECO's design description |
-| `signoff/` | sign-off configurations of releases 1.1 (`zsr_chip`), 1.2 (`zsr_chip_eco`) and 1.3 (`zsr_chip_r13`), their shared part, locked limits, pending items |
-| `sdc/` | constraints by mode: `func`, `capture`, `shift`, `flow` for the layout, and the bond pad load of release 1.3 |
+| `grade150/` | design description of the 150 MHz grade |
+| `signoff/` | sign-off configurations of releases 1.1 (`zsr_chip`), 1.2 (`zsr_chip_eco`), 1.3 (`zsr_chip_r13`) and the 150 MHz grade (`zsr_chip_150`), their shared part, locked limits, pending items |
+| `sdc/` | constraints by mode: `func`, `capture`, `shift`, `flow` for the layout, and the bond pad load of release 1.3 and the grade; the core period from `ZSR_CORE_PERIOD` |
 | `flow/` | layout stages and their settings |
 | `tools/` | synthesis script, tool command lines, tool versions |
 | `scripts/`, `tests/` | own checks and the tests that make them fail |
 | `doc/` | specification, review, integration notes |
-| `handoff/` | hand-off views: LEF, Liberty, SDC, scan description, IR maps; release 1.1's at the top (release 1.2 shares them), release 1.3's in `release-1.3/` |
+| `handoff/` | hand-off views: LEF, Liberty, SDC, scan description, IR maps; release 1.1's at the top (release 1.2 shares them), release 1.3's in `release-1.3/`, the 150 MHz grade's in `grade-150/` |
 | `runs/` | table and records of the runs |
