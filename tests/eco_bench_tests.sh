@@ -22,7 +22,7 @@ expect_failure() {
     ECO_BENCH_SOURCES="$(source_list "$sources" | tr '\n' ' ')" > "$work/$name.log" 2>&1; then
     echo "eco-released-bench passed the $name sources"
     failed=$((failed + 1))
-  elif grep -q "$message" "$work/$name.log"; then
+  elif grep -qE "$message" "$work/$name.log"; then
     passed=$((passed + 1))
   else
     echo "eco-released-bench failed on the $name sources, but not with: $message"
@@ -42,7 +42,7 @@ if cmp -s "$work/low_nibble_dropped/scanner.sv" "$build/eco/source/rtl/scanner.s
   echo "the low nibble compare was not found in the patched scanner"
   failed=$((failed + 1))
 else
-  expect_failure low_nibble_dropped "$work/low_nibble_dropped" "^RELEASED BENCH OTHER MISMATCH"
+  expect_failure low_nibble_dropped "$work/low_nibble_dropped" "^(expected: )?RELEASED BENCH OTHER MISMATCH"
 fi
 
 echo "$passed passed, $failed failed"

@@ -278,7 +278,8 @@ Open: nothing in `signoff/pending`. Known weaknesses:
   devices is in no model. Sign-off takes the range's ends (0.155 pF for setup,
   0.085 pF for hold); the hand-off SPEF takes 0.12 pF scaled by the corner.
   Release 1.3's Liberty views therefore read up to 16 ps (setup) and 40 ps
-  (hold) more port margin than sign-off at slow, which the read-back shows and
+  (hold) more port margin than sign-off at slow (the grade's up to 24 ps and
+  27 ps), which the read-back shows and
   does not judge, and its check of the flow's reports against the flat timing
   fails only a report above the flat figure.
 - Releases 1.1 to 1.3 keep the flow's old repair view so that they rebuild
