@@ -328,7 +328,7 @@ Open: nothing in `signoff/pending`. Known weaknesses:
 
 ## Use
 
-    make check      # the checks of every landing (about 4 minutes on 8 cores, 247 s in a clean clone)
+    make check      # the checks of every landing (about 5 minutes, 281 s in a clean clone with an empty HOME)
     make signoff    # releases 1.1, 1.2 and 1.3 in turn beside the 150 MHz grade: layout to GDS, own checks, hand-off, sign-off command (98 minutes on 15 cores)
     make help       # the stages
 
