@@ -111,8 +111,10 @@ figures.
      - func +0.374, capture and shift +0.098 / +0.178
      - +3.043 / +0.046
 
-Step 1 takes away every miss of the joined constraints: the 608 ends were
-paths that no mode times. Steps 2 and 3 are physical and cost the grade's
+Step 1 leaves 20 of the 608 ends: ``host_ready`` and ``rst_n`` into their
+first cells at slow in func, and ``out_clk`` and the data outputs in capture
+and shift, all through the pad nets. The other 588 were paths that no mode
+times. Steps 2 and 3 are physical and cost the grade's
 slowest paths 0.1 ns each. Step 4 takes out the extraction's 1.62 pF pad nets,
 which only steps 0 to 3 carry. A layout repaired in step 0's view would have
 been given buffers for 608 ends that meet timing, and hold cells for 11 that

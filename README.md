@@ -177,8 +177,10 @@ bond pads' load, as a scene for each mode and corner in one session, the
 kit's cell Liberty, the technology LEF's cut resistances and each corner's
 RC, with the pad nets out of the extraction. Repair margins are derived from
 what stays outside that view (0.075 ns setup, 0.025 ns hold). Timed in the
-releases' repair view, the grade's routed layout reads -4.306 ns at 608 ends,
-none of which any mode times (run record "150 MHz speed grade", view steps).
+releases' repair view, the grade's routed layout reads -4.306 ns at 608 ends.
+With each mode's own constraints on the same parasitics 20 of them are left,
+all on paths through the extraction's 1.62 pF pad nets, and in the sign-off
+view none (run record "150 MHz speed grade", view steps).
 After the route, the hold cells on the bounded inputs `host_ready` and `rst_n`
 are trimmed to what their hold needs. Releases 1.1 to 1.3 keep their own
 view and rebuild byte for byte (`make release-defs-check`).
