@@ -424,7 +424,9 @@ on, the first complete one included, carries the fixes below.
        and the scan-out mux's functional input to the tester's 1.0 ns
        output budget. No mode times that path: in func it is timed against
        ``out_clk`` (+4.5 ns), and in capture and shift ``test_mode`` selects
-       the scan data.
+       the scan data. 597 more ends are reset pins held to func's 5 ns
+       ``rst_n`` bound through the synchronizers' bypass muxes, which only
+       test modes pass.
      - serious
      - The grade's stages load each mode with its own constraints as a
        scene for each mode and corner, and repair only what those scenes

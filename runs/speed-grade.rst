@@ -34,7 +34,13 @@ cells that keep hold at the host. No mode times it. In func it is timed
 against ``out_clk`` (+4.511 ns), and in capture and shift ``test_mode``
 selects the scan data at that mux. The joined constraints leave ``test_mode``
 free, so the timer joins the functional path to the tester's output budget.
-The other 614 ends are the same kind. The hold miss of -1.948 ns at the
+Of the other 614 ends, 16 are the data outputs on the same
+kind of path. 597 are reset pins that ``rst_n`` reaches through the reset
+synchronizers' bypass muxes, each held to func's 5 ns bound from ``rst_n``.
+In func ``test_mode`` is low, the mux passes the synchronized reset, and the
+bound ends at the mux's input; in capture and shift no bound applies. So no
+mode times these either. The last end is ``host_ready``'s synchronizer, which
+func does time, here with the extracted 1.62 pF pad net. The hold miss of -1.948 ns at the
 ``host_ready`` synchronizer has its cause in the flow's additions: for the
 ``rst_n`` and ``host_ready`` bounds the stages set ``set_input_delay -max 0.0
 -clock test_clk``, which replaces the tester's delays on those ports, so hold
