@@ -94,6 +94,42 @@ $(ECO_SOURCE)/patched: $(ECO_DIR)/source.stamp
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
 	touch $@
 
+# Release 1.5: the base with spare cells takes release 1.2's patched copy with the patches of
+# eco/spare, and its metal-only ECO adds those of eco/metal to the base's copy.
+SPARE_DIR := $(BUILD)/spare
+SPARE_SOURCE := $(SPARE_DIR)/source
+SPARE_PATCHES := $(sort $(wildcard eco/spare/*.patch))
+METAL_DIR := $(BUILD)/metal
+METAL_SOURCE := $(METAL_DIR)/source
+METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
+
+.PHONY: spare-source metal-source
+
+spare-source: $(SPARE_SOURCE)/patched
+metal-source: $(METAL_SOURCE)/patched
+
+ifneq ($(ZSR_GRADE),150)
+$(SPARE_DIR)/source.stamp: $(ECO_DIR)/source.stamp $(SPARE_PATCHES) FORCE
+	$(stamp)
+
+$(SPARE_SOURCE)/patched: $(SPARE_DIR)/source.stamp $(ECO_SOURCE)/patched
+	rm -rf $(SPARE_SOURCE)
+	mkdir -p $(SPARE_SOURCE)
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(SPARE_SOURCE)/
+	for patch in $(SPARE_PATCHES); do patch -s -p1 -d $(SPARE_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+$(METAL_DIR)/source.stamp: $(SPARE_DIR)/source.stamp $(METAL_PATCHES) FORCE
+	$(stamp)
+
+$(METAL_SOURCE)/patched: $(METAL_DIR)/source.stamp $(SPARE_SOURCE)/patched
+	rm -rf $(METAL_SOURCE)
+	mkdir -p $(METAL_SOURCE)
+	cp -r $(SPARE_SOURCE)/rtl $(SPARE_SOURCE)/tb $(METAL_SOURCE)/
+	for patch in $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SOURCE) < $$patch || exit 1; done
+	touch $@
+endif
+
 # design and bench of the ECO's configuration, on the patched copy
 eco-function: eco-source
 	signoff run signoff/zsr_chip_eco.toml -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/eco_bench -j $(CORES)
@@ -120,6 +156,36 @@ eco-released-bench: eco-source
 
 eco-bench-tests: eco-source
 	tests/eco_bench_tests.sh $(BUILD)
+
+# Release 1.2's bench must fail on the metal ECO's sources or netlist, and only for the revision. A
+# watch bound into the bench takes the first failing frame from the pins and passes it only if it
+# differs from the frame of revision 0 in word 2 bits [15:12], which must read 1, and in the CRC,
+# which must cover the words as sent. METAL_BENCH_NETLIST runs a netlist in place of the sources.
+METAL_BENCH_DIR ?= $(METAL_DIR)/released_bench
+METAL_BENCH_RUN ?= idle
+METAL_BENCH_SOURCES ?= $(addprefix $(METAL_SOURCE)/,$(RTL_SOURCES))
+METAL_BENCH_NETLIST ?=
+METAL_BENCH_PLUSARGS ?=
+METAL_BENCH_LOG = $(METAL_BENCH_DIR)/$(METAL_BENCH_RUN).log
+
+.PHONY: metal-released-bench metal-bench-tests metal-restart-tests
+
+metal-released-bench: metal-source
+	@mkdir -p $(METAL_BENCH_DIR)
+	$(RELEASED_BENCH_SIM) $(if $(METAL_BENCH_NETLIST),$(METAL_SOURCE)/rtl/zsr_pkg.sv $(METAL_BENCH_NETLIST),$(METAL_BENCH_SOURCES)) \
+	  $(ECO_SOURCE)/tb/zsr_model_pkg.sv $(ECO_SOURCE)/tb/zsr_chip_tb.sv tests/metal/released_bench_watch.sv $(CELL_MODELS) \
+	  +test=$(METAL_BENCH_RUN) $(METAL_BENCH_PLUSARGS) > $(METAL_BENCH_LOG) 2>&1 || true
+	@if grep -q "^BENCH PASS" $(METAL_BENCH_LOG); then echo "release 1.2's bench passed"; exit 1; fi
+	@grep -E "^BENCH FAIL" $(METAL_BENCH_LOG) | sed 's/^/expected: /' || true
+	@grep -E "^(released bench watch|RELEASED BENCH)" $(METAL_BENCH_LOG) | sed 's/^/expected: /' || true
+	@grep -q "^RELEASED BENCH REVISION MISMATCH" $(METAL_BENCH_LOG)
+
+metal-bench-tests: metal-source
+	tests/metal_bench_tests.sh $(BUILD)
+
+# the frame restart runs of the ECO's bench on its sources and on the base's
+metal-restart-tests: metal-source
+	tests/metal_restart_tests.sh $(BUILD) "$(RELEASED_BENCH_SIM)" "$(CELL_MODELS)"
 
 check: eco-function eco-released-bench
 check-tests: eco-bench-tests

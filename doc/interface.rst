@@ -205,16 +205,56 @@ ignored. Only ``rst_n`` resets the bank.
      - From the next page opened
    * - 3
      - ``SOFT_RESET``
-     - [0] ``LINK_RESET``, [1] ``CORE_RESET``. Write one to start a reset. The
-       bits clear themselves
+     - [0] ``LINK_RESET``, [1] ``CORE_RESET``. Write one to start a reset.
+       [2] ``FRAME_RESTART`` (revision 1). Write one to number the next frame
+       start 0. The bits clear themselves
      - 0
-     - At once
+     - At once, and ``FRAME_RESTART`` at the next frame start
 
 A page opens when its first counter leaves the link FIFO. Settings are copied
 into the page's record at that moment, after every configuration word that
 came before the counter on the link. The link order alone therefore decides
 which page a setting applies to, whatever the host does with ``host_ready``.
 ``FRAME_PAGES`` is copied at each frame start.
+
+Frame restart
+~~~~~~~~~~~~~
+
+A host uses ``FRAME_RESTART`` to line the chip's frame numbers up with the
+detector's without a reset. Written one, it makes the next detector frame that
+starts after the write in link order frame number 0, and numbering goes on from
+there (1, 2, and so on). Nothing is reset, no data is dropped, and the frame
+and pages already on the link keep their numbers. The restart stays pending in
+the page writer until that frame start and then clears. Writing zero to the bit
+does not cancel a pending restart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Written twice or more before a frame start
+     - One restart. The next frame start is numbered 0
+   * - Written in the same configuration word as ``LINK_RESET``
+     - The restart stays pending through the link reset. The first frame
+       start after it is numbered 0
+   * - Written in the same word as ``CORE_RESET``
+     - The core reset clears the pending restart together with the frame
+       number. The first frame start after the reset is numbered 0, as after
+       any core reset
+   * - Written during a frame
+     - The frame goes on with its number, and so do the rest of its pages.
+       The next frame start is numbered 0
+   * - Written between the two output frames of a page with ``CONT``
+     - Both frames carry the page's frame number. Only a later frame start on
+       the link is numbered 0
+   * - Frame start right behind the configuration burst
+     - That frame start is numbered 0, since it follows the write on the link
+
+A frame start counts whether or not its first page finds a free input page, so
+a restarted frame whose first page is dropped for an overrun still takes
+number 0. In test modes the bit is a plain register write, as the threshold is.
+Revision 0 chips ignore the bit, and every frame start adds one.
 
 Output frames
 -------------
@@ -237,7 +277,7 @@ and words of the page are still to be read, the first frame is closed with
      - [15] ``CONT``, [14] ``LAST``, [13] ``OVERRUN``, [12] ``LONG_FORM``,
        [11:0] number of entries (0 to 2,048)
    * - 2
-     - [11:0] the page's threshold, [15:12] zero
+     - [15:12] the chip's revision, [11:0] the page's threshold
    * - 3
      - Scan cycles: the core cycles from the first to the last read of the
        words whose entries this frame carries, both counted
@@ -247,7 +287,9 @@ and words of the page are still to be read, the first frame is closed with
      - CRC-16 of words 0 to N
 
 The frame number counts frame starts since the last reset of the core data
-path, from 0, and wraps at 256. ``CONT`` says that the page continues in the
+path or the last frame restart, from 0, and wraps at 256. The revision is 0 for
+the first base and 1 after its metal change, which adds ``FRAME_RESTART``. Hosts
+read it from the first frame to tell the two apart. ``CONT`` says that the page continues in the
 next frame. ``LAST`` is set on the final frame of the last page of a detector
 frame. ``OVERRUN`` says that data words were dropped since the previous frame.
 
