@@ -19,6 +19,11 @@ global_placement -density $place_density -timing_driven -routability_driven
 
 # scan groups and chains on the placed flops
 source flow/scan_stitch.tcl
+
+# spare cells of a base for metal changes
+if {$spare_cells} {
+  source flow/spare.tcl
+}
 estimate_parasitics -placement
 
 # drive strength, slew and fanout

@@ -143,12 +143,13 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # own constraints and the bond pads' load, the kit's cell Liberty, the technology LEF's cut
 # resistances and each corner's RC. The 137 MHz releases keep the flow's own view and margins, so
 # that they rebuild as released.
+# ZSR_VIEW=signoff times a 137 MHz layout in that view too (release 1.5's metal change at 137 MHz).
 set grade 137
 if {[info exists ::env(ZSR_GRADE)]} { set grade $::env(ZSR_GRADE) }
-set signoff_view [expr {$grade ne "137"}]
-if {$signoff_view && ($grade ne "150" || [file tail $build_dir] ne "g150" ||
-    ![info exists ::env(ZSR_CORE_PERIOD)] || $::env(ZSR_CORE_PERIOD) != 6.666)} {
-  error "grade $grade needs ZSR_CORE_PERIOD 6.666 and a build folder g150"
+set signoff_view [expr {$grade ne "137" || ([info exists ::env(ZSR_VIEW)] && $::env(ZSR_VIEW) eq "signoff")}]
+if {$grade ne "137" && ($grade ne "150" || ![info exists ::env(ZSR_CORE_PERIOD)] ||
+    $::env(ZSR_CORE_PERIOD) != 6.666)} {
+  error "grade $grade needs the constraints at its core period, ZSR_CORE_PERIOD 6.666"
 }
 set view_scene_slow slow
 if {$signoff_view} {
@@ -175,3 +176,27 @@ if {$signoff_view} {
 # The releases' repairs after placement aim at no setup margin.
 set setup_repair_margin {}
 if {$signoff_view} { set setup_repair_margin [list -setup_margin $place_setup_margin] }
+
+# spare cells
+# ZSR_SPARES=1 lays out a base for metal changes: clusters of spare cells over the registers
+# (flow/spare.tcl, after the scan stitch), each register with two clusters within reach. The spare
+# flops are sinks of the clock tree, whose leaves keep seven sinks at most, so that a metal change
+# can move a spare flop to any leaf within the fanout limit of eight. The reach is derived in the specification's section on spare cells. The span
+# covers a cluster's cells around its point and their moves to legal sites.
+set spare_cells [expr {[info exists ::env(ZSR_SPARES)] && $::env(ZSR_SPARES) eq "1"}]
+if {$spare_cells && $grade ne "150"} {
+  error "a base with spare cells is laid out at the 150 MHz grade"
+}
+set spare_reach 200.0
+set spare_span 25.0
+set spare_lattice 30.0
+set spare_cluster_width 24.0
+set spare_fanout 8
+set spare_cluster {
+  {sg13g2_sdfrbp_1 flop_0} {sg13g2_sdfrbp_1 flop_1} {sg13g2_mux2_1 mux}
+  {sg13g2_nand2_1 nand_0} {sg13g2_nand2_1 nand_1} {sg13g2_nor2_1 nor_0} {sg13g2_nor2_1 nor_1}
+  {sg13g2_and2_1 and_0} {sg13g2_and2_1 and_1} {sg13g2_or2_1 or} {sg13g2_xor2_1 xor}
+  {sg13g2_a21oi_1 aoi} {sg13g2_o21ai_1 oai} {sg13g2_inv_1 inv_0} {sg13g2_inv_1 inv_1}
+  {sg13g2_buf_1 buf} {sg13g2_dlygate4sd3_1 delay}
+}
+if {$spare_cells} { set clock_cluster_size 7 }

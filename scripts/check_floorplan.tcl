@@ -3,6 +3,7 @@
 # openroad -exit -no_init scripts/check_floorplan.tcl with the environment:
 #   CHECK_DEF    the placed DEF to check
 #   CHECK_CHAINS 1 to require the scan chains, 0 while they are not stitched
+#   CHECK_SPARES a file that names the unused spare flops one a line, unset or empty without spares
 # Prints one line per check and exits 1 on any failure.
 
 source flow/settings.tcl
@@ -282,10 +283,62 @@ proc chain_source {net} {
   return {NULL 0}
 }
 
+# A scan flop is on a chain unless its SCD and SCE are both tied or undriven and its Q reaches no
+# SCD, all seen through buffers and inverters.
+proc tied {inst pin} {
+  set driver [lindex [chain_source [[$inst findITerm $pin] getNet]] 0]
+  expr {$driver eq "NULL" || [string match sg13g2_tie* [[$driver getMaster] getName]]}
+}
+
+proc on_chain {inst} {
+  if {![tied $inst SCD] || ![tied $inst SCE]} {
+    return 1
+  }
+  set pending [list [[$inst findITerm Q] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return 1
+      }
+      set reader [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$reader getMaster] getName]]} continue
+      foreach output [$reader getITerms] {
+        if {[$output isOutputSignal]} { lappend pending [$output getNet] }
+      }
+    }
+  }
+  return 0
+}
+
 if {$want_chains} {
+  # Unused spare flops stay off the chains and out of the count.
+  set spares {}
+  set spare_list [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : ""}]
+  if {$spare_list ne ""} {
+    set stream [open $spare_list]
+    foreach line [split [read $stream] \n] {
+      if {[string trim $line] ne ""} {
+        dict set spares [string trim $line] 1
+      }
+    }
+    close $stream
+  }
   set scan_flops 0
+  set unused {}
   foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {[on_chain $inst]} {
+      incr scan_flops
+    } elseif {[dict exists $spares $name]} {
+      dict set unused $name 1
+    } else {
+      report spare_list 0 "$name is on no scan chain and left out of the spare list"
+      incr scan_flops
+    }
   }
   set on_chains {}
   set lengths {}
@@ -333,11 +386,25 @@ if {$want_chains} {
     }
     lappend lengths $length
   }
+  foreach name [dict keys $spares] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      report spare_list 0 "$name is listed, but not in the layout"
+    } elseif {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      report spare_list 0 "$name is listed, but a [[$inst getMaster] getName] and no scan flop"
+    } elseif {[dict exists $on_chains $name]} {
+      report spare_list 0 "$name is listed, but on the chain to out_data\[[dict get $on_chains $name]\], counted twice"
+    } elseif {![dict exists $unused $name]} {
+      report spare_list 0 "$name is listed, but its scan pins are not tied off, counted twice"
+    }
+  }
+
   set stitched [dict size $on_chains]
   set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
   set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
+  set spare_note [expr {$spare_list eq "" ? "" : ", [dict size $unused] unused spare flops off them"}]
   report scan_chains [expr {[llength $lengths] == 16 && $stitched == $scan_flops && $scan_flops > 0}] \
-    "[llength $lengths] chains from link_data\[n\] to out_data\[n\], $stitched of $scan_flops scan flops, $shortest to $longest long"
+    "[llength $lengths] chains from link_data\[n\] to out_data\[n\], $stitched of $scan_flops scan flops, $shortest to $longest long$spare_note"
 } else {
   puts "SKIP scan_chains            not stitched at this stage"
 }

@@ -34,22 +34,125 @@ GOOD_DEF=$good_def BAD_DEF=$work/scan_broken.def BAD_NETLIST=$work/scan_broken.v
 expect_failure scan_broken "^chain  6 group 1 length [0-9]+: +[0-9]+ bits compared, [1-9][0-9]* wrong" \
   scan-shift SCAN_NETLIST="$work/scan_broken.v"
 
-if CHECK_DEF=$work/scan_broken.def CHECK_CHAINS=1 \
-  openroad -exit -no_init scripts/check_floorplan.tcl > "$work/scan_broken_chains.log" 2>&1; then
-  echo "scan_broken_chains: the floorplan check passed a layout with a flop off the chains"
-  failed=$((failed + 1))
-elif grep -q "^FAIL scan_chains" "$work/scan_broken_chains.log"; then
-  passed=$((passed + 1))
-else
-  echo "scan_broken_chains: the floorplan check failed, but not on the chains:"
-  grep "^FAIL" "$work/scan_broken_chains.log" || true
-  failed=$((failed + 1))
-fi
+# Runs the floorplan check's chain part on a bad input, with a spare list or none.
+expect_chain_failure() {
+  local name=$1 fault=$2 def=$3 spares=$4
+  if CHECK_DEF=$def CHECK_CHAINS=1 CHECK_SPARES=$spares \
+    openroad -exit -no_init scripts/check_floorplan.tcl > "$work/$name.log" 2>&1; then
+    echo "$name: the floorplan check passed a bad input"
+    failed=$((failed + 1))
+  elif grep -qE "$fault" "$work/$name.log"; then
+    passed=$((passed + 1))
+  else
+    echo "$name: the floorplan check failed, but not for the planted fault:"
+    grep "^FAIL" "$work/$name.log" || true
+    failed=$((failed + 1))
+  fi
+}
+
+expect_chain_failure scan_broken_chains "^FAIL scan_chains" "$work/scan_broken.def" ""
 
 GOOD_DEF=$good_def BAD_NETLIST=$work/reset_unknown.v \
   openroad -exit -no_init tests/cases/reset_unknown.tcl > "$work/reset_unknown_case.log" 2>&1
 expect_failure reset_unknown "out_clk unknown [1-9]" \
   reset-check SCAN_NETLIST="$work/reset_unknown.v"
+
+# Spare flops: three unused ones in two clusters, and a copy with spare_c01_flop_0 in a chain
+spares=$work/spare_cases
+GOOD_DEF=$good_def CASE_DIR=$spares \
+  openroad -exit -no_init tests/cases/spare_flops.tcl > "$work/spare_flops_case.log" 2>&1
+awk -F '\t' 'NR > 1 && $2 ~ /^sg13g2_sdf/ && $1 != "spare_c00_flop_1" { print $1 }' "$spares/spares.tsv" \
+  > "$work/spare_left_out.txt"
+expect_failure spare_left_out "^FAIL scan flop spare_c00_flop_1 is on no scan chain and left out of the spare list" \
+  scan-groups SCAN_DEF="$spares/spare_unused.def" SCAN_SPARES="$work/spare_left_out.txt"
+expect_chain_failure spare_left_out_chains "^FAIL spare_list +spare_c00_flop_1 is on no scan chain and left out" \
+  "$spares/spare_unused.def" "$work/spare_left_out.txt"
+
+# The table alone lists the stitched spare as unused too.
+expect_failure spare_counted_twice "^FAIL spare flop spare_c01_flop_0 is on a scan chain and in the spare list, counted twice" \
+  scan-groups SCAN_DEF="$spares/spare_used.def" SCAN_SPARE_TABLE="$spares/spares.tsv"
+expect_chain_failure spare_counted_twice_chains "^FAIL spare_list +spare_c01_flop_0 is listed, but on the chain to out_data\[[0-9]+\], counted twice" \
+  "$spares/spare_used.def" "$work/spare_counted_twice/spare_flops.txt"
+expect_failure spare_half_stitched "^FAIL spare flop spare_c01_flop_0 is on a scan chain and in the spare list, counted twice" \
+  scan-groups SCAN_DEF="$spares/spare_half.def" SCAN_SPARE_TABLE="$spares/spares.tsv"
+
+{ cat "$work/spare_left_out.txt"; echo spare_c00_flop_1; echo spare_c09_flop_0; } > "$work/spare_missing.txt"
+expect_failure spare_missing "^FAIL spare list names spare_c09_flop_0, which is not in the layout" \
+  scan-groups SCAN_DEF="$spares/spare_unused.def" SCAN_SPARES="$work/spare_missing.txt"
+expect_chain_failure spare_missing_chains "^FAIL spare_list +spare_c09_flop_0 is listed, but not in the layout" \
+  "$spares/spare_unused.def" "$work/spare_missing.txt"
+
+{ cat "$work/spare_left_out.txt"; echo spare_c00_flop_1; echo spare_c00_tielo_0; } > "$work/spare_no_flop.txt"
+expect_failure spare_no_flop "^FAIL spare list names spare_c00_tielo_0, a sg13g2_tielo and no scan flop" \
+  scan-groups SCAN_DEF="$spares/spare_unused.def" SCAN_SPARES="$work/spare_no_flop.txt"
+expect_chain_failure spare_no_flop_chains "^FAIL spare_list +spare_c00_tielo_0 is listed, but a sg13g2_tielo" \
+  "$spares/spare_unused.def" "$work/spare_no_flop.txt"
+
+# Both checks pass the base's placed layout with its table, or the planted copy with the stitched
+# spare while there is no base. The stitched spare counts in its group, so the planted copy holds
+# the release's flops and one more.
+base_def=$build/spare/layout/3_place.def
+base_table=$build/spare/layout/spares.tsv
+if [ -f "$base_def" ] && [ -f "$base_table" ]; then
+  spare_def=$base_def
+  spare_lists=(SCAN_SPARE_TABLE="$base_table")
+  counted="[0-9]+"
+else
+  spare_def=$spares/spare_used.def
+  spare_lists=(SCAN_SPARE_TABLE="$spares/spares.tsv" SCAN_SPARE_EDITS="$spares/edits.tsv")
+  release_flops=$(CHECK_DEF=$good_def openroad -exit -no_init scripts/check_scan_groups.tcl |
+    sed -n 's/^\([0-9]*\) scan flops, .*/\1/p')
+  counted=$((release_flops + 1))
+fi
+check=$work/spare_layout
+if make --no-print-directory scan-groups BUILD="$build" SCAN_CHECK_DIR="$check" SCAN_DEF="$spare_def" \
+  "${spare_lists[@]}" > "$check.log" 2>&1 &&
+  grep -q "^unused spare flops: $(wc -l < "$check/spare_flops.txt"): " "$check/groups.log" &&
+  grep -qE "^$counted scan flops, " "$check/groups.log"; then
+  passed=$((passed + 1))
+else
+  echo "spare_layout: the scan group check failed $spare_def with its spare list, or counted other than $counted flops:"
+  grep -E "^FAIL|unused spare|scan flops" "$check/groups.log" || tail -n 5 "$check.log"
+  failed=$((failed + 1))
+fi
+CHECK_DEF=$spare_def CHECK_CHAINS=1 CHECK_SPARES=$check/spare_flops.txt \
+  openroad -exit -no_init scripts/check_floorplan.tcl > "$check/floorplan.log" 2>&1 || true
+if grep -q "^PASS scan_chains .* [0-9]* unused spare flops off them" "$check/floorplan.log" &&
+   ! grep -qE "^FAIL (scan_chain|spare_list)" "$check/floorplan.log"; then
+  passed=$((passed + 1))
+else
+  echo "spare_layout_chains: the chain part of the floorplan check failed $spare_def with its spare list:"
+  grep -E "^FAIL|scan_chains" "$check/floorplan.log" || tail -n 5 "$check/floorplan.log"
+  failed=$((failed + 1))
+fi
+
+# The description leaves the unused spares out and traces the stitched one as a chain member,
+# which then shifts like its neighbours.
+traced=1
+for layout in spare_unused spare_used; do
+  rm -rf "$work/${layout}_chains"
+  mkdir -p "$work/${layout}_chains"
+  ZSR_CHAIN_DB=$spares/$layout.odb ZSR_HANDOFF=$work/${layout}_chains \
+    openroad -exit -no_init flow/scan_chains.tcl > "$work/${layout}_chains.log" 2>&1 || traced=0
+done
+chain_flops() {
+  awk 'NF == 6 && $1 ~ /^[0-9]+$/ { sum += $5 } END { print sum + 0 }' "$1" 2>/dev/null || echo 0
+}
+unused_length=$(chain_flops "$work/spare_unused_chains/scan_chains.txt")
+used_length=$(chain_flops "$work/spare_used_chains/scan_chains.txt")
+if [ "$traced" -eq 1 ] && [ "$unused_length" -gt 0 ] && ! grep -qE "^ +[0-9]+ spare_" "$work/spare_unused_chains/scan_chains.txt" &&
+   [ "$(grep -cE "^ +[0-9]+ spare_c01_flop_0$" "$work/spare_used_chains/scan_chains.txt")" -eq 1 ] &&
+   [ "$used_length" -eq $((unused_length + 1)) ] &&
+   make --no-print-directory scan-shift BUILD="$build" SCAN_CHECK_DIR="$work/spare_used_chains" \
+     SCAN_CHAIN_DB="$spares/spare_used.odb" SCAN_NETLIST="$spares/spare_used.v" > "$work/spare_used_shift.log" 2>&1; then
+  passed=$((passed + 1))
+else
+  echo "spare_chains: the description or the shift of the planted spare layouts is wrong:"
+  tail -q -n 2 "$work/spare_unused_chains.log" "$work/spare_used_chains.log"
+  echo "$unused_length and $used_length flops on the chains"
+  tail -n 3 "$work/spare_used_shift.log" 2>/dev/null || true
+  failed=$((failed + 1))
+fi
 
 echo "scan check tests: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
