@@ -8,6 +8,15 @@ SCAN_CHAIN_DB ?= $(PLACE_DB)
 SCAN_DEF ?= $(LAYOUT_DIR)/3_place.def
 SCAN_NETLIST ?= $(LAYOUT_DIR)/3_place.v
 
+# SCAN_SPARES names a file of the unused spare flops, one a line, and stays empty for a layout
+# without spares. Given a spare table, the list is made from it, less the spares that a metal
+# change's edit list names.
+SCAN_SPARE_TABLE ?=
+SCAN_SPARE_EDITS ?=
+ifneq ($(SCAN_SPARE_TABLE),)
+SCAN_SPARES ?= $(SCAN_CHECK_DIR)/spare_flops.txt
+endif
+
 CELL_MODELS := $(KIT_LIB)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT_LIB)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT_LIB)/sg13g2_io/verilog/sg13g2_io.v \
@@ -32,11 +41,18 @@ $(SCAN_DESCRIPTION): flow/scan_chains.tcl flow/settings.tcl $(SCAN_CHAIN_DB)
 
 scan-check: scan-groups scan-shift reset-check
 
-scan-groups: $(SCAN_DEF)
+scan-groups: $(SCAN_DEF) $(SCAN_SPARES)
 	@mkdir -p $(SCAN_CHECK_DIR)
-	CHECK_DEF=$(SCAN_DEF) openroad -exit -no_init scripts/check_scan_groups.tcl > $(SCAN_CHECK_DIR)/groups.log 2>&1 \
-	  || { grep -E "^(FAIL|PASS)|scan flops" $(SCAN_CHECK_DIR)/groups.log; exit 1; }
-	@grep -E "^(FAIL|PASS)|scan flops|scan group check" $(SCAN_CHECK_DIR)/groups.log
+	CHECK_DEF=$(SCAN_DEF) CHECK_SPARES=$(SCAN_SPARES) openroad -exit -no_init scripts/check_scan_groups.tcl \
+	  > $(SCAN_CHECK_DIR)/groups.log 2>&1 || { grep -E "^(FAIL|PASS)|scan flops" $(SCAN_CHECK_DIR)/groups.log; exit 1; }
+	@grep -E "^(FAIL|PASS)|scan flops|unused spare flops|scan group check" $(SCAN_CHECK_DIR)/groups.log
+
+ifneq ($(SCAN_SPARE_TABLE),)
+$(SCAN_CHECK_DIR)/spare_flops.txt: $(SCAN_SPARE_TABLE) $(SCAN_SPARE_EDITS)
+	@mkdir -p $(@D)
+	awk -F '\t' 'FILENAME != "$(SCAN_SPARE_TABLE)" { for (i = 1; i <= NF; i++) used[$$i] = 1; next } \
+	  FNR > 1 && $$2 ~ /^sg13g2_sdf/ && !($$1 in used) { print $$1 }' $(SCAN_SPARE_EDITS) $(SCAN_SPARE_TABLE) > $@
+endif
 
 # Each chain's length comes from the description as a plusarg.
 scan-shift: scripts/scan_shift_tb.sv $(SCAN_DESCRIPTION) $(SCAN_NETLIST)
