@@ -6,8 +6,9 @@ Concrete cases were worked through it, and only faults that a case could show
 were kept. A second round of cases followed once the plan was fixed, and a
 third round came from the layout and sign-off results, a fourth from
 reading the first release's hand-off, a fifth from the plan of release
-1.3, before its ECO's first run, and a sixth from the plan of the 150 MHz
-grade, before its first complete layout. The table keeps each fault, the fix, and the test or run that covers it. Bench runs
+1.3, before its ECO's first run, a sixth from the plan of the 150 MHz
+grade, before its first complete layout, and a seventh from the plan of spare
+cells and the metal-only ECO, before the base's first layout. The table keeps each fault, the fix, and the test or run that covers it. Bench runs
 are named by their plusargs (``test=dense``), and the assertions are in the RTL.
 Every test and run named here has run and passes: the bench runs and the RTL
 assertions in the sign-off bench check, the shift guard bench in the sign-off
@@ -524,3 +525,115 @@ on, the first complete one included, carries the fixes below.
      - Release 1.3 changed no function (one hold cell removed by its ECO),
        so release 1.2's patched sources and bench are the grade's.
      - ``bench`` and ``equiv`` in the grade's sign-off run
+
+Seventh round
+-------------
+
+Rows 46 to 50 are the findings of the plan's review of spare cells and the
+metal-only ECO (plan section "Spare cells and the metal-only ECO"), which the
+plan already carries. Rows 51 to 56 came from one reviewer with the
+requirements, that plan section, the specification "Spare cells and the
+metal-only ECO" and a trial placement of the base, before the base's first
+layout. Every layout of the base carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 46
+     - A restart flop on a scanner, compactor or register bank leaf misses
+       the write or the frame start, because that unit's gate is closed at
+       one of them.
+     - serious
+     - The pending restart is a page writer register on a page writer leaf,
+       whose gate is open at both.
+     - the patched bench's eight restart runs on the RTL and on the ECO's
+       netlist (``bench`` and ``gatesim`` in the ECO's sign-off runs)
+   * - 47
+     - Unused spare flops with their clock on a leaf and no chain are
+       counted by the scan-group check as flops of a group, or as flops off
+       the chains.
+     - serious
+     - The scan checks take the list of unused spare flops by name and count
+       a used one in its group.
+     - ``make scan-check`` on the base and the ECO, and the scan tests that
+       fail on a spare left out of the list or counted twice
+   * - 48
+     - Leaves clustered at eight sinks leave no room for a spare flop's
+       clock, and metal cannot add a buffer.
+     - serious
+     - The base builds leaves of seven sinks at most, with the spare flops
+       among the sinks, so every leaf has a free sink.
+     - ``electrical`` in the ECO's sign-off runs; the spare map's leaf column
+   * - 49
+     - A spare spliced among the link root's flops at a chain's head shifts
+       on a clock up to 1 ns earlier and misses shift hold.
+     - serious
+     - The restart flop goes between two core-root flops after the chain's
+       lockup latch, on its own gate's neighbours where there are any.
+     - shift hold in the ECO's sign-off runs; the shift of all 16 chains on
+       the ECO's netlist
+   * - 50
+     - One cluster cannot clear an 8-bit number, and registers deep in the
+       SRAM channels are far from any grid point at a channel's mouth.
+     - serious
+     - Every register has two clusters within reach, channels included, and
+       the mix carries two each of NAND2, NOR2 and AND2.
+     - the spare map (each register's two nearest clusters); the edit list
+       (the distance of every spare used)
+   * - 51
+     - The frame number registers reset to one and sit on flops that reset
+       to zero, so each flop holds its bit's inverse. ANDing the data with
+       ``clear_n`` numbers the restarted frame 255.
+     - serious
+     - The stage reads each register's polarity and sets an inverted flop
+       (``D | clear``).
+     - ``equiv`` and the restart runs on the ECO's netlist
+   * - 52
+     - Against 0.576 ns of slack, one AND2 with two 200 um legs costs
+       0.69 ns at the worst edge (0.72 ns derated), and the configuration
+       registers stand 560 um from the frame number.
+     - moderate
+     - The reach is derived again from a 1.0 ns allowance for a fix and the
+       worst edge with the gate's own delay. The ECO takes its gates near
+       the signals they join, from several clusters.
+     - setup in the ECO's sign-off runs at both clocks
+   * - 53
+     - A checkerboard of 190 um pitch gives most points one grid point
+       within 190 um, not two, and the reach was measured to the grid point
+       while a cluster's cells spread up to 78 um from it.
+     - moderate
+     - Clusters are chosen on a 30 um lattice until every register has two
+       within the reach less the cluster's span; cells start in a compact
+       block. The spare map reports the distance to each cluster's middle.
+     - the spare map on the placed base in ``make check`` and on the final
+       base
+   * - 54
+     - Choosing a spare flop's leaf by the nearest registers leaves units
+       and groups without a spare flop of their own leaf within reach.
+     - moderate
+     - Leaves of seven sinks at most: any spare flop within reach can move
+       to the register's own leaf by metal.
+     - the spare map's leaf column; the ECO's edit list
+   * - 55
+     - The stitch moved ``SCD`` and ``RESET_B`` but left ``SCE`` on the tie,
+       and many page writer ``SCE`` and ``RESET_B`` nets already carry
+       eight loads.
+     - moderate
+     - The stage connects ``SCE`` and takes every net where it has room for
+       one more load, or a buffered copy that has.
+     - ``electrical`` and the shift of all 16 chains on the ECO
+   * - 56
+     - The plan has no hand-off for release 1.5, and the scan description
+       marks only ``threshold[0]`` as inverted while 43 reset-to-one
+       registers shift out their inverse.
+     - moderate
+     - Hand-off views of the ECO at both clocks are planned. The marks of
+       the other inverted registers are an open weakness of every released
+       scan description (README, known weaknesses).
+     - ``rebuilt`` in the ECO's sign-off runs

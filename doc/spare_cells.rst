@@ -54,55 +54,62 @@ one high and five low tie cells. Spare instances are named
 list with each cluster's grid point.
 
 A spare flop must be able to take a clock by metal alone within the fanout
-limit of eight, which covers clock nets too. The base therefore hangs the
-spare flops on the clock tree as sinks: before the tree is built, the first
-flop of a cluster is connected to the gated clock that the most of the sixteen
+limit of eight, which covers clock nets too. The base hangs the spare flops on
+the clock tree as sinks and builds the tree with leaves of seven sinks at most,
+so that every leaf keeps a free sink. Before the tree is built, the first flop
+of a cluster is connected to the gated clock that most of the sixteen
 registers nearest the cluster use, and the second flop to the next most used
-one (or the same, where only one is near). The tree builder then balances them
-with the registers and keeps every leaf at eight sinks or fewer. A metal
-change uses a spare flop whose leaf is of the unit and scan group that the new
-register belongs to, and adds no clock sink. The spare map lists each flop's
-leaf and its sink count.
+one (or the same, where only one is near). A metal change uses a spare flop on
+the leaf of the new register's unit and scan group as it stands, or moves a
+nearby spare flop's clock pin to such a leaf, whose free sink takes it. The
+spare map lists each flop's leaf and its sink count.
 
 An unused gate costs leakage alone, since its inputs are tied. An unused spare
-flop also loads its leaf with its clock pin and switches its clock stage when
-that leaf's gate is open, which the power runs count because the flops are in
-the netlist. Between frames most unit gates are closed, so the power between
-frames moves by the spares' leakage and little more. Both figures are reported
-beside release 1.4's.
+flop also loads its leaf and switches its clock stage while that leaf's gate is
+open, which the power runs count because the flops are in the netlist. Between
+frames most unit gates are closed, so the power between frames moves by the
+spares' leakage and little more. Both figures are reported beside release
+1.4's.
 
-Reach and grid
-~~~~~~~~~~~~~~
+Reach
+~~~~~
 
 A fix built from spares adds to a register-to-register path a wire from the
-path to the cluster, one or two spare gates, and a wire back. The fix must fit
-on any path of the grade, whose tightest functional path at the slow corner
-has 0.576 ns of setup slack (release 1.4's sign-off). At the slow corner an
-X1 spare gate drives about 4.3 ns/pF (``sg13g2_nand2_1``, rising), and a signal
-wire at the max RC corner has about 0.19 fF/um and 2.1 ohm/um. A leg of
-200 um then costs about 0.17 ns of drive, 8 ps of wire resistance and about
-0.05 ns through the slower edge at the next input, 0.22 ns in all, and the two
-legs about 0.45 ns, inside the 0.576 ns. The reach is therefore 200 um of
-Manhattan distance from a register to a cluster.
+path to the cluster, one or two spare gates, and a wire back. We allow such a
+fix 1.0 ns, 15% of the 150 MHz period, which the registers' own
+clock-to-output, setup and the clock margins leave on every path with logic of
+ordinary depth. At the slow corner with max RC a signal wire has about
+0.19 fF/um and 2.1 ohm/um. An X1 spare driving a 200 um leg (39 fF) falls in
+0.35 ns with a 0.37 ns edge (``sg13g2_nand2_1``, against 0.07 ns unloaded).
+One AND2 spliced in with two 200 um legs then costs about 0.69 ns at the worst
+edge, or 0.72 ns with the 5% derate, which leaves about 0.3 ns of the 1.0 ns
+for a second spare gate. The reach is therefore 200 um of Manhattan distance
+from a register to every cell of a cluster. A fix on a path with less than
+0.72 ns of slack needs a shorter leg, the cluster's buffer as a repeater, or
+the path's own cells.
 
-The clusters sit on a checkerboard grid, the points of a square grid of pitch
-190 um whose indices have an even sum. With Manhattan distance every point of
-the plane then has at least two grid points within 190 um, with half the
-points of a full square grid, and the 10 um left to 200 um covers the cells'
-moves to legal sites. A grid point is kept where it is free of the macros and
-their halo and a register lies within the pitch. Registers in the SRAM
-channels and beside the pads fall between kept points, because the macros
-block the points around them. There clusters are added at free points of a
-30 um lattice, each where it serves the most registers still lacking two
-clusters in reach, until every register has two. The grid and the additions
-follow the registers of the whole chip and nothing else, so the base is not
-shaped around any change.
+Placement
+~~~~~~~~~
 
-The base's placement gives 22 grid clusters and 57 added ones, 79 clusters of
-23 cells and the four revision partners: 1,821 spare cells, 9% of the placed
-cells and about 25,500 um2. The core is sized for 50% utilization from the
-synthesized netlist (49.8%), and the spares raise the starting utilization by
-about 0.9 of a point.
+A regular grid that gives every register two clusters within 200 um of every
+cell would take a square grid of about 175 um pitch over the register regions,
+some 110 clusters, and raise the utilization by 1.4 points. The registers are
+far from uniform: most sit in the logic band, but rows of them line the SRAM
+channels and the pads. So the clusters stand on points of a 30 um lattice,
+chosen one at a time where a cluster serves the most registers that still lack
+two within 175 um (the reach less 25 um for a cluster's own span and its
+cells' moves to legal sites), until every register has two. The choice follows
+the registers of the whole chip and nothing else, so the base is not shaped
+around any change. A cluster's cells start in a block four rows high and 24 um
+wide around its point, and detailed placement makes them legal.
+
+In the base the clusters number 92, with 2,120 spare cells including the four
+revision partners, about 29,700 um2. The core is sized for 50% utilization from
+the synthesized netlist (49.8%), and the spares raise the starting utilization
+to 50.9%. On the placed base every register has two clusters whose cells are
+all within 200 um but one, at 202.6 um (an output page's read data register in
+its SRAM channel), and the largest distance to the second cluster's middle is
+182.3 um.
 
 Revision field
 --------------
@@ -131,28 +138,41 @@ register on any other unit's leaf would miss one of them.
    restart_pending <= (restart_pending | restart_write) & ~frame_start
    at a frame start, frame_number <= restart_pending | restart_write ? 0 : frame_number + 1
 
-In gates, with the netlist's own decode of ``config_write & config_address ==
-3`` (the term that the register bank's reset requests share) and its
-``frame_start`` net:
+In gates, from the configuration registers' outputs, the ``frame_start`` net
+(the data of the page writer's ``start_pending`` register) and the restart
+flop's two outputs:
 
-* ``restart_write`` from one AND2 (decode, ``config_data[2]``), or from NAND2
-  pairs and a NOR2 where the decode is not a net of its own
-* ``s = restart_pending | restart_write`` (OR2), ``s_n`` (NOR2)
-* ``clear_n = ~(frame_start & s)`` (NAND2)
-* the restart flop's data ``s & ~frame_start`` (NOR2 of ``s_n`` and ``frame_start``)
-* each of the eight frame number bits' data ANDed with ``clear_n``: two AND2s
-  and a mux (``clear_n ? d : 0``, its low input on the cluster's tie) in each
-  cluster, the rest as NAND2 and inverter pairs
+* the decode: NOR2 of address bits 3 and 2, AND2 of ``config_write`` and
+  address bit 0, a NAND2 of the two, a NAND2 of address bit 1 and data bit 2,
+  and an OR2 of the two NANDs, which gives ``restart_write`` low active
+* ``s = restart_pending | restart_write`` as a NAND2 of the flop's Q_N and the
+  low-active write, its inverse as an AND2 of the same, and the flop's data as
+  a NOR2 of that inverse and ``frame_start``
+* ``clear = frame_start & s`` (AND2), and its inverse from an inverter
+* each frame number bit takes the restart at a frame start
 
-That is about fifteen gates and one flop, so the ECO draws on two or three
-clusters within reach of the page writer's frame number and configuration
-registers. The spare flop is one on a page writer leaf. Its ``RESET_B`` moves
-from the tie to the page writer's reset net. It is stitched into a chain of
-its leaf's scan group between two flops of the core clock's root, after the
-chain's lockup latch, since the link root's flops at a chain's head shift on a
-clock up to a nanosecond earlier. The chain's length grows by one, and the
-groups stay within 5% of a quarter. Revision bit 0's net moves from
-``u_core/u_revision_0`` to ``spare_revision_0``.
+The frame number registers reset to one, and synthesis builds them on flops
+that reset to zero, so each flop holds the inverse of its bit. The restart
+therefore sets the flops: each bit's data becomes ``D | clear``, from an OR2, a
+mux whose other input is the cluster's high tie, or a NOR2 and an inverter. The
+stage reads each register's polarity from its name and would clear a plain one
+with an AND2 instead. That is about twenty gates and one flop, from three or
+four clusters, since the configuration registers and the frame number stand
+about 560 um apart.
+
+The restart flop is the spare flop within reach of the frame number that is
+already on a page writer leaf, or else the nearest one, whose clock pin moves
+to the nearest page writer leaf with a free sink. Its ``RESET_B`` moves from the
+tie to a reset net of the frame number registers with room for a load. It is
+stitched into a chain of its leaf's scan group between two flops of the core
+clock's root, after the chain's lockup latch, since the link root's flops at a
+chain's head shift on a clock up to a nanosecond earlier. Neighbours on the
+restart flop's own clock gate are preferred, so that shift hold does not depend
+on another unit's tree. Its scan enable comes from the next flop's scan enable
+net, or a buffered copy of it with room for a load. The chain grows by one, and
+the groups stay within 5% of a quarter. Revision bit 0's net moves from
+``u_core/u_revision_0`` to ``spare_revision_0``. Every input the fix takes is
+tapped where it has room for one more load, so no net exceeds eight.
 
 The ECO is a scripted stage on the base's final database. It traces the nets
 above, chooses the spares, and writes the edit list, which is generated from
@@ -188,7 +208,16 @@ Sign-off
 
 The ECO's configurations hold the base layers, ports, pins, pin order and
 outline frozen against the base's final database, with goals from the edit
-list set before the first run: no cell added, removed, moved or resized, and
-no more nets rerouted than the edit list names. The clock tree is not held in
-the 150 MHz configuration's frozen list only if the ECO changes a sink. With
-the spare flop already a sink of its leaf, it is held.
+list set before the first run: no cell added, removed, moved or resized, and no
+more nets rerouted than the edit list names. The clock tree is not held, since
+the restart flop may take a sink on a page writer leaf.
+
+Hand-off
+--------
+
+The ECO's views stand in a folder of their own: the LEF, Liberty at the three
+RC corners on the kit's cell Liberty at 6.666 ns and at 7.299 ns, the SDC of
+each mode at both periods, the scan description with the restart flop in its
+chain and the unused spare flops listed, the IR maps of both rails in both
+modes, the spare map with the used spares marked, and the list of mask layers
+that differ from the base.

@@ -143,10 +143,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # own constraints and the bond pads' load, the kit's cell Liberty, the technology LEF's cut
 # resistances and each corner's RC. The 137 MHz releases keep the flow's own view and margins, so
 # that they rebuild as released.
-# ZSR_VIEW=signoff times a 137 MHz layout in that view too (release 1.5's metal change at 137 MHz).
+# ZSR_TIMING_VIEW=signoff times a 137 MHz layout in that view too (release 1.5's metal change at 137 MHz).
 set grade 137
 if {[info exists ::env(ZSR_GRADE)]} { set grade $::env(ZSR_GRADE) }
-set signoff_view [expr {$grade ne "137" || ([info exists ::env(ZSR_VIEW)] && $::env(ZSR_VIEW) eq "signoff")}]
+set signoff_view [expr {$grade ne "137" || ([info exists ::env(ZSR_TIMING_VIEW)] && $::env(ZSR_TIMING_VIEW) eq "signoff")}]
 if {$grade ne "137" && ($grade ne "150" || ![info exists ::env(ZSR_CORE_PERIOD)] ||
     $::env(ZSR_CORE_PERIOD) != 6.666)} {
   error "grade $grade needs the constraints at its core period, ZSR_CORE_PERIOD 6.666"

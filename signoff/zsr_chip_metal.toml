@@ -43,6 +43,13 @@ files = ["build/metal/source/tb/zsr_model_pkg.sv", "build/metal/source/tb/zsr_ch
 timescale = "1ns/1ps"
 plusargs = ["+test=scan_guard"]
 
+# the frame restart's runs, one for each edge of the specification's table, on the ECO's copy
+[[extra_bench]]
+top = "zsr_chip_tb"
+files = ["build/metal/source/tb/zsr_model_pkg.sv", "build/metal/source/tb/zsr_chip_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=restart_plain", "+test=restart_twice", "+test=restart_link_reset", "+test=restart_core_reset", "+test=restart_mid_frame", "+test=restart_cont", "+test=restart_burst", "+test=restart_overrun"]
+
 # The ECO changes metal and vias only. The clock tree is not held: the spare flop that holds the
 # pending restart moves from its cluster's leaf to a page writer leaf, a sink added to that leaf.
 [frozen]

@@ -68,15 +68,7 @@
       "+test=chip_reset",
       "+test=reset_sweep",
       "+test=test_mode",
-      "+test=overrun",
-      "+test=restart_plain",
-      "+test=restart_twice",
-      "+test=restart_link_reset",
-      "+test=restart_core_reset",
-      "+test=restart_mid_frame",
-      "+test=restart_cont",
-      "+test=restart_burst",
-      "+test=restart_overrun"
+      "+test=overrun"
     ]
   },
   "spec": "doc/spare_cells.rst",
