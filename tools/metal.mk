@@ -39,7 +39,12 @@ $(LAYOUT_DIR)/metal.stamp: $(LAYOUT_DIR)/2_route.odb flow/eco_finish.tcl
 	  || { tail -n 3 $(LAYOUT_DIR)/final.log; exit 1; }
 	touch $@
 else
-export ZSR_VIEW := signoff
+# the same layout at the 137 MHz part's period, in the sign-off view on the kit's cell Liberty
+export ZSR_TIMING_VIEW := signoff
+POWER_PERIOD := 7.299
+HANDOFF_ENV := ZSR_PAD_NETS=bond_pad
+READBACK_CELLS := kit
+READBACK_OPTIONS := --reports-at-corner --judge-bounds
 METAL_150_LAYOUT ?= $(error METAL_150_LAYOUT is the ECO's layout folder)
 METAL_EDITS := $(METAL_150_LAYOUT)/edits.tsv
 
@@ -71,7 +76,8 @@ METAL_BENCH_FILES := $(METAL_BUILD)/source/rtl/zsr_pkg.sv $(METAL_BUILD)/source/
   $(METAL_BUILD)/source/tb/zsr_chip_tb.sv
 
 .PHONY: metal-synth metal-layout metal-layers metal-final-checks metal-equivalence metal-signoff metal-signoff-all \
-  metal-picture metal-map metal-timing-check metal-handoff metal-handoff-update
+  metal-picture metal-map metal-timing-check metal-handoff metal-handoff-update metal-netlist-bench metal-function \
+  metal137-signoff
 
 # the ECO's RTL synthesized, for the equivalence of the layout's netlist
 metal-synth: $(METAL_SOURCE_TARGET)
@@ -138,6 +144,37 @@ $(METAL_EQ_DIR)/report.json: tools/eqcheck_job.sh tools/eqcheck_pads.v tools/eqc
 	cd $$(realpath $(METAL_EQ_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 \
 	  || { tail -n 4 eqcheck.out; exit 1; }
 	@tail -n 1 $(METAL_EQ_DIR)/eqcheck.out
+
+# The patched bench, every run, on the ECO's final netlist
+METAL_BENCH_RUNS := workload idle dense backpressure config link_protocol link_reset core_reset chip_reset reset_sweep \
+  test_mode overrun restart_plain restart_twice restart_link_reset restart_core_reset restart_mid_frame restart_cont \
+  restart_burst restart_overrun
+metal-netlist-bench: metal-layout
+	@mkdir -p $(METAL_BUILD)/netlist_bench
+	status=0; for run in $(METAL_BENCH_RUNS); do \
+	  $(RELEASED_BENCH_SIM) $(METAL_BUILD)/source/rtl/zsr_pkg.sv $(METAL_LAYOUT_DIR)/final.v $(METAL_BUILD)/source/tb/zsr_model_pkg.sv \
+	    $(METAL_BUILD)/source/tb/zsr_chip_tb.sv $(CELL_MODELS) +test=$$run > $(METAL_BUILD)/netlist_bench/$$run.log 2>&1; \
+	  if tail -n 1 $(METAL_BUILD)/netlist_bench/$$run.log | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" $(METAL_BUILD)/netlist_bench/$$run.log; \
+	  then echo "netlist bench $$run: pass"; else echo "netlist bench $$run: FAIL"; status=1; fi; \
+	done; exit $$status
+
+# Hand-off views of the ECO in a folder of their own: the 150 MHz views, the 137 MHz Liberty and SDC,
+# the spare map and the mask layers that differ from the base
+METAL_COMMITTED := handoff/release-1.5
+METAL137_SMALL := $(foreach corner,$(HANDOFF_CORNERS),zsr_chip_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),zsr_chip_$(mode).sdc)
+
+metal-handoff: metal-layout
+	$(METAL_MAKE) handoff BENCH_FILES="$(METAL_BENCH_FILES)"
+	$(METAL137_MAKE) $(addprefix $(METAL137_BUILD)/handoff/,$(METAL137_SMALL))
+	python3 scripts/pad_net_check.py $(foreach rc,max nom min,$(METAL_BUILD)/handoff/zsr_chip_$(rc).spef)
+
+metal-handoff-update: metal-handoff metal-layers metal-map
+	@mkdir -p $(METAL_COMMITTED)
+	cp $(addprefix $(METAL_BUILD)/handoff/,$(HANDOFF_SMALL)) $(METAL_COMMITTED)/
+	for view in $(METAL137_SMALL); do cp $(METAL137_BUILD)/handoff/$$view $(METAL_COMMITTED)/137_$$view; done
+	cp $(METAL_MAP)/spare_map.tsv $(METAL_MAP)/spare_map.png $(METAL_COMMITTED)/
+	{ echo "# Mask layers that differ between the base's GDS and the ECO's, written by scripts/gds_layers.py"; \
+	  grep -E "^(differs|gds layers)" $(METAL_BUILD)/gds/gds_layers.log; } > $(METAL_COMMITTED)/mask_layers.txt
 
 # design and bench of the ECO's configurations: the patched bench on the patched sources
 metal-function: metal-source

@@ -25,7 +25,7 @@ SPARE_BENCH_FILES := $(SPARE_BUILD)/source/rtl/zsr_pkg.sv $(SPARE_BUILD)/source/
   $(SPARE_BUILD)/source/tb/zsr_chip_tb.sv
 
 .PHONY: spare-synth spare-place spare-layout spare-timing spare-final-checks spare-equivalence spare-function \
-  spare-signoff spare-signoff-all spare-picture spare-map spare-timing-check
+  spare-signoff spare-signoff-all spare-picture spare-map spare-map-placed spare-timing-check
 
 spare-synth: $(SPARE_SOURCE_TARGET)
 	$(SPARE_MAKE) synth
@@ -58,11 +58,22 @@ spare-final-checks: spare-layout
 
 # the spare map and the picture of the clusters
 SPARE_MAP := $(SPARE_BUILD)/spare_map
-spare-map: scripts/spare_map.tcl $(SPARE_FINAL_DB)
+spare-map: scripts/spare_map.tcl scripts/spare_map_picture.py $(SPARE_FINAL_DB)
 	@mkdir -p $(SPARE_MAP)
-	MAP_DB=$(SPARE_FINAL_DB) MAP_SPARES=$(SPARE_LAYOUT_DIR)/spares.tsv MAP_OUT=$(SPARE_MAP) \
-	  openroad -exit -no_init scripts/spare_map.tcl > $(SPARE_MAP)/map.log 2>&1 || { tail -n 3 $(SPARE_MAP)/map.log; exit 1; }
-	@tail -n 2 $(SPARE_MAP)/map.log
+	status=0; MAP_DB=$(SPARE_FINAL_DB) MAP_SPARES=$(SPARE_LAYOUT_DIR)/spares.tsv MAP_OUT=$(SPARE_MAP)/spare_map.tsv \
+	  laypnr -exit -no_init scripts/spare_map.tcl > $(SPARE_MAP)/map.log 2>&1 || status=$$?; \
+	grep -E "^(FAIL|spare map)" $(SPARE_MAP)/map.log; \
+	$(PYTHON_EXE) scripts/spare_map_picture.py $(SPARE_MAP)/spare_map.tsv $(SPARE_MAP)/spare_map.png || status=1; exit $$status
+
+# The map of the placed base, in the checks of every landing. The tree is not built yet, so the
+# spare flops share the gated clocks and their fanout is judged on the final layout only.
+spare-map-placed: scripts/spare_map.tcl
+	$(SPARE_MAKE) synth place
+	@mkdir -p $(SPARE_MAP)
+	MAP_DB=$(SPARE_LAYOUT_DIR)/3_place.odb MAP_SPARES=$(SPARE_LAYOUT_DIR)/spares.tsv MAP_OUT=$(SPARE_MAP)/placed_map.tsv MAP_FANOUT=100000 \
+	  laypnr -exit -no_init scripts/spare_map.tcl > $(SPARE_MAP)/placed_map.log 2>&1 \
+	  || { grep -E "^(FAIL|spare map)" $(SPARE_MAP)/placed_map.log | head -n 5; exit 1; }
+	@grep -E "^spare map" $(SPARE_MAP)/placed_map.log
 
 spare-picture: spare-layout
 	$(SPARE_MAKE) $(SPARE_LAYOUT_DIR)/final.png
