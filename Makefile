@@ -43,15 +43,28 @@ check-tests: $(PLACE_DB) tm2-spacing-test
 # the targets that the command does not measure. Each stops make on a failure that is not pending.
 # The Liberty read-back compares with the sign-off command's timing reports, so it follows that run.
 # The ECO of release 1.2 is then built on the final layout and judged in the same way, and release
-# 1.3's timing ECO on that. The 150 MHz grade is laid out from its sources, so it runs beside that
-# chain, with its own share of the cores. The patched sources that both read are made first.
-signoff: eco-source
-	$(MAKE) -k -j 2 signoff-releases signoff-grade G150_SOURCE_READY=1
+# 1.3's timing ECO on that. The 150 MHz grade and release 1.5's base are laid out from their sources,
+# so they run beside that chain, each with its own share of the cores, and the base's metal ECO
+# follows the base. The patched sources that they read are made first, and the releases' final DEFs
+# are checked once every lane is done.
+signoff: eco-source spare-source metal-source
+	status=0; \
+	$(MAKE) -k -j 3 signoff-releases signoff-grade signoff-spare G150_SOURCE_READY=1 SPARE_SOURCE_READY=1 \
+	  METAL_SOURCE_READY=1 || status=1; \
+	$(MAKE) release-defs-check release-defs-check-test || status=1; \
+	exit $$status
 
-.PHONY: signoff-releases signoff-grade
+.PHONY: signoff-releases signoff-grade signoff-spare
 
 signoff-grade:
 	$(MAKE) g150-signoff-all G150_SOURCE_READY=1
+
+# Release 1.5: the base with spare cells, then its metal ECO judged at both clocks
+signoff-spare:
+	status=0; \
+	$(MAKE) spare-signoff-all SPARE_SOURCE_READY=1 || status=1; \
+	$(MAKE) metal-signoff-all SPARE_SOURCE_READY=1 METAL_SOURCE_READY=1 || status=1; \
+	exit $$status
 
 signoff-releases: finish gds
 	status=0; \
@@ -60,7 +73,6 @@ signoff-releases: finish gds
 	$(MAKE) handoff-readback || status=1; \
 	$(MAKE) eco-signoff-all || status=1; \
 	$(MAKE) r13-signoff-all || status=1; \
-	$(MAKE) release-defs-check release-defs-check-test || status=1; \
 	exit $$status
 
 final-checks: power-check tm2-spacing handoff
@@ -180,6 +192,14 @@ metal-released-bench: metal-source
 	@grep -E "^(released bench watch|RELEASED BENCH)" $(METAL_BENCH_LOG) | sed 's/^/expected: /' || true
 	@grep -q "^RELEASED BENCH REVISION MISMATCH" $(METAL_BENCH_LOG)
 
+# The grade's guard must stop a session whose constraints are not at the grade's period.
+.PHONY: grade-guard-test
+grade-guard-test:
+	tests/grade_guard_test.sh $(BUILD)
+
+check-tests: grade-guard-test metal-bench-tests metal-restart-tests
+check: metal-released-bench
+
 metal-bench-tests: metal-source
 	tests/metal_bench_tests.sh $(BUILD)
 
@@ -254,16 +274,18 @@ r13-signoff-all: r13-layout
 	$(MAKE) r13-readback r13-readback-test r13-scan-tests || status=1; \
 	exit $$status
 
-# Releases 1.1 to 1.3 rebuild byte for byte from these sources: their final DEFs against the checksums of
-# release 1.3's clean make signoff (commit d3a24c7). The test compares release 1.2's DEF with 1.1's sum.
+# Releases 1.1 to 1.4 rebuild byte for byte from these sources: their final DEFs against the checksums of
+# release 1.3's clean make signoff (commit d3a24c7) and, for the 150 MHz grade, release 1.4's (commit
+# 731166a). The test compares release 1.2's DEF with 1.1's sum.
 RELEASE_DEF_SUMS := 7e53dc1a07ca893af3a17dc7692a70111e07ab1da52a1859a47bb52109d41ac2:$(LAYOUT_DIR)/final.def \
   ddef7a63c006873c8cc3b3a51c1ac6492d7c302856f3c3cc774f4df570fc91f5:$(ECO_LAYOUT_DIR)/final.def \
-  58eb73e820051e62d86cb2088fc9149f12343b7927a113d40edd0b20451e1b12:$(R13_LAYOUT_DIR)/final.def
+  58eb73e820051e62d86cb2088fc9149f12343b7927a113d40edd0b20451e1b12:$(R13_LAYOUT_DIR)/final.def \
+  d4d445f4e99773d204b398359a7fe93db71fd437054419e659651fe60c3a19e3:$(BUILD)/g150/layout/final.def
 release_sums = $(foreach pair,$(1),$(word 1,$(subst :, ,$(pair)))  $(word 2,$(subst :, ,$(pair)))\n)
 
 .PHONY: release-defs-check release-defs-check-test
 
-release-defs-check: $(LAYOUT_DIR)/final.def $(ECO_DEF) $(R13_DEF)
+release-defs-check: $(LAYOUT_DIR)/final.def $(ECO_DEF) $(R13_DEF) $(BUILD)/g150/layout/final.def
 	@printf '$(call release_sums,$(RELEASE_DEF_SUMS))' | sed 's/^ //' | sha256sum -c
 
 release-defs-check-test: $(ECO_DEF)

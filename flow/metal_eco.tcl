@@ -12,9 +12,14 @@ set base_db $::env(ZSR_BASE_DB)
 set base_dir [file dirname $base_db]
 file mkdir $layout_dir
 
+# Names as the database keeps them carry a backslash before each bracket.
+proc plain {name} {
+  string map [list "\\" ""] $name
+}
+
 proc find_one {pattern} {
   set found [lmap inst [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [$inst getName]]} { set inst } else continue
+    if {[string match $pattern [plain [$inst getName]]]} { set inst } else continue
   }]
   if {[llength $found] != 1} {
     error "[llength $found] instances match $pattern"
@@ -106,6 +111,7 @@ switch $step {
         $old setDoNotTouch 0
         $iterm disconnect
       }
+      $net setDoNotTouch 0
       $iterm connect $net
     }
 
@@ -194,7 +200,7 @@ switch $step {
 
     # registers of the page writer that the restart reads and writes
     set frame_bits [lsort -dictionary [lmap inst [$block getInsts] {
-      if {[string match {u_core/u_page_writer/frame_number\[*\]*} [$inst getName]]} { set inst } else continue
+      if {[string match {u_core/u_page_writer/frame_number\[*\]*} [plain [$inst getName]]]} { set inst } else continue
     }]]
     if {[llength $frame_bits] != 8} { error "[llength $frame_bits] frame number registers" }
     set start_flop [find_one {u_core/u_page_writer/start_pending*}]
@@ -270,7 +276,6 @@ switch $step {
     set either [new_net u_core/u_page_writer/restart_either]
     set either_n [new_net u_core/u_page_writer/restart_either_n]
     set clear [new_net u_core/u_page_writer/restart_clear]
-    set clear_n [new_net u_core/u_page_writer/restart_clear_n]
     set pending_next [new_net u_core/u_page_writer/restart_pending_next]
     connect $flop RESET_B $reset
     connect $flop Q $pending
@@ -280,16 +285,24 @@ switch $step {
     two_input {nor} $either_n $frame_start $pending_next "pending until the frame start" {A B Y}
     connect $flop D $pending_next
     two_input {and} $frame_start $either $clear "clear at the frame start" {A B X}
-    lassign [middle [driver_iterm_inst $clear]] cx cy
-    set inverter [take {inv} $cx $cy "clear, low active"]
-    connect $inverter A $clear
-    connect $inverter Y $clear_n
+
+    # the low-active clear, made only for a register that does not reset to one
+    proc clear_low {} {
+      global clear clear_n
+      if {[info exists clear_n]} { return $clear_n }
+      set clear_n [new_net u_core/u_page_writer/restart_clear_n]
+      lassign [middle [driver_iterm_inst $clear]] cx cy
+      set inverter [take {inv} $cx $cy "clear, low active"]
+      connect $inverter A $clear
+      connect $inverter Y $clear_n
+      return $clear_n
+    }
 
     # Each frame number bit takes the restart's value at a frame start. The registers reset to one
     # and are built on flops that reset to zero, so a flop holds its bit's inverse and is set.
     foreach register $frame_bits {
       set data [pin_net $register D]
-      set name [regsub {\$.*} [$register getName] {}]
+      set name [string map {[ _ ] {}} [regsub {\$.*} [plain [$register getName]] {}]]
       set inverted [string match {*PN1*} [$register getName]]
       set result [new_net ${name}_restart]
       lassign [inst_centre $register] rx ry
@@ -314,7 +327,7 @@ switch $step {
       } else {
         if {![catch {take {and} $rx $ry $purpose} gate]} {
           connect $gate A $data
-          connect $gate B $clear_n
+          connect $gate B [clear_low]
           connect $gate X $result
         } elseif {![catch {take {mux} $rx $ry $purpose} gate]} {
           connect $gate A0 $data
@@ -322,7 +335,7 @@ switch $step {
           connect $gate X $result
         } else {
           set middle_net [new_net ${name}_restart_n]
-          nand_gate $data $clear_n $purpose $middle_net
+          nand_gate $data [clear_low] $purpose $middle_net
           set inverter [take {inv} $rx $ry "$purpose, inverter"]
           connect $inverter A $middle_net
           connect $inverter Y $result
@@ -415,7 +428,55 @@ switch $step {
       puts $out [format "%s\t%s\t%s\t%.1f" $name $role $purpose $distance]
     }
     close $out
-    puts "spares used: [dict size $used]"
+    puts "spares used: [llength [lsearch -all -inline [dict keys $used] spare_*]]"
+
+    # The base routed over the unused spares' pins. Wires of other nets on Metal1 and Metal2 that
+    # cover a used spare's pin are taken up too, so that the router can reach the pin.
+    set boxes {}
+    set margin [expr {round(0.3 * $unit)}]
+    foreach name [dict keys $used] {
+      set inst [$block findInst $name]
+      set transform [$inst getTransform]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+          foreach box [$mpin getGeometry] {
+            set rect [odb::Rect]
+            $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            $transform apply $rect
+            lappend boxes [list [expr {[$rect xMin] - $margin}] [expr {[$rect yMin] - $margin}] \
+              [expr {[$rect xMax] + $margin}] [expr {[$rect yMax] + $margin}] [[$iterm getNet] getName]]
+          }
+        }
+      }
+    }
+    set cleared {}
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      set item [odb::dbWireShapeItr]
+      $item begin [$net getWire]
+      while {[$item next $shape]} {
+        if {[$shape isVia]} {
+          set layer [[[$shape getTechVia] getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni {Metal1 Metal2}} continue
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1 owner
+          if {$owner eq [$net getName]} continue
+          if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+            dict set cleared [$net getName] 1
+            break
+          }
+        }
+      }
+    }
+    set out [open $layout_dir/cleared_nets.txt w]
+    foreach name [lsort [dict keys $cleared]] { puts $out $name }
+    close $out
+    puts "nets over used spare pins: [dict size $cleared]"
 
     write_db $layout_dir/1_edit.odb
     write_def $layout_dir/1_edit.def
@@ -441,6 +502,11 @@ switch $step {
       if {$line eq "" || [string match #* $line]} continue
       lassign [split $line \t] kind name
       if {$kind eq "net"} { dict set changed $name 1 }
+    }
+    close $stream
+    set stream [open $layout_dir/cleared_nets.txt r]
+    foreach name [split [string trim [read $stream]] \n] {
+      if {$name ne ""} { dict set changed $name 1 }
     }
     close $stream
     global_route -start_incremental

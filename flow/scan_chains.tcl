@@ -175,6 +175,21 @@ dict for {name bit} $inverted_bits {
   check_inverted [lindex $found 0]
 }
 
+# Release 1.5 marks every register that resets to one: the kit's scan flops reset to zero, so each
+# such flop holds its register's inverse, and a tester sees that inverse.
+if {$spare_cells || [info exists ::env(ZSR_METAL)]} {
+  foreach chain $chains {
+    foreach cell [dict get $chain cells] {
+      set name [plain [[lindex $cell 1] getName]]
+      if {[dict exists $inverted_bits $name] || ![regexp {^(.*)\$_DFFE?_[NP]{1,2}1P?_$} $name -> register]} continue
+      if {![string match sg13g2_sdfrbp* [master_name [lindex $cell 1]]]} {
+        error "$name resets to one on a [master_name [lindex $cell 1]]"
+      }
+      dict set inverted_bits $name $register
+    }
+  }
+}
+
 proc inverted_note {inst} {
   set name [plain [$inst getName]]
   if {![dict exists $::inverted_bits $name]} { return "" }

@@ -50,8 +50,114 @@ files = ["build/metal/source/tb/zsr_model_pkg.sv", "build/metal/source/tb/zsr_ch
 timescale = "1ns/1ps"
 plusargs = ["+test=restart_plain", "+test=restart_twice", "+test=restart_link_reset", "+test=restart_core_reset", "+test=restart_mid_frame", "+test=restart_cont", "+test=restart_burst", "+test=restart_overrun"]
 
-# The ECO changes metal and vias only. The clock tree is not held: the spare flop that holds the
-# pending restart moves from its cluster's leaf to a page writer leaf, a sink added to that leaf.
+# The ECO changes metal and vias only. A metal change may move a spare flop's clock pin to another
+# leaf, which adds a sink there, so the plan leaves the clock tree out. This one uses a spare flop
+# that the base already hangs on a page writer leaf, so no sink changes and the tree is held too.
 [frozen]
 start = "$build/spare/layout/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "a metal-only change on the base: only metal and via layers may change"
+
+# Bounds from the edit list (make metal-layout, edits.tsv), set before the first sign-off run of the
+# ECO: 19 spares and 10 cells rewired, none added, removed, moved or resized, and 76 nets routed
+# again: 19 added, 41 changed, and 16 whose wires covered a used spare's pin.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 76
+
+# the ECO's hand-off views, rebuilt by make metal-handoff and copied by make metal-handoff-update
+[[rebuilt]]
+committed = "handoff/release-1.5/zsr_chip.lef"
+built = "$build/metal/handoff/zsr_chip.lef"
+
+[[rebuilt]]
+committed = "handoff/release-1.5/zsr_chip_slow.lib"
+built = "$build/metal/handoff/zsr_chip_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/release-1.5/zsr_chip_typical.lib"
+built = "$build/metal/handoff/zsr_chip_typical.lib"
+
+[[rebuilt]]
+committed = "handoff/release-1.5/zsr_chip_fast.lib"
+built = "$build/metal/handoff/zsr_chip_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/release-1.5/zsr_chip_func.sdc"
+built = "$build/metal/handoff/zsr_chip_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/release-1.5/zsr_chip_capture.sdc"
+built = "$build/metal/handoff/zsr_chip_capture.sdc"
+
+[[rebuilt]]
+committed = "handoff/release-1.5/zsr_chip_shift.sdc"
+built = "$build/metal/handoff/zsr_chip_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/release-1.5/scan_chains.txt"
+built = "$build/metal/handoff/scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/release-1.5/scan_chains.def"
+built = "$build/metal/handoff/scan_chains.def"
+
+[[rebuilt]]
+committed = "handoff/release-1.5/ir_func_VDD.png"
+built = "$build/metal/handoff/ir_func_VDD.png"
+
+[[rebuilt]]
+committed = "handoff/release-1.5/ir_func_VDD.tsv"
+built = "$build/metal/handoff/ir_func_VDD.tsv"
+
+[[rebuilt]]
+committed = "handoff/release-1.5/ir_func_VSS.png"
+built = "$build/metal/handoff/ir_func_VSS.png"
+
+[[rebuilt]]
+committed = "handoff/release-1.5/ir_func_VSS.tsv"
+built = "$build/metal/handoff/ir_func_VSS.tsv"
+
+[[rebuilt]]
+committed = "handoff/release-1.5/ir_shift_VDD.png"
+built = "$build/metal/handoff/ir_shift_VDD.png"
+
+[[rebuilt]]
+committed = "handoff/release-1.5/ir_shift_VDD.tsv"
+built = "$build/metal/handoff/ir_shift_VDD.tsv"
+
+[[rebuilt]]
+committed = "handoff/release-1.5/ir_shift_VSS.png"
+built = "$build/metal/handoff/ir_shift_VSS.png"
+
+[[rebuilt]]
+committed = "handoff/release-1.5/ir_shift_VSS.tsv"
+built = "$build/metal/handoff/ir_shift_VSS.tsv"
+
+[[rebuilt]]
+committed = "handoff/release-1.5/spare_map.tsv"
+built = "$build/metal/spare_map/spare_map.tsv"
+
+[[rebuilt]]
+committed = "handoff/release-1.5/spare_map.png"
+built = "$build/metal/spare_map/spare_map.png"
+
+[[rebuilt]]
+committed = "handoff/release-1.5/mask_layers.txt"
+built = "$build/metal/handoff/mask_layers.txt"

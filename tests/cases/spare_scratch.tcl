@@ -6,6 +6,14 @@ foreach lef $cell_lefs {
 }
 read_def $::env(CASE_DEF)
 set block [ord::get_db_block]
+
+# A base's own spares go first, so that the planted clusters stand alone.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} { odb::dbInst_destroy $inst }
+}
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} { odb::dbNet_destroy $net }
+}
 set unit [$block getDbUnitsPerMicron]
 set out_dir $::env(CASE_DIR)
 set fanout_limit 8
