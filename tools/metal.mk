@@ -25,7 +25,7 @@ $(LAYOUT_DIR)/1_edit.odb: $(METAL_SCRIPTS) $(METAL_BASE_DIR)/layout/final.odb $(
 
 $(LAYOUT_DIR)/edits.tsv: scripts/metal_edits.py $(LAYOUT_DIR)/1_edit.odb
 	python3 scripts/metal_edits.py $(METAL_BASE_DIR)/layout/final.v $(LAYOUT_DIR)/1_edit.v $(METAL_BASE_DIR)/layout/final.def \
-	  $(LAYOUT_DIR)/spares_used.tsv $@ > $(LAYOUT_DIR)/edits.log 2>&1 || { cat $(LAYOUT_DIR)/edits.log; rm -f $@; exit 1; }
+	  $(LAYOUT_DIR)/spares_used.tsv $(LAYOUT_DIR)/cleared_nets.txt $@ > $(LAYOUT_DIR)/edits.log 2>&1 || { cat $(LAYOUT_DIR)/edits.log; rm -f $@; exit 1; }
 	@tail -n 1 $(LAYOUT_DIR)/edits.log
 
 $(LAYOUT_DIR)/2_route.odb: $(LAYOUT_DIR)/edits.tsv
@@ -77,7 +77,7 @@ METAL_BENCH_FILES := $(METAL_BUILD)/source/rtl/zsr_pkg.sv $(METAL_BUILD)/source/
 
 .PHONY: metal-synth metal-layout metal-layers metal-final-checks metal-equivalence metal-signoff metal-signoff-all \
   metal-picture metal-map metal-timing-check metal-handoff metal-handoff-update metal-netlist-bench metal-function \
-  metal137-signoff
+  metal137-signoff metal-readback metal-layers-test
 
 # the ECO's RTL synthesized, for the equivalence of the layout's netlist
 metal-synth: $(METAL_SOURCE_TARGET)
@@ -96,6 +96,9 @@ metal-layers: metal-layout
 	$(PYTHON_EXE) scripts/gds_layers.py $(SPARE_BUILD)/gds/zsr_chip.gds $(METAL_BUILD)/gds/zsr_chip.gds \
 	  > $(METAL_BUILD)/gds/gds_layers.log 2>&1 || { grep -E "^(differs|gds layers)" $(METAL_BUILD)/gds/gds_layers.log; exit 1; }
 	@grep -E "^(differs|gds layers)" $(METAL_BUILD)/gds/gds_layers.log
+	@mkdir -p $(METAL_BUILD)/handoff
+	{ echo "# Mask layers that differ between the base's GDS and the ECO's, written by scripts/gds_layers.py"; \
+	  grep -E "^(differs|gds layers)" $(METAL_BUILD)/gds/gds_layers.log; } > $(METAL_BUILD)/handoff/mask_layers.txt
 
 # The ECO's own checks at both clocks. The power runs take their activity from the patched bench.
 metal-final-checks: metal-layout
@@ -112,8 +115,14 @@ metal-final-checks: metal-layout
 	python3 scripts/threshold_cones.py check --partial $(METAL_LAYOUT_DIR)/final.v > $(METAL_LAYOUT_DIR)/cones.log 2>&1 \
 	  || { tail -n 3 $(METAL_LAYOUT_DIR)/cones.log; exit 1; }
 	@tail -n 1 $(METAL_LAYOUT_DIR)/cones.log
-	$(MAKE) metal-layers metal-map metal-equivalence
+	$(MAKE) metal-layers metal-layers-test metal-map metal-equivalence
 	$(MAKE) metal-released-bench METAL_BENCH_NETLIST=$(METAL_LAYOUT_DIR)/final.v METAL_BENCH_DIR=$(METAL_BUILD)/released_bench_netlist
+
+# The layer comparison must fail on a base layer changed in the base's GDS, and the spare map on a
+# register out of reach.
+metal-layers-test: spare-layout
+	PYTHON_EXE=$(PYTHON_EXE) tests/gds_layers_test.sh $(SPARE_BUILD) $(SPARE_BUILD)/gds/zsr_chip.gds
+	PYTHON_EXE=$(PYTHON_EXE) tests/spare_map_test.sh $(SPARE_BUILD) $(SPARE_BUILD)/layout/final.def
 
 # the spare map with the spares that the ECO uses
 METAL_MAP := $(METAL_BUILD)/spare_map
@@ -172,13 +181,42 @@ metal-handoff-update: metal-handoff metal-layers metal-map
 	@mkdir -p $(METAL_COMMITTED)
 	cp $(addprefix $(METAL_BUILD)/handoff/,$(HANDOFF_SMALL)) $(METAL_COMMITTED)/
 	for view in $(METAL137_SMALL); do cp $(METAL137_BUILD)/handoff/$$view $(METAL_COMMITTED)/137_$$view; done
-	cp $(METAL_MAP)/spare_map.tsv $(METAL_MAP)/spare_map.png $(METAL_COMMITTED)/
-	{ echo "# Mask layers that differ between the base's GDS and the ECO's, written by scripts/gds_layers.py"; \
-	  grep -E "^(differs|gds layers)" $(METAL_BUILD)/gds/gds_layers.log; } > $(METAL_COMMITTED)/mask_layers.txt
+	cp $(METAL_MAP)/spare_map.tsv $(METAL_MAP)/spare_map.png $(METAL_BUILD)/handoff/mask_layers.txt $(METAL_COMMITTED)/
+
+
+# Flat timing of whole modes on the hand-off SPEF of the corner's RC at both clocks, and no negative
+# slack in it or in the flow's final reports
+METAL_SPEFS := $(foreach rc,max nom min,$(METAL_BUILD)/handoff/zsr_chip_$(rc).spef)
+METAL_FLAT := $(foreach case,$(G150_FLAT_CASES),$(METAL_BUILD)/flat/$(case).tsv)
+METAL137_FLAT := $(foreach case,$(G150_FLAT_CASES),$(METAL137_BUILD)/flat/$(case).tsv)
+METAL_TIMING := $(foreach mode,func capture shift,$(foreach corner,slow typical fast,$(METAL_LAYOUT_DIR)/final_timing_$(mode)_$(corner).rpt))
+METAL137_TIMING := $(subst $(METAL_BUILD)/,$(METAL137_BUILD)/,$(METAL_TIMING))
+
+$(METAL_BUILD)/flat/%.tsv $(METAL137_BUILD)/flat/%.tsv: scripts/flat_timing.tcl $(SDC_FILES) $(METAL_FINAL_DB)
+	@mkdir -p $(@D)
+	$(if $(findstring metal137,$@),ZSR_GRADE=137 ZSR_TIMING_VIEW=signoff ZSR_CORE_PERIOD=7.299,ZSR_GRADE=150 ZSR_CORE_PERIOD=6.666) \
+	  ZSR_BUILD=$(METAL_BUILD) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_CELLS=kit \
+	  FLAT_DB=$(METAL_FINAL_DB) FLAT_SPEF=$(METAL_BUILD)/handoff/zsr_chip_$(if $(filter slow,$(word 2,$(subst _, ,$*))),max,min).spef \
+	  FLAT_OUT=$@ laypnr -exit scripts/flat_timing.tcl > $(@:.tsv=.log) 2>&1 || { tail -n 3 $(@:.tsv=.log); exit 1; }
+
+metal-timing-check: scripts/timing_signs.py
+	$(MAKE) $(METAL_FLAT) $(METAL137_FLAT)
+	python3 scripts/timing_signs.py $(METAL_TIMING) $(METAL_FLAT) > $(METAL_BUILD)/timing_signs.log; status=$$?; \
+	  grep -E "^FAIL|^timing signs" $(METAL_BUILD)/timing_signs.log; \
+	  python3 scripts/timing_signs.py $(METAL137_TIMING) $(METAL137_FLAT) > $(METAL137_BUILD)/timing_signs.log || status=1; \
+	  grep -E "^FAIL|^timing signs" $(METAL137_BUILD)/timing_signs.log; exit $$status
+
+# The Liberty read-back after each sign-off run, with the bounds judged on the flat timing
+metal-readback:
+	$(METAL_MAKE) handoff-readback SIGNOFF_FUNC_TIMING=$(BUILD)/signoff/zsr_chip_metal/timing/func
+	$(METAL137_MAKE) $(foreach rc,max nom min,$(METAL137_BUILD)/handoff/zsr_chip_$(rc).spef)
+	$(METAL137_MAKE) handoff-readback SIGNOFF_FUNC_TIMING=$(BUILD)/signoff/zsr_chip_metal_137/timing/func
 
 # design and bench of the ECO's configurations: the patched bench on the patched sources
 metal-function: metal-source
 	signoff run signoff/zsr_chip_metal.toml -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/metal_bench -j $(CORES)
+
+check: metal-function
 
 metal-signoff: $(METAL_SOURCE_TARGET) metal-synth metal-layout
 	signoff run signoff/zsr_chip_metal.toml -D build=$(BUILD) --out $(BUILD)/signoff/zsr_chip_metal -j $(METAL_CORES)
@@ -186,10 +224,16 @@ metal-signoff: $(METAL_SOURCE_TARGET) metal-synth metal-layout
 metal137-signoff: $(METAL_SOURCE_TARGET) metal-synth metal-layout
 	signoff run signoff/zsr_chip_metal_137.toml -D build=$(BUILD) --out $(BUILD)/signoff/zsr_chip_metal_137 -j $(METAL_CORES)
 
+# The hand-off views come before the sign-off runs, which compare them with the committed copies, and
+# the read-back after them.
 metal-signoff-all: metal-layout
 	status=0; \
 	$(MAKE) metal-final-checks || status=1; \
+	$(MAKE) metal-netlist-bench || status=1; \
+	$(MAKE) metal-handoff || status=1; \
+	$(MAKE) metal-timing-check || status=1; \
 	$(MAKE) metal-signoff || status=1; \
 	$(MAKE) metal137-signoff || status=1; \
+	$(MAKE) metal-readback || status=1; \
 	exit $$status
 endif

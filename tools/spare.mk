@@ -122,6 +122,8 @@ spare-timing-check: scripts/timing_signs.py $(SPARE_FLAT)
 spare-function: spare-source
 	signoff run signoff/zsr_chip_spare.toml -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/spare_bench -j $(CORES)
 
+check: spare-function spare-map-placed
+
 spare-signoff: $(SPARE_SOURCE_TARGET) spare-layout
 	signoff run signoff/zsr_chip_spare.toml -D build=$(BUILD) --out $(BUILD)/signoff/zsr_chip_spare -j $(SPARE_CORES)
 
