@@ -50,7 +50,7 @@ check-tests: $(PLACE_DB) tm2-spacing-test
 signoff: eco-source spare-source metal-source
 	status=0; \
 	$(MAKE) -k -j 3 signoff-releases signoff-grade signoff-spare G150_SOURCE_READY=1 SPARE_SOURCE_READY=1 \
-	  METAL_SOURCE_READY=1 || status=1; \
+	  METAL_SOURCE_READY=1 G150_CORES=4 SPARE_CORES=4 METAL_CORES=4 || status=1; \
 	$(MAKE) release-defs-check release-defs-check-test || status=1; \
 	exit $$status
 
@@ -120,7 +120,7 @@ METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
 spare-source: $(SPARE_SOURCE)/patched
 metal-source: $(METAL_SOURCE)/patched
 
-ifneq ($(ZSR_GRADE),150)
+ifeq ($(filter 150,$(ZSR_GRADE))$(ZSR_METAL),)
 $(SPARE_DIR)/source.stamp: $(ECO_DIR)/source.stamp $(SPARE_PATCHES) FORCE
 	$(stamp)
 

@@ -994,3 +994,43 @@ Open items and known weaknesses
   shift phase counter and ``rst_n`` in the test modes. Testers release
   ``rst_n`` with ``scan_en`` low.
 - No run covers the order in which ``VDD`` and ``IOVDD`` come up.
+
+Release 1.5
+-----------
+
+Release 1.5 is one die for both parts: the metal change of a new base of the
+150 MHz part, signed off at 150 MHz and at 137 MHz (specification "Spare cells
+and the metal-only ECO"). The board, the front-end, the tester and the
+supplies see it as the 150 MHz grade above at 6.666 ns, and as the 137 MHz part
+at 7.299 ns. Two things are new to the host.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision 0 (the base)
+     - Revision 1 (release 1.5)
+   * - Frame word 2 bits [15:12]
+     - 0
+     - 1
+   * - ``SOFT_RESET[2]`` ``FRAME_RESTART``
+     - ignored
+     - the next frame start is numbered 0
+
+A host tells the two apart from the first frame it receives: bits [15:12] of
+word 2 carry the revision, and the CRC covers them. A host that must run with
+either revision writes ``FRAME_RESTART`` only once it has read 1 there; at
+revision 0 the write is harmless and every frame start adds one. A host of
+releases 1.1 to 1.4 that checks word 2 bits [15:12] for zero, or a CRC over
+words it rebuilt with zeros there, rejects every frame of revision 1, and must
+take the revision as sent. The frame restart is described, with its edge
+cases, in the interface specification (section Frame restart).
+
+The views are in ``handoff/release-1.5``: the LEF, Liberty at the three RC
+corners on the kit's cell Liberty and the SDC of each mode, at 6.666 ns under
+the usual names and at 7.299 ns with the prefix ``137_``. The scan description
+holds the restart flop (``spare_c14_flop_1``) in chain 0 of group 2, which is
+one flop longer (189), and marks every register that resets to one as shifting
+its inverse. The 183 unused spare flops stand in no chain and are listed in
+the spare map.
+

@@ -79,3 +79,23 @@ zsr_chip_r13,setup_slack_ns,0.293956
 zsr_chip_r13,synth_cells,12204
 zsr_chip_r13,timed_endpoints,24825
 zsr_chip_r13,wire_length_um,1.63423e+06
+zsr_chip_spare,bench_dense_page_cycles,266
+zsr_chip_spare,bench_idle_end_ns,65719
+zsr_chip_spare,bench_idle_start_ns,25720
+zsr_chip_spare,bench_page_cycles,256
+zsr_chip_spare,bench_scan_width,16
+zsr_chip_spare,cell_area_um2,363216
+zsr_chip_spare,core_area_um2,2.70323e+06
+zsr_chip_spare,die_area_um2,6.05544e+06
+zsr_chip_spare,excepted_endpoints,188
+zsr_chip_spare,exceptions,17
+zsr_chip_spare,hold_slack_ns,0.039446
+zsr_chip_spare,max_delays_ns,18.5
+zsr_chip_spare,multicycles,3
+zsr_chip_spare,page_cycles_times_width,4096
+zsr_chip_spare,period_ns,6.666
+zsr_chip_spare,power_mw,24.9755
+zsr_chip_spare,setup_slack_ns,0.112795
+zsr_chip_spare,synth_cells,12248
+zsr_chip_spare,timed_endpoints,24826
+zsr_chip_spare,wire_length_um,1.7458e+06

@@ -41,3 +41,12 @@ top = "zsr_chip_tb"
 files = ["build/spare/source/tb/zsr_model_pkg.sv", "build/spare/source/tb/zsr_chip_tb.sv", "build/spare/source/tb/sram_shift_probe.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=scan_guard"]
+
+# the base's spare map, rebuilt by make spare-map and kept for the metal changes to come
+[[rebuilt]]
+committed = "handoff/spare-base/spare_map.tsv"
+built = "$build/spare/spare_map/spare_map.tsv"
+
+[[rebuilt]]
+committed = "handoff/spare-base/spare_map.png"
+built = "$build/spare/spare_map/spare_map.png"
