@@ -23,7 +23,7 @@ eco-timing: $(ECO_TIMING)
 eco-equivalence: $(ECO_EQ_DIR)/report.json
 
 # synthesis of the patched copy, with the release's script and settings
-ifneq ($(ZSR_GRADE),150)
+ifeq ($(filter 150,$(ZSR_GRADE))$(ZSR_METAL),)
 $(ECO_RTL): $(ECO_BUILD)/source/patched
 endif
 

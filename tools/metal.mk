@@ -128,7 +128,8 @@ metal-layers-test: spare-layout
 METAL_MAP := $(METAL_BUILD)/spare_map
 metal-map: scripts/spare_map.tcl $(METAL_FINAL_DB)
 	@mkdir -p $(METAL_MAP)
-	status=0; MAP_DB=$(METAL_FINAL_DB) MAP_SPARES=$(SPARE_BUILD)/layout/spares.tsv MAP_EDITS=$(METAL_LAYOUT_DIR)/edits.tsv \
+	awk -F '\t' 'BEGIN { print "spare" } $$1 == "spare" { print $$2 }' $(METAL_LAYOUT_DIR)/edits.tsv > $(METAL_MAP)/used.tsv
+	status=0; MAP_DB=$(METAL_FINAL_DB) MAP_SPARES=$(SPARE_BUILD)/layout/spares.tsv MAP_EDITS=$(METAL_MAP)/used.tsv \
 	  MAP_OUT=$(METAL_MAP)/spare_map.tsv laypnr -exit -no_init scripts/spare_map.tcl > $(METAL_MAP)/map.log 2>&1 || status=$$?; \
 	grep -E "^(FAIL|spare map)" $(METAL_MAP)/map.log; \
 	$(PYTHON_EXE) scripts/spare_map_picture.py $(METAL_MAP)/spare_map.tsv $(METAL_MAP)/spare_map.png || status=1; exit $$status

@@ -25,7 +25,7 @@ SPARE_BENCH_FILES := $(SPARE_BUILD)/source/rtl/zsr_pkg.sv $(SPARE_BUILD)/source/
   $(SPARE_BUILD)/source/tb/zsr_chip_tb.sv
 
 .PHONY: spare-synth spare-place spare-layout spare-timing spare-final-checks spare-equivalence spare-function \
-  spare-signoff spare-signoff-all spare-picture spare-map spare-map-placed spare-timing-check
+  spare-signoff spare-signoff-all spare-picture spare-map spare-map-placed spare-map-update spare-timing-check
 
 spare-synth: $(SPARE_SOURCE_TARGET)
 	$(SPARE_MAKE) synth
@@ -74,6 +74,10 @@ spare-map-placed: scripts/spare_map.tcl
 	  laypnr -exit -no_init scripts/spare_map.tcl > $(SPARE_MAP)/placed_map.log 2>&1 \
 	  || { grep -E "^(FAIL|spare map)" $(SPARE_MAP)/placed_map.log | head -n 5; exit 1; }
 	@grep -E "^spare map" $(SPARE_MAP)/placed_map.log
+
+spare-map-update: spare-map
+	@mkdir -p handoff/spare-base
+	cp $(SPARE_MAP)/spare_map.tsv $(SPARE_MAP)/spare_map.png handoff/spare-base/
 
 spare-picture: spare-layout
 	$(SPARE_MAKE) $(SPARE_LAYOUT_DIR)/final.png
