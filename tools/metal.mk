@@ -155,14 +155,17 @@ $(METAL_EQ_DIR)/report.json: tools/eqcheck_job.sh tools/eqcheck_pads.v tools/eqc
 	  || { tail -n 4 eqcheck.out; exit 1; }
 	@tail -n 1 $(METAL_EQ_DIR)/eqcheck.out
 
-# The patched bench, every run, on the ECO's final netlist
+# The patched bench, every run, on the ECO's final netlist from a random start, as sign-off's gate
+# simulation starts. From an unknown start the test_mode run reads unknowns that the registers
+# without a reset shift out, on the base as on the ECO.
 METAL_BENCH_RUNS := workload idle dense backpressure config link_protocol link_reset core_reset chip_reset reset_sweep \
   test_mode overrun restart_plain restart_twice restart_link_reset restart_core_reset restart_mid_frame restart_cont \
   restart_burst restart_overrun
 metal-netlist-bench: metal-layout
 	@mkdir -p $(METAL_BUILD)/netlist_bench
 	status=0; for run in $(METAL_BENCH_RUNS); do \
-	  $(RELEASED_BENCH_SIM) $(METAL_BUILD)/source/rtl/zsr_pkg.sv $(METAL_LAYOUT_DIR)/final.v $(METAL_BUILD)/source/tb/zsr_model_pkg.sv \
+	  $(RELEASED_BENCH_SIM) --two-state=random:1 --two-state-module zsr_chip \
+	    $(METAL_BUILD)/source/rtl/zsr_pkg.sv $(METAL_LAYOUT_DIR)/final.v $(METAL_BUILD)/source/tb/zsr_model_pkg.sv \
 	    $(METAL_BUILD)/source/tb/zsr_chip_tb.sv $(CELL_MODELS) +test=$$run > $(METAL_BUILD)/netlist_bench/$$run.log 2>&1; \
 	  if tail -n 1 $(METAL_BUILD)/netlist_bench/$$run.log | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" $(METAL_BUILD)/netlist_bench/$$run.log; \
 	  then echo "netlist bench $$run: pass"; else echo "netlist bench $$run: FAIL"; status=1; fi; \
@@ -193,12 +196,15 @@ METAL137_FLAT := $(foreach case,$(G150_FLAT_CASES),$(METAL137_BUILD)/flat/$(case
 METAL_TIMING := $(foreach mode,func capture shift,$(foreach corner,slow typical fast,$(METAL_LAYOUT_DIR)/final_timing_$(mode)_$(corner).rpt))
 METAL137_TIMING := $(subst $(METAL_BUILD)/,$(METAL137_BUILD)/,$(METAL_TIMING))
 
-$(METAL_BUILD)/flat/%.tsv $(METAL137_BUILD)/flat/%.tsv: scripts/flat_timing.tcl $(SDC_FILES) $(METAL_FINAL_DB)
-	@mkdir -p $(@D)
-	$(if $(findstring metal137,$@),ZSR_GRADE=137 ZSR_TIMING_VIEW=signoff ZSR_CORE_PERIOD=7.299,ZSR_GRADE=150 ZSR_CORE_PERIOD=6.666) \
-	  ZSR_BUILD=$(METAL_BUILD) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_CELLS=kit \
-	  FLAT_DB=$(METAL_FINAL_DB) FLAT_SPEF=$(METAL_BUILD)/handoff/zsr_chip_$(if $(filter slow,$(word 2,$(subst _, ,$*))),max,min).spef \
-	  FLAT_OUT=$@ laypnr -exit scripts/flat_timing.tcl > $(@:.tsv=.log) 2>&1 || { tail -n 3 $(@:.tsv=.log); exit 1; }
+define metal_flat
+$(1)/flat/%.tsv: scripts/flat_timing.tcl $(SDC_FILES) $(METAL_FINAL_DB)
+	@mkdir -p $$(@D)
+	$(2) ZSR_BUILD=$(METAL_BUILD) FLAT_MODE=$$(word 1,$$(subst _, ,$$*)) FLAT_CORNER=$$(word 2,$$(subst _, ,$$*)) FLAT_CELLS=kit \
+	  FLAT_DB=$(METAL_FINAL_DB) FLAT_SPEF=$(METAL_BUILD)/handoff/zsr_chip_$$(if $$(filter slow,$$(word 2,$$(subst _, ,$$*))),max,min).spef \
+	  FLAT_OUT=$$@ laypnr -exit scripts/flat_timing.tcl > $$(@:.tsv=.log) 2>&1 || { tail -n 3 $$(@:.tsv=.log); exit 1; }
+endef
+$(eval $(call metal_flat,$(METAL_BUILD),ZSR_GRADE=150 ZSR_CORE_PERIOD=6.666))
+$(eval $(call metal_flat,$(METAL137_BUILD),ZSR_GRADE=137 ZSR_TIMING_VIEW=signoff ZSR_CORE_PERIOD=7.299))
 
 metal-timing-check: scripts/timing_signs.py
 	$(MAKE) $(METAL_FLAT) $(METAL137_FLAT)
