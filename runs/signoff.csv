@@ -59,6 +59,46 @@ zsr_chip_eco,setup_slack_ns,0.407986
 zsr_chip_eco,synth_cells,12204
 zsr_chip_eco,timed_endpoints,24825
 zsr_chip_eco,wire_length_um,1.63423e+06
+zsr_chip_metal,bench_dense_page_cycles,266
+zsr_chip_metal,bench_idle_end_ns,65719
+zsr_chip_metal,bench_idle_start_ns,25720
+zsr_chip_metal,bench_page_cycles,256
+zsr_chip_metal,bench_scan_width,16
+zsr_chip_metal,cell_area_um2,363216
+zsr_chip_metal,core_area_um2,2.70323e+06
+zsr_chip_metal,die_area_um2,6.05544e+06
+zsr_chip_metal,excepted_endpoints,188
+zsr_chip_metal,exceptions,17
+zsr_chip_metal,hold_slack_ns,0.039483
+zsr_chip_metal,max_delays_ns,18.5
+zsr_chip_metal,multicycles,3
+zsr_chip_metal,page_cycles_times_width,4096
+zsr_chip_metal,period_ns,6.666
+zsr_chip_metal,power_mw,24.9918
+zsr_chip_metal,setup_slack_ns,0.112138
+zsr_chip_metal,synth_cells,12255
+zsr_chip_metal,timed_endpoints,24836
+zsr_chip_metal,wire_length_um,1.75034e+06
+zsr_chip_metal_137,bench_dense_page_cycles,266
+zsr_chip_metal_137,bench_idle_end_ns,66108
+zsr_chip_metal_137,bench_idle_start_ns,26111
+zsr_chip_metal_137,bench_page_cycles,256
+zsr_chip_metal_137,bench_scan_width,16
+zsr_chip_metal_137,cell_area_um2,363216
+zsr_chip_metal_137,core_area_um2,2.70323e+06
+zsr_chip_metal_137,die_area_um2,6.05544e+06
+zsr_chip_metal_137,excepted_endpoints,188
+zsr_chip_metal_137,exceptions,17
+zsr_chip_metal_137,hold_slack_ns,0.039483
+zsr_chip_metal_137,max_delays_ns,12
+zsr_chip_metal_137,multicycles,3
+zsr_chip_metal_137,page_cycles_times_width,4096
+zsr_chip_metal_137,period_ns,7.299
+zsr_chip_metal_137,power_mw,23.9516
+zsr_chip_metal_137,setup_slack_ns,0.112138
+zsr_chip_metal_137,synth_cells,12255
+zsr_chip_metal_137,timed_endpoints,24836
+zsr_chip_metal_137,wire_length_um,1.75034e+06
 zsr_chip_r13,bench_dense_page_cycles,266
 zsr_chip_r13,bench_idle_end_ns,66108
 zsr_chip_r13,bench_idle_start_ns,26111

@@ -2,6 +2,7 @@
 """Edit list of a metal-only ECO, from the difference between the base's netlist and the ECO's.
 
 Usage: metal_edits.py BASE.v ECO.v BASE.def SPARES_USED.tsv CLEARED.txt OUT.tsv
+       metal_edits.py cells BASE.v ECO.v BASE.def ECO.def
 
 Every instance must be in both netlists with the same cell, so nothing is added, removed or
 resized. Each instance whose pins changed nets is listed, as a spare from the ECO's list of spares
@@ -47,6 +48,43 @@ def read_places(path):
     return places
 
 
+def read_components(path):
+    components = {}
+    with open(path) as stream:
+        text = stream.read()
+    section = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
+    for block in section.split(";")[1:]:
+        head = re.match(r"\s*-\s+(\S+)\s+(\S+)", block)
+        if not head:
+            continue
+        place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", block)
+        where = (int(place.group(1)), int(place.group(2)), place.group(3)) if place else None
+        components[head.group(1).replace("\\", "")] = (head.group(2), where)
+    if not components:
+        raise SystemExit(f"no placed components read from {path}")
+    return components
+
+
+def cell_changes(base_v, eco_v, base_def, eco_def):
+    """Cells added, removed, resized and moved between two layouts, every instance counted whether
+    or not its pins are connected. Exits 1 unless all four are zero."""
+    base = read_netlist(base_v)
+    eco = read_netlist(eco_v)
+    base_places = read_components(base_def)
+    eco_places = read_components(eco_def)
+    added = sorted(set(eco) - set(base)) + sorted(set(eco_places) - set(base_places))
+    removed = sorted(set(base) - set(eco)) + sorted(set(base_places) - set(eco_places))
+    resized = sorted(i for i in set(base) & set(eco) if base[i][0] != eco[i][0])
+    resized += sorted(i for i in set(base_places) & set(eco_places) if base_places[i][0] != eco_places[i][0])
+    moved = sorted(i for i in set(base_places) & set(eco_places) if base_places[i][1] != eco_places[i][1])
+    for kind, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
+        for inst in names[:5]:
+            print(f"FAIL cell {kind}: {inst}")
+    print(f"cell changes: {len(base_places)} placed cells and {len(base)} netlist cells compared; added {len(added)}, "
+          f"removed {len(removed)}, resized {len(resized)}, moved {len(moved)}")
+    return 1 if added or removed or resized or moved else 0
+
+
 def nets_of(cells):
     nets = {}
     for inst, (master, pins) in cells.items():
@@ -56,6 +94,8 @@ def nets_of(cells):
 
 
 def main():
+    if len(sys.argv) == 6 and sys.argv[1] == "cells":
+        return cell_changes(*sys.argv[2:])
     if len(sys.argv) != 7:
         raise SystemExit(__doc__)
     base_path, eco_path, def_path, used_path, cleared_path, out_path = sys.argv[1:]
