@@ -77,7 +77,7 @@ METAL_BENCH_FILES := $(METAL_BUILD)/source/rtl/zsr_pkg.sv $(METAL_BUILD)/source/
 
 .PHONY: metal-synth metal-layout metal-layers metal-final-checks metal-equivalence metal-signoff metal-signoff-all \
   metal-picture metal-map metal-timing-check metal-handoff metal-handoff-update metal-netlist-bench metal-function \
-  metal137-signoff metal-readback metal-layers-test
+  metal137-signoff metal-readback metal-layers-test metal-cells
 
 # the ECO's RTL synthesized, for the equivalence of the layout's netlist
 metal-synth: $(METAL_SOURCE_TARGET)
@@ -115,8 +115,15 @@ metal-final-checks: metal-layout
 	python3 scripts/threshold_cones.py check --partial $(METAL_LAYOUT_DIR)/final.v > $(METAL_LAYOUT_DIR)/cones.log 2>&1 \
 	  || { tail -n 3 $(METAL_LAYOUT_DIR)/cones.log; exit 1; }
 	@tail -n 1 $(METAL_LAYOUT_DIR)/cones.log
-	$(MAKE) metal-layers metal-layers-test metal-map metal-equivalence
+	$(MAKE) metal-layers metal-layers-test metal-cells metal-map metal-equivalence
 	$(MAKE) metal-released-bench METAL_BENCH_NETLIST=$(METAL_LAYOUT_DIR)/final.v METAL_BENCH_DIR=$(METAL_BUILD)/released_bench_netlist
+
+# Every instance of the base and the ECO, connected or not: none added, removed, resized or moved.
+# It stands in for sign-off's counts, which miss the instances that have no connected pin.
+metal-cells: metal-layout
+	python3 scripts/metal_edits.py cells $(SPARE_BUILD)/layout/final.v $(METAL_LAYOUT_DIR)/final.v \
+	  $(SPARE_BUILD)/layout/final.def $(METAL_LAYOUT_DIR)/final.def
+	tests/metal_cells_test.sh $(BUILD)
 
 # The layer comparison must fail on a base layer changed in the base's GDS, and the spare map on a
 # register out of reach.
