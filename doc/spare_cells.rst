@@ -84,7 +84,7 @@ ordinary depth. At the slow corner with max RC a signal wire has about
 One AND2 spliced in with two 200 um legs then costs about 0.69 ns at the worst
 edge, or 0.72 ns with the 5% derate, which leaves about 0.3 ns of the 1.0 ns
 for a second spare gate. The reach is therefore 200 um of Manhattan distance
-from a register to every cell of a cluster. A fix on a path with less than
+from a register to a cluster. A fix on a path with less than
 0.72 ns of slack needs a shorter leg, the cluster's buffer as a repeater, or
 the path's own cells.
 
@@ -104,12 +104,16 @@ around any change. A cluster's cells start in a block four rows high and 24 um
 wide around its point, and detailed placement makes them legal.
 
 In the base the clusters number 92, with 2,120 spare cells including the four
-revision partners, about 29,700 um2. The core is sized for 50% utilization from
-the synthesized netlist (49.8%), and the spares raise the starting utilization
-to 50.9%. On the placed base every register has two clusters whose cells are
-all within 200 um but one, at 202.6 um (an output page's read data register in
-its SRAM channel), and the largest distance to the second cluster's middle is
-182.3 um.
+revision partners, 10.2% of the placed cells and 29,742 um2. The core is sized
+for 50% utilization from the synthesized netlist (49.8%), and the spares raise
+the starting utilization to 50.9%. The spare map measures a register's distance
+to a cluster's middle: on the final base the largest distance to the second
+cluster is 182.3 um. Counted to the farthest cell of each cluster, every
+register has two clusters within 200 um but one, at 202.6 um (an output page's
+read data register in its SRAM channel). Many lattice points hold two
+clusters, where the registers of a channel or beside the pads have no second
+point in reach, which is why the spares are more than the few percent that a
+uniform register spread would need.
 
 Revision field
 --------------
