@@ -115,6 +115,7 @@ metal-final-checks: metal-layout
 	python3 scripts/threshold_cones.py check --partial $(METAL_LAYOUT_DIR)/final.v > $(METAL_LAYOUT_DIR)/cones.log 2>&1 \
 	  || { tail -n 3 $(METAL_LAYOUT_DIR)/cones.log; exit 1; }
 	@tail -n 1 $(METAL_LAYOUT_DIR)/cones.log
+	$(MAKE) metal-synth
 	$(MAKE) metal-layers metal-layers-test metal-cells metal-map metal-equivalence
 	$(MAKE) metal-released-bench METAL_BENCH_NETLIST=$(METAL_LAYOUT_DIR)/final.v METAL_BENCH_DIR=$(METAL_BUILD)/released_bench_netlist
 
