@@ -324,6 +324,42 @@ area is the standard cells of the layout, without pads, macros and fillers.
      - 0
      - 0
      - 331,823
+   * - `Spare cells and the metal-only ECO <spare-metal.rst>`_, base, placement trials 1 to 4
+     - 4ce5110
+     - placement and global-route trial
+     - 0
+     - 0
+     - 0
+     - 2 tracks on 2 edges
+     - 
+     - 
+   * - `Spare cells and the metal-only ECO <spare-metal.rst>`_, base, first layout and its whole sign-off run, then ``--record``
+     - b494b52
+     - whole sign-off, SIGNOFF FAIL (``record`` not yet written, 29 passed), then SIGNOFF PASS
+     - +0.113
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 363,216
+   * - `Spare cells and the metal-only ECO <spare-metal.rst>`_, metal ECO at 150 and at 137 MHz, whole runs with ``--record``
+     - 5ee45e5
+     - whole sign-off, SIGNOFF FAIL (``goals``: 1 cell added, 1 removed, read by the command; 30 passed)
+     - +0.112
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 363,216
+   * - `Release 1.5 <release-1.5.rst>`_, clean checkout, releases 1.1 to 1.4, the base and the ECO at both clocks, and their release runs
+     - 5d76b97, c3c5983
+     - sign-off of all seven and release: SIGNOFF PASS for five, SIGNOFF OPEN for the ECO's two (the ``tool:`` row)
+     - +0.112
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 363,216
 
 The three floorplan attempts for the 50% starting utilization are recorded in
 `Starting utilization <utilization.rst>`_: the stacked blocks (41.5%, kept

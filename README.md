@@ -6,7 +6,8 @@ over a 24-lane link, buffers them a page of 4,096 at a time in twelve
 256 x 64 SRAMs, keeps the counters above a threshold with a 16-wide scanner
 and a compactor, and sends the hits to the host as run-length coded frames
 with CRC-16 on a 16-bit output. The core runs at 137 MHz, and at 150 MHz in
-the speed grade of release 1.4. The chip has 71 pads,
+the speed grade of release 1.4; release 1.5 is one die for both, with spare
+cells and a metal-only ECO. The chip has 71 pads,
 a seal ring and fill, and a staggered-shift scan: four groups of four chains
 that shift on successive test clock edges, so that only a quarter of the
 flops switch at once.
@@ -18,24 +19,35 @@ north edge (input pages west, output pages east), the output pages' third
 column lying along the south edge, the logic band between them, 71 pads with
 bond pads.*
 
-**Status: signed off. Release 1.4 (the 150 MHz grade) at commit 731166a,
-beside releases 1.1 to 1.3 at 137 MHz.** `make signoff` from a clean checkout
-of that commit, with an empty build folder, built releases 1.1, 1.2 and 1.3
-in turn and the 150 MHz grade beside them in 98 minutes on 15 cores, and gave
-SIGNOFF PASS for all four configurations (`signoff/zsr_chip.toml`,
-`zsr_chip_eco.toml`, `zsr_chip_r13.toml`, `zsr_chip_150.toml`), with the
-kit's extra DRC rules in each. Every own check passed on the four final
-layouts, and the final DEFs of releases 1.1 to 1.3 have the checksums of
-release 1.3's clean run. `signoff run ... --release` on that build gave
-SIGNOFF PASS for all four. The targets below are release 1.3's at 137 MHz
-(run records "Release 1.3" and "Timing ECO of release 1.3"); the grade's are
-in its section (run records "Release 1.4" and "150 MHz speed grade"), and
-`runs/signoff.csv` holds both. Releases 1.0 to 1.2 were signed off with the
-standard cells timed on the layout flow platform's copy of the kit's cell
-Liberty (revision 0.1.3), and their configurations keep it. Releases 1.3 and
-1.4 are signed off on the kit's own revision (0.1.4). At a release the mutant
-check counts the chip bench alone (29 of 30, bar 85%), and the command leaves
-the extra DRC rules out of every release run.
+**Status: release 1.5, figures from commit 5d76b97 (tag `release-1.5` at
+c3c5983, which changes one make rule). The base is signed off; its metal ECO
+is signed off at 150 and 137 MHz but for one item that the sign-off command
+misreads (SIGNOFF OPEN, a `tool:` row in `signoff/pending`). Releases 1.1 to
+1.4 stay signed off.** `make signoff` from a clean checkout of 5d76b97, with an
+empty build folder, built releases 1.1, 1.2 and 1.3 in turn, the 150 MHz grade,
+and release 1.5's base and then its ECO, in three lanes side by side in 2 hours
+6 minutes on 15 cores. It exited 2 on one own check that could not run (the
+ECO's equivalence needed its synthesis first); `make signoff` at c3c5983 in the
+same build rebuilt no layout, ran every own check and sign-off run again and
+exited 0 (1 hour 37 minutes). The runs gave SIGNOFF PASS for `signoff/zsr_chip.toml`,
+`zsr_chip_eco.toml`, `zsr_chip_r13.toml`, `zsr_chip_150.toml` and
+`zsr_chip_spare.toml`, and SIGNOFF OPEN for `zsr_chip_metal.toml` and
+`zsr_chip_metal_137.toml`, whose only open items are the command's count of
+one cell added and one removed (the two instances that have no connected pin;
+`make metal-cells` stands in and reads none). The kit's extra DRC rules are in
+each run. Every own check passed on all layouts, and the final DEFs of
+releases 1.1 to 1.4 have the checksums of their clean runs. `signoff run ...
+--release` on that build gave SIGNOFF PASS for the five, and SIGNOFF FAIL for
+the ECO's two configurations, since a release run takes no open item (run
+record "Release 1.5"). The targets below are release 1.3's at 137 MHz (run
+records "Release 1.3" and "Timing ECO of release 1.3"); those of the grade and
+of release 1.5 are in their sections, and `runs/signoff.csv` holds them all.
+Releases 1.0 to 1.2 were signed off with the standard cells timed on the layout
+flow platform's copy of the kit's cell Liberty (revision 0.1.3), and their
+configurations keep it. Releases 1.3 to 1.5 are signed off on the kit's own
+revision (0.1.4). At a release the mutant check counts the chip bench alone
+(29 of 30, bar 85%), and the command leaves the extra DRC rules out of every
+release run.
 
 ## Targets
 
@@ -227,11 +239,148 @@ both rails in both modes, and the SPEF, built and not committed) and the
 read-back with the bounds judged on the flat timing all pass (run record
 "150 MHz speed grade").
 
+## Release 1.5: spare cells and a metal-only ECO, one die at 150 and 137 MHz
+
+Release 1.5 is a new base of the 150 MHz part with spare cells and a
+metal-programmable revision, and a functional change made on that base with
+metal and via masks alone, signed off as the 150 MHz part and as the 137 MHz
+part (specification "Spare cells and the metal-only ECO"). The change adds
+`SOFT_RESET[2]` `FRAME_RESTART`, which numbers the next frame start 0, and sets
+the revision in frame word 2 bits [15:12] to 1 (interface specification,
+sections Frame restart and Output frames). The RTL, model and bench changes
+are patches: `eco/spare` for the base (the revision's tie cells, no change of
+function, so release 1.2's bench passes on it as it is) and `eco/metal` for the
+ECO, applied to copies by `make spare-source` and `make metal-source`. The
+review has a seventh round on this plan (rows 46 to 56), held before the
+base's first layout.
+
+![Routed layout of the ECO](doc/images/zsr_chip_metal_final.png)
+
+*Routed layout of release 1.5 (`make metal-picture`); the base's
+(`make spare-picture`, `doc/images/zsr_chip_spare_final.png`) differs from it in
+76 nets.*
+
+The base is laid out by the grade's stages in `build/spare` (`make
+spare-layout`), with the spare stage that `ZSR_SPARES=1` selects after the scan
+stitch: 92 clusters of the kit's cells chosen on a 30 um lattice until every
+register has two within the 200 um reach, the spare flops hung on the clock
+tree as sinks, and leaves of seven sinks at most so that any spare flop can
+take a leaf by metal within the fanout limit. A tie cell of the other value
+stands beside each of the four revision bits' tie cells (1.9 um apart). The
+spare map (`make spare-map`, `handoff/spare-base/spare_map.tsv`) lists every
+spare, each spare flop's leaf and sink count, and each register's two nearest
+clusters.
+
+![Spare clusters and the spares the ECO uses](doc/images/spare_map_metal.png)
+
+*Spare map of release 1.5 (`make metal-map`): registers grey, clusters by
+colour and name, the spares that the ECO uses in black. Many lattice points
+hold two clusters, where registers in an SRAM channel or beside the pads have
+no second point in reach.*
+
+| Spare cells of the base | Count |
+|---|---|
+| `sg13g2_sdfrbp_1` | 184 |
+| `sg13g2_nand2_1`, `sg13g2_nor2_1`, `sg13g2_and2_1`, `sg13g2_inv_1` | 184 each |
+| `sg13g2_mux2_1`, `sg13g2_or2_1`, `sg13g2_xor2_1`, `sg13g2_a21oi_1`, `sg13g2_o21ai_1`, `sg13g2_buf_1`, `sg13g2_dlygate4sd3_1` | 92 each |
+| `sg13g2_tielo`, `sg13g2_tiehi` (4 of them the revision partners) | 460, 96 |
+| All | 2,120 in 92 clusters, 10.2% of the 20,873 placed cells, 29,742 um2 |
+| Starting utilization with the spares counted | 50.9% (49.8% without) |
+
+The ECO is a scripted stage on the base's final database (`make
+metal-layout`, `flow/metal_eco.tcl`). It traces the configuration registers,
+`frame_start` and the frame number, takes the nearest free spares within
+reach, and writes the edit list from the difference between the two netlists
+(`scripts/metal_edits.py`): 19 spares, each within 188 um of what it joins,
+and 10 rewired cells (the eight frame number flops' data, the next flop's scan
+input, the released revision tie). The restart flop is `spare_c14_flop_1`,
+which the base hangs on a page writer leaf of scan group 2 (seven sinks), reset
+as the page writer and stitched into chain 0 of group 2 between two page
+writer flops after the lockup latch. The frame number flops hold their bits'
+inverse (they reset to one on flops that reset to zero), so the restart sets
+them. The changed nets (19 added, 41 changed, and 16 whose wires covered a
+used spare's pin) are routed with the other 20,037 nets held: 76 in all, no
+violation, no antenna. No cell is added, removed, moved or resized, and only
+metal and via layers differ from the base's GDS (`make metal-layers`):
+
+```
+gds layers: PASS (metal and via layers only: Metal1.drawing (8/0), Metal2.drawing (10/0), Metal2.filler (10/22),
+Via1.drawing (19/0), Via2.drawing (29/0), Metal3.drawing (30/0), Metal3.filler (30/22), Via3.drawing (49/0),
+Metal4.drawing (50/0), Metal4.filler (50/22), Via4.drawing (66/0), Metal5.drawing (67/0), Metal5.filler (67/22))
+```
+
+| Target of release 1.5 | Specification | Base at 150 MHz | ECO at 150 MHz | ECO at 137 MHz | Source |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS | OPEN: only the tool row below | OPEN: only the tool row below | whole runs, extra DRC rules |
+| Setup and hold, every mode, slow and fast | clean | setup +0.113 ns (`out_clk`, capture and shift), func +0.590 ns, hold +0.039 ns | +0.112, +0.590, +0.039 ns | +0.112, +1.223, +0.039 ns | sign-off `slack` |
+| The three timings (sign-off, flow, flat) | within 100 ps, none negative | 34 ps apart | 34 ps | 34 ps | `make spare-timing-check`, `metal-timing-check` |
+| Cells added, removed, moved, resized | 0 | | 0, 0, 0, 0 (sign-off reads 1 added, 1 removed) | the same | `make metal-cells`, sign-off `frozen` |
+| Nets rerouted | at most the edit list's 76 | | 73 | 73 | sign-off `goals` |
+| Base layers, ports, pins, pin order, outline, clock tree | frozen | | unchanged | unchanged | sign-off `frozen` |
+| Mask layers that differ | metal and via only | | 13 metal and via layers | the same layout | `make metal-layers` |
+| Static IR drop at 1.25 x, func and shift | 2% per rail | VDD 0.183/0.135%, VSS 0.191/0.124% | the same | VDD 0.169/0.135%, VSS 0.177/0.124% | own |
+| Power between frames | at most 15% | 14.05% (1.294 of 9.205 mW) | 14.05% (1.294 of 9.211 mW) | 13.60% (1.197 of 8.802 mW) | own |
+| Scan groups, 16 chains shifted | within 5% of a quarter | +0.2, -0.1, +0.2, -0.2%; 184 unused spare flops listed | +0.1, -0.1, +0.3, -0.3%; chain 8 is 189 long; 183 listed | the same layout | own |
+| Hold buffers | under 8% of cell area | 1.21% | 1.21% | 1.21% | own |
+| Equivalence with the patched RTL | EQUIVALENT | EQUIVALENT | EQUIVALENT | | own, sign-off `equiv` |
+| Patched bench on the final netlist | every run | release 1.2's bench, 24 of 24 in gate simulation | 20 of 20 runs (own), 24 of 24 (gate simulation) | 24 of 24 | own, sign-off `gatesim` |
+| Release 1.2's bench on the ECO | fails only on the revision and the CRC | | `RELEASED BENCH REVISION MISMATCH` | | `make metal-released-bench` |
+
+| Worst slack, ns: sign-off / flow / flat | Release 1.4 | Base | ECO, 150 MHz |
+|---|---|---|---|
+| Setup, func, slow | +0.576 / +0.602 / +0.603 | +0.590 / +0.614 / +0.614 | +0.590 / +0.614 / +0.614 |
+| Setup, func, fast | +3.404 / +3.400 / +3.387 | +3.449 / +3.442 / +3.428 | +3.450 / +3.443 / +3.429 |
+| Setup, capture and shift, slow (`out_clk`) | +0.116 / +0.098 / +0.085 | +0.113 / +0.091 / +0.079 | +0.112 / +0.091 / +0.078 |
+| Setup, capture, fast | +3.596 / +3.580 / +3.584 | +3.780 / +3.775 / +3.780 | +3.780 / +3.775 / +3.780 |
+| Setup, shift, fast | +3.952 / +3.932 / +3.938 | +3.787 / +3.775 / +3.780 | +3.787 / +3.775 / +3.780 |
+| Hold, func, slow | +0.180 / +0.178 / +0.178 | +0.170 / +0.170 / +0.170 | +0.170 / +0.170 / +0.170 |
+| Hold, capture and shift, slow (`host_ready`) | +0.101 / +0.097 / +0.108 | +0.123 / +0.120 / +0.131 | +0.123 / +0.120 / +0.131 |
+| Hold, every mode, fast | +0.046 / +0.046 / +0.046 | +0.039 / +0.039 / +0.039 | +0.039 / +0.039 / +0.039 |
+| Hold of an output SRAM's `A_DIN`, fast | +0.046 | +0.087 | +0.087 |
+
+| Worst slack, ns: sign-off / flow / flat | Release 1.3, 137 MHz | ECO, 137 MHz |
+|---|---|---|
+| Setup, func, slow | +0.397 / +0.320 / +0.320 | +1.223 / +1.247 / +1.233 |
+| Setup, func, fast | +3.212 / +3.209 / +3.195 | +3.450 / +3.443 / +3.429 |
+| Setup, capture and shift, slow | +0.294 / +0.302 / +0.289 | +0.112 / +0.091 / +0.078 |
+| Setup, capture and shift, fast | +4.006 / +3.990 / +3.996 | +3.780 / +3.775 / +3.780 |
+| Hold, func, slow | +0.322 / +0.323 / +0.323 | +0.170 / +0.170 / +0.170 |
+| Hold, capture and shift, slow | +0.322 / +0.323 / +0.323 | +0.123 / +0.120 / +0.131 |
+| Hold, every mode, fast | +0.088 / +0.092 / +0.092 | +0.039 / +0.039 / +0.039 |
+
+The base's tightest hold at fast is now a reset synchronizer's second stage
+(`u_core/u_fifo_read_reset_sync`, +0.039 ns), and the tightest SRAM data pin an
+input page's (`A_DIN[49]`, +0.042 ns). The restart adds 0.60 ns to the frame
+number's worst setup path (+2.771 to +2.171 ns at slow), within the 1.0 ns
+that the specification allows a fix. The spare cells cost 1.2 uW between
+frames, their leakage. The power between frames rose by 36 uW over release
+1.4's (1.257 to 1.294 mW): 30 uW in the clock tree of seven sinks a leaf, and
+the rest in the new placement. Its ratio fell (14.27 to 14.05%), since full
+load rose more (8.81 to 9.21 mW).
+
+`signoff/pending` holds one tool row for both ECO configurations: the
+command's `goals` count 1 cell added and 1 removed, where its own `frozen`
+check reads no change of placement or base layers in the same layouts and
+both netlists that it writes hold every instance. The two it counts are the
+only instances with no connected pin, the revision partner `spare_revision_0`
+in the base and the released tie `u_core/u_revision_0` after the ECO. `make
+metal-cells` stands in, comparing every instance of both netlists and DEFs
+(0 added, 0 removed, 0 resized, 0 moved), and its test fails on a cell moved,
+resized or removed in a copy of the base.
+
+The hand-off views of the ECO are in `handoff/release-1.5` (LEF, Liberty at
+the three RC corners on the kit's cell Liberty at both clocks, SDC per mode
+at both periods, the scan description with the restart flop and every
+register that resets to one marked, IR maps, the spare map with the used
+spares marked, and the mask layers that differ). The integration notes give
+the new bit, the revision and how a host tells the two revisions apart.
+
 ## Closed and open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, and
 `doc/threshold_eco.rst` for release 1.2, `doc/timing_eco.rst` for
-release 1.3, `doc/speed_grade.rst` for the 150 MHz grade), the review with six rounds of
+release 1.3, `doc/speed_grade.rst` for the 150 MHz grade, `doc/spare_cells.rst`
+for release 1.5), the review with seven rounds of
 findings (`doc/design_review.rst`), the RTL, its reference model and testbench, the constraints of the three modes, synthesis,
 the floorplan at 50% starting utilization with a pad ring that sets a
 2,460.8 um die, a power grid with a TopMetal1 strap pair down every SRAM
@@ -250,7 +399,10 @@ its three timings agreeing within 77 ps, and the timing ECO above; the review
 has a fifth round on its plan. Release 1.4 is the 150 MHz grade above, laid
 out by the flow's stages in the sign-off view, signed off with its own checks,
 hand-off and read-back; the review has a sixth round on its plan and on the
-flow's view.
+flow's view. Release 1.5 is the base with spare cells and its metal ECO above:
+the base signed off, the ECO at 150 and 137 MHz signed off but for the tool
+row below, with their own checks, the layer comparison of the two GDS, the
+hand-off at both clocks and a seventh review round on the plan.
 
 The bench passes all twelve runs and covers every RTL line and branch. Its
 mutant runs, with the shift guard bench that watches every SRAM macro through
@@ -258,7 +410,30 @@ a random shift, catch 30 of 30 drawn mutants and 19 of 20 in control logic.
 The RTL froze at commit f84e218 and is locked as released. Release 1.2's
 change is a patch in `eco/`, applied to a copy at build time.
 
-Open: nothing in `signoff/pending`. Known weaknesses:
+Open: `signoff/pending` holds one row for the ECO's two configurations
+(`zsr_chip_metal*:goals:cells_added` and `cells_removed`), whose reason starts
+with `tool:`: the command counts the two instances that have no connected pin
+as a cell added and a cell removed, while its own `frozen` check reads no
+change and its netlists hold both. `make metal-cells` stands in (0 added,
+removed, resized or moved). So release 1.5's ECO gives SIGNOFF OPEN, not
+SIGNOFF PASS, at both clocks. Known weaknesses:
+
+- Release 1.5's spares are 10.2% of the placed cells, not a few percent: two
+  clusters within reach of every register, those in the SRAM channels and
+  beside the pads included, take 92 clusters, and many lattice points hold
+  two. The spare map measures the reach to a cluster's middle (largest second
+  distance 182.3 um); counted to the farthest cell, one register is at
+  202.6 um from its second cluster.
+- Release 1.5's power between frames rose by 36 uW over release 1.4's, of
+  which the spares' leakage is 1.2 uW and the clock tree of seven sinks a leaf
+  about 30 uW; the ratio fell to 14.05%, since full load rose more.
+- From an unknown start the `test_mode` run of the bench fails on the base's
+  and the ECO's netlists alike (registers without a reset shift unknowns to
+  `out_data`), so the ECO's own netlist bench starts from a random state, as
+  the command's gate simulation does.
+- The scan descriptions of releases 1.3 and 1.4 mark only the inverted
+  threshold bit, while 43 registers that reset to one shift out their
+  inverse. Release 1.5's descriptions mark all of them.
 
 - The equivalence checker cannot prove the scan groups' cloned clock gates, so
   it reads the netlist with the clones folded back, and the clones are checked
@@ -291,13 +466,14 @@ Open: nothing in `signoff/pending`. Known weaknesses:
   link lanes' and `rst_n`'s hold cells from that view were left, since none
   is near a bound.
 - The grade's tightest paths are the capture and shift outputs at slow
-  (`out_clk` +0.116 ns in sign-off), which carry the four buffers that put
-  the register trees behind the SRAM clock. Its power between frames is
-  14.3% of full load, against the 15% target.
+  (`out_clk` +0.116 ns in sign-off; +0.113 ns on release 1.5's base and
+  +0.112 ns on its ECO), which carry the four buffers that put the register
+  trees behind the SRAM clock. Its power between frames is 14.3% of full
+  load, against the 15% target (release 1.5: 14.05% at 150 MHz).
 - The grade's hold trim covers the buffer trees of `host_ready` and `rst_n`
   and counts a removed cell's delay against every cell above or below it,
   which is conservative where paths part. `host_ready` keeps +0.101 ns of hold
-  at slow in capture and shift.
+  at slow in capture and shift (+0.123 ns on release 1.5's base and ECO).
 - The compare check of the grade runs with `--partial`: after a fresh
   synthesis and repair, counters 7 and 9 read parts of their compare outside
   the compare's cone, which the strict form (for the ECO's netlists) fails.
@@ -330,8 +506,8 @@ Open: nothing in `signoff/pending`. Known weaknesses:
 
 ## Use
 
-    make check      # the checks of every landing (about 5 minutes, 281 s in a clean clone with an empty HOME)
-    make signoff    # releases 1.1, 1.2 and 1.3 in turn beside the 150 MHz grade: layout to GDS, own checks, hand-off, sign-off command (98 minutes on 15 cores)
+    make check      # the checks of every landing (about 8 minutes, 456 s in a clean clone with an empty HOME)
+    make signoff    # releases 1.1 to 1.3 in turn, the 150 MHz grade and release 1.5's base and ECO beside them: layout to GDS, own checks, hand-off, sign-off command (2 hours 6 minutes on 15 cores)
     make help       # the stages
 
 `make check` runs the sign-off command's lock, design, bench, mutant and
@@ -340,9 +516,10 @@ stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro, an unconnected supply or route overflow), the equivalence of
 the placed netlist with the RTL, the early sign-off run on the placed layout,
 the floorplan, layer and scan checks, the design and bench checks of the
-release 1.2 and 1.3 configurations and of the 150 MHz grade on the patched
-sources, the grade's flow through placement and a global-route trial, and the
-tests that show each own check failing on a bad input. `.ci/run` calls it.
+release 1.2 and 1.3 configurations, of the 150 MHz grade and of release 1.5's
+base and ECO on the patched sources, the grade's and the base's flow through
+placement and a global-route trial with the base's spare map, and the tests
+that show each own check failing on a bad input. `.ci/run` calls it.
 
 The project needs the installed sign-off command `signoff`, which judges the
 design, and the synthesis, layout, simulation and equivalence tools described
@@ -355,13 +532,13 @@ scripts' platform files in `$FLOW_HOME`. Builds go to `build/`.
 |---|---|
 | `rtl/` | SystemVerilog of `zsr_chip`, one module per file |
 | `tb/` | reference model, self-checking chip testbench, SRAM shift watch |
-| `eco/` | patches of release 1.2 to the RTL, the model and the bench, and the ECO's design description |
+| `eco/` | patches of release 1.2 to the RTL, the model and the bench, and the ECO's design description; release 1.5's in `eco/spare` (the base) and `eco/metal` (the metal ECO) |
 | `grade150/` | design description of the 150 MHz grade |
-| `signoff/` | sign-off configurations of releases 1.1 (`zsr_chip`), 1.2 (`zsr_chip_eco`), 1.3 (`zsr_chip_r13`) and the 150 MHz grade (`zsr_chip_150`), their shared part, locked limits, pending items |
+| `signoff/` | sign-off configurations of releases 1.1 (`zsr_chip`), 1.2 (`zsr_chip_eco`), 1.3 (`zsr_chip_r13`), the 150 MHz grade (`zsr_chip_150`), release 1.5's base (`zsr_chip_spare`) and its ECO at 150 and 137 MHz (`zsr_chip_metal`, `zsr_chip_metal_137`), their shared part, locked limits, pending items |
 | `sdc/` | constraints by mode: `func`, `capture`, `shift`, `flow` for the layout, and the bond pad load of release 1.3 and the grade; the core period from `ZSR_CORE_PERIOD` |
 | `flow/` | layout stages and their settings |
 | `tools/` | synthesis script, tool command lines, tool versions |
 | `scripts/`, `tests/` | own checks and the tests that make them fail |
 | `doc/` | specification, review, integration notes |
-| `handoff/` | hand-off views: LEF, Liberty, SDC, scan description, IR maps; release 1.1's at the top (release 1.2 shares them), release 1.3's in `release-1.3/`, the 150 MHz grade's in `grade-150/` |
+| `handoff/` | hand-off views: LEF, Liberty, SDC, scan description, IR maps; release 1.1's at the top (release 1.2 shares them), release 1.3's in `release-1.3/`, the 150 MHz grade's in `grade-150/`, release 1.5's in `release-1.5/` and its base's spare map in `spare-base/` |
 | `runs/` | table and records of the runs |
