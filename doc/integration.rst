@@ -867,6 +867,14 @@ stores the inverse of ``THRESHOLD[0]``, so a tester reads and loads that
 position of its chain inverted. Release 1.3's scan description marks it, and
 only release 1.3's ``scan_chains.def`` is taken by a DEF reader.
 
+Release 1.3's scan description marks no other flop, yet 42 more shift out the
+inverse of their register. Each of these registers resets to 1, and the kit's
+scan flops reset only to 0, so the flop holds the inverse and shifts out 0
+after a reset. They are listed in the scan errata beside the description in
+``handoff/release-1.3`` (``scan_errata.txt``), each with its chain, position
+and reset value, and a tester loads and reads them inverted as it does the
+threshold bit. The description itself stays as released.
+
 The 150 MHz grade
 -----------------
 
@@ -910,6 +918,11 @@ carry every value resolved at 6.666 ns. The scan description marks
 ``u_core/u_config_bank/threshold[0]$_DFFE_PN1P_``, which stores the inverse of
 ``THRESHOLD[0]``: the register resets to 1, and the kit's scan flops only
 reset to 0.
+
+The same holds for 42 more flops of the grade, whose registers reset to 1 and
+which its scan description leaves unmarked. The scan errata in
+``handoff/grade-150`` (``scan_errata.txt``) list them with their chain,
+position and reset value, and a tester treats them as the threshold bit.
 
 ``make g150-readback`` passed at all three corners. At slow the views agree
 with the flat timing within 6.5 ps on the outputs' delay against ``out_clk``,

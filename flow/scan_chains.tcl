@@ -1,9 +1,18 @@
 # Scan group and chain description, traced from a layout database
 source flow/settings.tcl
-read_db $::env(ZSR_CHAIN_DB)
+# A released layout can be read from its final DEF as well.
+if {[info exists ::env(ZSR_CHAIN_DEF)]} {
+  set layout_file $::env(ZSR_CHAIN_DEF)
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_def $layout_file
+} else {
+  set layout_file $::env(ZSR_CHAIN_DB)
+  read_db $layout_file
+}
 set block [ord::get_db_block]
-set out_dir $::env(ZSR_HANDOFF)
-file mkdir $out_dir
 set group_count 4
 set chain_count 4
 
@@ -68,7 +77,7 @@ proc scan_out_mux {block index} {
 # inverted output and an inverter behind Q feeds the readers. A tester sees the inverse of
 # THRESHOLD[0] where this flop shifts out, so release 1.3's description marks it.
 set inverted_bits {}
-set database_name [file tail $::env(ZSR_CHAIN_DB)]
+set database_name [file tail $layout_file]
 # DEF puts each pin of an ordered scan cell in parentheses of its own. The committed descriptions of
 # releases 1.1 and 1.2 put the whole cell in one pair, which the DEF reader rejects, and keep it.
 set def_cell {( %s IN %s OUT %s )}
@@ -175,33 +184,239 @@ dict for {name bit} $inverted_bits {
   check_inverted [lindex $found 0]
 }
 
-# Release 1.5 marks every register that resets to one: the kit's scan flops reset to zero, so each
-# such flop holds its register's inverse, and a tester sees that inverse.
-if {$spare_cells || [info exists ::env(ZSR_METAL)]} {
+# A flop's name ends in the kind of register that synthesis made of it, with its reset value.
+proc register_reset {name} {
+  if {[regexp {^(.*)\$_DFFE?_[NP]{1,2}([01])P?_$} $name -> register value]} {
+    return [list $register $value]
+  }
+  return {}
+}
+
+# The kit's scan flops reset to zero, so a flop whose register resets to one holds that register's
+# inverse, and a tester sees the inverse.
+proc reset_to_one {chains} {
+  set flops {}
   foreach chain $chains {
     foreach cell [dict get $chain cells] {
-      set name [plain [[lindex $cell 1] getName]]
-      if {[dict exists $inverted_bits $name] || ![regexp {^(.*)\$_DFFE?_[NP]{1,2}1P?_$} $name -> register]} continue
-      if {![string match sg13g2_sdfrbp* [master_name [lindex $cell 1]]]} {
-        error "$name resets to one on a [master_name [lindex $cell 1]]"
+      set inst [lindex $cell 1]
+      set name [plain [$inst getName]]
+      lassign [register_reset $name] register value
+      if {$value ne "1"} continue
+      if {![string match sg13g2_sdfrbp* [master_name $inst]]} {
+        error "$name resets to one on a [master_name $inst]"
       }
+      dict set flops $name $register
+    }
+  }
+  return $flops
+}
+
+# Release 1.5 marks every register that resets to one.
+if {$spare_cells || [info exists ::env(ZSR_METAL)]} {
+  dict for {name register} [reset_to_one $chains] {
+    if {![dict exists $inverted_bits $name]} {
       dict set inverted_bits $name $register
     }
   }
 }
 
-proc inverted_note {inst} {
+# A flop whose RESET_B is tied high holds whatever it powered up with until the chains are loaded.
+proc without_reset {inst} {
   set name [plain [$inst getName]]
-  if {![dict exists $::inverted_bits $name]} { return "" }
-  return "inverted [dict get $::inverted_bits $name]"
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL"} {
+    return 1
+  }
+  set net [$pin getNet]
+  set inverted 0
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      error "the reset of $name has no driver on [$net getName]"
+    }
+    set source [$driver getInst]
+    set master [master_name $source]
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      set net [[$source findITerm A] getNet]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+      set net [[$source findITerm A] getNet]
+    } elseif {[string match sg13g2_tie* $master]} {
+      if {($master eq "sg13g2_tielo") != $inverted} {
+        error "$name is held in reset by [$source getName]"
+      }
+      return 1
+    } else {
+      return 0
+    }
+  }
+  error "the reset of $name is not connected"
+}
+
+# Release 1.6 marks every flop without a reset, so that a tester masks it on the first unload.
+set no_reset {}
+set chain_unknowns {}
+set chain_flops 0
+set mark_no_reset [expr {[info exists ::env(ZSR_MARK_NO_RESET)] && $::env(ZSR_MARK_NO_RESET) eq "1"}]
+if {$mark_no_reset || [info exists ::env(ZSR_SCAN_CHECK)]} {
+  foreach chain $chains {
+    set unknowns 0
+    foreach cell [dict get $chain cells] {
+      lassign $cell kind inst
+      if {$kind ne "flop"} continue
+      incr chain_flops
+      if {[without_reset $inst]} {
+        dict set no_reset [plain [$inst getName]] 1
+        incr unknowns
+      }
+    }
+    dict set chain_unknowns [dict get $chain index] $unknowns
+  }
+}
+
+proc flop_note {inst} {
+  set name [plain [$inst getName]]
+  set notes {}
+  if {[dict exists $::inverted_bits $name]} {
+    lappend notes "inverted [dict get $::inverted_bits $name]"
+  }
+  if {$::mark_no_reset && [dict exists $::no_reset $name]} {
+    lappend notes unknown
+  }
+  join $notes "  "
+}
+
+# Flops of a written description: group, chain, position and mark of each
+proc read_description {file} {
+  set stream [open $file r]
+  set flops {}
+  set chain {}
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^group (\d+) chain (\d+)$} $line -> group index]} {
+      set chain [list $group $index]
+    } elseif {$chain ne {} && [regexp {^ +(\d+) (\S+)(?:  (.*))?$} $line -> position name note]} {
+      dict set flops $name [list {*}$chain $position $note]
+    }
+  }
+  close $stream
+  if {![dict size $flops]} {
+    error "$file lists no flops"
+  }
+  return $flops
+}
+
+# Errata of a released description, which must hold the traced chains flop for flop. They list the
+# flops that release 1.5 marks as inverted and the released description leaves unmarked.
+if {[info exists ::env(ZSR_SCAN_ERRATA)]} {
+  set released_file $::env(ZSR_SCAN_ERRATA)
+  set released [read_description $released_file]
+  set reset_to_one [reset_to_one $chains]
+  set rows {}
+  set flop_count 0
+  foreach chain $chains {
+    set index [dict get $chain index]
+    set place [list [expr {$index / $chain_count}] [expr {$index % $chain_count}]]
+    set position 0
+    foreach cell [dict get $chain cells] {
+      lassign $cell kind inst
+      if {$kind ne "flop"} continue
+      incr position
+      incr flop_count
+      set name [plain [$inst getName]]
+      if {![dict exists $released $name]} {
+        error "$name lies in chain $place of the layout, but not in $released_file"
+      }
+      lassign [dict get $released $name] described_group described_chain described_position note
+      if {[list $described_group $described_chain $described_position] ne [list {*}$place $position]} {
+        error "$name lies at $position in chain $place of the layout, but at $described_position in chain\
+          $described_group $described_chain of $released_file"
+      }
+      if {![dict exists $reset_to_one $name] || [dict exists $inverted_bits $name]} continue
+      if {$note ne ""} {
+        error "$name is marked \"$note\" in $released_file"
+      }
+      lassign [register_reset $name] register value
+      lappend rows [format "%-6d %-6d %-13s %8d %6s  %s  %s" {*}$place [dict get $chain scan_out] $position $value $name $register]
+    }
+  }
+  if {$flop_count != [dict size $released]} {
+    error "$released_file lists [dict size $released] flops, the layout's chains $flop_count"
+  }
+
+  set out_dir $::env(ZSR_HANDOFF)
+  file mkdir $out_dir
+  set stream [open $out_dir/scan_errata.txt w]
+  puts $stream "# Scan errata of [$block getName], generated by make scan-errata with flow/scan_chains.tcl from $database_name and $released_file"
+  puts $stream "# Each flop below stores the inverse of a register that resets to 1, since the kit's scan flops"
+  puts $stream "# reset only to 0, so it shifts out that inverse (0 after a reset). The scan description leaves"
+  puts $stream "# these flops unmarked, where release 1.5 marks such a flop \"inverted REGISTER\"."
+  puts $stream "# [llength $rows] flops, at the chain and position that the description gives"
+  puts $stream ""
+  puts $stream [format "%-6s %-6s %-13s %8s %6s  %s  %s" group chain scan_out position reset flop register]
+  puts $stream [join $rows \n]
+  close $stream
+  puts "errata: [llength $rows] flops of $flop_count shift out an unmarked inverse"
+  puts "wrote $out_dir/scan_errata.txt"
+  exit
+}
+
+# Check of a written description's unknown marks and count against the layout
+if {[info exists ::env(ZSR_SCAN_CHECK)]} {
+  set described_file $::env(ZSR_SCAN_CHECK)
+  set described [read_description $described_file]
+  set failures 0
+  foreach chain $chains {
+    foreach cell [dict get $chain cells] {
+      lassign $cell kind inst
+      if {$kind ne "flop"} continue
+      set name [plain [$inst getName]]
+      if {![dict exists $described $name]} {
+        puts "FAIL $name is on the chain to [dict get $chain scan_out], but not in the description"
+        incr failures
+        continue
+      }
+      set marked [regexp {(^|\s)unknown$} [lindex [dict get $described $name] 3]]
+      dict unset described $name
+      if {[dict exists $no_reset $name] && !$marked} {
+        puts "FAIL $name has no reset and is not marked unknown"
+        incr failures
+      } elseif {![dict exists $no_reset $name] && $marked} {
+        puts "FAIL $name has a reset and is marked unknown"
+        incr failures
+      }
+    }
+  }
+  foreach name [dict keys $described] {
+    puts "FAIL $name is in the description, but on no chain"
+    incr failures
+  }
+  set stream [open $described_file r]
+  set text [read $stream]
+  close $stream
+  set count "[dict size $no_reset] of $chain_flops chain flops have no reset"
+  if {![regexp -line "^# $count\\.\$" $text]} {
+    puts "FAIL the description does not give the count \"$count\""
+    incr failures
+  }
+  if {$failures} {
+    error "scan description check: $failures FAIL lines on $described_file"
+  }
+  puts "PASS $described_file marks the [dict size $no_reset] flops without a reset, of $chain_flops on the chains, as unknown and counts them"
+  exit
 }
 
 # text description
+set out_dir $::env(ZSR_HANDOFF)
+file mkdir $out_dir
 set stream [open $out_dir/scan_chains.txt w]
 set header "written by flow/scan_chains.tcl from $database_name"
 puts $stream "# Scan chains of [$block getName], $header"
 if {[dict size $inverted_bits]} {
   puts $stream "# A flop marked \"inverted BIT\" stores the inverse of register bit BIT, and that inverse is what it shifts out."
+}
+if {$mark_no_reset} {
+  puts $stream "# A flop marked \"unknown\" has no reset and shifts out an unknown value until the chains have been loaded once, so a tester masks it on the first unload."
+  puts $stream "# [dict size $no_reset] of $chain_flops chain flops have no reset."
 }
 puts $stream ""
 puts $stream [format "%-6s %-6s %-14s %-13s %7s %8s" group chain scan_in scan_out length latches]
@@ -219,13 +434,16 @@ foreach chain $chains {
   puts $stream "scan_in [dict get $chain scan_in]"
   puts $stream "scan_out [dict get $chain scan_out]"
   puts $stream "length [llength [lsearch -all $kinds flop]]"
+  if {$mark_no_reset} {
+    puts $stream "unknown [dict get $chain_unknowns $index]"
+  }
   puts $stream "clock_gates [lsort [lmap name [dict get $chain gates] {plain $name}]]"
   set position 0
   foreach cell [dict get $chain cells] {
     lassign $cell kind inst
     if {$kind eq "flop"} {
       incr position
-      puts $stream [string trimright [format "  %4d %s  %s" $position [plain [$inst getName]] [inverted_note $inst]]]
+      puts $stream [string trimright [format "  %4d %s  %s" $position [plain [$inst getName]] [flop_note $inst]]]
     } else {
       puts $stream "  lockup [plain [$inst getName]]"
     }
@@ -248,7 +466,7 @@ foreach chain $chains {
   foreach cell [dict get $chain cells] {
     lassign $cell kind inst
     if {$kind eq "flop"} {
-      set note [inverted_note $inst]
+      set note [flop_note $inst]
       puts $stream [string trimright "      [format $def_cell [$inst getName] SCD Q] [expr {$note eq {} ? {} : "# $note"}]"]
     } else {
       puts $stream "      [format $def_cell [$inst getName] D Q]"
@@ -267,5 +485,8 @@ foreach chain $chains {
 }
 dict for {name bit} $inverted_bits {
   puts "marked $name as storing $bit inverted"
+}
+if {$mark_no_reset} {
+  puts "marked [dict size $no_reset] of $chain_flops chain flops as unknown, having no reset"
 }
 puts "wrote $out_dir/scan_chains.txt and scan_chains.def"

@@ -154,5 +154,40 @@ else
   failed=$((failed + 1))
 fi
 
+# Unknown marks: a description marked from the placed layout passes its check, and the check fails
+# on a copy with one mark taken away, on a layout in which a chain flop has lost its reset, and on
+# a description marked from that layout against the placed one.
+pattern() {
+  printf '%s' "$1" | sed 's/[][$.*^\\/]/\\&/g'
+}
+marked=$work/unknown_marked
+ZSR_MARK_NO_RESET=1 ZSR_CHAIN_DEF=$good_def ZSR_HANDOFF=$marked \
+  openroad -exit -no_init flow/scan_chains.tcl > "$marked.log" 2>&1
+if make --no-print-directory scan-unknown-check BUILD="$build" SCAN_CHECK_DIR="$work/unknown_good" SCAN_DEF="$good_def" \
+  SCAN_UNKNOWN_DESCRIPTION="$marked/scan_chains.txt" > "$work/unknown_good.log" 2>&1 &&
+  grep -qE "^PASS .* marks the [1-9][0-9]* flops without a reset" "$work/unknown_good/unknown_check.log"; then
+  passed=$((passed + 1))
+else
+  echo "unknown_good: the unknown check failed the description marked from the placed layout:"
+  tail -n 5 "$work/unknown_good.log"
+  failed=$((failed + 1))
+fi
+
+unmarked=$(grep -m 1 -E "^ +[0-9]+ \S+  unknown$" "$marked/scan_chains.txt" | awk '{ print $2 }')
+sed '0,/  unknown$/s///' "$marked/scan_chains.txt" > "$work/unknown_unmarked.txt"
+expect_failure unknown_unmarked "^FAIL $(pattern "$unmarked") has no reset and is not marked unknown" \
+  scan-unknown-check SCAN_DEF="$good_def" SCAN_UNKNOWN_DESCRIPTION="$work/unknown_unmarked.txt"
+
+GOOD_DEF=$good_def BAD_DEF=$work/scan_reset_tied.def \
+  openroad -exit -no_init tests/cases/scan_reset_tied.tcl > "$work/scan_reset_tied_case.log" 2>&1
+tied=$(sed -n 's/^tied //p' "$work/scan_reset_tied_case.log")
+expect_failure unknown_reset_tied "^FAIL $(pattern "$tied") has no reset and is not marked unknown" \
+  scan-unknown-check SCAN_DEF="$work/scan_reset_tied.def" SCAN_UNKNOWN_DESCRIPTION="$marked/scan_chains.txt"
+
+ZSR_MARK_NO_RESET=1 ZSR_CHAIN_DEF=$work/scan_reset_tied.def ZSR_HANDOFF=$work/unknown_tied \
+  openroad -exit -no_init flow/scan_chains.tcl > "$work/unknown_tied.log" 2>&1
+expect_failure unknown_reset_kept "^FAIL $(pattern "$tied") has a reset and is marked unknown" \
+  scan-unknown-check SCAN_DEF="$good_def" SCAN_UNKNOWN_DESCRIPTION="$work/unknown_tied/scan_chains.txt"
+
 echo "scan check tests: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
