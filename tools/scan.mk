@@ -68,9 +68,64 @@ reset-check: scripts/reset_x_tb.sv $(SCAN_NETLIST)
 	  > $(SCAN_CHECK_DIR)/reset.log 2>&1 || { tail -n 4 $(SCAN_CHECK_DIR)/reset.log; exit 1; }
 	@tail -n 2 $(SCAN_CHECK_DIR)/reset.log
 
+# Release 1.6 on, flops without a reset are marked unknown (ZSR_MARK_NO_RESET=1). The check holds a
+# description's marks and count against the layout it describes.
+SCAN_UNKNOWN_DESCRIPTION ?= $(SCAN_DESCRIPTION)
+
+scan-unknown-check: $(SCAN_DEF) $(SCAN_UNKNOWN_DESCRIPTION)
+	@mkdir -p $(SCAN_CHECK_DIR)
+	ZSR_CHAIN_DEF=$(SCAN_DEF) ZSR_SCAN_CHECK=$(SCAN_UNKNOWN_DESCRIPTION) laypnr -exit flow/scan_chains.tcl \
+	  > $(SCAN_CHECK_DIR)/unknown_check.log 2>&1 || { grep -E "^FAIL|Error" $(SCAN_CHECK_DIR)/unknown_check.log | head -n 8; exit 1; }
+	@grep "^PASS" $(SCAN_CHECK_DIR)/unknown_check.log
+
 # Each scan check must fail on a layout that breaks what it checks.
 scan-tests: $(SCAN_DESCRIPTION)
 	tests/scan_tests.sh $(BUILD)
+
+# Scan errata of releases 1.3 and 1.4, whose descriptions mark the threshold bit alone. Each is traced
+# from the release's final DEF, which must carry the released checksum, against its committed
+# description. make scan-errata copies them beside that description.
+SCAN_ERRATA_DIR := $(BUILD)/errata
+SCAN_ERRATA_RELEASES := release-1.3 grade-150
+SCAN_ERRATA_FILES := $(foreach release,$(SCAN_ERRATA_RELEASES),$(SCAN_ERRATA_DIR)/$(release)/scan_errata.txt)
+errata_def_release-1.3 := $(BUILD)/r13/layout/final.def
+errata_env_release-1.3 := ZSR_RELEASE=1.3
+errata_def_grade-150 := $(BUILD)/g150/layout/final.def
+errata_env_grade-150 := ZSR_GRADE=150 ZSR_CORE_PERIOD=6.666
+release_def_sum = $(word 1,$(subst :, ,$(filter %:$(1),$(RELEASE_DEF_SUMS))))
+scan_errata_compare = for release in $(SCAN_ERRATA_RELEASES); do \
+	  diff -u $(1)/$$release/scan_errata.txt $(SCAN_ERRATA_DIR)/$$release/scan_errata.txt || exit 1; done
+
+.PHONY: scan-unknown-check scan-errata scan-errata-check scan-errata-check-test
+
+$(SCAN_ERRATA_DIR)/%/scan_errata.txt: flow/scan_chains.tcl flow/settings.tcl handoff/%/scan_chains.txt FORCE
+	@mkdir -p $(@D)
+	@printf '%s  %s\n' $(call release_def_sum,$(errata_def_$*)) $(errata_def_$*) | sha256sum -c --quiet
+	$(errata_env_$*) ZSR_CHAIN_DEF=$(errata_def_$*) ZSR_SCAN_ERRATA=handoff/$*/scan_chains.txt ZSR_HANDOFF=$(@D) \
+	  laypnr -exit flow/scan_chains.tcl > $(@D)/scan_errata.log 2>&1 || { tail -n 3 $(@D)/scan_errata.log; exit 1; }
+	@grep "^errata" $(@D)/scan_errata.log
+
+scan-errata: $(SCAN_ERRATA_FILES)
+	for release in $(SCAN_ERRATA_RELEASES); do cp $(SCAN_ERRATA_DIR)/$$release/scan_errata.txt handoff/$$release/; done
+
+scan-errata-check: $(SCAN_ERRATA_FILES)
+	@$(call scan_errata_compare,handoff)
+	@echo "scan errata: the committed copies match their rebuild"
+
+# The compare must fail on committed copies that have lost their last flop.
+scan-errata-check-test: $(SCAN_ERRATA_FILES)
+	@rm -rf $(SCAN_ERRATA_DIR)/short
+	@for release in $(SCAN_ERRATA_RELEASES); do mkdir -p $(SCAN_ERRATA_DIR)/short/$$release; \
+	  sed '$$d' handoff/$$release/scan_errata.txt > $(SCAN_ERRATA_DIR)/short/$$release/scan_errata.txt; done
+	@if ( $(call scan_errata_compare,$(SCAN_ERRATA_DIR)/short) ) > $(SCAN_ERRATA_DIR)/short/compare.log 2>&1; then \
+	  echo "scan errata check: passed copies with a flop left out"; exit 1; fi
+	@grep -m 1 "^+[0-9]" $(SCAN_ERRATA_DIR)/short/compare.log | sed 's/^/expected: /'
+	@grep -q "^+[0-9]" $(SCAN_ERRATA_DIR)/short/compare.log
+
+# The releases' final DEFs are checked once every lane of make signoff is done, and so are the
+# errata traced from them.
+release-defs-check: scan-errata-check
+release-defs-check-test: scan-errata-check-test
 
 check-tests: scan-tests
 check: scan-chains scan-check
