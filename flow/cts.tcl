@@ -26,13 +26,31 @@ set block [ord::get_db_block]
 # The macros take their clock from the root ahead of the register tree, so their pins leave the root
 # net now and get a tree of their own once the register tree stands.
 set sram_pins {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
   set pin [$inst findITerm $sram_clock_pin]
+  if {$power_recovery} {
+    set gate [[[$pin getNet] getFirstOutput] getInst]
+    if {[[$gate getMaster] getName] ne $clock_gate_master} {
+      error "[$inst getName] takes its clock from [$gate getName], not from a page gate"
+    }
+    dict lappend sram_gates [$gate getName] $pin
+  }
   $pin disconnect
   lappend sram_pins $pin
 }
 puts "[llength $sram_pins] SRAM clock pins taken off the root"
+
+# SRAM page gates
+# The page gates leave the root net until the register trees stand, and then join it beside the
+# root multiplexer, so that only the multiplexer's own net runs ungated to them.
+dict for {name pins} $sram_gates {
+  [[$block findInst $name] findITerm CLK] disconnect
+}
+if {[dict size $sram_gates]} {
+  puts "[dict size $sram_gates] SRAM page gates taken off the root"
+}
 
 # unit gates beside their root
 # Every gate, one for each unit or one for each scan group, and its root mux gather at the gates'
@@ -65,7 +83,13 @@ estimate_parasitics -placement
 
 # register trees
 # Gates are not copied, since each stands for a scan group. The skew bound keeps the registers on
-# port paths near the mean arrival.
+# port paths near the mean arrival. The tree builder would move the gates back to their sinks, so
+# in the base of revision 2 the gathered ones are held until it is done.
+if {$power_recovery} {
+  foreach mux $clock_roots_found {
+    foreach gate [gates_on [[lindex [output_iterms $mux] 0] getNet]] { $gate setPlacementStatus FIRM }
+  }
+}
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
   -max_skew $clock_max_skew -no_gate_clones
 report_cts -out_file $layout_dir/4_cts_tree.rpt
@@ -73,7 +97,21 @@ report_cts -out_file $layout_dir/4_cts_tree.rpt
 # SRAM clock tree
 set core_mux [lindex $clock_roots_found 0]
 set root_net [[lindex [output_iterms $core_mux] 0] getNet]
-build_sram_tree $root_net $sram_pins $sram_clock_buffer sram_clock
+if {$power_recovery} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_master} { $inst setPlacementStatus PLACED }
+  }
+  lassign [centroid [list $core_mux]] x y
+  dict for {name pins} $sram_gates {
+    set gate [$block findInst $name]
+    [$gate findITerm CLK] connect $root_net
+    $gate setLocation $x $y
+    set prefix sram_clock_[regsub -all {\W+} [regsub {^u_core/u_} [regsub {/u_cell$} $name {}] {}] _]
+    build_sram_tree [[$gate findITerm GCLK] getNet] $pins $sram_clock_buffer $prefix
+  }
+} else {
+  build_sram_tree $root_net $sram_pins $sram_clock_buffer sram_clock
+}
 global_connect
 detailed_placement
 
@@ -92,6 +130,46 @@ estimate_parasitics -placement
 # by the planned advance at the slow corner.
 set delays {}
 lassign [centroid [list $core_mux]] x y
+if {$power_recovery} {
+  # One delay cell at a time goes behind every core unit gate and its clones, ahead of the gate's
+  # whole tree.
+  set delayed_gates {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_core/u_([join $register_delay_units |])(_group\\d)?_gate/u_cell\$" [$inst getName]]} {
+      lappend delayed_gates $inst
+    }
+  }
+  puts "[llength $delayed_gates] core unit gates take the register delay"
+  # A round whose delay would take the advance past the middle of its range uses the smaller cell,
+  # since every register's latency, and so the scan outputs' paths, grows with the advance.
+  set round 0
+  set advance [sram_advance $view_scene_slow]
+  set step 0.0
+  set middle [expr {($sram_advance_least + $sram_advance_most) / 2.0}]
+  while {$advance < $sram_advance_least && $round < 8} {
+    set cell [lindex $register_delay_cells 0]
+    if {$round > 0 && $advance + $step > $middle} {
+      set cell [lindex $register_delay_cells 1]
+    }
+    foreach gate $delayed_gates {
+      set net [[$gate findITerm GCLK] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend loads $iterm
+      }
+      lassign [centroid [list $gate]] gate_x gate_y
+      set name [regsub {/u_cell$} [$gate getName] {}]_delay_$round
+      lappend delays [add_buffer $cell $name $net $loads $gate_x $gate_y]
+    }
+    incr round
+    estimate_parasitics -placement
+    set before $advance
+    set advance [sram_advance $view_scene_slow]
+    if {$cell eq [lindex $register_delay_cells 0]} { set step [expr {$advance - $before}] }
+    puts [format "register delay round %d: %s, SRAM advance %.3f ns" $round $cell $advance]
+  }
+} else {
 while {[sram_advance $view_scene_slow] < $sram_advance_least && [llength $delays] < 4} {
   set loads {}
   foreach iterm [$root_net getITerms] {
@@ -100,6 +178,7 @@ while {[sram_advance $view_scene_slow] < $sram_advance_least && [llength $delays
   }
   lappend delays [add_buffer $sram_clock_buffer register_clock_delay_[llength $delays] $root_net $loads $x $y]
   estimate_parasitics -placement
+}
 }
 foreach delay $delays { set_dont_touch [get_cells [$delay getName]] }
 puts "[llength $delays] buffers ahead of the register trees"

@@ -175,6 +175,18 @@ foreach unit $units {
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     set inst [$iterm getInst]
     if {$inst eq $gate} continue
+    # A register-level gate below the unit gate brings its flops along, and the item keeps it.
+    if {[[$inst getMaster] getName] eq $clock_gate_master && [[$iterm getMTerm] getName] eq "CLK"} {
+      foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+        set flop [$gated getInst]
+        if {$flop eq $inst} continue
+        if {![string match sg13g2_sdf* [[$flop getMaster] getName]] || [[$gated getMTerm] getName] ne "CLK"} {
+          error "[$flop getName]/[[$gated getMTerm] getName] behind [$inst getName] is no scan flop clock"
+        }
+        lappend flops [list $flop {*}[centre $flop] [$root getName] $inst]
+      }
+      continue
+    }
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
       error "[$inst getName]/[[$iterm getMTerm] getName] behind the $unit gate is no scan flop clock"
     }
@@ -184,6 +196,36 @@ foreach unit $units {
     lappend flops [list $inst {*}[centre $inst] [$root getName]]
   }
   dict set unit_flops $unit $flops
+}
+
+# A register-level gate serves the first group that gets its flops, and a clone with the same GATE
+# and SCE, on that group's unit clock, serves each other one.
+set register_gate_clocks {}
+proc register_gate_clock {gate g group_clock} {
+  global register_gate_clocks block
+  set key "[$gate getName] $g"
+  if {[dict exists $register_gate_clocks $key]} {
+    return [dict get $register_gate_clocks $key]
+  }
+  set used [lsearch -all -inline -glob [dict keys $register_gate_clocks] "[$gate getName] *"]
+  if {![llength $used]} {
+    set clone $gate
+    [$clone findITerm CLK] disconnect
+    [$clone findITerm CLK] connect $group_clock
+    set net [[$clone findITerm GCLK] getNet]
+  } else {
+    set base [regsub {/u_cell$} [$gate getName] {}]
+    lassign [centre $gate] x y
+    set clone [new_cell sg13g2_slgcp_1 ${base}_group${g}/u_cell $x $y]
+    [$clone findITerm CLK] connect $group_clock
+    [$clone findITerm GATE] connect [[$gate findITerm GATE] getNet]
+    [$clone findITerm SCE] connect [[$gate findITerm SCE] getNet]
+    set net [odb::dbNet_create $block ${base}_group${g}_clk]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+  }
+  dict set register_gate_clocks $key $net
+  return $net
 }
 
 # Each group's place, from a bisection of all scan flops, so that every unit's parts go to the
@@ -241,11 +283,18 @@ foreach unit $units {
     foreach item $part {
       set pin [[lindex $item 0] findITerm CLK]
       $pin disconnect
-      $pin connect $clock
+      if {[llength $item] > 4} {
+        $pin connect [register_gate_clock [lindex $item 4] $g $clock]
+      } else {
+        $pin connect $clock
+      }
       lset group_flops $g end+1 $item
     }
   }
   puts $line
+}
+if {[dict size $register_gate_clocks]} {
+  puts "register-level gates: [dict size $register_gate_clocks] gates and clones for their groups"
 }
 
 # scan ports
@@ -363,6 +412,20 @@ for {set g 0} {$g < $group_count} {incr g} {
     # The core part is ordered back from the scan-out mux, so that the chain ends next to it and the
     # last flop reaches its pad within the tester's output budget.
     set core_order [lreverse [nearest_order $part {*}$out_point]]
+    # In the base of revision 2 the divider clocks about 0.9 ns ahead of the delayed unit trees, so
+    # its flop ends the chain, where no later flop can miss hold on it.
+    if {$power_recovery} {
+      set divider {}
+      set rest {}
+      foreach item $core_order {
+        if {[string match u_core/u_clock_divider/* [[lindex $item 0] getName]]} {
+          lappend divider $item
+        } else {
+          lappend rest $item
+        }
+      }
+      set core_order [concat $rest $divider]
+    }
     set order [concat $order $core_order]
 
     set net $in_net

@@ -200,3 +200,17 @@ set spare_cluster {
   {sg13g2_buf_1 buf} {sg13g2_dlygate4sd3_1 delay}
 }
 if {$spare_cells} { set clock_cluster_size 7 }
+
+# power recovery
+# ZSR_POWER_RECOVERY=1 lays out the base of revision 2 (release 1.6): its SRAM page gates sit beside
+# the core root multiplexer with the unit gates, which the tree builder must not move, and the
+# delay that makes the SRAM clock lead goes below the core unit gates, so that it stops with them
+# and stays off the divider's path. Register-level gates below the unit gates are cloned per scan
+# group by the scan stitch.
+set power_recovery [expr {[info exists ::env(ZSR_POWER_RECOVERY)] && $::env(ZSR_POWER_RECOVERY) eq "1"}]
+if {$power_recovery && !$spare_cells} {
+  error "the base of revision 2 is laid out with its spare cells"
+}
+set register_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_4}
+set sram_advance_most 1.0
+set register_delay_units {page_writer config_bank scanner compactor run_length_coder}

@@ -14,6 +14,16 @@ foreach inst [$block getInsts] {
   if {$clock eq "NULL"} {
     error "register [$inst getName] has no clock"
   }
+  # A register behind a register-level gate counts on its group gate's clock, since spare flops
+  # hang on the group gates' leaves only.
+  set driver [$clock getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $clock_gate_master} {
+    set upper [[[$driver getInst] findITerm CLK] getNet]
+    set upper_driver [$upper getFirstOutput]
+    if {$upper_driver ne "NULL" && [[[$upper_driver getInst] getMaster] getName] eq $clock_gate_master} {
+      set clock $upper
+    }
+  }
   lassign [centre $inst] x y
   lappend registers [list [$inst getName] $x $y [$clock getName]]
 }

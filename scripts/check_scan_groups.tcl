@@ -2,7 +2,8 @@
 #
 # openroad -exit -no_init scripts/check_scan_groups.tcl with CHECK_DEF, the DEF to check, and
 # CHECK_SPARES, a file that names the unused spare flops one a line (unset or empty without spares).
-# A group is the set of scan flops whose clock gates share one scan enable. Each of the four groups
+# A group is the set of scan flops whose clock gates share one scan enable, a register-level gate
+# counting as the group gate above it. Each of the four groups
 # must hold a quarter of the scan flops within 5%. Unused spare flops stay out of the count.
 # Exits 1 on any failure.
 
@@ -116,6 +117,11 @@ foreach inst [$block getInsts] {
   if {$gate eq "NULL" || ![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
     lappend loose [$inst getName]
     continue
+  }
+  # A register-level gate below a group gate counts in the group gate's group.
+  set upper [source_of [[$gate findITerm CLK] getNet]]
+  if {$upper ne "NULL" && [string match sg13g2_slgcp_* [[$upper getMaster] getName]]} {
+    set gate $upper
   }
   set enable [source_of [[$gate findITerm SCE] getNet]]
   set key [expr {$enable eq "NULL" ? "undriven" : [$enable getName]}]

@@ -1,6 +1,6 @@
 # Spare cell map of a layout: the spares, their flops' clocks and each register's two nearest clusters
 # openroad -exit -no_init scripts/spare_map.tcl, with MAP_DB, MAP_SPARES, MAP_OUT and optionally
-# MAP_EDITS, REACH (um) and MAP_FANOUT
+# MAP_EDITS, REACH (um), MAP_FANOUT and MAP_FARTHEST
 
 read_db $::env(MAP_DB)
 set block [ord::get_db_block]
@@ -9,6 +9,9 @@ set reach 200.0
 if {[info exists ::env(REACH)]} { set reach $::env(REACH) }
 set fanout_limit 8
 if {[info exists ::env(MAP_FANOUT)]} { set fanout_limit $::env(MAP_FANOUT) }
+# MAP_FARTHEST=1 measures a register's reach to the farthest cell of each cluster, and asks each
+# spare flop's leaf for room for one more sink and a group gate above it, not a register-level gate.
+set farthest [expr {[info exists ::env(MAP_FARTHEST)] && $::env(MAP_FARTHEST) eq "1"}]
 set failures {}
 
 proc um {value} {
@@ -106,6 +109,11 @@ foreach cluster [lsort [dict keys $sums]] {
   lassign [dict get $sums $cluster] count sum_x sum_y
   lappend clusters [list $cluster [expr {double($sum_x) / $count}] [expr {double($sum_y) / $count}]]
 }
+set cluster_cells {}
+dict for {name item} $spares {
+  lassign $item master cluster x y
+  if {$cluster ne "revision"} { dict lappend cluster_cells $cluster [list $x $y] }
+}
 if {[llength $clusters] < 2} {
   lappend failures "[llength $clusters] spare clusters, so no register has a second one"
 }
@@ -135,6 +143,29 @@ foreach name [lsort [dict keys $spares]] {
     set state "not a clock leaf"
   } elseif {$sinks > $fanout_limit} {
     set state "over $fanout_limit"
+  } elseif {$farthest && $sinks >= $fanout_limit} {
+    set state "no room for one more sink"
+  } elseif {$farthest} {
+    # the first gate above the leaf, and the one above that for a register-level gate
+    set gate $leaf
+    while {$gate ne "NULL" && ![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
+      set above [[$gate findITerm A] getNet]
+      set gate [expr {$above eq "NULL" || [$above getFirstOutput] eq "NULL" ? "NULL" : [[$above getFirstOutput] getInst]}]
+    }
+    if {$gate eq "NULL"} {
+      set state "no gate above the leaf"
+    } else {
+      set above [[$gate findITerm CLK] getNet]
+      while {$above ne "NULL" && [$above getFirstOutput] ne "NULL"} {
+        set driver [[$above getFirstOutput] getInst]
+        if {[string match sg13g2_slgcp_* [[$driver getMaster] getName]]} {
+          set state "below the register-level gate [$gate getName]"
+          break
+        }
+        if {[$driver findITerm A] eq "NULL"} break
+        set above [[$driver findITerm A] getNet]
+      }
+    }
   }
   if {$state ne "ok"} {
     lappend failures "spare flop $name clock net [$net getName]: $state"
@@ -155,7 +186,16 @@ foreach inst [$block getInsts] {
   set distances {}
   foreach cluster $clusters {
     lassign $cluster cluster_name cluster_x cluster_y
-    lappend distances [list $cluster_name [format %.1f [expr {(abs($x - $cluster_x) + abs($y - $cluster_y)) / $unit}]]]
+    if {$farthest} {
+      set distance 0
+      foreach cell [dict get $cluster_cells $cluster_name] {
+        lassign $cell cell_x cell_y
+        set distance [expr {max($distance, abs($x - $cell_x) + abs($y - $cell_y))}]
+      }
+      lappend distances [list $cluster_name [format %.1f [expr {double($distance) / $unit}]]]
+    } else {
+      lappend distances [list $cluster_name [format %.1f [expr {(abs($x - $cluster_x) + abs($y - $cluster_y)) / $unit}]]]
+    }
   }
   set distances [lsort -real -index 1 $distances]
   lassign [lindex $distances 0] nearest nearest_distance
