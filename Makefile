@@ -115,10 +115,17 @@ METAL_DIR := $(BUILD)/metal
 METAL_SOURCE := $(METAL_DIR)/source
 METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
 
-.PHONY: spare-source metal-source
+# Release 1.6, a new base with release 1.5's function, its power changes and revision 2, adds the
+# patches of eco/power to the metal ECO's copy.
+R16_DIR := $(BUILD)/r16
+R16_SOURCE := $(R16_DIR)/source
+R16_PATCHES := $(sort $(wildcard eco/power/*.patch))
+
+.PHONY: spare-source metal-source r16-source
 
 spare-source: $(SPARE_SOURCE)/patched
 metal-source: $(METAL_SOURCE)/patched
+r16-source: $(R16_SOURCE)/patched
 
 ifeq ($(filter 150,$(ZSR_GRADE))$(ZSR_METAL),)
 $(SPARE_DIR)/source.stamp: $(ECO_DIR)/source.stamp $(SPARE_PATCHES) FORCE
@@ -139,6 +146,16 @@ $(METAL_SOURCE)/patched: $(METAL_DIR)/source.stamp $(SPARE_SOURCE)/patched
 	mkdir -p $(METAL_SOURCE)
 	cp -r $(SPARE_SOURCE)/rtl $(SPARE_SOURCE)/tb $(METAL_SOURCE)/
 	for patch in $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+$(R16_DIR)/source.stamp: $(METAL_DIR)/source.stamp $(R16_PATCHES) FORCE
+	$(stamp)
+
+$(R16_SOURCE)/patched: $(R16_DIR)/source.stamp $(METAL_SOURCE)/patched
+	rm -rf $(R16_SOURCE)
+	mkdir -p $(R16_SOURCE)
+	cp -r $(METAL_SOURCE)/rtl $(METAL_SOURCE)/tb $(R16_SOURCE)/
+	for patch in $(R16_PATCHES); do patch -s -p1 -d $(R16_SOURCE) < $$patch || exit 1; done
 	touch $@
 endif
 
@@ -206,6 +223,32 @@ metal-bench-tests: metal-source
 # the frame restart runs of the ECO's bench on its sources and on the base's
 metal-restart-tests: metal-source
 	tests/metal_restart_tests.sh $(BUILD) "$(RELEASED_BENCH_SIM)" "$(CELL_MODELS)"
+
+# Release 1.2's bench must fail on release 1.6's sources or netlist as on the metal ECO's, and only
+# for the revision, which must read 2. R16_BENCH_NETLIST runs a netlist in place of the sources.
+R16_BENCH_DIR ?= $(R16_DIR)/released_bench
+R16_BENCH_RUN ?= idle
+R16_BENCH_SOURCES ?= $(addprefix $(R16_SOURCE)/,$(RTL_SOURCES))
+R16_BENCH_NETLIST ?=
+R16_BENCH_LOG = $(R16_BENCH_DIR)/$(R16_BENCH_RUN).log
+
+.PHONY: r16-released-bench r16-function
+
+r16-released-bench: r16-source
+	@mkdir -p $(R16_BENCH_DIR)
+	$(RELEASED_BENCH_SIM) $(if $(R16_BENCH_NETLIST),$(R16_SOURCE)/rtl/zsr_pkg.sv $(R16_BENCH_NETLIST),$(R16_BENCH_SOURCES)) \
+	  $(ECO_SOURCE)/tb/zsr_model_pkg.sv $(ECO_SOURCE)/tb/zsr_chip_tb.sv tests/metal/released_bench_watch.sv $(CELL_MODELS) \
+	  +test=$(R16_BENCH_RUN) +watch_revision=2 > $(R16_BENCH_LOG) 2>&1 || true
+	@if grep -q "^BENCH PASS" $(R16_BENCH_LOG); then echo "release 1.2's bench passed"; exit 1; fi
+	@grep -E "^BENCH FAIL" $(R16_BENCH_LOG) | sed 's/^/expected: /' || true
+	@grep -E "^(released bench watch|RELEASED BENCH)" $(R16_BENCH_LOG) | sed 's/^/expected: /' || true
+	@grep -q "^RELEASED BENCH REVISION MISMATCH" $(R16_BENCH_LOG)
+
+# design and bench of release 1.6's configuration: release 1.5's bench with revision 2 on the patched copy
+r16-function: r16-source
+	signoff run signoff/zsr_chip_power.toml -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/r16_bench -j $(CORES)
+
+check: r16-function r16-released-bench
 
 check: eco-function eco-released-bench
 check-tests: eco-bench-tests

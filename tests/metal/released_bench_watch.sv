@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Bound into release 1.2's chip bench: judges its first failure against the revision of the metal ECO
+// Bound into release 1.2's chip bench: judges its first failure against the chip's revision
 module released_bench_revision_watch;
   import zsr_model_pkg::*;
 
