@@ -637,3 +637,112 @@ layout. Every layout of the base carries the fixes.
        the other inverted registers are an open weakness of every released
        scan description (README, known weaknesses).
      - ``rebuilt`` in the ECO's sign-off runs
+
+Eighth round
+------------
+
+Rows 57 to 60 are the findings of the plan's review of the power recovery
+(plan section "Power recovery: revision 2"), which the plan already carries.
+Rows 61 to 65 came from one reviewer with the requirements, the plan and the
+specification "Power recovery", who worked the cases through the power patches,
+the flow and the first trial layout of the base, before its first full layout.
+Every later layout of the base carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 57
+     - Between frames every unit gate is closed, so release 1.5's 1.294 mW is
+       the ungated floor. Levers behind the gates cut full load to 7.82 mW
+       and leave the floor, which then reads 16.5% of full load at 150 MHz.
+     - serious
+     - The breakdown names every cell of the floor. The SRAM clocks go
+       behind page gates, the unit gates stay beside the root, and the
+       register delay moves below the unit gates.
+     - the power breakdown of release 1.5's base and of the new base at both
+       clocks; the ratio at both clocks (``make r16-final-checks``)
+   * - 58
+     - Fewer levels on the gated trees take away the latency that the SRAM
+       clock's lead is made of, the read path loses 0.2 ns and ``A_DIN``
+       hold at fast goes negative. Buffers at the root sit on ``out_clk``'s
+       path and run between frames.
+     - serious
+     - The lead stays 0.9 to 1.0 ns at slow, made by delay cells below the
+       core unit gates and off the divider's path, in rounds that stop the
+       tree stage outside that range.
+     - the clock-tree stage's report (lead at each corner); sign-off setup
+       and hold in every mode at slow and fast; hold-buffer area
+   * - 59
+     - A crossbar hold keyed on a page-level state zeroes a page's last
+       word on its way through the compactor and breaks the 8-cycle rule.
+       Keyed on the stage's valid, it repeats the compactor's gate.
+     - serious
+     - No data gating. The breakdown shows no bus that toggles behind an
+       open gate while unused.
+     - equivalence with the patched RTL; release 1.5's bench with
+       ``+revision=2``, whose runs put hits in a page's last word under the
+       8-cycle assertion
+   * - 60
+     - Downsizing within the repair margins leaves register paths about
+       0.075 ns of slack, while the spare cells' 200 um reach rests on a
+       1.0 ns fix allowance.
+     - serious
+     - Downsizing keeps the 1.0 ns allowance above the repair margin on
+       every register path that had it.
+     - the slack distribution of register paths at 150 MHz before and after
+       sizing, and the area removed
+   * - 61
+     - The stitch found a register-level gate's earlier groups by a pattern
+       on its name, which holds brackets, so it never cloned one: each gate
+       ended on the last group's clock, and the flops shifting on group 3's
+       edge were 21% over a quarter.
+     - serious
+     - Gates are found by their whole name, and each group that takes a
+       gate's flops gets a clone on its own unit clock (19 gates, 31
+       clones).
+     - the scan group check, which counts a flop behind a register-level
+       gate in the group of the gate above it; the shift of all 16 chains
+   * - 62
+     - The delay cells add 0.70 ns to every register's clock, the page gates
+       move the SRAM pins later, and the last flop of a chain reaches
+       ``out_data[1]`` 35 ps late in capture and shift at slow, at both
+       clocks (test_clk is 10 ns in both).
+     - serious
+     - Each page's tree is one buffer at the gate and one beside its
+       macros, and the last delay round takes a smaller cell where a full
+       one would pass the middle of the range, so the lead lands near
+       0.9 ns and the registers clock earlier.
+     - capture and shift slack of ``out_data[*]`` at slow in the final
+       reports and in both sign-off runs
+   * - 63
+     - The lead is judged on the mean, and the four page trees spread the
+       SRAM pins so that the latest macro leads by 0.76 ns. The flow went on
+       silently if the rounds ended outside the range.
+     - minor
+     - The tree stage stops when the lead ends outside 0.9 to 1.0 ns. The
+       clock report gives the SRAM pins' earliest and latest arrival beside
+       the mean at each corner.
+     - the clock-tree stage's report; read data setup and ``A_DIN`` hold in
+       sign-off
+   * - 64
+     - The configuration bank's reset comes from its synchronizer through a
+       mux and one buffer, so its removal check at fast lost the delay
+       cells' 0.29 ns and reads +0.12 ns, held by hold repair.
+     - minor
+     - The specification states that removal on the short reset nets is met
+       by hold repair, not by a long tree.
+     - removal at fast in the final reports and in sign-off
+   * - 65
+     - The plan put the spare reach at 200 um to a cluster's middle, which
+       allows a farthest cell 225 um away, and one register of the trial is
+       202.0 um from the farthest cell of its second cluster.
+     - minor
+     - Lattice points are chosen 35 um short of the reach, and the spare map
+       measures to a cluster's farthest cell and fails above 200 um.
+     - the spare map of the final base (``make r16-map``)

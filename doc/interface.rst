@@ -206,7 +206,7 @@ ignored. Only ``rst_n`` resets the bank.
    * - 3
      - ``SOFT_RESET``
      - [0] ``LINK_RESET``, [1] ``CORE_RESET``. Write one to start a reset.
-       [2] ``FRAME_RESTART`` (revision 1). Write one to number the next frame
+       [2] ``FRAME_RESTART`` (revision 1 on). Write one to number the next frame
        start 0. The bits clear themselves
      - 0
      - At once, and ``FRAME_RESTART`` at the next frame start
@@ -288,8 +288,9 @@ and words of the page are still to be read, the first frame is closed with
 
 The frame number counts frame starts since the last reset of the core data
 path or the last frame restart, from 0, and wraps at 256. The revision is 0 for
-the first base and 1 after its metal change, which adds ``FRAME_RESTART``. Hosts
-read it from the first frame to tell the two apart. ``CONT`` says that the page continues in the
+the first base, 1 after its metal change, which adds ``FRAME_RESTART``, and 2
+for the base of release 1.6, which keeps that function and changes only its
+clocking for power. Hosts read it from the first frame to tell them apart. ``CONT`` says that the page continues in the
 next frame. ``LAST`` is set on the final frame of the last page of a detector
 frame. ``OVERRUN`` says that data words were dropped since the previous frame.
 
