@@ -606,3 +606,66 @@ proc rebuild_scan_enable_tree {pad} {
 
 # the sign-off view, for a grade that asks for it
 source flow/view.tcl
+
+# Worst setup slack at each flop's D pin over the loaded scenes, as a dict
+proc register_slacks {} {
+  set slacks {}
+  foreach pin [all_registers -data_pins] {
+    if {[get_property $pin lib_pin_name] ne "D"} continue
+    if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack > 1e29} continue
+    dict set slacks [get_full_name $pin] $slack
+  }
+  return $slacks
+}
+
+proc core_cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {$area / $unit / $unit}
+}
+
+# Slack distribution of the flops' D pins before and after sizing, and the pins that lost the
+# allowance; the stage stops on any.
+proc report_sizing {file before after area_before area_after allowance} {
+  set bins {-1e30 0.0 0.075 0.5 1.0 1.075 2.0 4.0 1e30}
+  set out [open $file w]
+  puts $out [format "downsizing at margin %.3f ns: cell area %.1f -> %.1f um2 (%.1f um2 removed)" \
+    $allowance $area_before $area_after [expr {$area_before - $area_after}]]
+  puts $out [format "%-16s %8s %8s" "slack (ns)" before after]
+  for {set index 0} {$index < [llength $bins] - 1} {incr index} {
+    set low [lindex $bins $index]
+    set high [lindex $bins $index+1]
+    set counts {}
+    foreach slacks [list $before $after] {
+      set count 0
+      dict for {pin slack} $slacks {
+        if {$slack >= $low && $slack < $high} { incr count }
+      }
+      lappend counts $count
+    }
+    set label [format "%s to %s" [expr {$low < -1e29 ? "-inf" : $low}] [expr {$high > 1e29 ? "inf" : $high}]]
+    puts $out [format "%-16s %8d %8d" $label {*}$counts]
+  }
+  set lost {}
+  dict for {pin slack} $before {
+    if {$slack >= $allowance && [dict exists $after $pin] && [dict get $after $pin] < $allowance} {
+      lappend lost [list $pin $slack [dict get $after $pin]]
+    }
+  }
+  puts $out "flops that lost the allowance: [llength $lost]"
+  foreach item [lrange $lost 0 19] {
+    puts $out [format "  %s %.3f -> %.3f" {*}$item]
+  }
+  close $out
+  puts [format "downsizing: %.1f um2 removed, %d flops lost the allowance" [expr {$area_before - $area_after}] [llength $lost]]
+  if {[llength $lost]} {
+    error "[llength $lost] flops fell below the fix allowance in downsizing, see $file"
+  }
+}

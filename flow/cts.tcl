@@ -106,8 +106,15 @@ if {$power_recovery} {
     set gate [$block findInst $name]
     [$gate findITerm CLK] connect $root_net
     $gate setLocation $x $y
+    # A page's three macros sit side by side, so one buffer beside them drives their pins, behind a
+    # buffer at the gate that drives the wire from the root.
     set prefix sram_clock_[regsub -all {\W+} [regsub {^u_core/u_} [regsub {/u_cell$} $name {}] {}] _]
-    build_sram_tree [[$gate findITerm GCLK] getNet] $pins $sram_clock_buffer $prefix
+    set gate_net [[$gate findITerm GCLK] getNet]
+    lassign [pin_centroid $pins] page_x page_y
+    set page_buffer [add_buffer $sram_clock_buffer ${prefix}_page $gate_net $pins $page_x $page_y]
+    set root_buffer [add_buffer $sram_clock_buffer ${prefix}_root $gate_net [list [$page_buffer findITerm A]] $x $y]
+    foreach cell [list $page_buffer $root_buffer] { set_dont_touch [get_cells [$cell getName]] }
+    puts "SRAM clock of $name: [llength $pins] pins under a page buffer and a root buffer"
   }
 } else {
   build_sram_tree $root_net $sram_pins $sram_clock_buffer sram_clock
@@ -169,6 +176,10 @@ if {$power_recovery} {
     if {$cell eq [lindex $register_delay_cells 0]} { set step [expr {$advance - $before}] }
     puts [format "register delay round %d: %s, SRAM advance %.3f ns" $round $cell $advance]
   }
+  if {$advance < $sram_advance_least || $advance > $sram_advance_most} {
+    error [format "SRAM advance %.3f ns at slow after %d rounds, outside %.1f to %.1f ns" $advance $round \
+      $sram_advance_least $sram_advance_most]
+  }
 } else {
 while {[sram_advance $view_scene_slow] < $sram_advance_least && [llength $delays] < 4} {
   set loads {}
@@ -200,6 +211,22 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_tree $layout_dir/4_cts_clock.rpt "after repair" {core_clk link_clk} a
+
+# downsizing
+# After the last full repair, cells on paths with slack go down in size, but no register path that
+# had the spare cells' fix allowance above the repair margin may fall below it.
+if {$power_recovery} {
+  set allowance [expr {$spare_fix_allowance + $place_setup_margin}]
+  set slacks_before [register_slacks]
+  set area_before [core_cell_area]
+  repair_timing -recover_power 100 -setup_margin $allowance
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  set slacks_after [register_slacks]
+  report_sizing $layout_dir/4_cts_sizing.rpt $slacks_before $slacks_after $area_before [core_cell_area] $allowance
+  report_clock_tree $layout_dir/4_cts_clock.rpt "after sizing" {core_clk link_clk} a
+}
 file delete $layout_dir/4_cts_cells.rpt
 report_added_cells $layout_dir/4_cts_cells.rpt "hold repair" $before_hold
 

@@ -200,15 +200,16 @@ foreach unit $units {
 
 # A register-level gate serves the first group that gets its flops, and a clone with the same GATE
 # and SCE, on that group's unit clock, serves each other one.
+# Gate names hold brackets, so they are looked up whole, never as patterns.
 set register_gate_clocks {}
+set register_gate_groups {}
 proc register_gate_clock {gate g group_clock} {
-  global register_gate_clocks block
-  set key "[$gate getName] $g"
+  global register_gate_clocks register_gate_groups block
+  set key [list [$gate getName] $g]
   if {[dict exists $register_gate_clocks $key]} {
     return [dict get $register_gate_clocks $key]
   }
-  set used [lsearch -all -inline -glob [dict keys $register_gate_clocks] "[$gate getName] *"]
-  if {![llength $used]} {
+  if {![dict exists $register_gate_groups [$gate getName]]} {
     set clone $gate
     [$clone findITerm CLK] disconnect
     [$clone findITerm CLK] connect $group_clock
@@ -225,6 +226,7 @@ proc register_gate_clock {gate g group_clock} {
     [$clone findITerm GCLK] connect $net
   }
   dict set register_gate_clocks $key $net
+  dict lappend register_gate_groups [$gate getName] $g
   return $net
 }
 
@@ -294,7 +296,7 @@ foreach unit $units {
   puts $line
 }
 if {[dict size $register_gate_clocks]} {
-  puts "register-level gates: [dict size $register_gate_clocks] gates and clones for their groups"
+  puts "register-level gates: [dict size $register_gate_groups] gates with [expr {[dict size $register_gate_clocks] - [dict size $register_gate_groups]}] clones for their groups"
 }
 
 # scan ports

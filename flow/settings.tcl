@@ -211,6 +211,12 @@ set power_recovery [expr {[info exists ::env(ZSR_POWER_RECOVERY)] && $::env(ZSR_
 if {$power_recovery && !$spare_cells} {
   error "the base of revision 2 is laid out with its spare cells"
 }
-set register_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_4}
+set register_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set sram_advance_most 1.0
 set register_delay_units {page_writer config_bank scanner compactor run_length_coder}
+# The base of revision 2 holds every cell of a register's two nearest clusters within the reach, so
+# the lattice points are chosen 35 um short of it (release 1.5's base: 25 um, to a cluster's middle).
+if {$power_recovery} { set spare_span 35.0 }
+# A metal fix on a register path takes up to 1.0 ns (the spare cells' reach is derived from it), so
+# downsizing keeps that much above the repair margin wherever a path had it.
+set spare_fix_allowance 1.0
