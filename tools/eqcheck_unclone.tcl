@@ -71,6 +71,39 @@ foreach clone [$block getInsts] {
   odb::dbInst_destroy $clone
   incr folded
 }
+
+# A register-level gate's clone for another group is folded once the unit clones are: it must then
+# share its CLK net with the gate it copies and take GATE and SCE from the same sources.
+foreach clone [$block getInsts] {
+  if {![regexp {^(u_core/.+)_group\d/u_cell$} [$clone getName] -> base]} continue
+  set gate [$block findInst $base/u_cell]
+  if {$gate eq "NULL" || [[$gate getMaster] getName] ne [[$clone getMaster] getName]} {
+    error "[$clone getName] is no copy of a register-level gate"
+  }
+  if {[[$gate findITerm CLK] getNet] ne [[$clone findITerm CLK] getNet]} {
+    set origin [source_of [[$gate findITerm CLK] getNet]]
+    if {$origin eq "NULL" || [source_of [[$clone findITerm CLK] getNet]] ne $origin} {
+      error "[$clone getName]/CLK has another source than [$gate getName]/CLK"
+    }
+  }
+  foreach pin {GATE SCE} {
+    if {[[$gate findITerm $pin] getNet] eq [[$clone findITerm $pin] getNet]} continue
+    set origin [source_of [[$gate findITerm $pin] getNet]]
+    if {$origin eq "NULL" || [source_of [[$clone findITerm $pin] getNet]] ne $origin} {
+      error "[$clone getName]/$pin has another source than [$gate getName]/$pin"
+    }
+  }
+  set target [[$gate findITerm GCLK] getNet]
+  foreach iterm [[[$clone findITerm GCLK] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $clone} continue
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $target
+  }
+  odb::dbInst_destroy $clone
+  incr folded
+}
 puts "folded $folded clock gate clones"
 
 write_verilog -remove_cells [list $bondpad_master sg13g2_Corner {*}$io_fillers] $::env(ZSR_EQ_NETLIST)

@@ -19,8 +19,9 @@ BENCH_FILES := rtl/zsr_pkg.sv tb/zsr_model_pkg.sv tb/zsr_chip_tb.sv
 # The netlist runs on the kit's models without their timing, so glitches are not counted, as in the
 # sign-off's own power run. The SRAM model behaves only with FUNCTIONAL defined.
 POWER_PERIOD ?= 7.299
-POWER_SIM := poppy sim -nospecify -DFUNCTIONAL --timescale 1ns/1ps --top zsr_chip_tb --threads 4 \
-  --build-threads 4 --activity-scope zsr_chip_tb.dut +period_ns=$(POWER_PERIOD)
+POWER_PLUSARGS ?=
+POWER_SIM = poppy sim -nospecify -DFUNCTIONAL --timescale 1ns/1ps --top zsr_chip_tb --threads 4 \
+  --build-threads 4 --activity-scope zsr_chip_tb.dut +period_ns=$(POWER_PERIOD) $(POWER_PLUSARGS)
 
 .PHONY: power-sources power-sim ir-maps idle-power hold-area power-check power-tests
 
@@ -127,3 +128,35 @@ hold-area:
 # func run's SPEF.
 power-tests: $(POWER_DEF) $(PLACE_DB) $(POWER_DIR)/func/ir.tsv
 	POWER_LAYOUT_TOOL=laypnr tests/power_tests.sh $(BUILD) $(POWER_DEF) $(PLACE_DB) $(POWER_DIR)/func/parasitics.spef
+
+# Power by floor cell, unit and class, between frames and at full load, from the idle and func runs.
+# The runs write each instance's power beside their tables.
+BREAKDOWN_DIR = $(POWER_DIR)/breakdown
+
+.PHONY: power-breakdown power-breakdown-test
+
+power-breakdown: $(POWER_DIR)/idle/power.tsv $(POWER_DIR)/func/ir.tsv $(POWER_DEF) $(POWER_NETLIST) scripts/power_breakdown.py
+	@mkdir -p $(BREAKDOWN_DIR)
+	python3 scripts/power_breakdown.py $(POWER_DIR)/idle $(POWER_DIR)/func $(POWER_DEF) $(POWER_NETLIST) $(BREAKDOWN_DIR) \
+	  > $(BREAKDOWN_DIR)/breakdown.log; status=$$?; cat $(BREAKDOWN_DIR)/breakdown.log; exit $$status
+
+# The breakdown must fail on a table that does not add up and on an instance without a master.
+power-breakdown-test:
+	tests/power_breakdown_test.sh $(BUILD)
+
+check-tests: power-breakdown-test
+
+ifneq ($(ZSR_SPARES),1)
+# Release 1.5's base at its own clock, and the same layout at the 137 MHz part's period. The 137 MHz
+# runs simulate the base's netlist at 7.299 ns into a folder of their own, so the base's power runs
+# stay as they are.
+SPARE137_POWER_DIR := $(BUILD)/spare137/power
+
+.PHONY: spare-power-breakdown spare137-power-breakdown
+
+spare-power-breakdown:
+	$(SPARE_MAKE) power-breakdown BENCH_FILES="$(SPARE_BENCH_FILES)"
+
+spare137-power-breakdown:
+	$(SPARE_MAKE) power-breakdown BENCH_FILES="$(SPARE_BENCH_FILES)" POWER_DIR=$(SPARE137_POWER_DIR) POWER_PERIOD=7.299
+endif

@@ -1,0 +1,191 @@
+# Release 1.6's base: the 150 MHz grade laid out again from release 1.5's function with its power
+# changes and revision 2, with spare cells, by the grade's stages in a build folder of its own
+# (build/r16), and the same layout timed and judged at 137 MHz (build/r16_137)
+
+R16_BUILD := $(BUILD)/r16
+R16_137_BUILD := $(BUILD)/r16_137
+R16_RTL := $(patsubst rtl/%,$(R16_BUILD)/source/rtl/%,$(RTL_SOURCES))
+
+ifeq ($(ZSR_POWER_RECOVERY),1)
+# The scan description marks the flops without a reset, which shift out unknowns until loaded, and
+# the bench runs for power expect revision 2.
+export ZSR_POWER_RECOVERY
+export ZSR_MARK_NO_RESET := 1
+POWER_PLUSARGS := +revision=2
+else ifeq ($(ZSR_R16_COPY),137)
+# the same layout at the 137 MHz part's period, in the sign-off view on the kit's cell Liberty
+export ZSR_TIMING_VIEW := signoff
+POWER_PERIOD := 7.299
+POWER_PLUSARGS := +revision=2
+HANDOFF_ENV := ZSR_PAD_NETS=bond_pad
+READBACK_CELLS := kit
+READBACK_OPTIONS := --reports-at-corner --judge-bounds
+R16_150_LAYOUT ?= $(error R16_150_LAYOUT is the 150 MHz layout folder)
+
+$(LAYOUT_DIR)/copy.stamp: $(R16_150_LAYOUT)/final.odb $(R16_150_LAYOUT)/final.def $(R16_150_LAYOUT)/final.v
+	@mkdir -p $(@D)
+	cp $^ $(@D)/
+	touch $@
+
+.PHONY: r16-copy
+r16-copy: $(LAYOUT_DIR)/copy.stamp
+else
+R16_MAKE = $(MAKE) --no-print-directory BUILD=$(R16_BUILD) ZSR_GRADE=150 ZSR_SPARES=1 ZSR_POWER_RECOVERY=1 \
+  RTL_SOURCES="$(R16_RTL)"
+R16_137_MAKE = $(MAKE) --no-print-directory -o $(R16_137_BUILD)/layout/final.odb BUILD=$(R16_137_BUILD) ZSR_GRADE=137 \
+  ZSR_R16_COPY=137 ZSR_CORE_PERIOD=7.299 R16_150_LAYOUT=$(R16_BUILD)/layout RTL_SOURCES="$(R16_RTL)"
+R16_LAYOUT_DIR := $(R16_BUILD)/layout
+R16_FINAL_DB := $(R16_LAYOUT_DIR)/final.odb
+R16_EQ_DIR := $(R16_BUILD)/eq
+R16_CORES ?= 6
+R16_SOURCE_TARGET := $(if $(R16_SOURCE_READY),,r16-source)
+R16_BENCH_FILES := $(R16_BUILD)/source/rtl/zsr_pkg.sv $(R16_BUILD)/source/tb/zsr_model_pkg.sv \
+  $(R16_BUILD)/source/tb/zsr_chip_tb.sv
+
+.PHONY: r16-synth r16-place r16-cts r16-layout r16-timing r16-final-checks r16-map r16-equivalence \
+  r16-netlist-bench r16-handoff r16-timing-check r16-signoff r16-137-signoff r16-readback r16-signoff-all \
+  r16-picture
+
+r16-synth: $(R16_SOURCE_TARGET)
+	$(R16_MAKE) synth
+
+r16-place: $(R16_SOURCE_TARGET)
+	$(R16_MAKE) synth place groute picture
+
+r16-cts: $(R16_SOURCE_TARGET)
+	$(R16_MAKE) $(R16_LAYOUT_DIR)/4_cts.odb
+
+# the layout, its final timing at 150 MHz, and the same layout copied and timed at 137 MHz
+r16-layout: $(R16_SOURCE_TARGET)
+	$(R16_MAKE) finish final-timing gds
+	$(R16_137_MAKE) r16-copy
+	$(R16_137_MAKE) final-timing
+
+r16-timing: $(R16_SOURCE_TARGET)
+	$(R16_MAKE) final-timing
+
+# The base's own checks on its final layout. The power runs take their activity from release 1.5's
+# patched bench with revision 2, at both clocks.
+r16-final-checks: r16-layout
+	$(R16_MAKE) power-check BENCH_FILES="$(R16_BENCH_FILES)"
+	$(R16_137_MAKE) power-check BENCH_FILES="$(R16_BENCH_FILES)"
+	$(R16_MAKE) $(R16_LAYOUT_DIR)/spare_flops.txt
+	$(R16_MAKE) scan-check SCAN_CHAIN_DB=$(R16_FINAL_DB) SCAN_DEF=$(R16_LAYOUT_DIR)/final.def \
+	  SCAN_NETLIST=$(R16_LAYOUT_DIR)/final.v SCAN_CHECK_DIR=$(R16_BUILD)/scan_check HANDOFF_DIR=$(R16_BUILD)/handoff
+	$(R16_MAKE) scan-unknown-check SCAN_DEF=$(R16_LAYOUT_DIR)/final.def \
+	  SCAN_UNKNOWN_DESCRIPTION=$(R16_BUILD)/handoff/scan_chains.txt SCAN_CHECK_DIR=$(R16_BUILD)/scan_check
+	$(R16_MAKE) tm2-spacing
+	CHECK_DEF=$(R16_LAYOUT_DIR)/final.def CHECK_CHAINS=1 CHECK_SPARES=$(R16_LAYOUT_DIR)/spare_flops.txt \
+	  openroad -exit -no_init scripts/check_floorplan.tcl \
+	  > $(R16_LAYOUT_DIR)/final_floorplan_check.log 2>&1 || (grep -E "^(FAIL|OPEN)" $(R16_LAYOUT_DIR)/final_floorplan_check.log; exit 1)
+	@grep -E "^(FAIL|OPEN|SKIP)|floorplan check" $(R16_LAYOUT_DIR)/final_floorplan_check.log
+	python3 scripts/threshold_cones.py check --partial $(R16_LAYOUT_DIR)/final.v > $(R16_LAYOUT_DIR)/cones.log 2>&1 \
+	  || { tail -n 3 $(R16_LAYOUT_DIR)/cones.log; exit 1; }
+	@tail -n 1 $(R16_LAYOUT_DIR)/cones.log
+	$(MAKE) r16-map r16-equivalence
+	$(MAKE) r16-released-bench R16_BENCH_NETLIST=$(R16_LAYOUT_DIR)/final.v R16_BENCH_DIR=$(R16_BUILD)/released_bench_netlist
+
+# The spare map measures each register's reach to the farthest cell of its two nearest clusters and
+# asks every spare flop's leaf for room for one more sink below a group gate.
+R16_MAP := $(R16_BUILD)/spare_map
+r16-map: scripts/spare_map.tcl scripts/spare_map_picture.py $(R16_FINAL_DB)
+	@mkdir -p $(R16_MAP)
+	status=0; MAP_DB=$(R16_FINAL_DB) MAP_SPARES=$(R16_LAYOUT_DIR)/spares.tsv MAP_OUT=$(R16_MAP)/spare_map.tsv MAP_FARTHEST=1 \
+	  laypnr -exit -no_init scripts/spare_map.tcl > $(R16_MAP)/map.log 2>&1 || status=$$?; \
+	grep -E "^(FAIL|spare map)" $(R16_MAP)/map.log; \
+	$(PYTHON_EXE) scripts/spare_map_picture.py $(R16_MAP)/spare_map.tsv $(R16_MAP)/spare_map.png || status=1; exit $$status
+
+r16-picture: r16-layout
+	$(R16_MAKE) $(R16_LAYOUT_DIR)/final.png
+	cp $(R16_LAYOUT_DIR)/final_small.png doc/images/zsr_chip_r16_final.png
+
+# Equivalence of the base's final layout with its patched RTL
+r16-equivalence: $(R16_EQ_DIR)/report.json
+
+$(R16_EQ_DIR)/report.json: tools/eqcheck_job.sh tools/eqcheck_pads.v tools/eqcheck_unclone.tcl $(R16_BUILD)/synth/synth.stamp \
+  $(R16_FINAL_DB)
+	rm -rf $(R16_EQ_DIR)/in && mkdir -p $(R16_EQ_DIR)/in
+	gatesyn ref --top zsr_chip --lib $(STDCELL_LIB) --lib $(IO_LIB) --lib $(SRAM_LIB) \
+	  -o $(R16_EQ_DIR)/in/ref.v --findings $(R16_EQ_DIR)/in/ref.findings $(R16_RTL) > $(R16_EQ_DIR)/ref.log 2>&1
+	ZSR_EQ_DB=$(R16_FINAL_DB) ZSR_EQ_NETLIST=$(R16_EQ_DIR)/in/net.v laypnr -exit tools/eqcheck_unclone.tcl \
+	  > $(R16_EQ_DIR)/unclone.log 2>&1 || { tail -n 3 $(R16_EQ_DIR)/unclone.log; exit 1; }
+	cp tools/eqcheck_pads.v $(R16_EQ_DIR)/in/pads.v
+	cp -r $(R16_BUILD)/synth/stages $(R16_EQ_DIR)/in/stages
+	tools/eqcheck_job.sh net.v $(STDCELL_LIB) $(SRAM_LIB) > $(R16_EQ_DIR)/job.yaml
+	cd $$(realpath $(R16_EQ_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 \
+	  || { tail -n 4 eqcheck.out; exit 1; }
+	@tail -n 1 $(R16_EQ_DIR)/eqcheck.out
+
+# The patched bench, every run, on the final netlist from a random start, with revision 2
+R16_BENCH_RUNS := workload idle dense backpressure config link_protocol link_reset core_reset chip_reset reset_sweep \
+  test_mode overrun restart_plain restart_twice restart_link_reset restart_core_reset restart_mid_frame restart_cont \
+  restart_burst restart_overrun
+r16-netlist-bench: r16-layout
+	@mkdir -p $(R16_BUILD)/netlist_bench
+	status=0; for run in $(R16_BENCH_RUNS); do \
+	  $(RELEASED_BENCH_SIM) --two-state=random:1 --two-state-module zsr_chip \
+	    $(R16_BUILD)/source/rtl/zsr_pkg.sv $(R16_LAYOUT_DIR)/final.v $(R16_BUILD)/source/tb/zsr_model_pkg.sv \
+	    $(R16_BUILD)/source/tb/zsr_chip_tb.sv $(CELL_MODELS) +test=$$run +revision=2 > $(R16_BUILD)/netlist_bench/$$run.log 2>&1; \
+	  if tail -n 1 $(R16_BUILD)/netlist_bench/$$run.log | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" $(R16_BUILD)/netlist_bench/$$run.log; \
+	  then echo "netlist bench $$run: pass"; else echo "netlist bench $$run: FAIL"; status=1; fi; \
+	done; exit $$status
+
+# Hand-off views: the 150 MHz views with the 137 MHz Liberty and SDC, the spare map and the power
+# breakdown
+R16_COMMITTED := handoff/release-1.6
+R16_137_SMALL := $(foreach corner,$(HANDOFF_CORNERS),zsr_chip_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),zsr_chip_$(mode).sdc)
+
+r16-handoff: r16-layout
+	$(R16_MAKE) handoff BENCH_FILES="$(R16_BENCH_FILES)"
+	$(R16_137_MAKE) $(addprefix $(R16_137_BUILD)/handoff/,$(R16_137_SMALL))
+	python3 scripts/pad_net_check.py $(foreach rc,max nom min,$(R16_BUILD)/handoff/zsr_chip_$(rc).spef)
+
+# Flat timing of whole modes on the hand-off SPEF of the corner's RC at both clocks, and no negative
+# slack in it or in the flow's final reports
+R16_FLAT := $(foreach case,$(G150_FLAT_CASES),$(R16_BUILD)/flat/$(case).tsv)
+R16_137_FLAT := $(foreach case,$(G150_FLAT_CASES),$(R16_137_BUILD)/flat/$(case).tsv)
+R16_TIMING := $(foreach mode,func capture shift,$(foreach corner,slow typical fast,$(R16_LAYOUT_DIR)/final_timing_$(mode)_$(corner).rpt))
+R16_137_TIMING := $(subst $(R16_BUILD)/,$(R16_137_BUILD)/,$(R16_TIMING))
+
+define r16_flat
+$(1)/flat/%.tsv: scripts/flat_timing.tcl $(SDC_FILES) $(R16_FINAL_DB)
+	@mkdir -p $$(@D)
+	$(2) ZSR_BUILD=$(R16_BUILD) FLAT_MODE=$$(word 1,$$(subst _, ,$$*)) FLAT_CORNER=$$(word 2,$$(subst _, ,$$*)) FLAT_CELLS=kit \
+	  FLAT_DB=$(R16_FINAL_DB) FLAT_SPEF=$(R16_BUILD)/handoff/zsr_chip_$$(if $$(filter slow,$$(word 2,$$(subst _, ,$$*))),max,min).spef \
+	  FLAT_OUT=$$@ laypnr -exit scripts/flat_timing.tcl > $$(@:.tsv=.log) 2>&1 || { tail -n 3 $$(@:.tsv=.log); exit 1; }
+endef
+$(eval $(call r16_flat,$(R16_BUILD),ZSR_GRADE=150 ZSR_CORE_PERIOD=6.666))
+$(eval $(call r16_flat,$(R16_137_BUILD),ZSR_GRADE=137 ZSR_TIMING_VIEW=signoff ZSR_CORE_PERIOD=7.299))
+
+r16-timing-check: scripts/timing_signs.py
+	$(MAKE) $(R16_FLAT) $(R16_137_FLAT)
+	python3 scripts/timing_signs.py $(R16_TIMING) $(R16_FLAT) > $(R16_BUILD)/timing_signs.log; status=$$?; \
+	  grep -E "^FAIL|^timing signs" $(R16_BUILD)/timing_signs.log; \
+	  python3 scripts/timing_signs.py $(R16_137_TIMING) $(R16_137_FLAT) > $(R16_137_BUILD)/timing_signs.log || status=1; \
+	  grep -E "^FAIL|^timing signs" $(R16_137_BUILD)/timing_signs.log; exit $$status
+
+# The Liberty read-back after each sign-off run, with the bounds judged on the flat timing
+r16-readback:
+	$(R16_MAKE) handoff-readback SIGNOFF_FUNC_TIMING=$(BUILD)/signoff/zsr_chip_power/timing/func
+	$(R16_137_MAKE) $(foreach rc,max nom min,$(R16_137_BUILD)/handoff/zsr_chip_$(rc).spef)
+	$(R16_137_MAKE) handoff-readback SIGNOFF_FUNC_TIMING=$(BUILD)/signoff/zsr_chip_power_137/timing/func
+
+r16-signoff: $(R16_SOURCE_TARGET) r16-layout
+	signoff run signoff/zsr_chip_power.toml -D build=$(BUILD) --out $(BUILD)/signoff/zsr_chip_power -j $(R16_CORES)
+
+r16-137-signoff: $(R16_SOURCE_TARGET) r16-layout
+	signoff run signoff/zsr_chip_power_137.toml -D build=$(BUILD) --out $(BUILD)/signoff/zsr_chip_power_137 -j $(R16_CORES)
+
+# The hand-off views come before the sign-off runs, which compare them with the committed copies, and
+# the read-back after them.
+r16-signoff-all: r16-layout
+	status=0; \
+	$(MAKE) r16-final-checks || status=1; \
+	$(MAKE) r16-netlist-bench || status=1; \
+	$(MAKE) r16-handoff || status=1; \
+	$(MAKE) r16-timing-check || status=1; \
+	$(MAKE) r16-signoff || status=1; \
+	$(MAKE) r16-137-signoff || status=1; \
+	$(MAKE) r16-readback || status=1; \
+	exit $$status
+endif
