@@ -1047,3 +1047,41 @@ one flop longer (189), and marks every register that resets to one as shifting
 its inverse. The 183 unused spare flops stand in no chain and are listed in
 the spare map.
 
+
+Release 1.6
+-----------
+
+Release 1.6 is a new base of the same die, revision 2, with release 1.5's
+function (specification "Power recovery"). Its clocks are gated more finely to
+cut the core's standard-cell power, and the board, the front-end, the tester
+and the supplies see it as release 1.5 at both clocks. Only the revision field
+changes at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision 0 (to release 1.4)
+     - Revision 1 (release 1.5)
+     - Revision 2 (release 1.6)
+   * - Frame word 2 bits [15:12]
+     - 0
+     - 1
+     - 2
+   * - ``SOFT_RESET[2]`` ``FRAME_RESTART``
+     - ignored
+     - the next frame start is numbered 0
+     - the next frame start is numbered 0
+
+A host tells the three apart from the first frame it receives, by bits [15:12]
+of word 2, which the CRC covers. A host written for revision 1 that accepts
+any revision from 1 up runs revision 2 unchanged, and one that compares the
+field with 1 must accept 2. ``FRAME_RESTART`` is safe to write once the field
+reads 1 or more.
+
+The scan description of release 1.6 marks, besides the registers that shift
+out their inverse, every flop without a reset as unknown until the chains have
+been loaded once, with their count in each chain, so that a tester masks them
+on the first unload. Flops behind the new register-level clock gates shift on
+their group's edge as every other flop does, and capture loads them only where
+their registers load in the function, as before.

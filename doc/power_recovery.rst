@@ -151,8 +151,9 @@ read. The read data registers keep their unit's clock.
 
 In the layout the page gates leave the root net while the register trees are
 built, as the SRAM clock pins did in release 1.5, and then join the root
-multiplexer's output beside the multiplexer. Each page's own small SRAM clock
-tree is built below its gate. Between frames no page is accessed, so the SRAM
+multiplexer's output beside the multiplexer. Below each gate sit two buffers,
+one at the gate that drives the wire from the root and one beside the page's
+three macros that drives their clock pins. Between frames no page is accessed, so the SRAM
 clock trees and the macros' clock pins stand still, and only the short net
 from the multiplexer to the four gates runs.
 
@@ -176,15 +177,21 @@ instead. The clock tree stage inserts one delay cell
 ``config_bank``, ``scanner``, ``compactor`` and ``run_length_coder``, 20 gates
 in all, one round at a time, until the SRAM clock leads the mean core register
 by 0.9 to 1.0 ns at the slow corner. A round in which a full step would pass
-1.0 ns takes a ``sg13g2_buf_4`` instead. The link domain and the divider take
-none. The first trial reached 1.000 ns at slow after three rounds.
+the middle of that range takes a ``sg13g2_buf_2`` instead, since every
+register's latency, and with it the scan outputs' paths in capture and shift,
+grows with the lead. The stage stops if the lead ends outside the range. The
+link domain and the divider take none. With the two-buffer page trees two
+rounds of delay cells gave 0.91 ns at slow.
 
 The divider, whose gate is open whenever the core clock runs, and the
 synchronizers now clock about 0.9 ns before the delayed units. Paths from them
 into the delayed units, such as the divider's ``out_phase`` into the coder and
 the scan paths that leave the divider flop, need hold delay, which the flow's
-hold repair adds. The reset synchronizers' removal checks keep their margin,
-because the reset tree behind them is long. Note that ``out_clk`` no longer
+hold repair adds. The scan stitch ends a chain on the divider flop, so that
+no later flop of the chain shifts from it. Removal at the delayed registers is
+met as hold is: the configuration bank's reset, which comes from its
+synchronizer through a multiplexer and one buffer, is padded by hold repair.
+Note that ``out_clk`` no longer
 passes the delay either, so its port path in capture and shift, the grade's
 tightest (+0.113 ns on release 1.5's base), loses that much clock latency.
 
@@ -193,8 +200,8 @@ Register-level clock gates
 
 The registers that load on few cycles get clock gates of their own in the RTL,
 each a ``clock_gate`` below its unit's gate. ``GATE`` is the registers' own
-load condition and ``SCE`` is ``test_mode``. ``page_record`` keeps its
-asynchronous reset.
+load condition and ``SCE`` is ``scan_shift`` (``test_mode && scan_en``).
+``page_record`` keeps its asynchronous reset.
 
 .. list-table::
    :header-rows: 1
@@ -228,12 +235,17 @@ asynchronous reset.
 The last column is measured from the workload run's activity on the final
 netlist and is filled in from that run.
 
-In shift and capture ``test_mode`` holds every register-level gate open, so
-every flop behind one clocks on its group's edge, as every flop did in release
-1.5. The scan stitch clones these gates by scan group. A gate serves the
-first group that gets its flops, and a clone with the same ``GATE`` and
-``SCE``, on that group's unit clock, serves each other group. The 19 gates of
-the RTL came to 50 with their clones in the first trial.
+In shift ``scan_shift`` holds every register-level gate open, so every flop
+behind one clocks on its group's edge, as every flop did in release 1.5, and
+the shift IR analysis still has every clock gate open. In capture the gates
+keep their load conditions, so a capture loads exactly what the registers'
+enables loaded in release 1.5 (a gate held open by ``test_mode`` would load
+the input word and the packing slots on every capture edge, which release
+1.5's test-mode run sees). The scan stitch clones these gates by scan group. A
+gate serves the first group that gets its flops, and a clone with the same
+``GATE`` and ``SCE``, on that group's unit clock, serves each other group.
+Gates are found by their whole name, which holds brackets. The 19 gates of the
+RTL take 32 clones in the base.
 
 No data gating
 ~~~~~~~~~~~~~~
@@ -248,11 +260,16 @@ its last read.
 Sizing
 ~~~~~~
 
-After the last repair, a downsizing step is planned on cells with slack. It
-keeps the 1.0 ns fix allowance, on which the spare cells' reach rests, above
-the setup repair margin on every register-to-register path at 150 MHz that had
-it before the step. The step reports the slack distribution of the
-register-to-register paths before and after, and the area it removed.
+After the last full repair, in the clock tree stage, logic cells on paths with
+slack are downsized. A cell whose pins all have the 1.0 ns fix allowance above
+the setup repair margin (1.075 ns) and 50 ps more takes the next smaller drive
+of its kind, and keeps it only if its pins still have 1.075 ns and its output
+slew stays under 1.0 ns. Clock cells, delay and hold cells, flops, spares,
+dont_touch cells and untimed cells keep their size. The stage reports the slack
+distribution at every flop's D pin before and after, and the area removed, and
+stops on any flop that had 1.075 ns and lost it. The timing engine's own power
+recovery, at a margin of 1.075 ns, resized nothing, because the design's worst
+path is below that margin.
 
 Revision 2
 ~~~~~~~~~~
@@ -335,8 +352,9 @@ Scan
 The scan plan is that of the design plan (section Test): four groups of four
 chains behind the group gates, staggered shift, chains stitched in placement
 order, and every group within 5% of a quarter of the scan flops. Every gate
-that release 1.6 adds is held open by ``test_mode``, so the stagger comes from
-the group gates alone, and a flop behind a register-level gate shifts on the
+that release 1.6 adds is held open in shift, the page gates by ``test_mode``
+and the register-level gates by ``scan_shift``, so the stagger comes from the
+group gates alone, and a flop behind a register-level gate shifts on the
 edge of the group gate above it and counts in that group. The shift IR case,
 every gate open as in shift with the macros idle (design plan, section Power
 grid), is therefore still what shift does. The page gates, open in shift, give
@@ -362,7 +380,7 @@ SRAM clock pins with the planned 0.9 ns.
    * - slow 1.08 V 125 C
      - 5.22 ns
      - 1.05 ns
-     - 0.9 to 1.0 ns, set by the delay rounds (1.000 ns in the first trial)
+     - 0.9 to 1.0 ns, set by the delay rounds
    * - typical 1.2 V 25 C
      - 3.11 ns
      - about 0.6 ns
@@ -394,8 +412,11 @@ Spare cells and the fix allowance
 The spare cells follow the rules of release 1.5 (specification "Spare cells
 and the metal-only ECO", sections Spare clusters, Reach and Placement). The
 clusters are chosen again on the new placement until every register has two
-within the 200 um reach, measured to a cluster's middle as the spare map
-measures it. The spare flops hang on the group gates' leaves of seven sinks
+whose every cell is within the 200 um reach. The lattice points are taken
+35 um short of the reach (release 1.5: 25 um), to cover a cluster's span and
+its cells' moves to legal sites, and the spare map of the base measures each
+register's distance to the farthest cell of its two nearest clusters and fails
+above 200 um. The spare flops hang on the group gates' leaves of seven sinks
 at most, so that every leaf keeps room for one more. They never hang below a
 register-level gate, whose clock runs only when its own registers load. A
 register behind such a gate counts on its group gate's clock when a cluster's

@@ -669,3 +669,69 @@ proc report_sizing {file before after area_before area_after allowance} {
     error "[llength $lost] flops fell below the fix allowance in downsizing, see $file"
   }
 }
+
+# Greedy downsizing: every logic cell whose pins all have the allowance and some to spare takes the
+# next smaller drive of its kind, and keeps it only if its pins still have the allowance and its
+# output slew stays within the given bound. Clock, dont_touch, spare and fixed cells keep their size.
+proc signal_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne "" && $pin ne "NULL"} { lappend pins $pin }
+  }
+  return $pins
+}
+
+proc worst_pin_slack {pins} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc downsize_cells {allowance slew_limit} {
+  set db [ord::get_db]
+  set spare [expr {$allowance + 0.05}]
+  set changed 0
+  set tried 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> kind drive] || $drive <= 1} continue
+    if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[regexp {^sg13g2_(dlygate|slgcp|lgcp|sdf|df|dll|tie|antenna|fill|decap)} $master]} continue
+    set name [$inst getName]
+    if {[string match spare_* $name] || [string match clkbuf_* $name]} continue
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set on_clock 1 }
+    }
+    if {$on_clock} continue
+    # Untimed cells, such as the scan enable tree under case analysis, keep their size.
+    set pins [signal_pins $inst]
+    set worst [worst_pin_slack $pins]
+    if {![llength $pins] || $worst < $spare || $worst > 1e29} continue
+    set smaller ""
+    foreach size {1 2 4} {
+      if {$size >= $drive} break
+      set candidate [$db findMaster ${kind}_$size]
+      if {$candidate ne "NULL"} { set smaller $candidate; break }
+    }
+    if {$smaller eq ""} continue
+    incr tried
+    set original [$inst getMaster]
+    $inst swapMaster $smaller
+    set slew_ok 1
+    foreach pin $pins {
+      if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > $slew_limit} { set slew_ok 0 }
+    }
+    if {[worst_pin_slack $pins] < $allowance || !$slew_ok} {
+      $inst swapMaster $original
+    } else {
+      incr changed
+    }
+  }
+  puts "downsizing: $changed of $tried cells took a smaller drive"
+}

@@ -219,7 +219,7 @@ if {$power_recovery} {
   set allowance [expr {$spare_fix_allowance + $place_setup_margin}]
   set slacks_before [register_slacks]
   set area_before [core_cell_area]
-  repair_timing -recover_power 100 -setup_margin $allowance
+  downsize_cells $allowance $downsize_slew_limit
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement

@@ -41,6 +41,11 @@ set macro_depth [expr {double([$sram getHeight]) / $dbu}]
 set pair_width [expr {2 * $macro_depth + $macro_channel}]
 set core_side [expr {max($core_side, $north_pairs * $pair_width, $macro_length + $macro_depth + $logic_band_least)}]
 set core_side [expr {ceil($core_side / $row_height) * $row_height}]
+# A new base of a released die keeps that die's core, ring and grid.
+if {[info exists core_side_kept]} {
+  puts [format "core side %.2f um from the netlist, %.2f um kept from the released base" $core_side $core_side_kept]
+  set core_side $core_side_kept
+}
 puts [format "cells %.0f um2, macros %.0f um2, core side %.2f um" $cell_area $macro_area $core_side]
 
 # die around the pad ring

@@ -217,6 +217,11 @@ set register_delay_units {page_writer config_bank scanner compactor run_length_c
 # The base of revision 2 holds every cell of a register's two nearest clusters within the reach, so
 # the lattice points are chosen 35 um short of it (release 1.5's base: 25 um, to a cluster's middle).
 if {$power_recovery} { set spare_span 35.0 }
+# The base of revision 2 keeps release 1.5's core, so its ring, feed points and grid stay. Its
+# netlist is 9,000 um2 smaller, since the gated registers lose their load multiplexers, which puts
+# the starting utilization at 49.5% before the spares.
+if {$power_recovery} { set core_side_kept 1644.30 }
 # A metal fix on a register path takes up to 1.0 ns (the spare cells' reach is derived from it), so
 # downsizing keeps that much above the repair margin wherever a path had it.
 set spare_fix_allowance 1.0
+set downsize_slew_limit 1.0
