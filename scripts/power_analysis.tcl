@@ -190,6 +190,7 @@ if {$mode eq "func"} {
 set scene [sta::cmd_scene]
 set classes {cells 0.0 macros 0.0 pads 0.0}
 set instance_power {}
+set detail {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
@@ -202,15 +203,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set cell [get_cells -quiet [$inst getName]]
   if {$cell eq ""} continue
-  set total [lindex [sta::instance_power $cell $scene] 3]
+  set power [sta::instance_power $cell $scene]
+  set total [lindex $power 3]
   dict set classes $class [expr {[dict get $classes $class] + $total}]
+  set name [$inst getName]
+  if {[dict exists $layout_names $name]} {
+    set name [dict get $layout_names $name]
+  }
   if {$class ne "pads"} {
-    set name [$inst getName]
-    if {[dict exists $layout_names $name]} {
-      set name [dict get $layout_names $name]
-    }
     lappend instance_power $name $total
   }
+  lappend detail [list $cell $name [$master getName] [string trimright $class s] {*}$power]
 }
 set summary [open $out_dir/power.tsv w]
 puts $summary "class\tpower_mw"
@@ -230,3 +233,60 @@ foreach {name total} $instance_power {
 }
 close $table
 
+# power by instance, with the clock pins of every register
+# A second pass sets the registers' outputs still and computes the registers alone again, so that
+# what remains of each is drawn by its clock and data inputs and its leakage. Each output keeps its
+# duty, since the leakage depends on the state, and the pins that it drives keep their activity,
+# since a scan or data input fed straight from another register would otherwise fall still too.
+# The tables above were written before this pass. Every activity is read before the first one is
+# set, because each read after a change propagates the activity of the whole design again.
+if {$mode eq "func"} {
+  set registers {}
+  set outputs {}
+  set inputs {}
+  foreach cell [all_registers -cells] {
+    if {[[[sta::sta_to_db_inst $cell] getMaster] getType] eq "BLOCK"} continue
+    dict set registers [get_full_name $cell] {}
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+      lappend outputs $pin [lindex [get_property $pin activity] 1]
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        lappend inputs $load [get_property $load activity]
+      }
+    }
+  }
+  foreach {pin activity} $inputs {
+    lassign $activity density duty
+    set_power_activity -pins $pin -density [expr {$density * 1e-9}] -duty $duty
+  }
+  foreach {pin duty} $outputs {
+    set_power_activity -pins $pin -density 0.0 -duty $duty
+  }
+
+  set register_total 0.0
+  set clock_total 0.0
+  set stream [open $out_dir/instance_detail.tsv w]
+  puts $stream "instance\tmaster\tclass\tinternal_w\tswitching_w\tleakage_w\ttotal_w\tclock_pin_w"
+  foreach row $detail {
+    lassign $row cell name master class internal switching leakage total
+    set clock_pin ""
+    if {[dict exists $registers [get_full_name $cell]]} {
+      lassign [sta::instance_power $cell $scene] - - still_leakage clock_pin
+      if {abs($still_leakage - $leakage) > 1e-3 * abs($leakage) + 1e-15} {
+        puts "FAIL register $name leaks $still_leakage W with its outputs still, against $leakage W"
+        exit 1
+      }
+      set register_total [expr {$register_total + $total}]
+      set clock_total [expr {$clock_total + $clock_pin}]
+    }
+    puts $stream [join [list $name $master $class $internal $switching $leakage $total $clock_pin] \t]
+  }
+  close $stream
+  puts [format "detail: %d instances, %d registers, %.4f mW of their %.4f mW with outputs still" \
+    [llength $detail] [dict size $registers] [expr {$clock_total * 1e3}] [expr {$register_total * 1e3}]]
+  if {[dict size $registers] == 0 || $clock_total >= $register_total} {
+    puts "FAIL the registers' power did not fall with their outputs still"
+    exit 1
+  }
+}
