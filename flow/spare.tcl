@@ -24,8 +24,14 @@ foreach inst [$block getInsts] {
       set clock $upper
     }
   }
+  # In the base of revision 2 a spare flop takes no ungated clock, so the synchronizers' root net is
+  # no candidate.
+  set clock_name [$clock getName]
+  if {$power_recovery && ($driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $clock_gate_master)} {
+    set clock_name ""
+  }
   lassign [centre $inst] x y
-  lappend registers [list [$inst getName] $x $y [$clock getName]]
+  lappend registers [list [$inst getName] $x $y $clock_name]
 }
 set registers [lsort -index 0 $registers]
 
@@ -114,6 +120,7 @@ proc local_clocks {x y} {
   set nearest {}
   foreach register $registers {
     lassign $register name rx ry clock
+    if {$clock eq ""} continue
     lappend nearest [list [manhattan $x $y $rx $ry] $clock]
   }
   set counts {}

@@ -8,7 +8,17 @@
    input  logic                      write_rst_n,
    input  logic                      write,
    input  logic [FIFO_WORD_BITS-1:0] write_word,
-@@ -53,9 +54,21 @@
+@@ -24,7 +25,8 @@
+   localparam int ADDRESS_BITS = 3;
+   localparam int POINTER_BITS = ADDRESS_BITS + 1;
+ 
+-  logic [FIFO_WORD_BITS-1:0] words [DEPTH];
++  // A packed array, since one register per word is written from its own process below.
++  logic [DEPTH-1:0][FIFO_WORD_BITS-1:0] words;
+ 
+   logic                    write_accept;
+   logic [POINTER_BITS-1:0] write_binary;
+@@ -53,9 +55,21 @@
      end
    end
  
