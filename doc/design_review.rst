@@ -716,8 +716,11 @@ Every later layout of the base carries the fixes.
      - serious
      - Each page's tree is one buffer at the gate and one beside its
        macros, and the last delay round takes a smaller cell where a full
-       one would pass the middle of the range, so the lead lands near
-       0.9 ns and the registers clock earlier.
+       one would pass the middle of the range. The test clock reaches the
+       root multiplexers through a buffer beside its pad and one beside each
+       multiplexer, not through the five levels that the tree builder put
+       there to balance the phase flops, which gives every register about
+       0.4 ns back in capture and shift.
      - capture and shift slack of ``out_data[*]`` at slow in the final
        reports and in both sign-off runs
    * - 63

@@ -191,6 +191,16 @@ hold repair adds. The scan stitch ends a chain on the divider flop, so that
 no later flop of the chain shifts from it. Removal at the delayed registers is
 met as hold is: the configuration bank's reset, which comes from its
 synchronizer through a multiplexer and one buffer, is padded by hold repair.
+Every register behind a core unit gate now clocks later than in release 1.5,
+in capture and shift too, and the last flop of each chain drives its scan
+output through a 4.5 ns pad into 10 pF within the tester's 10 ns. The tree
+builder left the root multiplexers' test inputs five buffers (1.0 ns) from the
+test clock's pad, because it balances the two phase flops against every
+register behind the multiplexers. The clock tree stage therefore takes the
+test clock to each multiplexer through one buffer beside the pad and one beside
+the multiplexer, and removes the tree's branches to them, so that every
+register clocks about 0.4 ns earlier in the test modes. The phase flops keep
+their balanced branch, so their enables still change after the gates' edges.
 Note that ``out_clk`` no longer
 passes the delay either, so its port path in capture and shift, the grade's
 tightest (+0.113 ns on release 1.5's base), loses that much clock latency.

@@ -94,6 +94,36 @@ clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_clust
   -max_skew $clock_max_skew -no_gate_clones
 report_cts -out_file $layout_dir/4_cts_tree.rpt
 
+# test clock to the root multiplexers
+# The tree builder balances the test clock's phase flops against every register behind the root
+# multiplexers, and so leaves the multiplexers' test inputs five buffers and 1.0 ns from the pad.
+# In the base of revision 2 every register clocks later by the delay below its gate, so the scan
+# outputs in capture and shift need that time back: a buffer beside the pad and one beside each
+# multiplexer take the test clock there directly, and the tree's branch to each input goes.
+if {$power_recovery} {
+  set pad_net [[[$block findInst $test_clock_pad] findITerm p2c] getNet]
+  lassign [centroid [list [$block findInst $test_clock_pad]]] pad_x pad_y
+  set trunk [add_buffer $test_clock_buffer test_clock_trunk $pad_net {} $pad_x $pad_y]
+  set trunk_net [[$trunk findITerm X] getNet]
+  foreach mux $clock_roots_found {
+    set pin [$mux findITerm A1]
+    set branch [$pin getNet]
+    lassign [centroid [list $mux]] mux_x mux_y
+    set name test_clock_[regsub -all {\W+} [regsub {^u_core/u_} [regsub {/u_cell$} [$mux getName] {}] {}] _]
+    add_buffer $test_clock_buffer $name $trunk_net [list $pin] $mux_x $mux_y
+    # the branch's buffers that now drive nothing
+    while {$branch ne "NULL" && $branch ne $pad_net && [llength [$branch getITerms]] == 1} {
+      set driver [[$branch getFirstOutput] getInst]
+      set above [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $branch
+      set branch $above
+    }
+  }
+  foreach cell [list test_clock_trunk] { set_dont_touch [get_cells $cell] }
+  puts "test clock: a trunk buffer beside the pad and one beside each of [llength $clock_roots_found] root multiplexers"
+}
+
 # SRAM clock tree
 set core_mux [lindex $clock_roots_found 0]
 set root_net [[lindex [output_iterms $core_mux] 0] getNet]

@@ -214,6 +214,8 @@ if {$power_recovery && !$spare_cells} {
 set register_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set sram_advance_most 1.0
 set register_delay_units {page_writer config_bank scanner compactor run_length_coder}
+set test_clock_pad pad_test_clk
+set test_clock_buffer sg13g2_buf_16
 # The base of revision 2 holds every cell of a register's two nearest clusters within the reach, so
 # the lattice points are chosen 35 um short of it (release 1.5's base: 25 um, to a cluster's middle).
 if {$power_recovery} { set spare_span 35.0 }
