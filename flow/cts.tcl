@@ -182,8 +182,10 @@ if {$power_recovery} {
   set round 0
   set advance [sram_advance $view_scene_slow]
   set step 0.0
-  set middle [expr {($sram_advance_least + $sram_advance_most) / 2.0}]
-  while {$advance < $sram_advance_least && $round < 8} {
+  set least [expr {$sram_advance_least - $sram_advance_routed_gain}]
+  set most [expr {$sram_advance_most - $sram_advance_routed_gain}]
+  set middle [expr {($least + $most) / 2.0}]
+  while {$advance < $least && $round < 8} {
     set cell [lindex $register_delay_cells 0]
     if {$round > 0 && $advance + $step > $middle} {
       set cell [lindex $register_delay_cells 1]
@@ -206,9 +208,9 @@ if {$power_recovery} {
     if {$cell eq [lindex $register_delay_cells 0]} { set step [expr {$advance - $before}] }
     puts [format "register delay round %d: %s, SRAM advance %.3f ns" $round $cell $advance]
   }
-  if {$advance < $sram_advance_least || $advance > $sram_advance_most} {
-    error [format "SRAM advance %.3f ns at slow after %d rounds, outside %.1f to %.1f ns" $advance $round \
-      $sram_advance_least $sram_advance_most]
+  if {$advance < $least || $advance > $most} {
+    error [format "SRAM advance %.3f ns at slow after %d rounds, outside %.2f to %.2f ns on placement" $advance \
+      $round $least $most]
   }
 } else {
 while {[sram_advance $view_scene_slow] < $sram_advance_least && [llength $delays] < 4} {

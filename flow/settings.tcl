@@ -213,6 +213,10 @@ if {$power_recovery && !$spare_cells} {
 }
 set register_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set sram_advance_most 1.0
+# The routed base of revision 2 reads the lead 0.10 to 0.11 ns over the tree stage's placement
+# estimate (two trials: 0.972 to 1.084 ns, 0.987 to 1.087 ns), mostly from the page trees' long
+# wires, so the delay rounds aim that much lower. The final reports judge the routed lead.
+set sram_advance_routed_gain 0.10
 set register_delay_units {page_writer config_bank scanner compactor run_length_coder}
 set test_clock_pad pad_test_clk
 set test_clock_buffer sg13g2_buf_16
