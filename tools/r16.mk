@@ -12,6 +12,10 @@ ifeq ($(ZSR_POWER_RECOVERY),1)
 export ZSR_POWER_RECOVERY
 export ZSR_MARK_NO_RESET := 1
 POWER_PLUSARGS := +revision=2
+
+$(LAYOUT_DIR)/clock_tree.rpt: scripts/clock_tree_report.tcl $(LAYOUT_DIR)/final.odb
+	ZSR_CLOCK_DB=$(LAYOUT_DIR)/final.odb ZSR_CLOCK_REPORT=$@ laypnr -exit scripts/clock_tree_report.tcl \
+	  > $(LAYOUT_DIR)/clock_tree.log 2>&1 || { tail -n 3 $(LAYOUT_DIR)/clock_tree.log; rm -f $@; exit 1; }
 else ifeq ($(ZSR_R16_COPY),137)
 # the same layout at the 137 MHz part's period, in the sign-off view on the kit's cell Liberty
 export ZSR_TIMING_VIEW := signoff
@@ -44,7 +48,7 @@ R16_BENCH_FILES := $(R16_BUILD)/source/rtl/zsr_pkg.sv $(R16_BUILD)/source/tb/zsr
 
 .PHONY: r16-synth r16-place r16-cts r16-layout r16-timing r16-final-checks r16-map r16-equivalence \
   r16-netlist-bench r16-handoff r16-timing-check r16-signoff r16-137-signoff r16-readback r16-signoff-all \
-  r16-picture
+  r16-picture r16-breakdown r16-clock-report r16-handoff-update
 
 r16-synth: $(R16_SOURCE_TARGET)
 	$(R16_MAKE) synth
@@ -82,6 +86,9 @@ r16-final-checks: r16-layout
 	python3 scripts/threshold_cones.py check --partial $(R16_LAYOUT_DIR)/final.v > $(R16_LAYOUT_DIR)/cones.log 2>&1 \
 	  || { tail -n 3 $(R16_LAYOUT_DIR)/cones.log; exit 1; }
 	@tail -n 1 $(R16_LAYOUT_DIR)/cones.log
+	python3 scripts/advance_check.py $(R16_LAYOUT_DIR)/final_clock_func_slow.rpt
+	@if python3 scripts/advance_check.py tests/cases/clock_report_lead_high.rpt > /dev/null; then \
+	  echo "the lead check passed a lead of 1.087 ns"; exit 1; fi
 	$(MAKE) r16-map r16-equivalence
 	$(MAKE) r16-released-bench R16_BENCH_NETLIST=$(R16_LAYOUT_DIR)/final.v R16_BENCH_DIR=$(R16_BUILD)/released_bench_netlist
 
@@ -139,6 +146,26 @@ r16-handoff: r16-layout
 	$(R16_MAKE) handoff BENCH_FILES="$(R16_BENCH_FILES)"
 	$(R16_137_MAKE) $(addprefix $(R16_137_BUILD)/handoff/,$(R16_137_SMALL))
 	python3 scripts/pad_net_check.py $(foreach rc,max nom min,$(R16_BUILD)/handoff/zsr_chip_$(rc).spef)
+
+# The power breakdown of the base at both clocks, from the power checks' runs
+R16_BREAKDOWN_TABLES := floor units classes
+r16-breakdown:
+	$(R16_MAKE) power-breakdown BENCH_FILES="$(R16_BENCH_FILES)"
+	$(R16_137_MAKE) power-breakdown BENCH_FILES="$(R16_BENCH_FILES)"
+
+# The clock tree stage's report: the gates and their places, the SRAM clock's lead at each corner,
+# the leaves' fanout and the downsizing
+r16-clock-report: r16-layout
+	$(R16_MAKE) $(R16_LAYOUT_DIR)/clock_tree.rpt
+
+r16-handoff-update: r16-handoff r16-map r16-breakdown r16-clock-report
+	@mkdir -p $(R16_COMMITTED)
+	cp $(addprefix $(R16_BUILD)/handoff/,$(HANDOFF_SMALL)) $(R16_COMMITTED)/
+	for view in $(R16_137_SMALL); do cp $(R16_137_BUILD)/handoff/$$view $(R16_COMMITTED)/137_$$view; done
+	cp $(R16_MAP)/spare_map.tsv $(R16_MAP)/spare_map.png $(R16_LAYOUT_DIR)/clock_tree.rpt $(R16_COMMITTED)/
+	for table in $(R16_BREAKDOWN_TABLES); do \
+	  cp $(R16_BUILD)/power/breakdown/$$table.tsv $(R16_COMMITTED)/power_$${table}.tsv; \
+	  cp $(R16_137_BUILD)/power/breakdown/$$table.tsv $(R16_COMMITTED)/137_power_$${table}.tsv; done
 
 # Flat timing of whole modes on the hand-off SPEF of the corner's RC at both clocks, and no negative
 # slack in it or in the flow's final reports
