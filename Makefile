@@ -47,17 +47,21 @@ check-tests: $(PLACE_DB) tm2-spacing-test
 # so they run beside that chain, each with its own share of the cores, and the base's metal ECO
 # follows the base. The patched sources that they read are made first, and the releases' final DEFs
 # are checked once every lane is done.
-signoff: eco-source spare-source metal-source
+signoff: eco-source spare-source metal-source r16-source
 	status=0; \
-	$(MAKE) -k -j 3 signoff-releases signoff-grade signoff-spare G150_SOURCE_READY=1 SPARE_SOURCE_READY=1 \
-	  METAL_SOURCE_READY=1 G150_CORES=4 SPARE_CORES=4 METAL_CORES=4 || status=1; \
+	$(MAKE) -k -j 4 signoff-releases signoff-grade signoff-spare signoff-r16 G150_SOURCE_READY=1 SPARE_SOURCE_READY=1 \
+	  METAL_SOURCE_READY=1 R16_SOURCE_READY=1 G150_CORES=3 SPARE_CORES=3 METAL_CORES=3 R16_CORES=3 || status=1; \
 	$(MAKE) release-defs-check release-defs-check-test || status=1; \
 	exit $$status
 
-.PHONY: signoff-releases signoff-grade signoff-spare
+.PHONY: signoff-releases signoff-grade signoff-spare signoff-r16
 
 signoff-grade:
 	$(MAKE) g150-signoff-all G150_SOURCE_READY=1
+
+# Release 1.6: the base of revision 2, judged at both clocks
+signoff-r16:
+	$(MAKE) r16-signoff-all R16_SOURCE_READY=1
 
 # Release 1.5: the base with spare cells, then its metal ECO judged at both clocks
 signoff-spare:
@@ -127,7 +131,7 @@ spare-source: $(SPARE_SOURCE)/patched
 metal-source: $(METAL_SOURCE)/patched
 r16-source: $(R16_SOURCE)/patched
 
-ifeq ($(filter 150,$(ZSR_GRADE))$(ZSR_METAL),)
+ifeq ($(filter 150,$(ZSR_GRADE))$(ZSR_METAL)$(ZSR_R16_COPY),)
 $(SPARE_DIR)/source.stamp: $(ECO_DIR)/source.stamp $(SPARE_PATCHES) FORCE
 	$(stamp)
 
@@ -317,18 +321,22 @@ r13-signoff-all: r13-layout
 	$(MAKE) r13-readback r13-readback-test r13-scan-tests || status=1; \
 	exit $$status
 
-# Releases 1.1 to 1.4 rebuild byte for byte from these sources: their final DEFs against the checksums of
-# release 1.3's clean make signoff (commit d3a24c7) and, for the 150 MHz grade, release 1.4's (commit
-# 731166a). The test compares release 1.2's DEF with 1.1's sum.
+# Releases 1.1 to 1.5 rebuild byte for byte from these sources: their final DEFs against the checksums of
+# release 1.3's clean make signoff (commit d3a24c7), for the 150 MHz grade release 1.4's (commit
+# 731166a), and for release 1.5's base and metal ECO release 1.5's (commit 5d76b97). The test compares
+# release 1.2's DEF with 1.1's sum.
 RELEASE_DEF_SUMS := 7e53dc1a07ca893af3a17dc7692a70111e07ab1da52a1859a47bb52109d41ac2:$(LAYOUT_DIR)/final.def \
   ddef7a63c006873c8cc3b3a51c1ac6492d7c302856f3c3cc774f4df570fc91f5:$(ECO_LAYOUT_DIR)/final.def \
   58eb73e820051e62d86cb2088fc9149f12343b7927a113d40edd0b20451e1b12:$(R13_LAYOUT_DIR)/final.def \
-  d4d445f4e99773d204b398359a7fe93db71fd437054419e659651fe60c3a19e3:$(BUILD)/g150/layout/final.def
+  d4d445f4e99773d204b398359a7fe93db71fd437054419e659651fe60c3a19e3:$(BUILD)/g150/layout/final.def \
+  bcdea06bc7a83375778605744946e1ca7e34d0ed8e4fa29b29588af4cf83ea36:$(BUILD)/spare/layout/final.def \
+  1c471b0251d22c86e106998af75eb3bfc9ccd242dfe9a9ac086e69a923015e6c:$(BUILD)/metal/layout/final.def
 release_sums = $(foreach pair,$(1),$(word 1,$(subst :, ,$(pair)))  $(word 2,$(subst :, ,$(pair)))\n)
 
 .PHONY: release-defs-check release-defs-check-test
 
-release-defs-check: $(LAYOUT_DIR)/final.def $(ECO_DEF) $(R13_DEF) $(BUILD)/g150/layout/final.def
+release-defs-check: $(LAYOUT_DIR)/final.def $(ECO_DEF) $(R13_DEF) $(BUILD)/g150/layout/final.def \
+  $(BUILD)/spare/layout/final.def $(BUILD)/metal/layout/final.def
 	@printf '$(call release_sums,$(RELEASE_DEF_SUMS))' | sed 's/^ //' | sha256sum -c
 
 release-defs-check-test: $(ECO_DEF)

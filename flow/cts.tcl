@@ -223,6 +223,27 @@ while {[sram_advance $view_scene_slow] < $sram_advance_least && [llength $delays
   estimate_parasitics -placement
 }
 }
+# link root's test input behind the core units' delay
+# In capture and shift the link registers clock on the same test clock as the delayed core units,
+# and the port registers' arrivals must stay within 0.5 ns of their mean. Delay cells on the link
+# multiplexer's test input, which runs in the test modes alone, bring the link registers up until
+# the earliest is within the target of the mean at slow.
+if {$power_recovery} {
+  set link_mux [lindex $clock_roots_found 1]
+  lassign [centroid [list $link_mux]] link_x link_y
+  set link_delays 0
+  while {$link_delays < 6} {
+    lassign [arrival_figures [clock_sinks test_clk] test_clk capture_slow] count low mean high
+    puts [format "test clock at slow: %d registers from %.3f to %.3f ns, mean %.3f ns" $count $low $high $mean]
+    if {$mean - $low <= $test_clock_skew_target} break
+    set pin [$link_mux findITerm A1]
+    lappend delays [add_buffer [lindex $register_delay_cells 0] test_clock_link_delay_$link_delays [$pin getNet] \
+      [list $pin] $link_x $link_y]
+    incr link_delays
+    estimate_parasitics -placement
+  }
+  puts "$link_delays delay cells on the link root's test input"
+}
 foreach delay $delays { set_dont_touch [get_cells [$delay getName]] }
 puts "[llength $delays] buffers ahead of the register trees"
 global_connect

@@ -65,6 +65,25 @@ proc clock_gate_of {flop} {
   return $inst
 }
 
+# A register-level gate below a group gate, or NULL where the flop's gate is the group gate
+proc register_gate_of {flop} {
+  set gate [clock_gate_of $flop]
+  set above [source_of [[$gate findITerm CLK] getNet]]
+  if {$above ne "NULL" && [string match sg13g2_slgcp_* [master_name [$above getInst]]]} {
+    return $gate
+  }
+  return NULL
+}
+
+proc group_gate_of {flop} {
+  set gate [clock_gate_of $flop]
+  set above [source_of [[$gate findITerm CLK] getNet]]
+  if {$above ne "NULL" && [string match sg13g2_slgcp_* [master_name [$above getInst]]]} {
+    return [$above getInst]
+  }
+  return $gate
+}
+
 proc scan_out_mux {block index} {
   set inst [[source_of [[[$block findInst pad_out_data_$index] findITerm c2p] getNet]] getInst]
   if {![string match sg13g2_mux2_* [master_name $inst]]} {
@@ -140,20 +159,24 @@ for {set index 0} {$index < $group_count * $chain_count} {incr index} {
   }
 
   # The group is the scan enable that all of the chain's clock gates share.
+  # A flop behind a register-level gate belongs to the group gate above it.
   set enables {}
   set gates {}
+  set register_gates {}
   foreach cell $cells {
     lassign $cell kind inst
     if {$kind ne "flop"} continue
-    set gate [clock_gate_of $inst]
+    set gate [group_gate_of $inst]
     dict set gates [$gate getName] 1
     dict set enables [[source_of [[$gate findITerm SCE] getNet]] getInst] 1
+    set register_gate [register_gate_of $inst]
+    if {$register_gate ne "NULL"} { dict set register_gates [$register_gate getName] 1 }
   }
   if {[dict size $enables] != 1} {
     error "chain to out_data\[$index\] runs through [dict size $enables] scan groups"
   }
   lappend chains [dict create index $index scan_in $scan_in scan_out "out_data\[$index\]" \
-    cells $cells gates [dict keys $gates] enable [dict keys $enables]]
+    cells $cells gates [dict keys $gates] enable [dict keys $enables] register_gates [dict keys $register_gates]]
 }
 
 # chains of one group share its enable, and each group has its own
@@ -438,6 +461,9 @@ foreach chain $chains {
     puts $stream "unknown [dict get $chain_unknowns $index]"
   }
   puts $stream "clock_gates [lsort [lmap name [dict get $chain gates] {plain $name}]]"
+  if {[llength [dict get $chain register_gates]]} {
+    puts $stream "register_gates [lsort [lmap name [dict get $chain register_gates] {plain $name}]]"
+  }
   set position 0
   foreach cell [dict get $chain cells] {
     lassign $cell kind inst

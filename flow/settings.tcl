@@ -220,6 +220,8 @@ set sram_advance_routed_gain 0.10
 set register_delay_units {page_writer config_bank scanner compactor run_length_coder}
 set test_clock_pad pad_test_clk
 set test_clock_buffer sg13g2_buf_16
+# the test clock's port skew limit is 0.5 ns; the routed layout moves arrivals by up to 0.1 ns
+set test_clock_skew_target 0.35
 # The base of revision 2 holds every cell of a register's two nearest clusters within the reach, so
 # the lattice points are chosen 35 um short of it (release 1.5's base: 25 um, to a cluster's middle).
 if {$power_recovery} { set spare_span 35.0 }

@@ -50,3 +50,97 @@ timescale = "1ns/1ps"
 plusargs = ["+test=restart_plain +revision=2", "+test=restart_twice +revision=2", "+test=restart_link_reset +revision=2",
             "+test=restart_core_reset +revision=2", "+test=restart_mid_frame +revision=2", "+test=restart_cont +revision=2",
             "+test=restart_burst +revision=2", "+test=restart_overrun +revision=2"]
+
+# the base's hand-off views at 150 MHz, its spare map, clock tree report and power breakdown,
+# rebuilt by make r16-handoff, r16-map, r16-clock-report and r16-breakdown and copied by make r16-handoff-update
+[[rebuilt]]
+committed = "handoff/release-1.6/zsr_chip.lef"
+built = "$build/r16/handoff/zsr_chip.lef"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/zsr_chip_slow.lib"
+built = "$build/r16/handoff/zsr_chip_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/zsr_chip_typical.lib"
+built = "$build/r16/handoff/zsr_chip_typical.lib"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/zsr_chip_fast.lib"
+built = "$build/r16/handoff/zsr_chip_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/zsr_chip_func.sdc"
+built = "$build/r16/handoff/zsr_chip_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/zsr_chip_capture.sdc"
+built = "$build/r16/handoff/zsr_chip_capture.sdc"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/zsr_chip_shift.sdc"
+built = "$build/r16/handoff/zsr_chip_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/scan_chains.txt"
+built = "$build/r16/handoff/scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/scan_chains.def"
+built = "$build/r16/handoff/scan_chains.def"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/ir_func_VDD.png"
+built = "$build/r16/handoff/ir_func_VDD.png"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/ir_func_VDD.tsv"
+built = "$build/r16/handoff/ir_func_VDD.tsv"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/ir_func_VSS.png"
+built = "$build/r16/handoff/ir_func_VSS.png"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/ir_func_VSS.tsv"
+built = "$build/r16/handoff/ir_func_VSS.tsv"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/ir_shift_VDD.png"
+built = "$build/r16/handoff/ir_shift_VDD.png"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/ir_shift_VDD.tsv"
+built = "$build/r16/handoff/ir_shift_VDD.tsv"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/ir_shift_VSS.png"
+built = "$build/r16/handoff/ir_shift_VSS.png"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/ir_shift_VSS.tsv"
+built = "$build/r16/handoff/ir_shift_VSS.tsv"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/spare_map.tsv"
+built = "$build/r16/spare_map/spare_map.tsv"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/spare_map.png"
+built = "$build/r16/spare_map/spare_map.png"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/clock_tree.rpt"
+built = "$build/r16/layout/clock_tree.rpt"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/power_floor.tsv"
+built = "$build/r16/power/breakdown/floor.tsv"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/power_units.tsv"
+built = "$build/r16/power/breakdown/units.tsv"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/power_classes.tsv"
+built = "$build/r16/power/breakdown/classes.tsv"

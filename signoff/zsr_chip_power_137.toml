@@ -50,3 +50,41 @@ timescale = "1ns/1ps"
 plusargs = ["+test=restart_plain +revision=2", "+test=restart_twice +revision=2", "+test=restart_link_reset +revision=2",
             "+test=restart_core_reset +revision=2", "+test=restart_mid_frame +revision=2", "+test=restart_cont +revision=2",
             "+test=restart_burst +revision=2", "+test=restart_overrun +revision=2"]
+
+# the base's Liberty and SDC at 7.299 ns and its power breakdown at 137 MHz, rebuilt by make
+# r16-handoff and r16-breakdown and copied by make r16-handoff-update
+[[rebuilt]]
+committed = "handoff/release-1.6/137_zsr_chip_slow.lib"
+built = "$build/r16_137/handoff/zsr_chip_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/137_zsr_chip_typical.lib"
+built = "$build/r16_137/handoff/zsr_chip_typical.lib"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/137_zsr_chip_fast.lib"
+built = "$build/r16_137/handoff/zsr_chip_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/137_zsr_chip_func.sdc"
+built = "$build/r16_137/handoff/zsr_chip_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/137_zsr_chip_capture.sdc"
+built = "$build/r16_137/handoff/zsr_chip_capture.sdc"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/137_zsr_chip_shift.sdc"
+built = "$build/r16_137/handoff/zsr_chip_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/137_power_floor.tsv"
+built = "$build/r16_137/power/breakdown/floor.tsv"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/137_power_units.tsv"
+built = "$build/r16_137/power/breakdown/units.tsv"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/137_power_classes.tsv"
+built = "$build/r16_137/power/breakdown/classes.tsv"
