@@ -201,6 +201,11 @@ test clock to each multiplexer through one buffer beside the pad and one beside
 the multiplexer, and removes the tree's branches to them, so that every
 register clocks about 0.4 ns earlier in the test modes. The phase flops keep
 their balanced branch, so their enables still change after the gates' edges.
+The link registers take no register delay, yet in the test modes they clock on
+the same test clock as the delayed core units, and the port registers'
+arrivals must stay within 0.5 ns of their mean. Delay cells on the link
+multiplexer's test input, which runs in the test modes alone, bring the
+earliest link register within 0.35 ns of the mean at slow.
 Note that ``out_clk`` no longer
 passes the delay either, so its port path in capture and shift, the grade's
 tightest (+0.113 ns on release 1.5's base), loses that much clock latency.
