@@ -146,6 +146,13 @@ if {$power_recovery} {
     foreach cell [list $page_buffer $root_buffer] { set_dont_touch [get_cells [$cell getName]] }
     puts "SRAM clock of $name: [llength $pins] pins under a page buffer and a root buffer"
   }
+  # Every gate's output is a clock net, those of the page gates and the register-level gates too,
+  # whose nets the tree builder did not make.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_master} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} { $net setSigType CLOCK }
+  }
 } else {
   build_sram_tree $root_net $sram_pins $sram_clock_buffer sram_clock
 }
@@ -177,18 +184,23 @@ if {$power_recovery} {
     }
   }
   puts "[llength $delayed_gates] core unit gates take the register delay"
-  # A round whose delay would take the advance past the middle of its range uses the smaller cell,
-  # since every register's latency, and so the scan outputs' paths, grows with the advance.
+  # Each round takes the cell whose step, as last measured, lands the advance nearest the middle of
+  # its range, since every register's latency, and so the scan outputs' paths, grows with it.
   set round 0
   set advance [sram_advance $view_scene_slow]
-  set step 0.0
+  set steps $register_delay_steps
   set least [expr {$sram_advance_least - $sram_advance_routed_gain}]
   set most [expr {$sram_advance_most - $sram_advance_routed_gain}]
   set middle [expr {($least + $most) / 2.0}]
   while {$advance < $least && $round < 8} {
-    set cell [lindex $register_delay_cells 0]
-    if {$round > 0 && $advance + $step > $middle} {
-      set cell [lindex $register_delay_cells 1]
+    set cell ""
+    set best inf
+    dict for {candidate step} $steps {
+      set miss [expr {abs($advance + $step - $middle)}]
+      if {$miss < $best} {
+        set best $miss
+        set cell $candidate
+      }
     }
     foreach gate $delayed_gates {
       set net [[$gate findITerm GCLK] getNet]
@@ -205,7 +217,7 @@ if {$power_recovery} {
     estimate_parasitics -placement
     set before $advance
     set advance [sram_advance $view_scene_slow]
-    if {$cell eq [lindex $register_delay_cells 0]} { set step [expr {$advance - $before}] }
+    dict set steps $cell [expr {$advance - $before}]
     puts [format "register delay round %d: %s, SRAM advance %.3f ns" $round $cell $advance]
   }
   if {$advance < $least || $advance > $most} {

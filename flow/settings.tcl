@@ -211,7 +211,10 @@ set power_recovery [expr {[info exists ::env(ZSR_POWER_RECOVERY)] && $::env(ZSR_
 if {$power_recovery && !$spare_cells} {
   error "the base of revision 2 is laid out with its spare cells"
 }
-set register_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+# delay cells of the register delay rounds with their steps of the SRAM advance at slow, as measured
+# in the trials; each round measures its own step again
+set register_delay_steps {sg13g2_dlygate4sd1_1 0.19 sg13g2_buf_4 0.13 sg13g2_buf_2 0.10}
+set register_delay_cells [dict keys $register_delay_steps]
 set sram_advance_most 1.0
 # The routed base of revision 2 reads the lead 0.10 to 0.11 ns over the tree stage's placement
 # estimate (two trials: 0.972 to 1.084 ns, 0.987 to 1.087 ns), mostly from the page trees' long
