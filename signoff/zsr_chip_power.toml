@@ -144,3 +144,7 @@ built = "$build/r16/power/breakdown/units.tsv"
 [[rebuilt]]
 committed = "handoff/release-1.6/power_classes.tsv"
 built = "$build/r16/power/breakdown/classes.tsv"
+
+[[rebuilt]]
+committed = "handoff/release-1.6/gate_share.tsv"
+built = "$build/r16/power/gate_share.tsv"
