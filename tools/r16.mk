@@ -16,6 +16,8 @@ POWER_PLUSARGS := +revision=2
 $(LAYOUT_DIR)/clock_tree.rpt: scripts/clock_tree_report.tcl $(LAYOUT_DIR)/final.odb
 	ZSR_CLOCK_DB=$(LAYOUT_DIR)/final.odb ZSR_CLOCK_REPORT=$@ laypnr -exit scripts/clock_tree_report.tcl \
 	  > $(LAYOUT_DIR)/clock_tree.log 2>&1 || { tail -n 3 $(LAYOUT_DIR)/clock_tree.log; rm -f $@; exit 1; }
+	for corner in slow typical fast; do echo; cat $(LAYOUT_DIR)/final_clock_func_$$corner.rpt; done >> $@
+	{ echo; echo "downsizing in the clock tree stage"; cat $(LAYOUT_DIR)/4_cts_sizing.rpt; } >> $@
 else ifeq ($(ZSR_R16_COPY),137)
 # the same layout at the 137 MHz part's period, in the sign-off view on the kit's cell Liberty
 export ZSR_TIMING_VIEW := signoff
@@ -48,7 +50,7 @@ R16_BENCH_FILES := $(R16_BUILD)/source/rtl/zsr_pkg.sv $(R16_BUILD)/source/tb/zsr
 
 .PHONY: r16-synth r16-place r16-cts r16-layout r16-timing r16-final-checks r16-map r16-equivalence \
   r16-netlist-bench r16-handoff r16-timing-check r16-signoff r16-137-signoff r16-readback r16-signoff-all \
-  r16-picture r16-breakdown r16-clock-report r16-handoff-update
+  r16-picture r16-breakdown r16-clock-report r16-handoff-update r16-gate-share
 
 r16-synth: $(R16_SOURCE_TARGET)
 	$(R16_MAKE) synth
@@ -158,11 +160,19 @@ r16-breakdown:
 r16-clock-report: r16-layout
 	$(R16_MAKE) $(R16_LAYOUT_DIR)/clock_tree.rpt
 
-r16-handoff-update: r16-handoff r16-map r16-breakdown r16-clock-report
+# The share of the workload in which each clock gate's enable is high, from its power run; the table
+# must fail on a run that lacks the gates' enables.
+r16-gate-share: scripts/gate_share.py
+	python3 scripts/gate_share.py $(R16_BUILD)/power/sim/workload.tcl $(R16_LAYOUT_DIR)/final.v $(R16_BUILD)/power/gate_share.tsv
+	@if python3 scripts/gate_share.py tests/cases/gate_share/activity_without_enables.tcl $(R16_LAYOUT_DIR)/final.v \
+	  $(R16_BUILD)/power/gate_share_test.tsv > /dev/null; then echo "the gate share passed a run without enables"; exit 1; fi
+
+r16-handoff-update: r16-handoff r16-map r16-breakdown r16-clock-report r16-gate-share
 	@mkdir -p $(R16_COMMITTED)
 	cp $(addprefix $(R16_BUILD)/handoff/,$(HANDOFF_SMALL)) $(R16_COMMITTED)/
 	for view in $(R16_137_SMALL); do cp $(R16_137_BUILD)/handoff/$$view $(R16_COMMITTED)/137_$$view; done
-	cp $(R16_MAP)/spare_map.tsv $(R16_MAP)/spare_map.png $(R16_LAYOUT_DIR)/clock_tree.rpt $(R16_COMMITTED)/
+	cp $(R16_MAP)/spare_map.tsv $(R16_MAP)/spare_map.png $(R16_LAYOUT_DIR)/clock_tree.rpt $(R16_BUILD)/power/gate_share.tsv \
+	  $(R16_COMMITTED)/
 	for table in $(R16_BREAKDOWN_TABLES); do \
 	  cp $(R16_BUILD)/power/breakdown/$$table.tsv $(R16_COMMITTED)/power_$${table}.tsv; \
 	  cp $(R16_137_BUILD)/power/breakdown/$$table.tsv $(R16_COMMITTED)/137_power_$${table}.tsv; done
