@@ -1085,3 +1085,39 @@ been loaded once, with their count in each chain, so that a tester masks them
 on the first unload. Flops behind the new register-level clock gates shift on
 their group's edge as every other flop does, and capture loads them only where
 their registers load in the function, as before.
+
+The core's standard-cell power at the slow corner, from the project's own
+analysis of the sustained workload and of the idle run, falls as follows. The
+module's cooling, sized on release 1.5's figures, has that much more margin,
+and the SRAM macros' power falls further, since their clocks stand still when
+no page is accessed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard cells, slow corner
+     - Release 1.5, 150 MHz
+     - Release 1.6, 150 MHz
+     - Release 1.5, 137 MHz
+     - Release 1.6, 137 MHz
+   * - Full load
+     - 9.205 mW
+     - 7.134 mW
+     - 8.796 mW
+     - 6.923 mW
+   * - Between frames
+     - 1.294 mW
+     - 0.720 mW
+     - 1.196 mW
+     - 0.671 mW
+   * - SRAM macros, full load
+     - 4.456 mW
+     - 0.530 mW
+     - 4.373 mW
+     - 0.545 mW
+
+The views are in ``handoff/release-1.6``: the LEF, Liberty at the three RC
+corners on the kit's cell Liberty and the SDC of each mode, at 6.666 ns under
+the usual names and at 7.299 ns with the prefix ``137_``, the scan description,
+the IR maps, the spare map, the clock tree report and the power breakdown at
+both clocks.

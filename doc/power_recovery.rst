@@ -230,25 +230,27 @@ load condition and ``SCE`` is ``scan_shift`` (``test_mode && scan_en``).
      - ``words[w]``, 26 bits each
      - ``write_accept && write_binary[2:0] == w``
      - ``link_receiver``
-     -
+     - 11.5% of link clock cycles each
    * - ``u_core/u_page_writer/u_in_word_gate``
      - ``in_word``, 26 bits
      - ``fifo_read``
      - ``page_writer``
-     -
+     - 61.3%
    * - ``u_core/u_page_writer/g_slot[s].u_slot_gate``, s = 0 to 7
      - ``page_write_data[24s +: 24]``
      - ``pair_store && slot == s``
      - ``page_writer``
-     -
+     - 7.7% each
    * - ``u_core/u_page_writer/g_record[p].u_record_gate``, p = 0 and 1
      - ``page_record[p]``, 32 bits each
      - ``open_pending && fill_page == p``
      - ``page_writer``
-     -
+     - 0.01% each
 
-The last column is measured from the workload run's activity on the final
-netlist and is filled in from that run.
+The last column is the share of the workload run's time in which the gate's
+enable is high, read from that run's activity on the final netlist
+(``gate_share.tsv`` in the hand-off). The input pages' gates are open in 7.7%
+of the cycles and the output pages' in 1.6%.
 
 In shift ``scan_shift`` holds every register-level gate open, so every flop
 behind one clocks on its group's edge, as every flop did in release 1.5, and

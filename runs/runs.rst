@@ -360,6 +360,33 @@ area is the standard cells of the layout, without pads, macros and fillers.
      - 0
      - 0
      - 363,216
+   * - `Power breakdown <power-breakdown.rst>`_, release 1.5's base at 150 and 137 MHz
+     - e472367
+     - own power analysis, between frames and at full load
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `Release 1.6 <release-1.6.rst>`_, trial layouts 1 to 13 of the base of revision 2
+     - a790642 to f67c147
+     - filled GDS; sign-off of layouts 8 and 11
+     - -0.053 to +0.470 (capture and shift, routed)
+     - 
+     - -0.133 to +0.211
+     - 0
+     - 0
+     - 
+   * - `Release 1.6 <release-1.6.rst>`_, layout 14, whole sign-off runs at 150 and 137 MHz
+     - 8aceb6f
+     - sign-off: every check passed but ``rebuilt`` and ``record``
+     - +0.413
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - 363,876
 
 The three floorplan attempts for the 50% starting utilization are recorded in
 `Starting utilization <utilization.rst>`_: the stacked blocks (41.5%, kept

@@ -7,7 +7,8 @@ over a 24-lane link, buffers them a page of 4,096 at a time in twelve
 and a compactor, and sends the hits to the host as run-length coded frames
 with CRC-16 on a 16-bit output. The core runs at 137 MHz, and at 150 MHz in
 the speed grade of release 1.4; release 1.5 is one die for both, with spare
-cells and a metal-only ECO. The chip has 71 pads,
+cells and a metal-only ECO, and release 1.6 a new base of that die with its
+clocks gated for power. The chip has 71 pads,
 a seal ring and fill, and a staggered-shift scan: four groups of four chains
 that shift on successive test clock edges, so that only a quarter of the
 flops switch at once.
@@ -375,12 +376,110 @@ register that resets to one marked, IR maps, the spare map with the used
 spares marked, and the mask layers that differ). The integration notes give
 the new bit, the revision and how a host tells the two revisions apart.
 
+## Release 1.6: power recovery, revision 2, one die at 150 and 137 MHz
+
+Release 1.6 is a new base of the same die with release 1.5's function and
+revision 2, whose clocks are gated more finely to cut the core's standard-cell
+power (specification "Power recovery"). It keeps the die, pad ring, pin order,
+macros and their places, core, grid, scan plan and spare cell rules, and is
+signed off as the 150 MHz part and as the 137 MHz part. The changes are
+patches in `eco/power` on release 1.5's metal copy (`make r16-source`): a
+clock gate for each page of three SRAMs, enabled by the page's macro enable;
+19 register-level gates on the link FIFO's words and the page writer's input
+word, packing slots and page records, each enabled by its registers' load
+condition and held open in shift; and revision 2 on the revision tie cells.
+Release 1.5's bench runs unchanged with `+revision=2`. The review has an
+eighth round (rows 57 to 65), held on the first trial layout.
+
+![Routed layout of release 1.6](doc/images/zsr_chip_r16_final.png)
+
+*Routed layout of release 1.6 (`make r16-picture`).*
+
+The base is laid out by the grade's stages in `build/r16` (`make
+r16-layout`) with `ZSR_POWER_RECOVERY=1`. The tree stage holds the unit gates
+beside their root multiplexer while the tree builder runs, so the ungated core
+root net is short and each group's wire runs below its gate; joins the four
+page gates to the root beside the multiplexer, each with one buffer at the gate
+and one beside its macros; and makes the SRAM clock's lead with delay cells
+behind the 20 core unit gates, where they stop with the gates, not at the root.
+The test clock reaches the root multiplexers through two buffers instead of
+the five levels that balanced the phase flops, and two delay cells on the link
+multiplexer's test input keep the test clock's port skew within its limit.
+After the last repair a downsizing pass keeps the 1.0 ns fix allowance above
+the repair margin on every register path that had it. The scan stitch clones
+each register-level gate for every group that takes its flops (19 gates, 31
+clones). The run record "Release 1.6" has the trials and what each fixed.
+
+| Breakdown, standard cells at 150 MHz, slow, own analysis (uW) | Release 1.5's base, between frames / full load | Release 1.6, between frames / full load |
+|---|---|---|
+| Clock tree buffers | 990 / 3,227 | 405 / 2,418 |
+| Clock gates | 42 / 69 | 50 / 182 |
+| Clock root multiplexers | 14 / 14 | 16 / 16 |
+| Register clock pins | 210 / 4,668 | 208 / 3,456 |
+| Register data and internal | 3 / 302 | 2 / 317 |
+| Combinational cells | 16 / 906 | 20 / 725 |
+| Leakage | 20 / 19 | 20 / 20 |
+| All standard cells | 1,294 / 9,205 | 720 / 7,134 |
+| SRAM macros, beside the cells | 733 / 4,456 | 16 / 530 |
+
+The floor between frames fell by 574 uW, most of it in the SRAM clock tree
+(355 uW, now behind the page gates), the core root tree (426 to 262 uW,
+since the gates no longer spread it over the die) and the root delay buffers
+(84 uW); the divider's gate, now at the root, drives a tree of 44 uW to the
+divider; full load fell by
+2.07 mW, most of it in the register clock pins behind the new gates (1.21 mW)
+and the clock tree (0.81 mW). The page gates open in 7.7% (input pages) and
+1.6% (output pages) of the workload's cycles, the FIFO's word gates in 11.5%
+of the link clock's, the slot gates in 7.7%, the input word's in 61% and the
+page records' in 0.01% (`handoff/release-1.6/gate_share.tsv`). The tables of
+both clocks, with every cell of the floor, are in `handoff/release-1.6`
+(`power_*.tsv`, `137_power_*.tsv`), made by `scripts/power_breakdown.py`
+from the power checks' runs.
+
+| Target of release 1.6 | Specification | 150 MHz | 137 MHz | Source |
+|---|---|---|---|---|
+| Standard-cell power at full load | at most 7.82 mW (85% of release 1.5's base) | 7.134 mW (release 1.5: 9.205) | 6.923 mW (release 1.5: 8.796) | own, `make r16-final-checks` |
+| Power between frames | at most 1.100 mW (85% of release 1.5's base) | 0.720 mW (release 1.5: 1.294) | 0.671 mW (release 1.5: 1.196) | own |
+| Power between frames over full load | at most 15% | 10.09% | 9.69% | own |
+| SRAM macros at full load and between frames | reported | 0.530 and 0.016 mW (release 1.5: 4.456 and 0.733) | 0.545 mW at full load | own |
+| Shift power with random fill | reported | 11.79 mW cells, 1.36 mW macros (release 1.5: 11.89 and 1.91) | the same | own |
+| Static IR drop at 1.25 x, func and shift | 2% per rail | VDD 0.147/0.145%, VSS 0.170/0.179% | VDD 0.135/0.145%, VSS 0.155/0.179% | own |
+| Scan groups, 16 chains shifted | within 5% of a quarter | +0.1, 0.0, +0.3, -0.4%; 948 edges | the same layout | own |
+| Hold buffers | under 8% of cell area | 1.42% | the same layout | own |
+| SRAM clock lead, routed | 0.9 to 1.0 ns at slow | 0.935 ns (typical 0.573, fast 0.377) | the same | `scripts/advance_check.py` |
+| Downsizing | keep 1.075 ns where a register path had it | 2,950 um2 removed, no flop lost it | | tree stage's report |
+| Spare reach to the farthest cell | every register, two clusters within 200 um | 190.8 um at most; 102 clusters, 2,350 spares | | `make r16-map` |
+| Flops without a reset marked unknown | counted | 2,432 of 3,004 chain flops | | scan description |
+| Equivalence with the patched RTL | EQUIVALENT | EQUIVALENT (49 gate clones folded) | | own, sign-off `equiv` |
+| Release 1.2's bench on the final netlist | fails only on the revision and the CRC | `RELEASED BENCH REVISION MISMATCH` (2 of 187 words differ) | | `make r16-released-bench` |
+| Mutants of the chip bench | at least 85% | 28 of 30 (2 proved equivalent), control 19 of 20 | the same | sign-off `mutants` |
+
+| Worst slack, ns, sign-off | Release 1.5's base, 150 MHz | Release 1.6, 150 MHz | Release 1.5's ECO, 137 MHz | Release 1.6, 137 MHz |
+|---|---|---|---|---|
+| Setup, func, slow | +0.590 | +0.564 (`rst_n` input) | +1.223 | +0.564 (`rst_n` input) |
+| Setup, func, fast | +3.449 | +3.118 | +3.450 | +3.118 |
+| Setup, capture and shift, slow | +0.113 (`out_clk`) | +0.413 (`out_data[1]`); `out_clk` +0.97 in shift (flow's report) | +0.112 | +0.413 |
+| Hold, func, slow | +0.170 | +0.080 | +0.170 | +0.080 |
+| Hold, capture and shift, slow (`host_ready` in shift) | +0.123 | +0.080 capture, +0.124 shift (`host_ready`) | +0.123 | the same |
+| Hold, every mode, fast (an input SRAM's `A_DIN`) | +0.039 (+0.042 at `A_DIN`) | +0.021 | +0.039 | +0.021 |
+| Removal, fast | | +0.108 (configuration bank) | | +0.108 |
+| Port skew, capture and shift | 0.433 | 0.306 | | 0.306 |
+
+The three timings agree within 32 ps with none negative at both clocks
+(sign-off / flow / flat at 150 MHz: func setup at slow +0.564 / +0.547 /
++0.532 ns, capture and shift setup at slow +0.413 / +0.400 / +0.387 ns, hold at
+fast +0.021 / +0.025 / +0.025 ns; `make r16-timing-check`). The worst hold at
+fast is a page writer flop into an input page's `A_DIN` (+0.021 ns, against
++0.042 ns on release 1.5's base), and the worst removal at fast the
+configuration bank's (+0.108 ns), padded by hold repair on its short reset
+net.
+
 ## Closed and open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, and
 `doc/threshold_eco.rst` for release 1.2, `doc/timing_eco.rst` for
 release 1.3, `doc/speed_grade.rst` for the 150 MHz grade, `doc/spare_cells.rst`
-for release 1.5), the review with seven rounds of
+for release 1.5, `doc/power_recovery.rst` for release 1.6), the review with eight rounds of
 findings (`doc/design_review.rst`), the RTL, its reference model and testbench, the constraints of the three modes, synthesis,
 the floorplan at 50% starting utilization with a pad ring that sets a
 2,460.8 um die, a power grid with a TopMetal1 strap pair down every SRAM
@@ -402,7 +501,10 @@ hand-off and read-back; the review has a sixth round on its plan and on the
 flow's view. Release 1.5 is the base with spare cells and its metal ECO above:
 the base signed off, the ECO at 150 and 137 MHz signed off but for the tool
 row below, with their own checks, the layer comparison of the two GDS, the
-hand-off at both clocks and a seventh review round on the plan.
+hand-off at both clocks and a seventh review round on the plan. Release 1.6
+is the base of revision 2 above, with its power breakdown, page and
+register-level clock gates, downsizing, own checks and hand-off at both clocks
+and an eighth review round.
 
 The bench passes all twelve runs and covers every RTL line and branch. Its
 mutant runs, with the shift guard bench that watches every SRAM macro through
@@ -416,7 +518,30 @@ with `tool:`: the command counts the two instances that have no connected pin
 as a cell added and a cell removed, while its own `frozen` check reads no
 change and its netlists hold both. `make metal-cells` stands in (0 added,
 removed, resized or moved). So release 1.5's ECO gives SIGNOFF OPEN, not
-SIGNOFF PASS, at both clocks. Known weaknesses:
+SIGNOFF PASS, at both clocks. Release 1.6 leaves open the proof against
+release 1.5's RTL that the new gates change no register's content: with the
+revision set to 1 in a check copy, the equivalence checker finds the macros'
+clock pins different (they are gated by design) and pairs no register behind
+the new gates (428 without a partner), so that proof stands on the patched
+bench and the netlist runs alone (`signoff/pending`, `r16-equivalence-release-1.5`).
+Known weaknesses:
+
+- Release 1.6's worst hold at fast is +0.021 ns (a page writer flop into an
+  input page's `A_DIN`), against +0.039 ns on release 1.5's base, and its
+  configuration bank's removal at fast +0.108 ns rests on hold repair of a
+  short reset net.
+- Release 1.6's SRAM clock lead is aimed 0.10 ns low on placement, the gain
+  that two trials showed between the tree stage's estimate and the routed
+  layout; the routed lead (0.935 ns) is checked, but a placement that moves
+  the gain by more than 0.05 ns would need the aim set again.
+- Release 1.6 has 102 spare clusters (2,350 spares), 10 more than release
+  1.5, since the lattice is chosen 35 um short of the reach so that every cell
+  of a register's two clusters is within 200 um.
+- The mutants of the chip bench are drawn over the whole design (28 of 30
+  caught at release 1.6); a draw over the changed units alone, on the
+  sources before the register-level gates, caught 25 of 30 (83%), with three
+  survivors in unchanged bank code and one page gate enable stuck at one,
+  which only clocks the macros more often.
 
 - Release 1.5's spares are 10.2% of the placed cells, not a few percent: two
   clusters within reach of every register, those in the SRAM channels and
@@ -432,8 +557,10 @@ SIGNOFF PASS, at both clocks. Known weaknesses:
   `out_data`), so the ECO's own netlist bench starts from a random state, as
   the command's gate simulation does.
 - The scan descriptions of releases 1.3 and 1.4 mark only the inverted
-  threshold bit, while 43 registers that reset to one shift out their
-  inverse. Release 1.5's descriptions mark all of them.
+  threshold bit, while 42 more registers that reset to one shift out their
+  inverse. Release 1.5's descriptions mark all 43, and scan errata beside the
+  released descriptions of releases 1.3 and 1.4 list the 42 (`make
+  scan-errata-check`).
 
 - The equivalence checker cannot prove the scan groups' cloned clock gates, so
   it reads the netlist with the clones folded back, and the clones are checked
