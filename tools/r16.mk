@@ -104,9 +104,12 @@ r16-map: scripts/spare_map.tcl scripts/spare_map_picture.py $(R16_FINAL_DB)
 	grep -E "^(FAIL|spare map)" $(R16_MAP)/map.log; \
 	$(PYTHON_EXE) scripts/spare_map_picture.py $(R16_MAP)/spare_map.tsv $(R16_MAP)/spare_map.png || status=1; exit $$status
 
-r16-picture: r16-layout
+r16-picture: r16-layout r16-map r16-clock-report
 	$(R16_MAKE) $(R16_LAYOUT_DIR)/final.png
 	cp $(R16_LAYOUT_DIR)/final_small.png doc/images/zsr_chip_r16_final.png
+	$(PYTHON_EXE) scripts/clock_gate_picture.py $(R16_LAYOUT_DIR)/clock_tree.rpt $(R16_MAP)/spare_map.tsv \
+	  doc/images/clock_gates_r16.png
+	cp $(R16_MAP)/spare_map.png doc/images/spare_map_r16.png
 
 # Equivalence of the base's final layout with its patched RTL
 r16-equivalence: $(R16_EQ_DIR)/report.json
