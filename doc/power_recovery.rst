@@ -176,12 +176,16 @@ instead. The clock tree stage inserts one delay cell
 (``sg13g2_dlygate4sd1_1``) behind each gate and clone of ``page_writer``,
 ``config_bank``, ``scanner``, ``compactor`` and ``run_length_coder``, 20 gates
 in all, one round at a time, until the SRAM clock leads the mean core register
-by 0.9 to 1.0 ns at the slow corner. A round in which a full step would pass
-the middle of that range takes a ``sg13g2_buf_2`` instead, since every
-register's latency, and with it the scan outputs' paths in capture and shift,
-grows with the lead. The stage stops if the lead ends outside the range. The
-link domain and the divider take none. With the two-buffer page trees two
-rounds of delay cells gave 0.91 ns at slow.
+by 0.9 to 1.0 ns at the slow corner. Every register's latency, and with it
+the scan outputs' paths in capture and shift, grows with the lead, so each
+round takes the cell (``sg13g2_dlygate4sd1_1``, ``sg13g2_buf_4`` or
+``sg13g2_buf_2``) whose last measured step lands the lead nearest the middle
+of its range. The routed layout reads the lead 0.10 ns higher than the tree
+stage's placement estimate (two trials, mostly the page trees' long wires), so
+the rounds aim at 0.80 to 0.90 ns on placement, and a check of the final clock
+report holds the routed lead to 0.9 to 1.0 ns. The link domain and the divider
+take none. On the base a dlygate and a ``buf_4`` gave 0.846 ns on placement
+and 0.935 ns routed.
 
 The divider, whose gate is open whenever the core clock runs, and the
 synchronizers now clock about 0.9 ns before the delayed units. Paths from them
@@ -397,15 +401,15 @@ SRAM clock pins with the planned 0.9 ns.
    * - slow 1.08 V 125 C
      - 5.22 ns
      - 1.05 ns
-     - 0.9 to 1.0 ns, set by the delay rounds
+     - 0.9 to 1.0 ns, set by the delay rounds (0.935 ns routed)
    * - typical 1.2 V 25 C
      - 3.11 ns
      - about 0.6 ns
-     - given by the clock tree stage's report
+     - 0.573 ns routed, from the clock tree report
    * - fast 1.32 V -40 C
      - 1.91 ns
      - 0.41 ns
-     - given by the clock tree stage's report
+     - 0.377 ns routed, from the clock tree report
 
 The advance is made of cells, so it shrinks with the cell delays at typical
 and fast as it did before (design plan, section Sizes and margins). The hold
