@@ -158,3 +158,18 @@ design) and 428 registers without a partner behind the new gates.
 
     diagnosis: 428 registers have no partner
     Verdict: NOT-EQUIVALENT (exit 1)
+
+Release 1.5's tool row, retried
+-------------------------------
+
+``signoff run signoff/zsr_chip_metal.toml --only goals,frozen`` with the
+installed command (1.6d) on release 1.5's ECO gave the same count as before:
+``frozen`` 6 of 6, and ``goals`` 1 cell added and 1 removed, where the ECO adds
+and removes none (the two instances with no connected pin). The ``tool:`` rows
+stay, and ``make metal-cells`` still stands in.
+
+::
+
+    PASS  frozen       6 of 6 items passed
+    fail cells_added: 1 (at most 0)
+    fail cells_removed: 1 (at most 0)
