@@ -35,6 +35,12 @@ $(LAYOUT_DIR)/copy.stamp: $(R16_150_LAYOUT)/final.odb $(R16_150_LAYOUT)/final.de
 
 .PHONY: r16-copy
 r16-copy: $(LAYOUT_DIR)/copy.stamp
+
+# The make holds final.odb as built (make -o), so the views take the copy's stamp as their input and
+# are written again when a new layout is copied in.
+$(foreach view,$(HANDOFF_SMALL) $(notdir $(HANDOFF_SPEFS)),$(HANDOFF_DIR)/$(view)): $(LAYOUT_DIR)/copy.stamp
+$(foreach mode,func capture shift,$(foreach corner,slow typical fast,$(LAYOUT_DIR)/final_timing_$(mode)_$(corner).rpt)): \
+  $(LAYOUT_DIR)/copy.stamp
 else
 R16_MAKE = $(MAKE) --no-print-directory BUILD=$(R16_BUILD) ZSR_GRADE=150 ZSR_SPARES=1 ZSR_POWER_RECOVERY=1 \
   RTL_SOURCES="$(R16_RTL)"
