@@ -229,6 +229,7 @@ r16-signoff-all: r16-layout
 	$(MAKE) r16-final-checks || status=1; \
 	$(MAKE) r16-netlist-bench || status=1; \
 	$(MAKE) r16-handoff || status=1; \
+	$(MAKE) r16-breakdown r16-clock-report r16-gate-share || status=1; \
 	$(MAKE) r16-timing-check || status=1; \
 	$(MAKE) r16-signoff || status=1; \
 	$(MAKE) r16-137-signoff || status=1; \
