@@ -173,3 +173,45 @@ stay, and ``make metal-cells`` still stands in.
     PASS  frozen       6 of 6 items passed
     fail cells_added: 1 (at most 0)
     fail cells_removed: 1 (at most 0)
+
+Clean make signoff
+------------------
+
+``make signoff`` from a clean clone of e7932fc with an empty build folder ran
+four lanes side by side on 15 cores (releases 1.1 to 1.3; the 150 MHz grade;
+release 1.5's base and ECO; release 1.6) and exited 2 after 2 hours 24 minutes
+(2:23:36 wall clock). It rebuilt release 1.6's final DEF byte for byte
+(sha256 7b757e4f...). The final DEFs of releases 1.1 to 1.5 matched their
+sums, and every own check passed on every layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Result
+   * - ``zsr_chip``, ``zsr_chip_eco``, ``zsr_chip_r13``, ``zsr_chip_150``, ``zsr_chip_spare``
+     - SIGNOFF PASS
+   * - ``zsr_chip_metal``, ``zsr_chip_metal_137``
+     - SIGNOFF OPEN, ``goals`` (the ``tool:`` row)
+   * - ``zsr_chip_power``
+     - SIGNOFF FAIL, ``rebuilt`` only: ``clock_tree.rpt`` was not built ahead
+       of the run in the release 1.6 lane
+   * - ``zsr_chip_power_137``
+     - SIGNOFF FAIL, ``rebuilt`` only: the committed 137 MHz Liberty views
+       were those of layout 12, because the 137 MHz make holds the copied
+       database as built and did not write them again for layout 14
+
+::
+
+    error run: rebuilt.built: there is no file build/r16/layout/clock_tree.rpt
+    fail handoff/release-1.6/137_zsr_chip_slow.lib: 144 entries differ from build/r16_137/handoff/zsr_chip_slow.lib
+
+Commit 6abd697 makes the 137 MHz views and reports depend on the copy's stamp,
+4e7f3de commits the 137 MHz Liberty views of layout 14 (the read-back at
+137 MHz then passes at all three corners in the working build), and 3db9995
+builds the breakdown, clock report and gate shares in the lane before its
+sign-off runs. In the same clean build, checked out at 3db9995, those three
+targets rebuilt nothing that differs from the committed copies, and both
+configurations were run again: SIGNOFF PASS for both, 31 checks passed in
+each with the extra DRC rules. The release tag waits for a
+clean run of a fixed commit.

@@ -387,6 +387,15 @@ area is the standard cells of the layout, without pads, macros and fillers.
      - 0
      - 0
      - 363,876
+   * - `Release 1.6 <release-1.6.rst>`_, clean checkout, releases 1.1 to 1.6 in four lanes
+     - e7932fc, 3db9995
+     - sign-off of all nine: PASS for five, OPEN for release 1.5's ECO (the ``tool:`` row), FAIL for release 1.6 on ``rebuilt``, then SIGNOFF PASS for both power configurations at 3db9995
+     - +0.413
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - 363,876
 
 The three floorplan attempts for the 50% starting utilization are recorded in
 `Starting utilization <utilization.rst>`_: the stacked blocks (41.5%, kept

@@ -20,35 +20,36 @@ north edge (input pages west, output pages east), the output pages' third
 column lying along the south edge, the logic band between them, 71 pads with
 bond pads.*
 
-**Status: release 1.5, figures from commit 5d76b97 (tag `release-1.5` at
-c3c5983, which changes one make rule). The base is signed off; its metal ECO
-is signed off at 150 and 137 MHz but for one item that the sign-off command
-misreads (SIGNOFF OPEN, a `tool:` row in `signoff/pending`). Releases 1.1 to
-1.4 stay signed off.** `make signoff` from a clean checkout of 5d76b97, with an
-empty build folder, built releases 1.1, 1.2 and 1.3 in turn, the 150 MHz grade,
-and release 1.5's base and then its ECO, in three lanes side by side in 2 hours
-6 minutes on 15 cores. It exited 2 on one own check that could not run (the
-ECO's equivalence needed its synthesis first); `make signoff` at c3c5983 in the
-same build rebuilt no layout, ran every own check and sign-off run again and
-exited 0 (1 hour 37 minutes). The runs gave SIGNOFF PASS for `signoff/zsr_chip.toml`,
-`zsr_chip_eco.toml`, `zsr_chip_r13.toml`, `zsr_chip_150.toml` and
-`zsr_chip_spare.toml`, and SIGNOFF OPEN for `zsr_chip_metal.toml` and
-`zsr_chip_metal_137.toml`, whose only open items are the command's count of
-one cell added and one removed (the two instances that have no connected pin;
-`make metal-cells` stands in and reads none). The kit's extra DRC rules are in
-each run. Every own check passed on all layouts, and the final DEFs of
-releases 1.1 to 1.4 have the checksums of their clean runs. `signoff run ...
---release` on that build gave SIGNOFF PASS for the five, and SIGNOFF FAIL for
-the ECO's two configurations, since a release run takes no open item (run
-record "Release 1.5"). The targets below are release 1.3's at 137 MHz (run
-records "Release 1.3" and "Timing ECO of release 1.3"); those of the grade and
-of release 1.5 are in their sections, and `runs/signoff.csv` holds them all.
-Releases 1.0 to 1.2 were signed off with the standard cells timed on the layout
-flow platform's copy of the kit's cell Liberty (revision 0.1.3), and their
-configurations keep it. Releases 1.3 to 1.5 are signed off on the kit's own
-revision (0.1.4). At a release the mutant check counts the chip bench alone
-(29 of 30, bar 85%), and the command leaves the extra DRC rules out of every
-release run.
+**Status: release 1.6 laid out and signed off at 150 and 137 MHz on the layout
+of commit 8aceb6f (SIGNOFF PASS for `signoff/zsr_chip_power.toml` and
+`zsr_chip_power_137.toml`, whole runs with the extra DRC rules and `--release`),
+but not yet released: its clean `make signoff` failed on two hand-off items,
+fixed after it, and the release tag waits for a clean run of the fixed commit.
+One own check of release 1.6 stays open (below). Releases 1.1 to 1.5 stay as
+released.** `make signoff` from a clean checkout of e7932fc with an empty build
+folder built releases 1.1 to 1.5 and release 1.6 in four lanes side by side on
+15 cores (2 hours 24 minutes, exit 2) and rebuilt release 1.6's layout byte for
+byte. It gave SIGNOFF PASS for `zsr_chip.toml`, `zsr_chip_eco.toml`,
+`zsr_chip_r13.toml`, `zsr_chip_150.toml` and `zsr_chip_spare.toml`, SIGNOFF OPEN
+for release 1.5's ECO at both clocks (the `tool:` row, retried with the
+installed command: the same count), and SIGNOFF FAIL for release 1.6 at both
+clocks on `rebuilt` alone: the clock tree report was not built ahead of the
+sign-off run in that lane, and the committed 137 MHz Liberty views were those of
+an earlier layout, since the 137 MHz make held the copied database as built.
+Commits 6abd697, 4e7f3de and 3db9995 fix both; both configurations, run again in
+the same build from commit 3db9995, gave SIGNOFF PASS (31 checks passed in
+each, the extra DRC rules included). Every own check passed on every layout,
+and the final DEFs of releases 1.1 to 1.5 have the checksums of their clean runs
+(`make release-defs-check`, which now takes release 1.5's base and ECO). CI
+(`.ci/run` with an empty HOME, clean clone of e7932fc) passed in 524 s. The
+targets below are release 1.3's at 137 MHz (run records "Release 1.3" and
+"Timing ECO of release 1.3"); those of the grade and of releases 1.5 and 1.6 are
+in their sections, and `runs/signoff.csv` holds them all. Releases 1.0 to 1.2
+were signed off with the standard cells timed on the layout flow platform's copy
+of the kit's cell Liberty (revision 0.1.3), and their configurations keep it.
+Releases 1.3 to 1.6 are signed off on the kit's own revision (0.1.4). At a
+release the mutant check counts the chip bench alone, and the command leaves the
+extra DRC rules out of every release run.
 
 ## Targets
 
