@@ -106,4 +106,8 @@ foreach clone [$block getInsts] {
 }
 puts "folded $folded clock gate clones"
 
+if {[info exists ::env(ZSR_EQ_ENABLE_FORM)] && $::env(ZSR_EQ_ENABLE_FORM)} {
+  source tools/eqcheck_enable_form.tcl
+}
+
 write_verilog -remove_cells [list $bondpad_master sg13g2_Corner {*}$io_fillers] $::env(ZSR_EQ_NETLIST)

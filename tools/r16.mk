@@ -56,7 +56,8 @@ R16_BENCH_FILES := $(R16_BUILD)/source/rtl/zsr_pkg.sv $(R16_BUILD)/source/tb/zsr
 
 .PHONY: r16-synth r16-place r16-cts r16-layout r16-timing r16-final-checks r16-map r16-equivalence \
   r16-netlist-bench r16-handoff r16-timing-check r16-signoff r16-137-signoff r16-readback r16-signoff-all \
-  r16-picture r16-breakdown r16-clock-report r16-handoff-update r16-gate-share
+  r16-picture r16-breakdown r16-clock-report r16-handoff-update r16-gate-share r16-equivalence-r15 \
+  r16-equivalence-r15-test
 
 r16-synth: $(R16_SOURCE_TARGET)
 	$(R16_MAKE) synth
@@ -97,7 +98,7 @@ r16-final-checks: r16-layout
 	python3 scripts/advance_check.py $(R16_LAYOUT_DIR)/final_clock_func_slow.rpt
 	@if python3 scripts/advance_check.py tests/cases/clock_report_lead_high.rpt > /dev/null; then \
 	  echo "the lead check passed a lead of 1.087 ns"; exit 1; fi
-	$(MAKE) r16-map r16-equivalence
+	$(MAKE) r16-map r16-equivalence r16-equivalence-r15 r16-equivalence-r15-test
 	$(MAKE) r16-released-bench R16_BENCH_NETLIST=$(R16_LAYOUT_DIR)/final.v R16_BENCH_DIR=$(R16_BUILD)/released_bench_netlist
 
 # The spare map measures each register's reach to the farthest cell of its two nearest clusters and
@@ -133,6 +134,44 @@ $(R16_EQ_DIR)/report.json: tools/eqcheck_job.sh tools/eqcheck_pads.v tools/eqche
 	cd $$(realpath $(R16_EQ_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 \
 	  || { tail -n 4 eqcheck.out; exit 1; }
 	@tail -n 1 $(R16_EQ_DIR)/eqcheck.out
+
+# Equivalence of the base's final layout with release 1.5's ECO RTL: the final netlist in enable form
+# (the new gates' registers on the gates' clocks with hold multiplexers, the macros' A_MEN ANDed with
+# the page gates' enables) with revision 1 set by the revision ties' partners, against release 1.5's
+# ECO RTL as released
+R16_EQ15_DIR := $(R16_BUILD)/eq_r15
+r16-equivalence-r15: $(R16_EQ15_DIR)/report.json
+
+$(R16_EQ15_DIR)/report.json: tools/eqcheck_job.sh tools/eqcheck_pads.v tools/eqcheck_unclone.tcl tools/eqcheck_enable_form.tcl \
+  $(R16_BUILD)/synth/synth.stamp $(R16_FINAL_DB) $(METAL_RTL)
+	rm -rf $(R16_EQ15_DIR) && mkdir -p $(R16_EQ15_DIR)/in
+	gatesyn ref --top zsr_chip --lib $(STDCELL_LIB) --lib $(IO_LIB) --lib $(SRAM_LIB) \
+	  -o $(R16_EQ15_DIR)/in/ref.v --findings $(R16_EQ15_DIR)/in/ref.findings $(METAL_RTL) > $(R16_EQ15_DIR)/ref.log 2>&1
+	ZSR_EQ_DB=$(R16_FINAL_DB) ZSR_EQ_NETLIST=$(R16_EQ15_DIR)/in/net.v ZSR_EQ_ENABLE_FORM=1 laypnr -exit tools/eqcheck_unclone.tcl \
+	  > $(R16_EQ15_DIR)/unclone.log 2>&1 || { tail -n 3 $(R16_EQ15_DIR)/unclone.log; exit 1; }
+	@grep "^enable form:" $(R16_EQ15_DIR)/unclone.log
+	cp tools/eqcheck_pads.v $(R16_EQ15_DIR)/in/pads.v
+	cp -r $(R16_BUILD)/synth/stages $(R16_EQ15_DIR)/in/stages
+	tools/eqcheck_job.sh net.v $(STDCELL_LIB) $(SRAM_LIB) > $(R16_EQ15_DIR)/job.yaml
+	cd $$(realpath $(R16_EQ15_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 \
+	  || { tail -n 4 eqcheck.out; exit 1; }
+	@tail -n 1 $(R16_EQ15_DIR)/eqcheck.out
+
+# The same check must fail on each fault that its script can put in: revision 2 kept, the input
+# word's gate held open, and a page 0 macro enabled by page 1's gate. A fault fails it when the
+# checker finds the difference (NOT-EQUIVALENT) or finds no proof (INCONCLUSIVE, exit 2); the verdict
+# is printed.
+r16-equivalence-r15-test: $(R16_EQ15_DIR)/report.json
+	status=0; for fault in keep_revision open_gate wrong_page; do \
+	  dir=$(R16_EQ15_DIR)_$$fault; rm -rf $$dir && mkdir -p $$dir && cp -r $(R16_EQ15_DIR)/in $(R16_EQ15_DIR)/job.yaml $$dir/ && \
+	  ZSR_EQ_DB=$(R16_FINAL_DB) ZSR_EQ_NETLIST=$$dir/in/net.v ZSR_EQ_ENABLE_FORM=1 ZSR_EQ_ENABLE_FORM_FAULT=$$fault \
+	    laypnr -exit tools/eqcheck_unclone.tcl > $$dir/unclone.log 2>&1 || { tail -n 3 $$dir/unclone.log; status=1; continue; }; \
+	  (cd $$(realpath $$dir) && eqcheck --config job.yaml > eqcheck.out 2>&1); rc=$$?; \
+	  verdict=$$(grep -o "Verdict: [A-Z-]*" $$dir/eqcheck.out | tail -n 1); \
+	  if [ $$rc -ne 0 ] && [ -n "$$verdict" ] && [ "$$verdict" != "Verdict: EQUIVALENT" ]; then \
+	    echo "fault $$fault: check fails, exit $$rc, $$verdict"; \
+	  else echo "FAIL fault $$fault: exit $$rc, $${verdict:-no verdict}"; status=1; fi; \
+	done; exit $$status
 
 # The patched bench, every run, on the final netlist from a random start, with revision 2
 R16_BENCH_RUNS := workload idle dense backpressure config link_protocol link_reset core_reset chip_reset reset_sweep \
