@@ -146,18 +146,61 @@ RTL, 49 gate clones folded; release 1.5's bench with ``+revision=2``, 20 runs
 on the final netlist from a random start; release 1.2's bench failing only on
 the revision and the CRC; the three timings within 32 ps, none negative.
 
-Not proved
-----------
+Equivalence with release 1.5's ECO RTL
+--------------------------------------
 
-Equivalence with release 1.5's ECO RTL, the revision set to 1 in a check copy
-of release 1.6's RTL and that copy synthesized, is not shown: the checker
-reports the macros' ``A_CLK`` pins different (the page gates gate them by
-design) and 428 registers without a partner behind the new gates.
+A first attempt synthesized a copy of release 1.6's RTL with the revision set
+to 1 and compared it with release 1.5's ECO RTL. The checker found the macros'
+``A_CLK`` pins different, since the page gates gate them by design, and no
+partner for the 428 registers behind the new gates.
 
 ::
 
     diagnosis: 428 registers have no partner
     Verdict: NOT-EQUIVALENT (exit 1)
+
+``make r16-equivalence-r15`` now compares the final layout's netlist itself,
+with the scan groups' gate clones folded as for the patched RTL, in enable
+form. The 23 new gates come out: each register behind one moves to the gate's
+clock with a hold multiplexer selected by ``GATE`` or ``SCE``, which is what a
+latch-based gate passes cycle by cycle, and each macro behind a page gate moves
+to it with ``A_MEN`` ANDed with the same enable. The second rule rests on the
+kit's SRAM model, which makes no access and keeps ``A_DOUT`` on an edge with
+``A_MEN`` low. The checker then compares each macro's ``A_MEN`` with release
+1.5's, so it holds only if every access of release 1.5 falls in a cycle in which
+the page gate is open. Nine scan lockup latches behind the new gates feed only
+scan data inputs and move as they are. Revision 1 is set the way a revision
+is changed on the die: the nets of revision bits 0 and 1 move to their tie
+partners of the other value. The job is the one used for the patched RTL, with
+``scan_en`` and ``test_mode`` at 0, so the proof covers the functional mode.
+
+::
+
+    enable form: 23 new gates taken out, 490 registers given a hold multiplexer,
+      12 macros' A_MEN gated, 9 scan lockup latches moved, revision set to 1
+    Verdict: EQUIVALENT (exit 0)
+
+So every register of release 1.6 holds, cycle by cycle, what its partner in
+release 1.5 holds, and the new gates change no register's content. No data
+gating was added, so no register's content is changed on purpose and none had
+to be named. ``make r16-equivalence-r15-test`` puts one fault at a time into
+the copy, and the check fails on each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Verdict
+   * - Revision 2 kept
+     - INCONCLUSIVE (exit 2, no trace reached a port)
+   * - Input word's gate held open
+     - INCONCLUSIVE (exit 2)
+   * - A page 0 macro enabled by page 1's gate
+     - NOT-EQUIVALENT (exit 1)
+
+Capture mode is not covered by this proof (``test_mode`` is held at 0). There,
+the page gates are forced open and the register-level gates keep their enables,
+and only the bench's ``test_mode`` run exercises it.
 
 Release 1.5's tool row, retried
 -------------------------------
