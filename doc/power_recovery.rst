@@ -447,6 +447,51 @@ A fix built from spares is allowed 1.0 ns on a register-to-register path at
 150 MHz (same specification, section Reach). The downsizing step keeps that
 allowance wherever it stood before the step, so the reach stays 200 um.
 
+Verification
+------------
+
+The final netlist is checked against release 1.6's patched RTL, with the scan
+groups' gate clones folded back into the gates they copy. Against release
+1.5's ECO RTL we check a copy of the final netlist in enable form. Each
+register behind one of the 23 new gates moves to the gate's clock with a hold
+multiplexer selected by ``GATE`` or ``SCE``, because a latch-based gate passes
+exactly the edges in which that enable was high. Each macro behind a page gate
+moves to the gate's clock with ``A_MEN`` ANDed with the same enable, because the
+kit's SRAM model makes no access on an edge with ``A_MEN`` low. The nets of
+revision bits 0 and 1 move to their tie partners, which gives revision 1. An
+EQUIVALENT verdict then shows that the gates change no register's content and
+that every access of release 1.5 falls in a cycle in which its page gate is
+open. The proof holds ``scan_en`` and ``test_mode`` at 0.
+
+Release 1.5's patched bench runs unchanged with ``+revision=2``. The design's
+bench may hold at most twelve runs and no bound module, so release 1.6's own
+tests are an extra bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run or watch
+     - Checks
+   * - ``config_alias``
+     - Writes with bit 2 set to every address but ``SOFT_RESET`` (``FRAME_PAGES``
+       differs from it in bit 1 alone) leave the frame numbering alone, and a
+       restart after them numbers the next frame 0
+   * - ``frame_end``
+     - Frames of 2, 65 and 1 pages, each followed by a page with no frame start,
+       which must be dropped. Page indexes 0 to 64 appear in word 0
+   * - ``capture_pages``
+     - Both input pages are written and scanned in capture after a func mode
+       scan of zeros, and the number of output words matches the model
+   * - Macro clock watch, bound into every macro
+     - In func mode ``A_MEN`` is high at every ``A_CLK`` edge, and no macro gets
+       an edge in 1,000 link cycles between frames. All twelve macros must report
+
+The mutants of the changed units are drawn by ``signoff/zsr_chip_power_units.toml``
+from the link FIFO, page writer, both banks, the core and the top, with every
+other unit simulated as written. Survivors that only hold a clock gate open
+longer change power alone, and those that stop a register-level gate opening in
+shift show only on scan chains, which the RTL lacks.
+
 Sign-off
 --------
 
@@ -460,7 +505,8 @@ Sign-off
    * - ``signoff/zsr_chip_power_137.toml``
      - 137 MHz part, with its own design description at 7.299 ns
 
-Both run the shift guard bench and the eight frame restart runs on release
-1.6's sources with ``+revision=2`` as extra benches. The power targets above
+Both run the shift guard bench, the eight frame restart runs and release 1.6's
+three runs with the macro clock watch on release 1.6's sources with
+``+revision=2`` as extra benches. The power targets above
 are judged by the project's own checks, as the ratio between frames was for
 the earlier releases.
