@@ -202,6 +202,50 @@ Capture mode is not covered by this proof (``test_mode`` is held at 0). There,
 the page gates are forced open and the register-level gates keep their enables,
 and only the bench's ``test_mode`` run exercises it.
 
+Mutants of the changed units
+----------------------------
+
+``signoff/zsr_chip_power_units.toml`` draws the mutants from the units that the
+power patches change (link FIFO, page writer, both banks, the core) and the top,
+which the command always draws from, and simulates every other unit as written.
+On release 1.6's sources the chip bench caught 19 of 30, and 17 of 20 in control
+logic. Release 1.6's own runs then went in as an extra bench, since the
+design's bench takes at most twelve runs and no bound module: writes with bit 2
+set to every address but ``SOFT_RESET``, frames of 2, 65 and 1 pages each
+followed by a page that must be dropped, both input pages in capture, and a
+clock watch bound into every macro. Each was seen to fail on an edited model or
+expectation. They caught the address alias, the page index bit 6, the last page
+and a capture access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw over the changed units
+     - All logic
+     - Control logic
+   * - Sources before the register-level gates
+     - 25 of 30
+     - 17 of 20
+   * - Release 1.6's sources, chip bench
+     - 19 of 30
+     - 17 of 20
+   * - With release 1.6's extra bench
+     - 21 of 30
+     - 19 of 20
+
+::
+
+    fail all: 70 % (at least 85), 21 of 30 caught (0 others proved equivalent)
+    note: all: 63.3% by the design's own bench alone, which is what binds at a release
+    note: control: 85.0% by the design's own bench alone, which is what binds at a release
+
+Four of the nine survivors hold a unit gate open longer and change power alone,
+and two stop a register-level gate opening in shift, which only scan chains
+show. One leaves the link FIFO's write reset synchronizer in place in test
+modes, one clocks an output read data register on the other edge, and one is
+in the link reset's acknowledgment. The target stays open after three draws.
+The whole-design draw of the sign-off run catches 28 of 30.
+
 Release 1.5's tool row, retried
 -------------------------------
 

@@ -453,7 +453,9 @@ from the power checks' runs.
 | Flops without a reset marked unknown | counted | 2,432 of 3,004 chain flops | | scan description |
 | Equivalence with the patched RTL | EQUIVALENT | EQUIVALENT (49 gate clones folded) | | own, sign-off `equiv` |
 | Release 1.2's bench on the final netlist | fails only on the revision and the CRC | `RELEASED BENCH REVISION MISMATCH` (2 of 187 words differ) | | `make r16-released-bench` |
+| Equivalence with release 1.5's ECO RTL, revision 1 | EQUIVALENT | EQUIVALENT on the final netlist in enable form (23 gates taken out, 490 registers, 12 macros) | | own, `make r16-equivalence-r15` |
 | Mutants of the chip bench | at least 85% | 28 of 30 (2 proved equivalent), control 19 of 20 | the same | sign-off `mutants` |
+| Mutants of the changed units alone | at least 85% | 21 of 30 with release 1.6's extra bench, 19 of 30 by the design's bench; control 19 and 17 of 20 (missed, pending) | | `signoff/zsr_chip_power_units.toml` |
 
 | Worst slack, ns, sign-off | Release 1.5's base, 150 MHz | Release 1.6, 150 MHz | Release 1.5's ECO, 137 MHz | Release 1.6, 137 MHz |
 |---|---|---|---|---|
@@ -519,12 +521,17 @@ with `tool:`: the command counts the two instances that have no connected pin
 as a cell added and a cell removed, while its own `frozen` check reads no
 change and its netlists hold both. `make metal-cells` stands in (0 added,
 removed, resized or moved). So release 1.5's ECO gives SIGNOFF OPEN, not
-SIGNOFF PASS, at both clocks. Release 1.6 leaves open the proof against
-release 1.5's RTL that the new gates change no register's content: with the
-revision set to 1 in a check copy, the equivalence checker finds the macros'
-clock pins different (they are gated by design) and pairs no register behind
-the new gates (428 without a partner), so that proof stands on the patched
-bench and the netlist runs alone (`signoff/pending`, `r16-equivalence-release-1.5`).
+SIGNOFF PASS, at both clocks. Release 1.6 misses the release bar of 85% for
+mutants drawn over the changed units alone (`signoff/pending`,
+`r16-mutants-changed-units`): 21 of 30 with its extra bench and 19 of 30 by the
+design's own bench, which binds at a release. Four survivors only hold a unit
+gate open longer and two stop a register-level gate opening in shift, which no
+pin of the RTL shows. The design's bench holds at most twelve runs and no bound
+module, so release 1.6's three new runs and its macro clock watch count only as
+an extra bench. The proof against release 1.5's RTL that the new gates change
+no register's content is made on the final netlist in enable form (run record
+"Release 1.6", "Equivalence with release 1.5's ECO RTL"). It holds `test_mode`
+at 0, so capture mode rests on the bench alone.
 Known weaknesses:
 
 - Release 1.6's worst hold at fast is +0.021 ns (a page writer flop into an
@@ -539,10 +546,14 @@ Known weaknesses:
   1.5, since the lattice is chosen 35 um short of the reach so that every cell
   of a register's two clusters is within 200 um.
 - The mutants of the chip bench are drawn over the whole design (28 of 30
-  caught at release 1.6); a draw over the changed units alone, on the
-  sources before the register-level gates, caught 25 of 30 (83%), with three
-  survivors in unchanged bank code and one page gate enable stuck at one,
-  which only clocks the macros more often.
+  caught at release 1.6). Drawn over the changed units alone they caught 25 of
+  30 on the sources before the register-level gates, 19 of 30 on release
+  1.6's sources, and 21 of 30 once release 1.6's extra bench was added. Of the
+  nine survivors, one leaves the link FIFO's write reset synchronizer in place
+  in test modes and one clocks an output read data register on the other edge,
+  and neither shows at a pin in zero-delay simulation. One is in the link
+  reset's acknowledgment, which by reasoning (not proved) reaches the bank
+  within the 16 cycles it waits anyway.
 
 - Release 1.5's spares are 10.2% of the placed cells, not a few percent: two
   clusters within reach of every register, those in the SRAM channels and
