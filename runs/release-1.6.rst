@@ -244,7 +244,8 @@ and two stop a register-level gate opening in shift, which only scan chains
 show. One leaves the link FIFO's write reset synchronizer in place in test
 modes, one clocks an output read data register on the other edge, and one is
 in the link reset's acknowledgment. The target stays open after three draws.
-The whole-design draw of the sign-off run catches 28 of 30.
+The whole-design draw of the sign-off run catches 30 of 30 with the extra
+benches and 27 of 30 by the chip bench alone at a release.
 
 Release 1.5's tool row, retried
 -------------------------------
@@ -300,5 +301,43 @@ builds the breakdown, clock report and gate shares in the lane before its
 sign-off runs. In the same clean build, checked out at 3db9995, those three
 targets rebuilt nothing that differs from the committed copies, and both
 configurations were run again: SIGNOFF PASS for both, 31 checks passed in
-each with the extra DRC rules. The release tag waits for a
-clean run of a fixed commit.
+each with the extra DRC rules.
+
+A clean run of the fixed commit 062eaa8 was stopped after 1 hour 43 minutes,
+with SIGNOFF PASS for six configurations (``zsr_chip``, ``zsr_chip_150``,
+``zsr_chip_spare``, ``zsr_chip_power``, ``zsr_chip_eco``,
+``zsr_chip_power_137``), to free memory for a clean run of 3b826f2, which adds
+the enable-form equivalence and release 1.6's extra bench. With both running
+the machine had 5 GB of its 47 GB left.
+
+``make signoff`` from a clean clone of 3b826f2 with an empty build folder ran
+the same four lanes and exited 0 after 2 hours 28 minutes (2:28:04 wall
+clock). It rebuilt release 1.6's final DEF byte for byte (sha256
+7b757e4f...), the final DEFs of releases 1.1 to 1.5 matched their sums, and
+every own check passed, the equivalence with release 1.5's ECO RTL and its
+three faults included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Result
+   * - ``zsr_chip``, ``zsr_chip_eco``, ``zsr_chip_r13``, ``zsr_chip_150``, ``zsr_chip_spare``
+     - SIGNOFF PASS
+   * - ``zsr_chip_power``, ``zsr_chip_power_137``
+     - SIGNOFF PASS, 31 checks each, with the extra DRC rules
+   * - ``zsr_chip_metal``, ``zsr_chip_metal_137``
+     - SIGNOFF OPEN, ``goals`` (the ``tool:`` row, the same count with 1.6d)
+
+The ``--release`` runs of both power configurations on the same build passed
+(1,023 s and 939 s of wall clock, 4 jobs each). At a release the mutant check
+counts the chip bench alone: 27 of 30 (2 proved equivalent), 19 of 20 in
+control logic, where the whole run with the extra benches catches 30 of 30.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 910 s
+    PASS  drc          3 of 3 items passed, 1020 s
+    SIGNOFF PASS zsr_chip_power: 31 passed; not applicable: frozen, levels, faults
+
+The tag ``release-1.6`` is set at 3b826f2.

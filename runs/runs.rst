@@ -396,6 +396,15 @@ area is the standard cells of the layout, without pads, macros and fillers.
      - 0
      - 0
      - 363,876
+   * - `Release 1.6 <release-1.6.rst>`_, clean checkout of the release commit, four lanes
+     - 3b826f2
+     - sign-off of all nine: PASS for seven, OPEN for release 1.5's ECO (the ``tool:`` row); ``--release`` PASS for both power configurations
+     - +0.413
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - 363,876
 
 The three floorplan attempts for the 50% starting utilization are recorded in
 `Starting utilization <utilization.rst>`_: the stacked blocks (41.5%, kept

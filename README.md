@@ -20,28 +20,24 @@ north edge (input pages west, output pages east), the output pages' third
 column lying along the south edge, the logic band between them, 71 pads with
 bond pads.*
 
-**Status: release 1.6 laid out and signed off at 150 and 137 MHz on the layout
-of commit 8aceb6f (SIGNOFF PASS for `signoff/zsr_chip_power.toml` and
-`zsr_chip_power_137.toml`, whole runs with the extra DRC rules and `--release`),
-but not yet released: its clean `make signoff` failed on two hand-off items,
-fixed after it, and the release tag waits for a clean run of the fixed commit.
-One own check of release 1.6 stays open (below). Releases 1.1 to 1.5 stay as
-released.** `make signoff` from a clean checkout of e7932fc with an empty build
-folder built releases 1.1 to 1.5 and release 1.6 in four lanes side by side on
-15 cores (2 hours 24 minutes, exit 2) and rebuilt release 1.6's layout byte for
-byte. It gave SIGNOFF PASS for `zsr_chip.toml`, `zsr_chip_eco.toml`,
-`zsr_chip_r13.toml`, `zsr_chip_150.toml` and `zsr_chip_spare.toml`, SIGNOFF OPEN
-for release 1.5's ECO at both clocks (the `tool:` row, retried with the
-installed command: the same count), and SIGNOFF FAIL for release 1.6 at both
-clocks on `rebuilt` alone: the clock tree report was not built ahead of the
-sign-off run in that lane, and the committed 137 MHz Liberty views were those of
-an earlier layout, since the 137 MHz make held the copied database as built.
-Commits 6abd697, 4e7f3de and 3db9995 fix both; both configurations, run again in
-the same build from commit 3db9995, gave SIGNOFF PASS (31 checks passed in
-each, the extra DRC rules included). Every own check passed on every layout,
-and the final DEFs of releases 1.1 to 1.5 have the checksums of their clean runs
-(`make release-defs-check`, which now takes release 1.5's base and ECO). CI
-(`.ci/run` with an empty HOME, clean clone of e7932fc) passed in 524 s. The
+**Status: release 1.6 released (tag `release-1.6` at commit 3b826f2), signed
+off at 150 and 137 MHz (SIGNOFF PASS for `signoff/zsr_chip_power.toml` and
+`zsr_chip_power_137.toml`, whole runs with the extra DRC rules and `--release`)
+on the layout of commit 8aceb6f, which every clean run since has rebuilt byte
+for byte. One own target of release 1.6 stays open (mutants of the changed
+units, below). Releases 1.1 to 1.5 stay as released.** `make signoff` from a
+clean checkout of 3b826f2 with an empty build folder built releases 1.1 to 1.5
+and release 1.6 in four lanes side by side on 15 cores (2 hours 28 minutes, exit
+0). It gave SIGNOFF PASS for `zsr_chip.toml`, `zsr_chip_eco.toml`,
+`zsr_chip_r13.toml`, `zsr_chip_150.toml`, `zsr_chip_spare.toml`,
+`zsr_chip_power.toml` and `zsr_chip_power_137.toml`, and SIGNOFF OPEN for
+release 1.5's ECO at both clocks (the `tool:` row, retried with the installed
+command 1.6d: the same count). The `--release` runs of both power
+configurations on that build gave SIGNOFF PASS. Every own check passed on every
+layout, release 1.6's equivalence with release 1.5's ECO RTL among them, and
+the final DEFs of releases 1.1 to 1.5 have the checksums of their clean runs
+(`make release-defs-check`). CI (`.ci/run` with an empty HOME, clean clone of
+eb422ea, which changes only documents after 3b826f2) passed in 522 s. The
 targets below are release 1.3's at 137 MHz (run records "Release 1.3" and
 "Timing ECO of release 1.3"); those of the grade and of releases 1.5 and 1.6 are
 in their sections, and `runs/signoff.csv` holds them all. Releases 1.0 to 1.2
@@ -454,7 +450,7 @@ from the power checks' runs.
 | Equivalence with the patched RTL | EQUIVALENT | EQUIVALENT (49 gate clones folded) | | own, sign-off `equiv` |
 | Release 1.2's bench on the final netlist | fails only on the revision and the CRC | `RELEASED BENCH REVISION MISMATCH` (2 of 187 words differ) | | `make r16-released-bench` |
 | Equivalence with release 1.5's ECO RTL, revision 1 | EQUIVALENT | EQUIVALENT on the final netlist in enable form (23 gates taken out, 490 registers, 12 macros) | | own, `make r16-equivalence-r15` |
-| Mutants of the chip bench | at least 85% | 28 of 30 (2 proved equivalent), control 19 of 20 | the same | sign-off `mutants` |
+| Mutants of the chip bench | at least 85% | 30 of 30 with the extra benches, 27 of 30 by the chip bench alone at a release (2 proved equivalent); control 19 of 20 | the same | sign-off `mutants` |
 | Mutants of the changed units alone | at least 85% | 21 of 30 with release 1.6's extra bench, 19 of 30 by the design's bench; control 19 and 17 of 20 (missed, pending) | | `signoff/zsr_chip_power_units.toml` |
 
 | Worst slack, ns, sign-off | Release 1.5's base, 150 MHz | Release 1.6, 150 MHz | Release 1.5's ECO, 137 MHz | Release 1.6, 137 MHz |
@@ -545,8 +541,9 @@ Known weaknesses:
 - Release 1.6 has 102 spare clusters (2,350 spares), 10 more than release
   1.5, since the lattice is chosen 35 um short of the reach so that every cell
   of a register's two clusters is within 200 um.
-- The mutants of the chip bench are drawn over the whole design (28 of 30
-  caught at release 1.6). Drawn over the changed units alone they caught 25 of
+- The mutants of the chip bench are drawn over the whole design (30 of 30
+  caught with release 1.6's extra benches, 27 of 30 by the chip bench alone at
+  a release). Drawn over the changed units alone they caught 25 of
   30 on the sources before the register-level gates, 19 of 30 on release
   1.6's sources, and 21 of 30 once release 1.6's extra bench was added. Of the
   nine survivors, one leaves the link FIFO's write reset synchronizer in place
