@@ -457,7 +457,7 @@ from the power checks' runs.
 |---|---|---|---|---|
 | Setup, func, slow | +0.590 | +0.564 (`rst_n` input) | +1.223 | +0.564 (`rst_n` input) |
 | Setup, func, fast | +3.449 | +3.118 | +3.450 | +3.118 |
-| Setup, capture and shift, slow | +0.113 (`out_clk`) | +0.413 (`out_data[1]`); `out_clk` +0.97 in shift (flow's report) | +0.112 | +0.413 |
+| Setup, capture and shift, slow | +0.113 (`out_clk`) | +0.413 (`out_data[1]`); `out_clk` +0.992 in capture and shift (sign-off's timing of the clean run) | +0.112 | +0.413 |
 | Hold, func, slow | +0.170 | +0.080 | +0.170 | +0.080 |
 | Hold, capture and shift, slow (`host_ready` in shift) | +0.123 | +0.080 capture, +0.124 shift (`host_ready`) | +0.123 | the same |
 | Hold, every mode, fast (an input SRAM's `A_DIN`) | +0.039 (+0.042 at `A_DIN`) | +0.021 | +0.039 | +0.021 |
