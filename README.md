@@ -36,8 +36,9 @@ command 1.6d: the same count). The `--release` runs of both power
 configurations on that build gave SIGNOFF PASS. Every own check passed on every
 layout, release 1.6's equivalence with release 1.5's ECO RTL among them, and
 the final DEFs of releases 1.1 to 1.5 have the checksums of their clean runs
-(`make release-defs-check`). CI (`.ci/run` with an empty HOME, clean clone of
-eb422ea, which changes only documents after 3b826f2) passed in 522 s. The
+(`make release-defs-check`). CI (`.ci/run` with an empty HOME, clean clones of
+eb422ea and ca9cbb9, which change only documents after 3b826f2) passed in 522
+and 564 s. The
 targets below are release 1.3's at 137 MHz (run records "Release 1.3" and
 "Timing ECO of release 1.3"); those of the grade and of releases 1.5 and 1.6 are
 in their sections, and `runs/signoff.csv` holds them all. Releases 1.0 to 1.2
