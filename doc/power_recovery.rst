@@ -485,12 +485,40 @@ tests are an extra bench:
    * - Macro clock watch, bound into every macro
      - In func mode ``A_MEN`` is high at every ``A_CLK`` edge, and no macro gets
        an edge in 1,000 link cycles between frames. All twelve macros must report
+   * - Gate clock watch, bound into the cell of every clock gate
+     - In the same windows no gate but the divider's passes an edge, while the
+       divider's gate must. All 30 gates must report, and the other 29 must have
+       passed some edge in func mode before the window
+   * - The gate clock watch in shift
+     - In release 1.5's ``test_mode`` run with ``+watches``, each of the 23 gates
+       that release 1.6 adds passes every rising edge at its clock input while
+       ``test_mode`` and ``scan_en`` are high, from the second ``test_clk`` edge
+       on, and no unit gate passes two edges less than four root clock edges
+       apart outside a reset. All 30 must have checked an edge
+   * - Reset bypass watch, bound into the bypass multiplexer of every reset
+       synchronizer
+     - In the same run ``rst_n`` equals ``arst_n`` at every ``test_clk`` edge
+       while the ``test_mode`` pin is high. All five synchronizers must have
+       checked a release
+   * - Data clock watch, bound into every ``sram_256x64``
+     - In the same run with ``+data_watch``, every rising edge of ``data_clk``
+       falls in the time step of a rising edge of ``core_clk`` in func mode and
+       of ``test_clk`` in the test modes. All twelve read data registers must
+       have seen edges in both
+
+Each watch was seen to fail on a copy of the RTL with one edit: the page
+writer's gate enable held high, the ``in_word`` gate's ``SCE`` tied low, the
+link receiver's gate enable without ``!test_mode``, the link FIFO's write reset
+synchronizer's ``test_mode`` tied low and one output macro's ``data_clk``
+inverted. Each also fails when its file is left out of the bench.
 
 The mutants of the changed units are drawn by ``signoff/zsr_chip_power_units.toml``
 from the link FIFO, page writer, both banks, the core and the top, with every
-other unit simulated as written. Survivors that only hold a clock gate open
-longer change power alone, and those that stop a register-level gate opening in
-shift show only on scan chains, which the RTL lacks.
+other unit simulated as written. The mutant runs of the sign-off configurations
+flatten the RTL down to the kit's cells and macros, so the gate and reset
+watches bind into the gate and multiplexer cells. The data clock watch needs
+``sram_256x64`` whole, which only the changed-units draw keeps, so its run is
+part of that draw alone.
 
 Sign-off
 --------
@@ -505,8 +533,9 @@ Sign-off
    * - ``signoff/zsr_chip_power_137.toml``
      - 137 MHz part, with its own design description at 7.299 ns
 
-Both run the shift guard bench, the eight frame restart runs and release 1.6's
-three runs with the macro clock watch on release 1.6's sources with
+Both run the shift guard bench, the eight frame restart runs, release 1.6's
+three runs with the macro, gate and reset watches, and release 1.5's
+``test_mode`` run with the gate and reset watches on release 1.6's sources with
 ``+revision=2`` as extra benches. The power targets above
 are judged by the project's own checks, as the ratio between frames was for
 the earlier releases.

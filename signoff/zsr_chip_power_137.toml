@@ -52,12 +52,23 @@ plusargs = ["+test=restart_plain +revision=2", "+test=restart_twice +revision=2"
             "+test=restart_burst +revision=2", "+test=restart_overrun +revision=2"]
 
 # release 1.6's own runs: writes to the addresses beside SOFT_RESET, frames of 2 and 65 pages with a
-# page after the last, and both input pages in capture, with the func mode clock watch in each macro
+# page after the last, and both input pages in capture, with the clock watches in the macros and clock
+# gates between frames, and the reset watch bound too
 [[extra_bench]]
 top = "zsr_chip_tb"
-files = ["build/r16/source/tb/zsr_model_pkg.sv", "build/r16/source/tb/zsr_chip_tb.sv", "build/r16/source/tb/sram_clock_probe.sv"]
+files = ["build/r16/source/tb/zsr_model_pkg.sv", "build/r16/source/tb/zsr_chip_tb.sv", "build/r16/source/tb/sram_clock_probe.sv",
+         "build/r16/source/tb/clock_gate_watch.sv", "build/r16/source/tb/reset_bypass_watch.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=config_alias +revision=2", "+test=frame_end +revision=2", "+test=capture_pages +revision=2"]
+
+# release 1.5's test mode run again with the watches: the new gates open in shift, the unit gates
+# staggered and the reset synchronizers bypassed in the test modes
+[[extra_bench]]
+top = "zsr_chip_tb"
+files = ["build/r16/source/tb/zsr_model_pkg.sv", "build/r16/source/tb/zsr_chip_tb.sv", "build/r16/source/tb/clock_gate_watch.sv",
+         "build/r16/source/tb/reset_bypass_watch.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=test_mode +revision=2 +watches"]
 
 # the base's Liberty and SDC at 7.299 ns and its power breakdown at 137 MHz, rebuilt by make
 # r16-handoff and r16-breakdown and copied by make r16-handoff-update

@@ -60,3 +60,12 @@ reason = "unchanged by the power patches"
 module = "run_length_coder"
 reason = "unchanged by the power patches"
 
+
+# The data clock watch binds into sram_256x64, which stays whole here alone, so its run is added to
+# this draw and left out of the release's own.
+[[extra_bench]]
+top = "zsr_chip_tb"
+files = ["build/r16/source/tb/zsr_model_pkg.sv", "build/r16/source/tb/zsr_chip_tb.sv", "build/r16/source/tb/clock_gate_watch.sv",
+         "build/r16/source/tb/reset_bypass_watch.sv", "build/r16/source/tb/data_clock_watch.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=test_mode +revision=2 +watches +data_watch"]

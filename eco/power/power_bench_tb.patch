@@ -1,3 +1,306 @@
+--- a/tb/clock_gate_watch.sv
++++ b/tb/clock_gate_watch.sv
+@@ -0,0 +1,146 @@
++`timescale 1ns/1ps
++
++// Clock watch on one clock gate, bound into the kit cell of every clock_gate
++module clock_gate_watch (
++  input logic clk,
++  input logic gated_clk
++);
++
++  string gate_name;
++  bit divider = 0;
++  bit held_in_shift = 0;
++
++  function automatic bit named(string part);
++    for (int i = 0; i + part.len() <= gate_name.len(); i++)
++      if (gate_name.substr(i, i + part.len() - 1) == part)
++        return 1;
++    return 0;
++  endfunction
++
++  // the divider's gate and the gates that release 1.6 adds, by instance name
++  initial begin
++    gate_name = $sformatf("%m");
++    divider = named("u_clock_divider_gate");
++    held_in_shift = named("u_page0_clock_gate") || named("u_page1_clock_gate") || named("u_word_gate") ||
++                    named("u_in_word_gate") || named("u_slot_gate") || named("u_record_gate");
++  end
++
++  // Failures count with the bench's own, so that the run ends in BENCH FAIL
++  function automatic void fail(string message);
++    zsr_chip_tb.fail($sformatf("%s: %s", gate_name, message));
++  endfunction
++
++  // func mode edges and windows between frames
++  // The gate enables may be unknown until the power-on reset, so counting starts when rst_n first
++  // rises.
++  wire func_mode = zsr_chip_tb.test_mode === 1'b0;
++  bit armed = 0;
++  int func_edges = 0;
++  int reported_edges = 0;
++  int idle_edges = 0;
++
++  always @(posedge zsr_chip_tb.rst_n)
++    armed = 1;
++
++  always @(posedge gated_clk) begin
++    if (armed && func_mode) begin
++      func_edges++;
++      if (zsr_chip_tb.between_frames)
++        idle_edges++;
++    end
++  end
++
++  always @(posedge zsr_chip_tb.between_frames)
++    idle_edges = 0;
++
++  always @(negedge zsr_chip_tb.between_frames) begin
++    zsr_chip_tb.gate_idle_report(gate_name, divider, idle_edges, func_edges - reported_edges);
++    reported_edges = func_edges;
++  end
++
++  // shift at the pins
++  // scan_en changes on a falling edge of test_clk, and the first rising edge after it is left
++  // to settle.
++  wire shifting = zsr_chip_tb.test_mode === 1'b1 && zsr_chip_tb.scan_en === 1'b1;
++  realtime shift_start = 0.0;
++  int shift_falls = 0;
++
++  always @(posedge shifting) begin
++    shift_start = $realtime;
++    shift_falls = 0;
++  end
++
++  always @(negedge zsr_chip_tb.test_clk)
++    if (shifting && $realtime > shift_start)
++      shift_falls++;
++
++  wire settled = shifting && shift_falls > 0;
++
++  // every clock edge in shift
++  // The output edge comes in the same time step as the input edge, but not always before this
++  // block runs, so the two rise times are compared on the falling edge.
++  realtime clk_rise = -1.0;
++  realtime gated_rise = -1.0;
++  bit shift_rise = 0;
++  int shift_edges = 0;
++
++  always @(posedge clk) begin
++    clk_rise = $realtime;
++    shift_rise = held_in_shift && settled;
++  end
++
++  always @(posedge gated_clk)
++    gated_rise = $realtime;
++
++  always @(negedge clk) begin
++    if (shift_rise) begin
++      shift_rise = 0;
++      shift_edges++;
++      if (gated_rise != clk_rise)
++        fail($sformatf("held back the clock edge at %0.3f ns in shift, edge %0d", clk_rise, shift_edges));
++    end
++  end
++
++  // staggered shift
++  // A unit gate passes its group's edge alone in shift, one in four, so no two of its edges may be
++  // closer than four edges of its root clock. rst_n clears the phase counter, which then selects
++  // group 0 on every edge, so the count starts again after it.
++  int root_edges = 0;
++  int last_pass = -1;
++  int stagger_edges = 0;
++  bit stagger_rise = 0;
++
++  always @(posedge shifting)
++    last_pass = -1;
++
++  always @(posedge clk) begin
++    root_edges++;
++    stagger_rise = !held_in_shift && settled && zsr_chip_tb.rst_n === 1'b1;
++    if (zsr_chip_tb.rst_n !== 1'b1)
++      last_pass = -1;
++  end
++
++  always @(negedge clk) begin
++    if (stagger_rise) begin
++      stagger_rise = 0;
++      if (gated_rise == clk_rise) begin
++        stagger_edges++;
++        if (last_pass >= 0 && root_edges - last_pass < 4)
++          fail($sformatf("passed clock edges %0d root edges apart in shift, at %0.3f ns", root_edges - last_pass,
++                         clk_rise));
++        last_pass = root_edges;
++      end
++    end
++  end
++
++  always @(zsr_chip_tb.watch_summary)
++    zsr_chip_tb.gate_shift_report(gate_name, held_in_shift, held_in_shift ? shift_edges : stagger_edges);
++
++endmodule
++
++// The mutant runs flatten the clock_gate wrappers away and keep only the kit cells, so the watch
++// binds into the cell.
++bind sg13g2_slgcp_1 clock_gate_watch u_clock_watch (
++  .clk       (CLK),
++  .gated_clk (GCLK)
++);
+--- a/tb/data_clock_watch.sv
++++ b/tb/data_clock_watch.sv
+@@ -0,0 +1,68 @@
++`timescale 1ns/1ps
++
++// Root clock watch on one SRAM's read data register, bound into every sram_256x64
++module data_clock_watch (
++  input logic data_clk
++);
++
++  string register_name;
++
++  initial register_name = $sformatf("%m");
++
++  // Failures count with the bench's own, so that the run ends in BENCH FAIL
++  function automatic void fail(string message);
++    zsr_chip_tb.fail($sformatf("%s: %s", register_name, message));
++  endfunction
++
++  // root clock pins
++  realtime core_rise = -1.0;
++  realtime test_rise = -1.0;
++
++  always @(posedge zsr_chip_tb.core_clk)
++    core_rise = $realtime;
++
++  always @(posedge zsr_chip_tb.test_clk)
++    test_rise = $realtime;
++
++  // every data clock edge
++  // The pin is high before data_clk can follow it. Its rise time may be recorded after this block
++  // runs in the same time step, so the times are compared on the falling edge.
++  realtime data_rise = -1.0;
++  bit test_edge = 0;
++  bit rise_seen = 0;
++  int func_edges = 0;
++  int test_edges = 0;
++
++  always @(posedge data_clk) begin
++    data_rise = $realtime;
++    test_edge = zsr_chip_tb.test_mode === 1'b1;
++    rise_seen = 1;
++    if (test_edge && zsr_chip_tb.test_clk !== 1'b1)
++      fail($sformatf("data_clk rose with test_clk %b in a test mode", zsr_chip_tb.test_clk));
++    if (!test_edge && zsr_chip_tb.core_clk !== 1'b1)
++      fail($sformatf("data_clk rose with core_clk %b in func mode", zsr_chip_tb.core_clk));
++  end
++
++  always @(negedge data_clk) begin
++    if (rise_seen) begin
++      rise_seen = 0;
++      if (test_edge) begin
++        test_edges++;
++        if (test_rise != data_rise)
++          fail($sformatf("data_clk rose at %0.3f ns, test_clk last at %0.3f ns", data_rise, test_rise));
++      end else begin
++        func_edges++;
++        if (core_rise != data_rise)
++          fail($sformatf("data_clk rose at %0.3f ns, core_clk last at %0.3f ns", data_rise, core_rise));
++      end
++    end
++  end
++
++  always @(zsr_chip_tb.watch_summary)
++    zsr_chip_tb.data_clock_report(register_name, func_edges, test_edges);
++
++endmodule
++
++bind sram_256x64 data_clock_watch u_data_clock_watch (
++  .data_clk (data_clk)
++);
+--- a/tb/reset_bypass_watch.sv
++++ b/tb/reset_bypass_watch.sv
+@@ -0,0 +1,80 @@
++`timescale 1ns/1ps
++
++// Test mode bypass watch on one reset synchronizer, bound into the bypass cell of every reset_sync
++module reset_bypass_watch (
++  input logic arst_n,
++  input logic rst_n
++);
++
++  string sync_name;
++  bit watched = 0;
++
++  function automatic bit named(string part);
++    for (int i = 0; i + part.len() <= sync_name.len(); i++)
++      if (sync_name.substr(i, i + part.len() - 1) == part)
++        return 1;
++    return 0;
++  endfunction
++
++  // The cell kind also serves the scan output multiplexers, which stay unwatched
++  initial begin
++    sync_name = $sformatf("%m");
++    watched = named("_reset_sync");
++  end
++
++  // Failures count with the bench's own, so that the run ends in BENCH FAIL
++  function automatic void fail(string message);
++    zsr_chip_tb.fail($sformatf("%s: %s", sync_name, message));
++  endfunction
++
++  // test mode at the chip's pin
++  // Every root takes test_clk in the test modes. The first falling edge after the pin rises is
++  // left to settle.
++  wire test_mode_pin = zsr_chip_tb.test_mode === 1'b1;
++  realtime test_start = 0.0;
++  int test_falls = 0;
++
++  always @(posedge test_mode_pin) begin
++    test_start = $realtime;
++    test_falls = 0;
++  end
++
++  always @(negedge zsr_chip_tb.test_clk)
++    if (test_mode_pin && $realtime > test_start)
++      test_falls++;
++
++  wire settled = watched && test_mode_pin && test_falls > 0;
++
++  // every clock edge in a test mode
++  // A synchronizer left in place holds rst_n low over the first edges after arst_n rises, so a
++  // release counts once an edge has checked it.
++  bit release_pending = 0;
++  int releases = 0;
++  int test_edges = 0;
++
++  always @(posedge arst_n)
++    release_pending = test_mode_pin;
++
++  always @(posedge zsr_chip_tb.test_clk) begin
++    if (settled) begin
++      test_edges++;
++      if (rst_n !== arst_n)
++        fail($sformatf("rst_n %b with arst_n %b at a clock edge in a test mode", rst_n, arst_n));
++      if (release_pending && arst_n === 1'b1)
++        releases++;
++      release_pending = 0;
++    end
++  end
++
++  always @(zsr_chip_tb.watch_summary)
++    if (watched)
++      zsr_chip_tb.reset_bypass_report(sync_name, test_edges, releases);
++
++endmodule
++
++// The mutant runs flatten reset_sync away and keep only the kit cells, so the watch binds into the
++// bypass multiplexer.
++bind sg13g2_mux2_1 reset_bypass_watch u_bypass_watch (
++  .arst_n (A1),
++  .rst_n  (X)
++);
 --- a/tb/sram_clock_probe.sv
 +++ b/tb/sram_clock_probe.sv
 @@ -0,0 +1,54 @@
@@ -57,17 +360,111 @@
 +);
 --- a/tb/zsr_chip_tb.sv
 +++ b/tb/zsr_chip_tb.sv
-@@ -1839,6 +1839,191 @@
+@@ -840,12 +840,89 @@
+     end
+   endtask
+ 
++  // watches over a whole run
++  // A run with +watches has the gate and reset watches bound, and with +data_watch the data clock
++  // watch too, and goes through shift, a reset in a test mode and both clock modes. Every watch
++  // reports at its end and must have checked at least one edge.
++  localparam int GATES = 30;
++  localparam int SHIFT_GATES = 23;
++  localparam int RESET_SYNCS = 5;
++  localparam int DATA_REGISTERS = 12;
++  bit watches_on = 0;
++  event watch_summary;
++  int summary_gates = 0;
++  int summary_shift_gates = 0;
++  int summary_shift_edges = 0;
++  int summary_stagger_edges = 0;
++  int summary_resets = 0;
++  int summary_releases = 0;
++  int summary_registers = 0;
++  int summary_func_edges = 0;
++  int summary_test_edges = 0;
++
++  bit data_watch_on = 0;
++
++  initial begin
++    watches_on = $test$plusargs("watches");
++    data_watch_on = $test$plusargs("data_watch");
++  end
++
++  function automatic void gate_shift_report(string gate_name, bit held_in_shift, int shift_edges);
++    summary_gates++;
++    if (held_in_shift) begin
++      summary_shift_gates++;
++      summary_shift_edges += shift_edges;
++    end else begin
++      summary_stagger_edges += shift_edges;
++    end
++    if (shift_edges == 0)
++      fail($sformatf("%s: no clock edge checked in shift", gate_name));
++  endfunction
++
++  function automatic void reset_bypass_report(string sync_name, int test_edges, int releases);
++    summary_resets++;
++    summary_releases += releases;
++    if (releases == 0)
++      fail($sformatf("%s: no release checked in a test mode, %0d clock edges", sync_name, test_edges));
++  endfunction
++
++  function automatic void data_clock_report(string register_name, int func_edges, int test_edges);
++    summary_registers++;
++    summary_func_edges += func_edges;
++    summary_test_edges += test_edges;
++    if (func_edges == 0 || test_edges == 0)
++      fail($sformatf("%s: %0d data clock edges in func mode and %0d in test modes", register_name, func_edges,
++                     test_edges));
++  endfunction
++
++  task automatic check_watches();
++    -> watch_summary;
++    #(0.1);
++    $display("run %s: %0d clock gates reported, %0d held open in shift over %0d edges, unit gates %0d staggered edges",
++             test_name, summary_gates, summary_shift_gates, summary_shift_edges, summary_stagger_edges);
++    $display("run %s: %0d reset synchronizers reported, %0d releases in test modes", test_name, summary_resets,
++             summary_releases);
++    if (data_watch_on)
++      $display("run %s: %0d read data registers reported, %0d func and %0d test mode data clock edges", test_name,
++               summary_registers, summary_func_edges, summary_test_edges);
++    if (summary_gates != GATES)
++      fail($sformatf("%0d of %0d clock gates reported", summary_gates, GATES));
++    if (summary_shift_gates != SHIFT_GATES)
++      fail($sformatf("%0d of %0d gates held open in shift reported", summary_shift_gates, SHIFT_GATES));
++    if (summary_resets != RESET_SYNCS)
++      fail($sformatf("%0d of %0d reset synchronizers reported", summary_resets, RESET_SYNCS));
++    if (data_watch_on && summary_registers != DATA_REGISTERS)
++      fail($sformatf("%0d of %0d read data registers reported", summary_registers, DATA_REGISTERS));
++  endtask
++
+   task automatic finish_run();
+     stall_process_on = 0;
+     if (host_ready !== 1'b1)
+       set_host_ready(1'b1);
+     wait_drained(200.0);
+     link_idle(300);
++    if (watches_on)
++      check_watches();
+     frame_check.final_check();
+     $display("run %s seed %0d: %0d frames, %0d words, %0d entries, %0d CONT, %0d empty, %0d truncated",
+              test_name, seed, frame_check.frames, frame_check.words, frame_check.entries, frame_check.cont_frames,
+@@ -1839,6 +1916,221 @@
      finish_run();
    endtask
  
-+  // macro clocks between frames
-+  // The clock watch bound into each macro reports at the end of every window, so a run that
-+  // checks the window fails if the watch is missing from the bench.
++  // macro and gate clocks between frames
++  // The clock watches bound into each macro and each clock gate report at the end of every window,
++  // so a run that checks the window fails if a watch is missing from the bench. The divider's gate
++  // stays open whenever the core clock runs, so it must pass edges in the window instead.
 +  localparam int MACROS = 12;
 +  bit between_frames = 0;
 +  int idle_reports = 0;
 +  int idle_func_edges = 0;
++  int gate_reports = 0;
++  int divider_reports = 0;
++  int gate_func_edges = 0;
 +
 +  function automatic void idle_watch_report(string macro_name, int idle_edges, int func_edges);
 +    idle_reports++;
@@ -76,23 +473,49 @@
 +      fail($sformatf("%s: %0d clock edges between frames", macro_name, idle_edges));
 +  endfunction
 +
-+  task automatic check_idle_macros(string step);
++  function automatic void gate_idle_report(string gate_name, bit divider, int idle_edges, int func_edges);
++    if (divider) begin
++      divider_reports++;
++      if (idle_edges == 0)
++        fail($sformatf("%s: no clock edge between frames", gate_name));
++    end else begin
++      gate_reports++;
++      gate_func_edges += func_edges;
++      if (idle_edges != 0)
++        fail($sformatf("%s: %0d clock edges between frames", gate_name, idle_edges));
++    end
++  endfunction
++
++  task automatic check_idle_clocks(string step);
 +    int reports;
 +    int func_edges;
++    int gates;
++    int dividers;
++    int gate_edges;
 +    wait_drained(100.0);
 +    link_idle(20);
 +    reports = idle_reports;
 +    func_edges = idle_func_edges;
++    gates = gate_reports;
++    dividers = divider_reports;
++    gate_edges = gate_func_edges;
 +    between_frames = 1;
 +    link_idle(1000);
 +    between_frames = 0;
 +    #(0.1);
 +    $display("run %s: %s: %0d macros watched between frames, %0d func clock edges before", test_name, step,
 +             idle_reports - reports, idle_func_edges - func_edges);
++    $display("run %s: %s: %0d clock gates watched between frames and %0d divider gate, %0d func clock edges before",
++             test_name, step, gate_reports - gates, divider_reports - dividers, gate_func_edges - gate_edges);
 +    if (idle_reports - reports != MACROS)
 +      fail($sformatf("%s: %0d of %0d macros reported between frames", step, idle_reports - reports, MACROS));
 +    else if (idle_func_edges - func_edges == 0)
 +      fail($sformatf("%s: no macro had a clock edge in func mode", step));
++    if (gate_reports - gates != GATES - 1 || divider_reports - dividers != 1)
++      fail($sformatf("%s: %0d of %0d clock gates reported between frames, %0d of them the divider's", step,
++                     gate_reports - gates + divider_reports - dividers, GATES, divider_reports - dividers));
++    else if (gate_func_edges - gate_edges == 0)
++      fail($sformatf("%s: no clock gate but the divider's passed an edge in func mode", step));
 +  endtask
 +
 +  // Writes with bit 2 set to every address but SOFT_RESET's, including the unlisted ones and
@@ -107,7 +530,7 @@
 +    first = frame_heads.size();
 +    repeat (2)
 +      send_frame(1, 300);
-+    check_idle_macros("after two frames");
++    check_idle_clocks("after two frames");
 +
 +    // FRAME_PAGES is copied at the frame start, so 4 never takes effect
 +    send_config(THRESHOLD, 16'h0134);
@@ -124,7 +547,7 @@
 +    send_config(FRAME_PAGES, 16'h0001);
 +    send_frame(1, 16'h0134);
 +    check_frame_numbers("writes with bit 2 set to other addresses, then a restart", first, '{0, 1, 2, 3, 0, 1});
-+    check_idle_macros("after the last frame");
++    check_idle_clocks("after the last frame");
 +    finish_run();
 +  endtask
 +
@@ -165,7 +588,7 @@
 +    first = frame_heads.size();
 +    send_sparse_frame(65, 300);
 +    send_page_after_frame();
-+    check_idle_macros("after a frame of 65 pages");
++    check_idle_clocks("after a frame of 65 pages");
 +    pages = frame_heads.size() - first;
 +    if (pages != 65)
 +      fail($sformatf("a frame of 65 pages gave %0d frames", pages));
@@ -202,7 +625,7 @@
 +    send_page(1);
 +    send_page(0);
 +    link_idle(600);
-+    check_idle_macros("after two pages of zeros");
++    check_idle_clocks("after two pages of zeros");
 +
 +    enter_test_mode();
 +    test_mode_reset();
@@ -242,14 +665,14 @@
 +    send_config(THRESHOLD, 300);
 +    fill_page(300, 30);
 +    send_page(1);
-+    check_idle_macros("after capture");
++    check_idle_clocks("after capture");
 +    finish_run();
 +  endtask
 +
    initial begin : main
      wait (settings_done);
      $display("run %s seed %0d core period %0.3f ns scan width %0d", test_name, seed, core_period,
-@@ -1865,6 +2050,9 @@
+@@ -1865,6 +2157,9 @@
        "restart_cont": run_restart_cont();
        "restart_burst": run_restart_burst();
        "restart_overrun": run_restart_overrun();
