@@ -232,6 +232,9 @@ and a capture access.
    * - With release 1.6's extra bench
      - 21 of 30
      - 19 of 20
+   * - With the clock, gate, reset and data clock watches (commit 82865ae)
+     - 29 of 30
+     - 20 of 20
 
 ::
 
@@ -239,13 +242,39 @@ and a capture access.
     note: all: 63.3% by the design's own bench alone, which is what binds at a release
     note: control: 85.0% by the design's own bench alone, which is what binds at a release
 
-Four of the nine survivors hold a unit gate open longer and change power alone,
-and two stop a register-level gate opening in shift, which only scan chains
-show. One leaves the link FIFO's write reset synchronizer in place in test
-modes, one clocks an output read data register on the other edge, and one is
-in the link reset's acknowledgment. The target stays open after three draws.
-The whole-design draw of the sign-off run catches 30 of 30 with the extra
-benches and 27 of 30 by the chip bench alone at a release.
+Four of the nine survivors held a unit gate open longer and changed power
+alone, and two stopped a register-level gate opening in shift, which only scan
+chains show. One left the link FIFO's write reset synchronizer in place in
+test modes, one clocked an output read data register on the other edge, and
+one is in the link reset's acknowledgment. Each of the first eight then got a
+watch that checks what the specification says of it: a watch in the cell of
+every clock gate (no edge between frames but the divider's, every edge through
+the 23 new gates in shift, unit gates staggered one edge in four), a watch in
+the bypass multiplexer of every reset synchronizer (``rst_n`` follows the pin
+in the test modes) and a watch in every ``sram_256x64`` (``data_clk`` rises
+with its root clock). Each watch was seen to fail on a copy of the RTL with
+one edit, and when its file is left out. With them the draw catches 29 of 30:
+
+::
+
+    PASS  mutants      16 of 16 items passed, 605 s
+            pass all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+            pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+            note: all: 63.3% by the design's own bench alone, which is what binds at a release
+            note: survivor 16 (all): ...zsr_core.sv:236: u_core.link_released stuck at 0 in '!link_released', in the logic of u_core.link_reset_ack
+
+The survivor sets the link reset's acknowledgment at all times. The link
+domain's release flop falls as soon as the link reset asserts, so the true
+acknowledgment reaches the bank within three core cycles, inside the 16 the
+bank waits anyway. This is reasoning, not a proof. The design's own bench, the
+twelve runs of release 1.5's bench, still catches 19 of 30, and it is what a
+release run counts. That bench must run unchanged and the design description
+holds at most twelve runs, so the target stays open for it. The whole-design
+draw of the sign-off configurations with the new watches catches 30 of 30 with
+the extra benches (2 proved equivalent) and 27 of 30 by the design's bench
+alone, as before, at 150 and at 137 MHz. The data clock watch binds into
+``sram_256x64``, which those draws flatten away, so it runs in the
+changed-units draw alone.
 
 Release 1.5's tool row, retried
 -------------------------------

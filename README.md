@@ -452,7 +452,7 @@ from the power checks' runs.
 | Release 1.2's bench on the final netlist | fails only on the revision and the CRC | `RELEASED BENCH REVISION MISMATCH` (2 of 187 words differ) | | `make r16-released-bench` |
 | Equivalence with release 1.5's ECO RTL, revision 1 | EQUIVALENT | EQUIVALENT on the final netlist in enable form (23 gates taken out, 490 registers, 12 macros) | | own, `make r16-equivalence-r15` |
 | Mutants of the chip bench | at least 85% | 30 of 30 with the extra benches, 27 of 30 by the chip bench alone at a release (2 proved equivalent); control 19 of 20 | the same | sign-off `mutants` |
-| Mutants of the changed units alone | at least 85% | 21 of 30 with release 1.6's extra bench, 19 of 30 by the design's bench; control 19 and 17 of 20 (missed, pending) | | `signoff/zsr_chip_power_units.toml` |
+| Mutants of the changed units alone | at least 85% | 29 of 30 with release 1.6's extra benches and watches (commit 82865ae), 19 of 30 by the design's own bench; control 20 and 17 of 20 (the design's bench misses, pending) | | `signoff/zsr_chip_power_units.toml` |
 
 | Worst slack, ns, sign-off | Release 1.5's base, 150 MHz | Release 1.6, 150 MHz | Release 1.5's ECO, 137 MHz | Release 1.6, 137 MHz |
 |---|---|---|---|---|
@@ -518,14 +518,13 @@ with `tool:`: the command counts the two instances that have no connected pin
 as a cell added and a cell removed, while its own `frozen` check reads no
 change and its netlists hold both. `make metal-cells` stands in (0 added,
 removed, resized or moved). So release 1.5's ECO gives SIGNOFF OPEN, not
-SIGNOFF PASS, at both clocks. Release 1.6 misses the release bar of 85% for
-mutants drawn over the changed units alone (`signoff/pending`,
-`r16-mutants-changed-units`): 21 of 30 with its extra bench and 19 of 30 by the
-design's own bench, which binds at a release. Four survivors only hold a unit
-gate open longer and two stop a register-level gate opening in shift, which no
-pin of the RTL shows. The design's bench holds at most twelve runs and no bound
-module, so release 1.6's three new runs and its macro clock watch count only as
-an extra bench. The proof against release 1.5's RTL that the new gates change
+SIGNOFF PASS, at both clocks. Mutants drawn over release 1.6's changed units
+alone (`signoff/pending`, `r16-mutants-changed-units`) are caught 29 of 30 by
+the chip bench with release 1.6's extra benches and watches, but 19 of 30 by
+the design's own bench, the twelve runs of release 1.5's bench that a release
+run counts, against 85%. That bench must run unchanged and the design
+description holds at most twelve runs and no bound module, so release 1.6's
+runs and watches count only as extra benches. The proof against release 1.5's RTL that the new gates change
 no register's content is made on the final netlist in enable form (run record
 "Release 1.6", "Equivalence with release 1.5's ECO RTL"). It holds `test_mode`
 at 0, so capture mode rests on the bench alone.
@@ -546,12 +545,15 @@ Known weaknesses:
   caught with release 1.6's extra benches, 27 of 30 by the chip bench alone at
   a release). Drawn over the changed units alone they caught 25 of
   30 on the sources before the register-level gates, 19 of 30 on release
-  1.6's sources, and 21 of 30 once release 1.6's extra bench was added. Of the
-  nine survivors, one leaves the link FIFO's write reset synchronizer in place
-  in test modes and one clocks an output read data register on the other edge,
-  and neither shows at a pin in zero-delay simulation. One is in the link
-  reset's acknowledgment, which by reasoning (not proved) reaches the bank
-  within the 16 cycles it waits anyway.
+  1.6's sources, 21 of 30 once release 1.6's extra bench was added, and 29 of
+  30 with the gate, reset and data clock watches (run record "Release 1.6",
+  "Mutants of the changed units"). Eight of the nine survivors were seen only
+  by watches bound inside the design (clock edges between frames and in shift,
+  the reset bypass, the read data register's edge), not at a pin. The last is
+  in the link reset's acknowledgment, which by reasoning (not proved) reaches
+  the bank within the 16 cycles it waits anyway. The data clock watch runs in
+  the changed-units draw alone, because the sign-off configurations' mutant
+  runs flatten the module it binds into.
 
 - Release 1.5's spares are 10.2% of the placed cells, not a few percent: two
   clusters within reach of every register, those in the SRAM channels and
