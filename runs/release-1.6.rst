@@ -370,3 +370,52 @@ control logic, where the whole run with the extra benches catches 30 of 30.
     SIGNOFF PASS zsr_chip_power: 31 passed; not applicable: frozen, levels, faults
 
 The tag ``release-1.6`` is set at 3b826f2.
+
+After the release
+-----------------
+
+``make signoff`` from a clean clone of 2529376, which changes only documents
+after 3b826f2, with an empty build folder in the same four lanes exited 0 after
+3 hours 42 minutes (13,294 s). The machine also ran the mutant draws below for
+part of that time. Every configuration gave the verdict of the release run,
+release 1.6's final DEF came out byte for byte (sha256 7b757e4f...), and the
+final DEFs of releases 1.1 to 1.5 matched their sums. The ``tool:`` row of
+release 1.5's ECO was tried again with the installed command (1.6d) in that
+run, with the same count:
+
+::
+
+    fail cells_added: 1 (at most 0) [open: tool: counts 1 cell added and 1 removed ...]
+    fail cells_removed: 1 (at most 0) [open: tool: the same count as cells_added ...]
+    SIGNOFF OPEN zsr_chip_metal_137 (not signed off): 31 passed; open: goals; not applicable: levels, faults
+
+Commit 82865ae adds the clock gate, reset bypass and data clock watches to the
+extra benches (section "Mutants of the changed units"). On that build, with
+release 1.6's sources patched again from 0cb9be5, whole runs of both power
+configurations passed with the new benches, 31 checks each with the extra DRC
+rules (2,058 s and 2,270 s at 7 jobs each). The whole-design draw is unchanged
+at both clocks: 30 of 30 with the extra benches (2 proved equivalent), 27 of 30
+by the design's bench alone, 19 of 20 in control logic.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1514 s
+    PASS  drc          3 of 3 items passed, 2052 s
+    SIGNOFF PASS zsr_chip_power: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS zsr_chip_power_137: 31 passed; not applicable: frozen, levels, faults
+
+The ``--release`` runs of both power configurations on the same build passed
+as well (1,218 s and 1,279 s at 6 jobs each). At a release the mutant check
+counts the design's bench alone, 27 of 30 at both clocks, with the three
+survivors of the release run (the shift guard's access mutant, an input page
+gate's enable held high, and the restart address bit that release 1.6's
+``config_alias`` run catches).
+
+::
+
+    PASS  mutants      2 of 2 items passed, 987 s
+    SIGNOFF PASS zsr_chip_power: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS zsr_chip_power_137: 31 passed; not applicable: frozen, levels, faults
+
+CI (``.ci/run`` with an empty HOME) passed in 815 s on a clean clone of
+0cb9be5.

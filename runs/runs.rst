@@ -405,6 +405,24 @@ area is the standard cells of the layout, without pads, macros and fillers.
      - 0
      - 0
      - 363,876
+   * - `Release 1.6 <release-1.6.rst>`_, clean checkout after the release, four lanes
+     - 2529376
+     - sign-off of all nine: PASS for seven, OPEN for release 1.5's ECO (the ``tool:`` row, tried again); release 1.6 rebuilt byte for byte
+     - +0.413
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - 363,876
+   * - `Release 1.6 <release-1.6.rst>`_, the gate, reset and data clock watches
+     - 0cb9be5
+     - whole sign-off of both power configurations with the new benches: PASS; changed-units mutants 29 of 30
+     - +0.413
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - 363,876
 
 The three floorplan attempts for the 50% starting utilization are recorded in
 `Starting utilization <utilization.rst>`_: the stacked blocks (41.5%, kept

@@ -24,8 +24,9 @@ bond pads.*
 off at 150 and 137 MHz (SIGNOFF PASS for `signoff/zsr_chip_power.toml` and
 `zsr_chip_power_137.toml`, whole runs with the extra DRC rules and `--release`)
 on the layout of commit 8aceb6f, which every clean run since has rebuilt byte
-for byte. One own target of release 1.6 stays open (mutants of the changed
-units, below). Releases 1.1 to 1.5 stay as released.** `make signoff` from a
+for byte. One own target of release 1.6 stays open for the design's own
+bench (mutants of the changed units, below). Releases 1.1 to 1.5 stay as
+released.** `make signoff` from a
 clean checkout of 3b826f2 with an empty build folder built releases 1.1 to 1.5
 and release 1.6 in four lanes side by side on 15 cores (2 hours 28 minutes, exit
 0). It gave SIGNOFF PASS for `zsr_chip.toml`, `zsr_chip_eco.toml`,
@@ -38,7 +39,13 @@ layout, release 1.6's equivalence with release 1.5's ECO RTL among them, and
 the final DEFs of releases 1.1 to 1.5 have the checksums of their clean runs
 (`make release-defs-check`). CI (`.ci/run` with an empty HOME, clean clones of
 eb422ea and ca9cbb9, which change only documents after 3b826f2) passed in 522
-and 564 s. The
+and 564 s. After the release, a clean `make signoff` of 2529376 (documents only
+after 3b826f2) gave the same verdicts in 3 hours 42 minutes and rebuilt release
+1.6 byte for byte. Commit 82865ae adds clock gate, reset bypass and data clock
+watches to release 1.6's extra benches; with them both power configurations
+gave SIGNOFF PASS in whole runs and `--release` runs on that build (run record
+"Release 1.6", "After the release"), and CI passed in 815 s on a clean clone of
+0cb9be5. The
 targets below are release 1.3's at 137 MHz (run records "Release 1.3" and
 "Timing ECO of release 1.3"); those of the grade and of releases 1.5 and 1.6 are
 in their sections, and `runs/signoff.csv` holds them all. Releases 1.0 to 1.2
