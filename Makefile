@@ -59,7 +59,7 @@ signoff: eco-source spare-source metal-source r16-source
 signoff-grade:
 	$(MAKE) g150-signoff-all G150_SOURCE_READY=1
 
-# Release 1.6: the base of revision 2, judged at both clocks
+# Release 1.7: the base of revision 2, judged at both clocks
 signoff-r16:
 	$(MAKE) r16-signoff-all R16_SOURCE_READY=1
 
@@ -119,17 +119,21 @@ METAL_DIR := $(BUILD)/metal
 METAL_SOURCE := $(METAL_DIR)/source
 METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
 
-# Release 1.6, a new base with release 1.5's function, its power changes and revision 2, adds the
-# patches of eco/power to the metal ECO's copy.
+# Release 1.7, a new base with release 1.5's function, its power changes, the output register's clear
+# at the out_clk phase and revision 2, adds the patches of eco/power to the metal ECO's copy. Its
+# equivalence with release 1.5 is proved against the metal ECO's copy with the output register's patch
+# alone.
 R16_DIR := $(BUILD)/r16
 R16_SOURCE := $(R16_DIR)/source
 R16_PATCHES := $(sort $(wildcard eco/power/*.patch))
+R16_OUTPUT_PATCH := eco/power/sync_output_clear_rtl.patch
+R16_REFERENCE_SOURCE := $(R16_DIR)/reference
 
 .PHONY: spare-source metal-source r16-source
 
 spare-source: $(SPARE_SOURCE)/patched
 metal-source: $(METAL_SOURCE)/patched
-r16-source: $(R16_SOURCE)/patched
+r16-source: $(R16_SOURCE)/patched $(R16_REFERENCE_SOURCE)/patched
 
 ifeq ($(filter 150,$(ZSR_GRADE))$(ZSR_METAL)$(ZSR_R16_COPY),)
 $(SPARE_DIR)/source.stamp: $(ECO_DIR)/source.stamp $(SPARE_PATCHES) FORCE
@@ -160,6 +164,13 @@ $(R16_SOURCE)/patched: $(R16_DIR)/source.stamp $(METAL_SOURCE)/patched
 	mkdir -p $(R16_SOURCE)
 	cp -r $(METAL_SOURCE)/rtl $(METAL_SOURCE)/tb $(R16_SOURCE)/
 	for patch in $(R16_PATCHES); do patch -s -p1 -d $(R16_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+$(R16_REFERENCE_SOURCE)/patched: $(R16_DIR)/source.stamp $(METAL_SOURCE)/patched
+	rm -rf $(R16_REFERENCE_SOURCE)
+	mkdir -p $(R16_REFERENCE_SOURCE)
+	cp -r $(METAL_SOURCE)/rtl $(R16_REFERENCE_SOURCE)/
+	patch -s -p1 -d $(R16_REFERENCE_SOURCE) < $(R16_OUTPUT_PATCH)
 	touch $@
 endif
 
@@ -228,7 +239,7 @@ metal-bench-tests: metal-source
 metal-restart-tests: metal-source
 	tests/metal_restart_tests.sh $(BUILD) "$(RELEASED_BENCH_SIM)" "$(CELL_MODELS)"
 
-# Release 1.2's bench must fail on release 1.6's sources or netlist as on the metal ECO's, and only
+# Release 1.2's bench must fail on release 1.7's sources or netlist as on the metal ECO's, and only
 # for the revision, which must read 2. R16_BENCH_NETLIST runs a netlist in place of the sources.
 R16_BENCH_DIR ?= $(R16_DIR)/released_bench
 R16_BENCH_RUN ?= idle
@@ -248,7 +259,7 @@ r16-released-bench: r16-source
 	@grep -E "^(released bench watch|RELEASED BENCH)" $(R16_BENCH_LOG) | sed 's/^/expected: /' || true
 	@grep -q "^RELEASED BENCH REVISION MISMATCH" $(R16_BENCH_LOG)
 
-# design and bench of release 1.6's configuration: release 1.5's bench with revision 2 on the patched copy
+# design and bench of release 1.7's configuration: release 1.5's bench with revision 2 on the patched copy
 r16-function: r16-source
 	signoff run signoff/zsr_chip_power.toml -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/r16_bench -j $(CORES)
 

@@ -749,3 +749,45 @@ Every later layout of the base carries the fixes.
      - Lattice points are chosen 35 um short of the reach, and the spare map
        measures to a cluster's farthest cell and fails above 200 um.
      - the spare map of the final base (``make r16-map``)
+
+Ninth round
+-----------
+
+Rows 66 and 67 are faults of release 1.6 found after its sign-off, each with a
+failing case worked through its sources and scripts. Release 1.7 carries the
+fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 66
+     - A ``CORE_RESET`` written while a long frame leaves raises the bank's
+       request on whichever core edge follows the write. The output
+       register's asynchronous clear was the core domain's reset, so at an
+       edge where ``out_clk`` falls the pins cleared one core period before
+       the host's sampling edge (``out_valid``/``out_data`` 1/0x0455 to
+       0/0x0000), in about half of the resets at both clocks. The setup
+       multicycle on the host pins covered that path, and the testbench's
+       output phase check let a core reset clear ``out_valid`` at any edge.
+     - serious
+     - The output register's asynchronous clear is the chip reset, and
+       during a core reset it clears at the ``out_clk`` rising phase.
+     - the testbench run ``core_reset_phase`` (fails on release 1.6's
+       sources); the check that every timed path to the host pins starts at
+       the output register, on the final netlist (``make r16-final-checks``)
+   * - 67
+     - In shift the power analysis set every clock gate's output to the group
+       rate. The four page gates, whose ``SCE`` is ``test_mode``, pass every
+       test clock edge, so their trees and the twelve ``A_CLK`` pins were
+       counted at a quarter of their rate in release 1.6's shift power and
+       shift IR maps.
+     - minor
+     - Each gate takes the rate that its ``SCE`` gives it in shift, found by
+       query, and the analysis fails on a gate with no rate or the wrong one.
+     - shift power and shift IR of ``make r16-final-checks`` at both clocks

@@ -552,7 +552,9 @@ The board is modelled as a 10 pF load on every output pad and the kit's
 The outputs launch on the core edge at which ``out_clk`` rises, so setup at
 the host spans two core periods and hold is checked at the launching edge
 itself. The layout puts delay ahead of the data pads so that the data leaves
-the pins after ``out_clk``.
+the pins after ``out_clk``. Releases up to 1.6 clear the output pins at a
+``CORE_RESET`` on either phase of ``out_clk``, so a host ignores the last
+sample before a core reset on those parts.
 
 .. list-table:: Ports in func mode, Liberty views at their RC corners, read-back of run record "Hand-off views" (ns)
    :header-rows: 1

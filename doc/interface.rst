@@ -320,7 +320,10 @@ Output timing
 ``out_clk`` runs at half the core clock whenever the core clock runs.
 ``out_valid`` and ``out_data`` change only after a rising edge of ``out_clk``
 and the host samples them on the next rising edge. A word is transferred at
-every rising edge at which the host samples ``out_valid`` high.
+every rising edge at which the host samples ``out_valid`` high. The soft resets
+keep to this rule, so a word stays on the pins for its whole ``out_clk``
+period. Only the assertion of ``rst_n`` clears ``out_valid`` and ``out_data``
+at once.
 
 The host lowers ``host_ready`` when it can take no more words. ``host_ready``
 is synchronized to the core clock. After it falls at the pin, at most 4 more
@@ -359,10 +362,14 @@ its own synchronizer, so a domain leaves reset two to three of its cycles after
 and neither side leaves reset before both have entered it.
 
 While a domain is in reset, none of its inputs is accepted: lanes are ignored,
-``link_hold`` is high, ``out_valid`` is low and ``host_ready`` is ignored. A
-frame cut off by a core reset is not completed, and the first valid word after
-the reset is word 0 of a new frame. A link reset alone leaves the output path
-running: pages already filled are scanned and sent.
+``link_hold`` is high, ``out_valid`` is low and ``host_ready`` is ignored. In a
+core reset, ``out_valid`` and ``out_data`` fall to 0 at the first rising edge
+of ``out_clk`` after the core domain enters reset, which is one or two core
+cycles after the register bank takes the write to ``SOFT_RESET``, and stay 0
+until the reset ends. A frame cut off by a core reset is not completed, and
+the first valid word after the reset is word 0 of a new frame. A link reset
+alone leaves the output path running: pages already filled are scanned and
+sent.
 
 After any reset the page writer drops data words until the next frame start.
 At a frame start the page writer always discards a partly filled page, starts

@@ -231,10 +231,13 @@ Output timing
 ``out_clk`` and the data leave through matched pads, which take 4.27 ns rising
 and 4.05 ns falling into 10 pF at the slow corner. The output registers launch
 on the core edge at which ``out_clk`` rises, from flops enabled on that phase,
-and the host samples one ``out_clk`` period later. Timed against the forwarded
+and the host samples one ``out_clk`` period later. Their asynchronous clear is
+the chip reset, and a core reset clears them synchronously on that phase, so
+no core edge of the other phase reaches the pins. Timed against the forwarded
 clock with its 6.5 ns output budget, this is a multicycle of two core periods
 for setup and one for hold. A testbench assertion checks that the output flops
-change only on that phase. Hold at the host is met by about 0.9 ns (slow) of
+change only on that phase, through core resets too, and a timing check on the
+final netlist finds no other start of a path to these pins. Hold at the host is met by about 0.9 ns (slow) of
 delay ahead of the data pads, which the layout flow adds.
 
 Test

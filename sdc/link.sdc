@@ -5,8 +5,10 @@ set lanes [get_ports {link_data[*] link_frame}]
 set_input_delay -clock link_clk -max 4.0 $lanes
 set_input_delay -clock link_clk -min 1.0 $lanes
 
-# The host samples one out_clk period after the core edge that makes out_clk rise, and the output
-# flops load only on that phase, as the bench asserts. Setup therefore spans two core periods.
+# The host samples one out_clk period after the core edge that makes out_clk rise. Every core_clk
+# path to these pins starts at the coder's output register, which loads and clears only on that
+# phase, in a core reset too, as the bench asserts; its asynchronous clear is the chip reset, which
+# only rst_n at the pin asserts. Setup therefore spans two core periods.
 set host_outputs [get_ports {out_data[*] out_valid}]
 set_output_delay -clock out_clk -max 6.5 $host_outputs
 set_output_delay -clock out_clk -min 0.0 $host_outputs
