@@ -1,4 +1,4 @@
-# Release 1.6 at 137 MHz: the base laid out at 150 MHz, judged at the 137 MHz part's period by that
+# Release 1.7 at 137 MHz: the base laid out at 150 MHz, judged at the 137 MHz part's period by that
 # part's limits, with its own design description at 7.299 ns
 include = ["signoff/zsr_chip.limits.toml", "signoff/zsr_chip_common.toml"]
 design = "eco/power/design_137.json"
@@ -35,14 +35,14 @@ synth = "$build/r16/synth/zsr_chip.v"
 def = "$build/r16/layout/final.def"
 gds = "$build/r16/gds/zsr_chip.gds"
 
-# shift guard bench on release 1.6's copy
+# shift guard bench on release 1.7's copy
 [[extra_bench]]
 top = "zsr_chip_tb"
 files = ["build/r16/source/tb/zsr_model_pkg.sv", "build/r16/source/tb/zsr_chip_tb.sv", "build/r16/source/tb/sram_shift_probe.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=scan_guard +revision=2"]
 
-# the frame restart's runs on release 1.6's copy
+# the frame restart's runs on release 1.7's copy
 [[extra_bench]]
 top = "zsr_chip_tb"
 files = ["build/r16/source/tb/zsr_model_pkg.sv", "build/r16/source/tb/zsr_chip_tb.sv"]
@@ -51,15 +51,17 @@ plusargs = ["+test=restart_plain +revision=2", "+test=restart_twice +revision=2"
             "+test=restart_core_reset +revision=2", "+test=restart_mid_frame +revision=2", "+test=restart_cont +revision=2",
             "+test=restart_burst +revision=2", "+test=restart_overrun +revision=2"]
 
-# release 1.6's own runs: writes to the addresses beside SOFT_RESET, frames of 2 and 65 pages with a
-# page after the last, and both input pages in capture, with the clock watches in the macros and clock
-# gates between frames, and the reset watch bound too
+# the release's own runs: writes to the addresses beside SOFT_RESET, frames of 2 and 65 pages with a
+# page after the last, both input pages in capture, and core resets at both phases of out_clk with no
+# exemption in the output phase check, with the clock watches in the macros and clock gates between
+# frames, and the reset watch bound too
 [[extra_bench]]
 top = "zsr_chip_tb"
 files = ["build/r16/source/tb/zsr_model_pkg.sv", "build/r16/source/tb/zsr_chip_tb.sv", "build/r16/source/tb/sram_clock_probe.sv",
          "build/r16/source/tb/clock_gate_watch.sv", "build/r16/source/tb/reset_bypass_watch.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=config_alias +revision=2", "+test=frame_end +revision=2", "+test=capture_pages +revision=2"]
+plusargs = ["+test=config_alias +revision=2", "+test=frame_end +revision=2", "+test=capture_pages +revision=2",
+            "+test=core_reset_phase +revision=2"]
 
 # release 1.5's test mode run again with the watches: the new gates open in shift, the unit gates
 # staggered and the reset synchronizers bypassed in the test modes
@@ -73,37 +75,37 @@ plusargs = ["+test=test_mode +revision=2 +watches"]
 # the base's Liberty and SDC at 7.299 ns and its power breakdown at 137 MHz, rebuilt by make
 # r16-handoff and r16-breakdown and copied by make r16-handoff-update
 [[rebuilt]]
-committed = "handoff/release-1.6/137_zsr_chip_slow.lib"
+committed = "handoff/release-1.7/137_zsr_chip_slow.lib"
 built = "$build/r16_137/handoff/zsr_chip_slow.lib"
 
 [[rebuilt]]
-committed = "handoff/release-1.6/137_zsr_chip_typical.lib"
+committed = "handoff/release-1.7/137_zsr_chip_typical.lib"
 built = "$build/r16_137/handoff/zsr_chip_typical.lib"
 
 [[rebuilt]]
-committed = "handoff/release-1.6/137_zsr_chip_fast.lib"
+committed = "handoff/release-1.7/137_zsr_chip_fast.lib"
 built = "$build/r16_137/handoff/zsr_chip_fast.lib"
 
 [[rebuilt]]
-committed = "handoff/release-1.6/137_zsr_chip_func.sdc"
+committed = "handoff/release-1.7/137_zsr_chip_func.sdc"
 built = "$build/r16_137/handoff/zsr_chip_func.sdc"
 
 [[rebuilt]]
-committed = "handoff/release-1.6/137_zsr_chip_capture.sdc"
+committed = "handoff/release-1.7/137_zsr_chip_capture.sdc"
 built = "$build/r16_137/handoff/zsr_chip_capture.sdc"
 
 [[rebuilt]]
-committed = "handoff/release-1.6/137_zsr_chip_shift.sdc"
+committed = "handoff/release-1.7/137_zsr_chip_shift.sdc"
 built = "$build/r16_137/handoff/zsr_chip_shift.sdc"
 
 [[rebuilt]]
-committed = "handoff/release-1.6/137_power_floor.tsv"
+committed = "handoff/release-1.7/137_power_floor.tsv"
 built = "$build/r16_137/power/breakdown/floor.tsv"
 
 [[rebuilt]]
-committed = "handoff/release-1.6/137_power_units.tsv"
+committed = "handoff/release-1.7/137_power_units.tsv"
 built = "$build/r16_137/power/breakdown/units.tsv"
 
 [[rebuilt]]
-committed = "handoff/release-1.6/137_power_classes.tsv"
+committed = "handoff/release-1.7/137_power_classes.tsv"
 built = "$build/r16_137/power/breakdown/classes.tsv"

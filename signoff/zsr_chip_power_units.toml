@@ -1,64 +1,61 @@
-# Release 1.6's changed units: the mutants of the chip bench drawn over the units that the power
-# patches change (link FIFO, page writer, input and output banks, core), every other unit but the
-# top (which the command draws from always) simulated as written. Run with --only mutants; the whole release is judged by zsr_chip_power.
+# Release 1.7's changed units: the mutants of the chip bench drawn over the units that the power
+# patches and the output register's patch change (link FIFO, page writer, input and output banks,
+# run length coder, core), every other unit but the top (which the command draws from always)
+# simulated as written. Run with --only mutants; the whole release is judged by zsr_chip_power.
 include = ["signoff/zsr_chip_power.toml"]
 name = "zsr_chip_power_units"
 
 [[mutants.keep]]
 module = "synchronizer"
-reason = "unchanged by the power patches"
+reason = "unchanged since release 1.5"
 
 [[mutants.keep]]
 module = "reset_sync"
-reason = "unchanged by the power patches"
+reason = "unchanged since release 1.5"
 
 [[mutants.keep]]
 module = "reset_release"
-reason = "unchanged by the power patches"
+reason = "unchanged since release 1.5"
 
 [[mutants.keep]]
 module = "clock_gate"
-reason = "unchanged by the power patches"
+reason = "unchanged since release 1.5"
 
 [[mutants.keep]]
 module = "clock_mux"
-reason = "unchanged by the power patches"
+reason = "unchanged since release 1.5"
 
 [[mutants.keep]]
 module = "scan_out_mux"
-reason = "unchanged by the power patches"
+reason = "unchanged since release 1.5"
 
 [[mutants.keep]]
 module = "sram_256x64"
-reason = "unchanged by the power patches"
+reason = "unchanged since release 1.5"
 
 [[mutants.keep]]
 module = "test_control"
-reason = "unchanged by the power patches"
+reason = "unchanged since release 1.5"
 
 [[mutants.keep]]
 module = "clock_divider"
-reason = "unchanged by the power patches"
+reason = "unchanged since release 1.5"
 
 [[mutants.keep]]
 module = "link_receiver"
-reason = "unchanged by the power patches"
+reason = "unchanged since release 1.5"
 
 [[mutants.keep]]
 module = "config_bank"
-reason = "unchanged by the power patches"
+reason = "unchanged since release 1.5"
 
 [[mutants.keep]]
 module = "scanner"
-reason = "unchanged by the power patches"
+reason = "unchanged since release 1.5"
 
 [[mutants.keep]]
 module = "compactor"
-reason = "unchanged by the power patches"
-
-[[mutants.keep]]
-module = "run_length_coder"
-reason = "unchanged by the power patches"
+reason = "unchanged since release 1.5"
 
 
 # The data clock watch binds into sram_256x64, which stays whole here alone, so its run is added to

@@ -360,7 +360,26 @@
 +);
 --- a/tb/zsr_chip_tb.sv
 +++ b/tb/zsr_chip_tb.sv
-@@ -840,12 +840,89 @@
+@@ -539,14 +539,16 @@
+   end
+ 
+   // Output phase: out_valid and out_data change only just after a rising edge of out_clk.
+-  // Entering a reset may clear out_valid at any edge.
++  // Entering a reset may clear out_valid at any edge, unless the run sets strict_output_phase.
++  bit strict_output_phase = 0;
++
+   always @(out_valid or out_data) begin : output_phase
+     realtime changed;
+     changed = $realtime;
+     #0.001;
+     if (checks_on && !test_mode && rst_n === 1'b1 && changed != test_mode_left) begin
+       if (changed - last_out_rise > 0.25 * core_period || changed < last_out_rise) begin
+-        if (!((core_reset_pending || reset_mute) && out_valid === 1'b0))
++        if (strict_output_phase || !((core_reset_pending || reset_mute) && out_valid === 1'b0))
+           fail($sformatf("out_valid/out_data changed %0.3f ns after the rising edge of out_clk",
+                          changed - last_out_rise));
+       end
+@@ -840,12 +842,89 @@
      end
    endtask
  
@@ -450,7 +469,143 @@
      frame_check.final_check();
      $display("run %s seed %0d: %0d frames, %0d words, %0d entries, %0d CONT, %0d empty, %0d truncated",
               test_name, seed, frame_check.frames, frame_check.words, frame_check.entries, frame_check.cont_frames,
-@@ -1839,6 +1916,221 @@
+@@ -1286,6 +1365,135 @@
+     finish_run();
+   endtask
+ 
++  // core reset phase at the pins
++  // The core reset sets link_hold at once, so with link_hold low at the write its rise marks the
++  // core edge at which the reset took effect, and the last rise of out_clk gives that edge's phase.
++  bit phase_reset_armed = 0;
++  bit valid_at_write = 0;
++  logic valid_before_edge;
++  int resets_at_rise = 0;
++  int resets_at_fall = 0;
++  int resets_unmeasured = 0;
++  int resets_without_word = 0;
++
++  always @(negedge core_clk)
++    valid_before_edge = out_valid;
++
++  always @(posedge link_hold) begin : core_reset_edge
++    realtime rise;
++    logic valid;
++    rise = $realtime;
++    valid = valid_before_edge;
++    #0.001;
++    if (phase_reset_armed) begin
++      phase_reset_armed = 0;
++      if (rise - last_out_rise < 0.5 * core_period)
++        resets_at_rise++;
++      else
++        resets_at_fall++;
++      if (!valid_at_write || valid !== 1'b1)
++        resets_without_word++;
++      $display("run %s: core reset at %0.3f ns, %0.3f ns after out_clk rose, out_valid %b at the write and %b before",
++               test_name, rise, rise - last_out_rise, valid_at_write, valid);
++    end
++  end
++
++  // A core reset with no words behind it on the link. The front-end sees link_hold hold_lag
++  // cycles late, so it waits to see it high before it waits for the fall.
++  task automatic core_reset_alone();
++    int held;
++    held = hold_cycles;
++    send_config(SOFT_RESET, CORE_RESET);
++    core_reset_pending = 1;
++    fork
++      check_soft_reset_length(CORE_RESET);
++      check_core_reset_window();
++    join_none
++    wait_hold_pulse(held, 2000.0, "after a core reset");
++    while (!hold_seen())
++      link_idle(1);
++    wait_hold_low(4000.0, "after a core reset");
++    frame_check.reset_done();
++    core_reset_pending = 0;
++    reset_edge_time = $realtime;
++  endtask
++
++  // The link and core clocks drift against each other, so a write a fixed number of link cycles
++  // after a word leaves meets either phase of out_clk by chance. This waits instead for a link
++  // cycle whose word the chip takes at an edge in the given slice of the out_clk period. The next
++  // word leaves after the coming link edge and is taken at the one after that.
++  realtime last_link_rise = 0;
++
++  always @(posedge link_clk)
++    last_link_rise = $realtime;
++
++  task automatic link_idle_to_slice(int slice, int slices);
++    real period;
++    real offset;
++    for (int cycle = 0; cycle < 200; cycle++) begin
++      link_idle(1);
++      period = last_out_rise - previous_out_rise;
++      offset = last_link_rise + 20.0 - last_out_rise;
++      offset = offset - period * $floor(offset / period);
++      if (offset >= slice * period / slices && offset < (slice + 1) * period / slices)
++        return;
++    end
++    fail($sformatf("no link edge in slice %0d of %0d of the out_clk period", slice, slices));
++  endtask
++
++  // Long frames cut by core resets written a quarter of the out_clk period later each time, so
++  // that the resets meet both phases of out_clk. At 150 MHz the link edges fall at only four
++  // points of the out_clk period, one in each quarter. The output phase is checked without the
++  // core reset exemption.
++  localparam int PHASE_RESETS = 14;
++  localparam int PHASE_SLICES = 4;
++  localparam int PHASE_RESETS_EACH = 3;
++
++  task automatic run_core_reset_phase();
++    realtime start;
++    watchdog_us = 600.0;
++    bring_up();
++    send_config(THRESHOLD, 500);
++    send_config(FRAME_PAGES, 1);
++    send_config(OUTPUT_OPTIONS, LONG_FORM);
++    strict_output_phase = 1;
++    for (int step = 0; step < PHASE_RESETS; step++) begin
++      fill_page(500, 300);
++      send_page(1);
++      start = $realtime;
++      while (frame_check.got_words.size() < 20 && $realtime - start < 50000.0)
++        link_idle(1);
++      link_idle_to_slice(step % PHASE_SLICES, PHASE_SLICES);
++      valid_at_write = out_valid === 1'b1;
++      phase_reset_armed = link_hold === 1'b0;
++      if (!phase_reset_armed)
++        resets_unmeasured++;
++      core_reset_alone();
++      if (phase_reset_armed) begin
++        phase_reset_armed = 0;
++        resets_unmeasured++;
++      end
++    end
++
++    fill_page(500, 300);
++    send_page(1);
++    wait_drained(100.0);
++    $display("run %s: %0d core resets, %0d at the rising and %0d at the falling phase of out_clk", test_name,
++             PHASE_RESETS, resets_at_rise, resets_at_fall);
++    $display("run %s: %0d core resets unmeasured, %0d with out_valid low", test_name, resets_unmeasured,
++             resets_without_word);
++    if (resets_at_rise < PHASE_RESETS_EACH || resets_at_fall < PHASE_RESETS_EACH)
++      fail($sformatf("core resets met the rising phase of out_clk %0d times and the falling phase %0d times",
++                     resets_at_rise, resets_at_fall));
++    if (resets_unmeasured != 0)
++      fail($sformatf("%0d core resets not seen at link_hold", resets_unmeasured));
++    if (resets_without_word != 0)
++      fail($sformatf("%0d core resets with out_valid low at the write or at the reset", resets_without_word));
++    if (frame_check.truncated_frames != PHASE_RESETS)
++      fail($sformatf("%0d frames cut off by %0d core resets", frame_check.truncated_frames, PHASE_RESETS));
++    finish_run();
++  endtask
++
+   task automatic run_chip_reset();
+     watchdog_us = 300.0;
+     bring_up();
+@@ -1839,6 +2047,221 @@
      finish_run();
    endtask
  
@@ -672,7 +827,15 @@
    initial begin : main
      wait (settings_done);
      $display("run %s seed %0d core period %0.3f ns scan width %0d", test_name, seed, core_period,
-@@ -1865,6 +2157,9 @@
+@@ -1853,6 +2276,7 @@
+       "link_reset": run_link_reset();
+       "overrun": run_overrun();
+       "core_reset": run_core_reset();
++      "core_reset_phase": run_core_reset_phase();
+       "chip_reset": run_chip_reset();
+       "reset_sweep": run_reset_sweep();
+       "test_mode": run_test_mode();
+@@ -1865,6 +2289,9 @@
        "restart_cont": run_restart_cont();
        "restart_burst": run_restart_burst();
        "restart_overrun": run_restart_overrun();
