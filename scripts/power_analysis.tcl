@@ -157,28 +157,241 @@ if {$mode eq "func"} {
     exit 1
   }
   set_power_activity -pins $roots -density $test_clk_density -duty 0.5
-  set gates [get_cells -quiet -filter "ref_name=~sg13g2_*lgcp*" *]
+  set root_names {}
+  foreach root $roots {
+    lappend root_names [get_full_name $root]
+  }
+  set gates {}
+  foreach gate [get_cells -quiet -filter "ref_name=~sg13g2_*lgcp*" *] {
+    lappend gates [get_full_name $gate]
+  }
+  set gates [lsort $gates]
   if {$gates eq ""} {
     puts "FAIL no clock gate in the layout"
     exit 1
   }
-  foreach gate $gates {
-    set_power_activity -pins [get_pins [get_full_name $gate]/GCLK] -density $group_clock_density -duty 0.125
+
+  # clock gates by test enable
+  # The enables are read at the pin that drives them. shift.sdc takes GATE as high at the unit gates'
+  # own pins for the timer, while the logic in front of them holds it low.
+  proc held_value {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      set drivers [driver_pins $net]
+      if {[llength $drivers] == 1} {
+        set pin [lindex $drivers 0]
+      }
+    }
+    return [sta::pin_sim_logic_value $pin]
   }
+
+  # The source is the first driver that is neither a buffer nor an inverter, with the count of
+  # inverters passed on the way, since repair may put an inverter pair on an enable.
+  proc signal_source {pin} {
+    set inversions 0
+    while 1 {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        return [list "" $inversions]
+      }
+      set drivers [driver_pins $net]
+      if {[llength $drivers] != 1} {
+        return [list "" $inversions]
+      }
+      set driver [lindex $drivers 0]
+      set cell [get_cells -of_objects $driver]
+      set lib_cell [get_lib_cells -of_objects $cell]
+      if {[get_property $lib_cell is_inverter]} {
+        incr inversions
+      } elseif {![get_property $lib_cell is_buffer]} {
+        return [list $driver $inversions]
+      }
+      set pin [get_pins -of_objects $cell -filter "direction==input"]
+    }
+  }
+
+  set classes {}
+  set group_enables {}
+  set unknown {}
+  foreach gate $gates {
+    set test_enable [get_pins $gate/SCE]
+    switch -- [held_value $test_enable] {
+      1 {
+        dict set classes $gate open
+      }
+      0 {
+        if {[held_value [get_pins $gate/GATE]] eq "0"} {
+          dict set classes $gate closed
+        } else {
+          lappend unknown "$gate has SCE held low and GATE not held low"
+        }
+      }
+      default {
+        lassign [signal_source $test_enable] source inversions
+        set source_name [expr {$source eq "" ? "no single driver" : [get_full_name $source]}]
+        if {$inversions % 2 == 1} {
+          lappend unknown "$gate has SCE driven by $source_name through an odd count of inverters"
+        } elseif {[string match u_core/u_test_control/* $source_name]} {
+          dict set classes $gate group
+          dict set group_enables $source_name {}
+        } else {
+          lappend unknown "$gate has SCE driven by $source_name"
+        }
+      }
+    }
+  }
+  if {[dict size $group_enables] > 4} {
+    lappend unknown "[dict size $group_enables] drivers of the test control reach SCE pins, more than its four group enables"
+  }
+
+  # rates of the gates
+  # A gate with SCE held high passes the clock at its CLK pin, which comes from a root or from the
+  # gate in front of it. Gates behind other gates take their rate once the one in front has its own.
+  set rates {}
+  set fronts {}
+  dict for {gate class} $classes {
+    if {$class eq "group"} {
+      dict set rates $gate [list $group_clock_density 0.125]
+    } elseif {$class eq "closed"} {
+      dict set rates $gate {0.0 0.0}
+    } else {
+      set source [lindex [signal_source [get_pins $gate/CLK]] 0]
+      if {$source ne "" && [get_full_name $source] in $root_names} {
+        dict set rates $gate [list $test_clk_density 0.5]
+      } elseif {$source ne "" && [get_property $source lib_pin_name] eq "GCLK" \
+          && [get_full_name [get_cells -of_objects $source]] in $gates} {
+        dict set fronts $gate [get_full_name [get_cells -of_objects $source]]
+      } else {
+        lappend unknown "$gate has SCE held high and CLK driven by neither a root nor a clock gate"
+      }
+    }
+  }
+  while {[dict size $fronts] > 0} {
+    set resolved 0
+    dict for {gate front} $fronts {
+      if {[dict exists $rates $front]} {
+        dict set rates $gate [dict get $rates $front]
+        dict unset fronts $gate
+        incr resolved
+      }
+    }
+    if {!$resolved} {
+      dict for {gate front} $fronts {
+        lappend unknown "$gate has SCE held high behind $front, which has no rate"
+      }
+      break
+    }
+  }
+  if {$unknown ne ""} {
+    foreach line $unknown {
+      puts "FAIL clock gate without a shift rate: $line"
+    }
+    exit 1
+  }
+
+  # POWER_SHIFT_FAULT gives the first gate that passes test_clk the group rate instead, so that the
+  # rate check below can be seen to fail.
+  if {[info exists ::env(POWER_SHIFT_FAULT)]} {
+    foreach gate $gates {
+      if {[lindex [dict get $rates $gate] 0] == $test_clk_density} {
+        dict set rates $gate [list $group_clock_density 0.125]
+        puts "shift: fault planted, $gate at the group rate"
+        break
+      }
+    }
+  }
+
+  set counts {group 0 test 0 open 0 closed 0}
+  dict for {gate rate} $rates {
+    set_power_activity -pins [get_pins $gate/GCLK] -density [lindex $rate 0] -duty [lindex $rate 1]
+    set class [dict get $classes $gate]
+    if {$class eq "open" && [lindex $rate 0] == $test_clk_density} {
+      set class test
+    } elseif {[lindex $rate 0] == 0.0} {
+      set class closed
+    }
+    dict incr counts $class
+  }
+  puts "shift: [llength $gates] clock gates: [dict get $counts group] on a group enable at the group rate,\
+    [dict get $counts test] with SCE held high at the test clock rate,\
+    [dict get $counts open] with SCE held high at the group rate, [dict get $counts closed] held closed or behind a closed gate"
+
   set scan_flops [get_cells -quiet -filter "ref_name=~sg13g2_sdf*" *]
   foreach flop $scan_flops {
     set_power_activity -pins [get_pins [get_full_name $flop]/Q] -density $flop_density -duty 0.5
   }
 
+  # rate checks
+  # Activities read back in transitions per second, two to a clock cycle.
+  proc megahertz {density} {
+    return [format %.2f [expr {$density / 2e6}]]
+  }
+  proc differs {density demand} {
+    return [expr {abs($density - $demand) > 0.01 * $demand + 1e3}]
+  }
+
+  set test_clk_rate [expr {$test_clk_density * 1e9}]
+  set group_rate [expr {$group_clock_density * 1e9}]
+  set wrong {}
+  foreach gate $gates {
+    set clock [lindex [get_property [get_pins $gate/CLK] activity] 0]
+    set gated [lindex [get_property [get_pins $gate/GCLK] activity] 0]
+    switch -- [dict get $classes $gate] {
+      group {
+        if {[differs $clock $test_clk_rate]} {
+          lappend wrong "$gate on a group enable has CLK at [megahertz $clock] MHz, not the test clock"
+        }
+        if {[differs $gated $group_rate]} {
+          lappend wrong "$gate on a group enable has GCLK at [megahertz $gated] MHz, not the group rate"
+        }
+      }
+      open {
+        if {[differs $gated $clock]} {
+          lappend wrong "$gate with SCE held high has GCLK at [megahertz $gated] MHz and CLK at [megahertz $clock] MHz"
+        }
+      }
+      closed {
+        if {[differs $gated 0.0]} {
+          lappend wrong "$gate held closed has GCLK at [megahertz $gated] MHz"
+        }
+      }
+    }
+  }
+
+  set macro_clocks 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set pin [get_pins -quiet [$inst getName]/A_CLK]
+    if {$pin eq ""} {
+      lappend wrong "macro [$inst getName] has no A_CLK pin"
+      continue
+    }
+    incr macro_clocks
+    set clock [lindex [get_property $pin activity] 0]
+    if {[differs $clock $test_clk_rate]} {
+      lappend wrong "macro [$inst getName] has A_CLK at [megahertz $clock] MHz, not the test clock"
+    }
+  }
+  if {$macro_clocks == 0} {
+    lappend wrong "no macro clock pin in the layout"
+  }
+  foreach line $wrong {
+    puts "FAIL $line"
+  }
+  if {$wrong ne ""} {
+    exit 1
+  }
+  puts "shift: every clock gate at its class's rate, $macro_clocks macro clock pins at the test clock rate"
+
   # Every scan flop must take its clock behind a gate.
   set off_group 0
   foreach flop $scan_flops {
     set clock_activity [lindex [get_property [get_pins [get_full_name $flop]/CLK] activity] 0]
-    if {abs($clock_activity - $group_clock_density * 1e9) > 0.01 * $group_clock_density * 1e9} {
+    if {[differs $clock_activity $group_rate]} {
       incr off_group
     }
   }
-  puts "shift: [llength $gates] clock gates, [llength $scan_flops] scan flops, $off_group of them not clocked at the group rate"
+  puts "shift: [llength $scan_flops] scan flops, $off_group of them not clocked at the group rate"
   if {$off_group > 0} {
     puts "FAIL $off_group scan flops are not clocked at the group rate of 25 MHz"
     exit 1
