@@ -1,4 +1,4 @@
-# Release 1.6's base: the 150 MHz grade laid out again from release 1.5's function with its power
+# Release 1.7's base: the 150 MHz grade laid out again from release 1.5's function with its power
 # changes and revision 2, with spare cells, by the grade's stages in a build folder of its own
 # (build/r16), and the same layout timed and judged at 137 MHz (build/r16_137)
 
@@ -57,7 +57,7 @@ R16_BENCH_FILES := $(R16_BUILD)/source/rtl/zsr_pkg.sv $(R16_BUILD)/source/tb/zsr
 .PHONY: r16-synth r16-place r16-cts r16-layout r16-timing r16-final-checks r16-map r16-equivalence \
   r16-netlist-bench r16-handoff r16-timing-check r16-signoff r16-137-signoff r16-readback r16-signoff-all \
   r16-picture r16-breakdown r16-clock-report r16-handoff-update r16-gate-share r16-equivalence-r15 \
-  r16-equivalence-r15-test
+  r16-equivalence-r15-test r16-output-phase r16-output-phase-test
 
 r16-synth: $(R16_SOURCE_TARGET)
 	$(R16_MAKE) synth
@@ -95,11 +95,23 @@ r16-final-checks: r16-layout
 	python3 scripts/threshold_cones.py check --partial $(R16_LAYOUT_DIR)/final.v > $(R16_LAYOUT_DIR)/cones.log 2>&1 \
 	  || { tail -n 3 $(R16_LAYOUT_DIR)/cones.log; exit 1; }
 	@tail -n 1 $(R16_LAYOUT_DIR)/cones.log
+	$(MAKE) r16-output-phase r16-output-phase-test
+	tests/shift_rate_tests.sh $(R16_LAYOUT_DIR)/final.def $(R16_BUILD)/check_tests/shift_rates
 	python3 scripts/advance_check.py $(R16_LAYOUT_DIR)/final_clock_func_slow.rpt
 	@if python3 scripts/advance_check.py tests/cases/clock_report_lead_high.rpt > /dev/null; then \
 	  echo "the lead check passed a lead of 1.087 ns"; exit 1; fi
 	$(MAKE) r16-map r16-equivalence r16-equivalence-r15 r16-equivalence-r15-test
 	$(MAKE) r16-released-bench R16_BENCH_NETLIST=$(R16_LAYOUT_DIR)/final.v R16_BENCH_DIR=$(R16_BUILD)/released_bench_netlist
+
+# Every core_clk path to the host pins must start at the coder's output register, which the setup
+# multicycle on those pins rests on. The test plants faults in the synthesized netlist.
+r16-output-phase:
+	ZSR_CORE_PERIOD=6.666 PHASE_NETLIST=$(R16_LAYOUT_DIR)/final.v openroad -no_init -exit scripts/output_phase_paths.tcl \
+	  > $(R16_BUILD)/output_phase_paths.log 2>&1 || { grep -E "^(FAIL|Error)" $(R16_BUILD)/output_phase_paths.log; exit 1; }
+	@tail -n 2 $(R16_BUILD)/output_phase_paths.log
+
+r16-output-phase-test:
+	tests/cases/output_phase_paths/run.sh $(R16_BUILD)/synth/zsr_chip.v - $(R16_BUILD)/check_tests/output_phase_paths
 
 # The spare map measures each register's reach to the farthest cell of its two nearest clusters and
 # asks every spare flop's leaf for room for one more sink below a group gate.
@@ -138,15 +150,16 @@ $(R16_EQ_DIR)/report.json: tools/eqcheck_job.sh tools/eqcheck_pads.v tools/eqche
 # Equivalence of the base's final layout with release 1.5's ECO RTL: the final netlist in enable form
 # (the new gates' registers on the gates' clocks with hold multiplexers, the macros' A_MEN ANDed with
 # the page gates' enables) with revision 1 set by the revision ties' partners, against release 1.5's
-# ECO RTL as released
+# ECO RTL with the output register's patch alone
 R16_EQ15_DIR := $(R16_BUILD)/eq_r15
+R16_REFERENCE_RTL := $(patsubst rtl/%,$(R16_BUILD)/reference/rtl/%,$(RTL_SOURCES))
 r16-equivalence-r15: $(R16_EQ15_DIR)/report.json
 
 $(R16_EQ15_DIR)/report.json: tools/eqcheck_job.sh tools/eqcheck_pads.v tools/eqcheck_unclone.tcl tools/eqcheck_enable_form.tcl \
-  $(R16_BUILD)/synth/synth.stamp $(R16_FINAL_DB) $(METAL_RTL)
+  $(R16_BUILD)/synth/synth.stamp $(R16_FINAL_DB) $(R16_BUILD)/reference/patched
 	rm -rf $(R16_EQ15_DIR) && mkdir -p $(R16_EQ15_DIR)/in
 	gatesyn ref --top zsr_chip --lib $(STDCELL_LIB) --lib $(IO_LIB) --lib $(SRAM_LIB) \
-	  -o $(R16_EQ15_DIR)/in/ref.v --findings $(R16_EQ15_DIR)/in/ref.findings $(METAL_RTL) > $(R16_EQ15_DIR)/ref.log 2>&1
+	  -o $(R16_EQ15_DIR)/in/ref.v --findings $(R16_EQ15_DIR)/in/ref.findings $(R16_REFERENCE_RTL) > $(R16_EQ15_DIR)/ref.log 2>&1
 	ZSR_EQ_DB=$(R16_FINAL_DB) ZSR_EQ_NETLIST=$(R16_EQ15_DIR)/in/net.v ZSR_EQ_ENABLE_FORM=1 laypnr -exit tools/eqcheck_unclone.tcl \
 	  > $(R16_EQ15_DIR)/unclone.log 2>&1 || { tail -n 3 $(R16_EQ15_DIR)/unclone.log; exit 1; }
 	@grep "^enable form:" $(R16_EQ15_DIR)/unclone.log
@@ -176,7 +189,7 @@ r16-equivalence-r15-test: $(R16_EQ15_DIR)/report.json
 # The patched bench, every run, on the final netlist from a random start, with revision 2
 R16_BENCH_RUNS := workload idle dense backpressure config link_protocol link_reset core_reset chip_reset reset_sweep \
   test_mode overrun restart_plain restart_twice restart_link_reset restart_core_reset restart_mid_frame restart_cont \
-  restart_burst restart_overrun
+  restart_burst restart_overrun core_reset_phase
 r16-netlist-bench: r16-layout
 	@mkdir -p $(R16_BUILD)/netlist_bench
 	status=0; for run in $(R16_BENCH_RUNS); do \
@@ -189,7 +202,7 @@ r16-netlist-bench: r16-layout
 
 # Hand-off views: the 150 MHz views with the 137 MHz Liberty and SDC, the spare map and the power
 # breakdown
-R16_COMMITTED := handoff/release-1.6
+R16_COMMITTED := handoff/release-1.7
 R16_137_SMALL := $(foreach corner,$(HANDOFF_CORNERS),zsr_chip_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),zsr_chip_$(mode).sdc)
 
 r16-handoff: r16-layout
