@@ -185,14 +185,16 @@ if {$power_recovery} {
   }
   puts "[llength $delayed_gates] core unit gates take the register delay"
   # Each round takes the cell whose step, as last measured, lands the advance nearest the middle of
-  # its range, since every register's latency, and so the scan outputs' paths, grows with it.
+  # its range, since every register's latency, and so the scan outputs' paths, grows with it. Rounds
+  # go on inside the range while one brings the advance nearer the middle, because the routed gain
+  # varies between layouts and an advance at the range's edge may not hold.
   set round 0
   set advance [sram_advance $view_scene_slow]
   set steps $register_delay_steps
   set least [expr {$sram_advance_least - $sram_advance_routed_gain}]
   set most [expr {$sram_advance_most - $sram_advance_routed_gain}]
   set middle [expr {($least + $most) / 2.0}]
-  while {$advance < $least && $round < 8} {
+  while {$round < 8} {
     set cell ""
     set best inf
     dict for {candidate step} $steps {
@@ -201,6 +203,9 @@ if {$power_recovery} {
         set best $miss
         set cell $candidate
       }
+    }
+    if {$advance >= $least && $best >= abs($advance - $middle)} {
+      break
     }
     foreach gate $delayed_gates {
       set net [[$gate findITerm GCLK] getNet]
@@ -217,7 +222,10 @@ if {$power_recovery} {
     estimate_parasitics -placement
     set before $advance
     set advance [sram_advance $view_scene_slow]
-    dict set steps $cell [expr {$advance - $before}]
+    # The first round also takes each tree's load off its gate, so its step is not the cell's own.
+    if {$round > 1} {
+      dict set steps $cell [expr {$advance - $before}]
+    }
     puts [format "register delay round %d: %s, SRAM advance %.3f ns" $round $cell $advance]
   }
   if {$advance < $least || $advance > $most} {

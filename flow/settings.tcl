@@ -216,10 +216,11 @@ if {$power_recovery && !$spare_cells} {
 set register_delay_steps {sg13g2_dlygate4sd1_1 0.19 sg13g2_buf_4 0.13 sg13g2_buf_2 0.10}
 set register_delay_cells [dict keys $register_delay_steps]
 set sram_advance_most 1.0
-# The routed base of revision 2 reads the lead 0.10 to 0.11 ns over the tree stage's placement
-# estimate (two trials: 0.972 to 1.084 ns, 0.987 to 1.087 ns), mostly from the page trees' long
-# wires, so the delay rounds aim that much lower. The final reports judge the routed lead.
-set sram_advance_routed_gain 0.10
+# The routed base of revision 2 reads the lead above the tree stage's placement estimate, mostly
+# from the page trees' long wires: 0.10 to 0.11 ns in release 1.6's trials (0.972 to 1.084 ns,
+# 0.987 to 1.087 ns) and 0.06 ns on release 1.7's netlist (0.826 to 0.885 ns). The delay rounds
+# aim lower by the gain of the netlist being laid out. The final reports judge the routed lead.
+set sram_advance_routed_gain 0.06
 set register_delay_units {page_writer config_bank scanner compactor run_length_coder}
 set test_clock_pad pad_test_clk
 set test_clock_buffer sg13g2_buf_16
