@@ -1123,3 +1123,55 @@ corners on the kit's cell Liberty and the SDC of each mode, at 6.666 ns under
 the usual names and at 7.299 ns with the prefix ``137_``, the scan description,
 the IR maps, the spare map, the clock tree report and the power breakdown at
 both clocks.
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 laid out again with one change at the pins: a
+``CORE_RESET`` clears ``out_valid`` and ``out_data`` only at a rising edge of
+``out_clk``, as the interface specification (Output timing, Resets) states.
+Everything else the board, the front-end, the host and the tester see is
+release 1.6's, revision 2 included, so a host cannot tell the two releases
+apart from the frames. A host that ignores the last sample before a core reset
+works with both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, own analysis
+     - Release 1.6, 150 MHz
+     - Release 1.7, 150 MHz
+     - Release 1.6, 137 MHz
+     - Release 1.7, 137 MHz
+   * - Standard cells, full load
+     - 7.134 mW
+     - 7.141 mW
+     - 6.923 mW
+     - 6.929 mW
+   * - Standard cells, between frames
+     - 0.720 mW
+     - 0.783 mW
+     - 0.671 mW
+     - 0.730 mW
+   * - SRAM macros, full load
+     - 0.530 mW
+     - 0.530 mW
+     - 0.545 mW
+     - 0.545 mW
+   * - Shift with random fill, cells and macros
+     - 11.96 and 1.91 mW
+     - 11.84 and 1.91 mW
+     - the same
+     - the same
+   * - Static IR drop at 1.25 times, shift, VDD and VSS
+     - 0.178% and 0.181%
+     - 0.147% and 0.147%
+     - the same
+     - the same
+
+Release 1.6's shift figures are those of the corrected analysis, which counts
+the page trees and the SRAM clock pins at the test clock's rate in shift. The
+analysis that went with release 1.6 counted them at a quarter of it (11.79 and
+1.36 mW, 0.145% and 0.179%), and ``handoff/release-1.6`` now holds the
+corrected shift IR maps. The views of release 1.7 are in
+``handoff/release-1.7``, under the names of release 1.6's.

@@ -180,12 +180,17 @@ by 0.9 to 1.0 ns at the slow corner. Every register's latency, and with it
 the scan outputs' paths in capture and shift, grows with the lead, so each
 round takes the cell (``sg13g2_dlygate4sd1_1``, ``sg13g2_buf_4`` or
 ``sg13g2_buf_2``) whose last measured step lands the lead nearest the middle
-of its range. The routed layout reads the lead 0.10 ns higher than the tree
-stage's placement estimate (two trials, mostly the page trees' long wires), so
-the rounds aim at 0.80 to 0.90 ns on placement, and a check of the final clock
-report holds the routed lead to 0.9 to 1.0 ns. The link domain and the divider
-take none. On the base a dlygate and a ``buf_4`` gave 0.846 ns on placement
-and 0.935 ns routed.
+of its range, and rounds go on inside the range while one brings the lead
+nearer the middle. The first round's step is not kept as the cell's, because
+it also takes each tree's load off its gate. The routed layout reads the lead
+higher than the tree stage's placement estimate, mostly from the page trees'
+long wires: 0.10 to 0.11 ns on release 1.6's netlist and 0.06 ns on release
+1.7's. The rounds aim lower by the gain of the netlist being laid out (0.84 to
+0.94 ns on placement for release 1.7), and a check of the final clock report
+holds the routed lead to 0.9 to 1.0 ns. The link domain and the divider take
+none. On release 1.6 a dlygate and a ``buf_4`` gave 0.846 ns on placement and
+0.935 ns routed, and on release 1.7 a ``buf_4`` and a ``buf_2`` gave 0.916 ns
+and 0.999 ns.
 
 The divider, whose gate is open whenever the core clock runs, and the
 synchronizers now clock about 0.9 ns before the delayed units. Paths from them
@@ -380,7 +385,13 @@ edge of the group gate above it and counts in that group. The shift IR case,
 every gate open as in shift with the macros idle (design plan, section Power
 grid), is therefore still what shift does. The page gates, open in shift, give
 the macros' clock pins the test clock as the root did in release 1.5. The
-delay cells sit below the group gates and run on their group's edge. The core
+shift power analysis therefore gives each gate the rate that its ``SCE`` gives
+it: a group gate passes one test clock edge in four (25 MHz), a page gate every
+edge (100 MHz, so the page trees and the twelve ``A_CLK`` pins switch at the
+test clock's rate), and a register-level gate the rate of the group gate above
+it. The analysis stops on a gate that it cannot class or whose output reads
+another rate. The delay cells sit below the group gates and run on their
+group's edge. The core
 units still clock about a nanosecond after the link root, so the lockup latch
 after the link root's flops at the head of each chain stays.
 
@@ -401,15 +412,15 @@ SRAM clock pins with the planned 0.9 ns.
    * - slow 1.08 V 125 C
      - 5.22 ns
      - 1.05 ns
-     - 0.9 to 1.0 ns, set by the delay rounds (0.935 ns routed)
+     - 0.9 to 1.0 ns, set by the delay rounds (0.999 ns routed)
    * - typical 1.2 V 25 C
      - 3.11 ns
      - about 0.6 ns
-     - 0.573 ns routed, from the clock tree report
+     - 0.619 ns routed, from the clock tree report
    * - fast 1.32 V -40 C
      - 1.91 ns
      - 0.41 ns
-     - 0.377 ns routed, from the clock tree report
+     - 0.414 ns routed, from the clock tree report
 
 The advance is made of cells, so it shrinks with the cell delays at typical
 and fast as it did before (design plan, section Sizes and margins). The hold
