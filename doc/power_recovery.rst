@@ -463,7 +463,8 @@ Verification
 
 The final netlist is checked against release 1.6's patched RTL, with the scan
 groups' gate clones folded back into the gates they copy. Against release
-1.5's ECO RTL we check a copy of the final netlist in enable form. Each
+1.5's ECO RTL, with release 1.7's output register patch applied to it, we check
+a copy of the final netlist in enable form. Each
 register behind one of the 23 new gates moves to the gate's clock with a hold
 multiplexer selected by ``GATE`` or ``SCE``, because a latch-based gate passes
 exactly the edges in which that enable was high. Each macro behind a page gate
@@ -493,6 +494,13 @@ tests are an extra bench:
    * - ``capture_pages``
      - Both input pages are written and scanned in capture after a func mode
        scan of zeros, and the number of output words matches the model
+   * - ``core_reset_phase``
+     - Fourteen long frames, each cut by a ``CORE_RESET`` once 20 words have
+       left, written so that the resets fall in each quarter of the ``out_clk``
+       period. ``out_valid`` and ``out_data`` change only just after a rising
+       edge of ``out_clk``, core resets included. At least three resets meet
+       each phase, as measured at the pins by ``link_hold``'s rise against
+       ``out_clk``, each with a word on the pins, and every frame is cut
    * - Macro clock watch, bound into every macro
      - In func mode ``A_MEN`` is high at every ``A_CLK`` edge, and no macro gets
        an edge in 1,000 link cycles between frames. All twelve macros must report
@@ -524,7 +532,8 @@ synchronizer's ``test_mode`` tied low and one output macro's ``data_clk``
 inverted. Each also fails when its file is left out of the bench.
 
 The mutants of the changed units are drawn by ``signoff/zsr_chip_power_units.toml``
-from the link FIFO, page writer, both banks, the core and the top, with every
+from the link FIFO, page writer, both banks, the run length coder, the core and
+the top, with every
 other unit simulated as written. The mutant runs of the sign-off configurations
 flatten the RTL down to the kit's cells and macros, so the gate and reset
 watches bind into the gate and multiplexer cells. The data clock watch needs
@@ -544,9 +553,9 @@ Sign-off
    * - ``signoff/zsr_chip_power_137.toml``
      - 137 MHz part, with its own design description at 7.299 ns
 
-Both run the shift guard bench, the eight frame restart runs, release 1.6's
-three runs with the macro, gate and reset watches, and release 1.5's
-``test_mode`` run with the gate and reset watches on release 1.6's sources with
+Both run the shift guard bench, the eight frame restart runs, the four runs
+above with the macro, gate and reset watches, and release 1.5's ``test_mode``
+run with the gate and reset watches on the release's sources with
 ``+revision=2`` as extra benches. The power targets above
 are judged by the project's own checks, as the ratio between frames was for
 the earlier releases.
