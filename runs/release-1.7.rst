@@ -117,3 +117,117 @@ Release 1.6's layout was rebuilt at its tag for this (final DEF sha256
 are replaced by the corrected ones. The old script on that layout gives the
 released maps byte for byte. The shift case does not depend on the core clock,
 so the 137 MHz figures are the same.
+
+Layouts
+-------
+
+The mended sources go through release 1.6's stages in ``build/r16`` (``make
+r16-layout``), each trial from the stage that changed: about 25 minutes from
+synthesis to the filled GDS on 8 threads, 10 from the tree stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Delay rounds, lead on placement
+     - Routed lead at slow
+     - Outcome
+   * - 1
+     - release 1.6's flow
+     - ``buf_2``: 0.810 ns
+     - 0.885 ns
+     - setup +0.276 ns, hold +0.062 ns, but the lead under its 0.9 ns floor:
+       this netlist gains 0.06 ns from placement to routing, release 1.6's
+       0.10 ns
+   * - 2
+     - rounds go on while one brings the lead nearer the middle
+     - ``buf_2``, ``buf_2``: 0.904 ns
+     - 
+     - stopped, over the placement range (0.80 to 0.90 ns)
+   * - 3 and 4
+     - aim by a gain of 0.08, then 0.06 ns
+     - ``buf_4``, ``buf_4``: 0.947 ns
+     - 
+     - stopped, over 0.92 and 0.94 ns. The first round's step (0.076 ns)
+       stood for the cell's, which is 0.121 ns once the gate is unloaded
+   * - 5
+     - the first round's step not kept
+     - ``buf_4``, ``buf_2``: 0.916 ns
+     - 0.999 ns
+     - the judged layout, below
+
+Layout 5
+--------
+
+::
+
+    register delay round 1: sg13g2_buf_4, SRAM advance 0.826 ns
+    register delay round 2: sg13g2_buf_2, SRAM advance 0.916 ns
+    downsizing: 3402.0 um2 removed, 0 flops lost the allowance
+    PASS SRAM clock lead at func_slow: 0.999 ns (range 0.9 to 1.0 ns)
+
+The flow's final reports at slow give setup +0.720 ns in func and +0.255 ns
+in capture and shift, and hold +0.032 ns at fast. The lead is 0.619 ns at
+typical and 0.414 ns at fast.
+
+Own checks of layout 5 (``make r16-final-checks``, ``r16-netlist-bench``,
+``r16-timing-check``, ``r16-handoff-update``), all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 150 MHz
+     - 137 MHz
+   * - Standard cells at full load and between frames
+     - 7.141 and 0.783 mW (10.97%)
+     - 6.929 and 0.730 mW (10.53%)
+   * - SRAM macros at full load
+     - 0.530 mW
+     - 0.545 mW
+   * - Shift, cells and macros
+     - 11.84 and 1.91 mW
+     - the same
+   * - IR at 1.25 times, func and shift, VDD and VSS
+     - 0.246, 0.239, 0.147, 0.147%
+     - 0.225, 0.217, 0.147, 0.147%
+   * - Hold buffers
+     - 1.28% (376 cells)
+     - the same layout
+   * - Scan groups
+     - +0.3, -0.1, +0.1, -0.3%, all 16 chains shifted
+     - the same layout
+   * - Output phase paths
+     - 18 starts, 0 failures; the planted faults fail (7 of 7 cases)
+     - the same netlist
+   * - Shift rate tests
+     - 3 of 3 planted faults fail the analysis
+     - 
+   * - Spare map
+     - 88 clusters, 2,028 spares, 192.1 um at most
+     - 
+   * - Equivalence
+     - EQUIVALENT with the patched RTL; EQUIVALENT with release 1.5's ECO RTL
+       and the output register's patch in enable form, and the three planted
+       faults fail it (INCONCLUSIVE, INCONCLUSIVE, NOT-EQUIVALENT)
+     - 
+   * - Benches on the final netlist
+     - release 1.5's bench with ``core_reset_phase``, 21 runs from a random
+       start, pass; release 1.2's bench fails only on the revision and the CRC
+     - 
+   * - Three timings
+     - 30 figures, none negative
+     - 30 figures, none negative
+
+The func drop is higher than release 1.6's (0.147% on VDD), with the worst
+node at the page writer's group 3 leaf buffers beside the input page macros
+(918, 1432), still an eighth of the limit.
+
+The power between frames rose by 63 uW over release 1.6's, at 150 MHz from
+0.720 to 0.783 mW. By the breakdowns of both layouts, the clock root and
+divider's trees draw 58 uW more (441 to 499 uW, the tree builder's buffers on
+the new placement), and the coder 20 uW more: ``out_phase``, which toggles at
+every core edge, now also reaches the clear logic of the 17 output flops, and
+the repair put an inverter and a buffer on it inside the coder (8.3 uW each).
+Cells outside the units fell by 15 uW.

@@ -104,41 +104,41 @@ zsr_chip_power,bench_idle_end_ns,65719
 zsr_chip_power,bench_idle_start_ns,25720
 zsr_chip_power,bench_page_cycles,256
 zsr_chip_power,bench_scan_width,16
-zsr_chip_power,cell_area_um2,363952
+zsr_chip_power,cell_area_um2,357308
 zsr_chip_power,core_area_um2,2.70323e+06
 zsr_chip_power,die_area_um2,6.05544e+06
-zsr_chip_power,excepted_endpoints,186
+zsr_chip_power,excepted_endpoints,188
 zsr_chip_power,exceptions,17
-zsr_chip_power,hold_slack_ns,0.021057
+zsr_chip_power,hold_slack_ns,0.028698
 zsr_chip_power,max_delays_ns,18.5
 zsr_chip_power,multicycles,3
 zsr_chip_power,page_cycles_times_width,4096
 zsr_chip_power,period_ns,6.666
-zsr_chip_power,power_mw,18.98
-zsr_chip_power,setup_slack_ns,0.413206
-zsr_chip_power,synth_cells,11038
-zsr_chip_power,timed_endpoints,25001
-zsr_chip_power,wire_length_um,1.72727e+06
+zsr_chip_power,power_mw,18.9925
+zsr_chip_power,setup_slack_ns,0.289766
+zsr_chip_power,synth_cells,11099
+zsr_chip_power,timed_endpoints,24994
+zsr_chip_power,wire_length_um,1.70805e+06
 zsr_chip_power_137,bench_dense_page_cycles,266
 zsr_chip_power_137,bench_idle_end_ns,66108
 zsr_chip_power_137,bench_idle_start_ns,26111
 zsr_chip_power_137,bench_page_cycles,256
 zsr_chip_power_137,bench_scan_width,16
-zsr_chip_power_137,cell_area_um2,363952
+zsr_chip_power_137,cell_area_um2,357308
 zsr_chip_power_137,core_area_um2,2.70323e+06
 zsr_chip_power_137,die_area_um2,6.05544e+06
-zsr_chip_power_137,excepted_endpoints,186
+zsr_chip_power_137,excepted_endpoints,188
 zsr_chip_power_137,exceptions,17
-zsr_chip_power_137,hold_slack_ns,0.021057
+zsr_chip_power_137,hold_slack_ns,0.028698
 zsr_chip_power_137,max_delays_ns,12
 zsr_chip_power_137,multicycles,3
 zsr_chip_power_137,page_cycles_times_width,4096
 zsr_chip_power_137,period_ns,7.299
-zsr_chip_power_137,power_mw,18.2405
-zsr_chip_power_137,setup_slack_ns,0.413206
-zsr_chip_power_137,synth_cells,11038
-zsr_chip_power_137,timed_endpoints,25001
-zsr_chip_power_137,wire_length_um,1.72727e+06
+zsr_chip_power_137,power_mw,18.2514
+zsr_chip_power_137,setup_slack_ns,0.289766
+zsr_chip_power_137,synth_cells,11099
+zsr_chip_power_137,timed_endpoints,24994
+zsr_chip_power_137,wire_length_um,1.70805e+06
 zsr_chip_r13,bench_dense_page_cycles,266
 zsr_chip_r13,bench_idle_end_ns,66108
 zsr_chip_r13,bench_idle_start_ns,26111
