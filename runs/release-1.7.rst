@@ -231,3 +231,40 @@ the new placement), and the coder 20 uW more: ``out_phase``, which toggles at
 every core edge, now also reaches the clear logic of the 17 output flops, and
 the repair put an inverter and a buffer on it inside the coder (8.3 uW each).
 Cells outside the units fell by 15 uW.
+
+Sign-off
+--------
+
+Whole runs of both configurations on the build of layout 5 (``--record``, 6
+jobs each, side by side, with the kit's extra DRC rules) gave SIGNOFF PASS,
+and so did their ``--release`` runs on the same build after the figures were
+committed (commit b28639b, 3 jobs each, beside a clean ``make signoff``).
+
+::
+
+    PASS  bench        17 of 17 items passed
+    PASS  slack        63 of 63 items passed
+    PASS  mutants      100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+    PASS  ir           drop/VDD 0.19731 % (at most 1.6)
+    figures: setup_slack_ns=0.289766 hold_slack_ns=0.028698 port_skew_ns=0.2125 power_mw=18.99
+    SIGNOFF PASS zsr_chip_power: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS zsr_chip_power_137: 30 passed; not applicable: frozen, levels, faults, record
+
+    all 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+    SIGNOFF PASS zsr_chip_power: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS zsr_chip_power_137: 31 passed; not applicable: frozen, levels, faults
+
+The worst setup is ``out_data[11]`` in capture and shift at slow (+0.290 ns),
+the divider flop at a chain's end, against +0.413 ns on release 1.6, partly
+because the register trees sit 0.064 ns later behind the larger lead (0.999
+against 0.935 ns). The worst hold is an
+input page's ``A_DIN`` at fast (+0.029 ns, release 1.6 +0.021 ns).
+
+The draw of mutants over the changed units (``signoff run
+signoff/zsr_chip_power_units.toml --only mutants``), with the run length coder
+now drawn from, caught 29 of 30 (control 20 of 20), and 23 of 30 (control 19 of
+20) by the design's own bench. The survivor is release 1.6's, in the link
+reset's acknowledgment.
+
+CI (``.ci/run`` with an empty HOME) passed in 23 minutes on a clean clone of
+f479a7b, beside the two whole runs.

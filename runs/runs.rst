@@ -423,6 +423,24 @@ area is the standard cells of the layout, without pads, macros and fillers.
      - 0
      - 0
      - 363,876
+   * - `Release 1.7 <release-1.7.rst>`_, layouts 1 to 4 of the mended netlist
+     - f22e783
+     - layout 1 routed (lead 0.885 ns, under its range); 2 to 4 stopped in the tree stage
+     - +0.276 (flow)
+     - 0
+     - +0.062 (flow)
+     - 0
+     - 
+     - 
+   * - `Release 1.7 <release-1.7.rst>`_, layout 5, whole sign-off runs at 150 and 137 MHz
+     - 982b8ce
+     - SIGNOFF PASS at both clocks (30 checks); own checks passed
+     - +0.290
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 357,308
 
 The three floorplan attempts for the 50% starting utilization are recorded in
 `Starting utilization <utilization.rst>`_: the stacked blocks (41.5%, kept

@@ -7,8 +7,9 @@ over a 24-lane link, buffers them a page of 4,096 at a time in twelve
 and a compactor, and sends the hits to the host as run-length coded frames
 with CRC-16 on a 16-bit output. The core runs at 137 MHz, and at 150 MHz in
 the speed grade of release 1.4; release 1.5 is one die for both, with spare
-cells and a metal-only ECO, and release 1.6 a new base of that die with its
-clocks gated for power. The chip has 71 pads,
+cells and a metal-only ECO, release 1.6 a new base of that die with its
+clocks gated for power, and release 1.7 that base laid out again with the
+output pins held to `out_clk`'s phase through a core reset. The chip has 71 pads,
 a seal ring and fill, and a staggered-shift scan: four groups of four chains
 that shift on successive test clock edges, so that only a quarter of the
 flops switch at once.
@@ -20,38 +21,28 @@ north edge (input pages west, output pages east), the output pages' third
 column lying along the south edge, the logic band between them, 71 pads with
 bond pads.*
 
-**Status: release 1.6 released (tag `release-1.6` at commit 3b826f2), signed
-off at 150 and 137 MHz (SIGNOFF PASS for `signoff/zsr_chip_power.toml` and
-`zsr_chip_power_137.toml`, whole runs with the extra DRC rules and `--release`)
-on the layout of commit 8aceb6f, which every clean run since has rebuilt byte
-for byte. One own target of release 1.6 stays open for the design's own
-bench (mutants of the changed units, below). Releases 1.1 to 1.5 stay as
-released.** `make signoff` from a
-clean checkout of 3b826f2 with an empty build folder built releases 1.1 to 1.5
-and release 1.6 in four lanes side by side on 15 cores (2 hours 28 minutes, exit
-0). It gave SIGNOFF PASS for `zsr_chip.toml`, `zsr_chip_eco.toml`,
-`zsr_chip_r13.toml`, `zsr_chip_150.toml`, `zsr_chip_spare.toml`,
-`zsr_chip_power.toml` and `zsr_chip_power_137.toml`, and SIGNOFF OPEN for
-release 1.5's ECO at both clocks (the `tool:` row, retried with the installed
-command 1.6d: the same count). The `--release` runs of both power
-configurations on that build gave SIGNOFF PASS. Every own check passed on every
-layout, release 1.6's equivalence with release 1.5's ECO RTL among them, and
-the final DEFs of releases 1.1 to 1.5 have the checksums of their clean runs
-(`make release-defs-check`). CI (`.ci/run` with an empty HOME, clean clones of
-eb422ea and ca9cbb9, which change only documents after 3b826f2) passed in 522
-and 564 s. After the release, a clean `make signoff` of 2529376 (documents only
-after 3b826f2) gave the same verdicts in 3 hours 42 minutes and rebuilt release
-1.6 byte for byte. Commit 82865ae adds clock gate, reset bypass and data clock
-watches to release 1.6's extra benches; with them both power configurations
-gave SIGNOFF PASS in whole runs and `--release` runs on that build (run record
-"Release 1.6", "After the release"), and CI passed in 815 s on a clean clone of
-0cb9be5. The
+**Status: release 1.7 (tag `release-1.7`), signed off at 150 and 137 MHz
+(SIGNOFF PASS for `signoff/zsr_chip_power.toml` and `zsr_chip_power_137.toml`,
+whole runs with the extra DRC rules and `--release`) on the layout of commit
+982b8ce. Release 1.7 holds `out_valid` and `out_data` to `out_clk`'s phase
+through a core reset and corrects the shift power analysis (section "Release
+1.7"). One own target stays open for the design's own bench (mutants of the
+changed units, below). Releases 1.1 to 1.6 stay as released; release 1.6's
+layout is built at its tag (commit 3b826f2), and its shift figures and shift
+IR maps are corrected.** The figures of release 1.7 come from the build of
+commit b28639b: `make r16-layout`, the own checks (`make r16-final-checks`,
+`r16-netlist-bench`, `r16-timing-check`, `r16-handoff-update`), whole sign-off
+runs of both configurations and their `--release` runs, all passed. A
+clean `make signoff` of b28639b rebuilt release 1.7's final DEF byte for byte
+(sha256 da0708fe...); its other results are in the run record when it ends.
+CI (`.ci/run` with an empty HOME, clean clone of f479a7b) passed in 23
+minutes. The
 targets below are release 1.3's at 137 MHz (run records "Release 1.3" and
-"Timing ECO of release 1.3"); those of the grade and of releases 1.5 and 1.6 are
+"Timing ECO of release 1.3"); those of the grade and of releases 1.5 to 1.7 are
 in their sections, and `runs/signoff.csv` holds them all. Releases 1.0 to 1.2
 were signed off with the standard cells timed on the layout flow platform's copy
 of the kit's cell Liberty (revision 0.1.3), and their configurations keep it.
-Releases 1.3 to 1.6 are signed off on the kit's own revision (0.1.4). At a
+Releases 1.3 to 1.7 are signed off on the kit's own revision (0.1.4). At a
 release the mutant check counts the chip bench alone, and the command leaves the
 extra DRC rules out of every release run.
 
@@ -394,11 +385,11 @@ clock gate for each page of three SRAMs, enabled by the page's macro enable;
 word, packing slots and page records, each enabled by its registers' load
 condition and held open in shift; and revision 2 on the revision tie cells.
 Release 1.5's bench runs unchanged with `+revision=2`. The review has an
-eighth round (rows 57 to 65), held on the first trial layout.
-
-![Routed layout of release 1.6](doc/images/zsr_chip_r16_final.png)
-
-*Routed layout of release 1.6 (`make r16-picture`).*
+eighth round (rows 57 to 65), held on the first trial layout. Release 1.6's
+layout, pictures and make targets are those of its tag (`release-1.6`, commit
+3b826f2); at later commits the same targets build release 1.7. Its shift
+figures below are those of the corrected shift analysis (section "Release
+1.7"), run on its layout rebuilt at the tag.
 
 The base is laid out by the grade's stages in `build/r16` (`make
 r16-layout`) with `ZSR_POWER_RECOVERY=1`. The tree stage holds the unit gates
@@ -447,8 +438,8 @@ from the power checks' runs.
 | Power between frames | at most 1.100 mW (85% of release 1.5's base) | 0.720 mW (release 1.5: 1.294) | 0.671 mW (release 1.5: 1.196) | own |
 | Power between frames over full load | at most 15% | 10.09% | 9.69% | own |
 | SRAM macros at full load and between frames | reported | 0.530 and 0.016 mW (release 1.5: 4.456 and 0.733) | 0.545 mW at full load | own |
-| Shift power with random fill | reported | 11.79 mW cells, 1.36 mW macros (release 1.5: 11.89 and 1.91) | the same | own |
-| Static IR drop at 1.25 x, func and shift | 2% per rail | VDD 0.147/0.145%, VSS 0.170/0.179% | VDD 0.135/0.145%, VSS 0.155/0.179% | own |
+| Shift power with random fill | reported | 11.96 mW cells, 1.91 mW macros by the corrected analysis (11.79 and 1.36 as released; release 1.5: 11.89 and 1.91) | the same | own |
+| Static IR drop at 1.25 x, func and shift | 2% per rail | VDD 0.147/0.178%, VSS 0.170/0.181% (shift as released: 0.145/0.179%) | VDD 0.135/0.178%, VSS 0.155/0.181% | own |
 | Scan groups, 16 chains shifted | within 5% of a quarter | +0.1, 0.0, +0.3, -0.4%; 948 edges | the same layout | own |
 | Hold buffers | under 8% of cell area | 1.42% | the same layout | own |
 | SRAM clock lead, routed | 0.9 to 1.0 ns at slow | 0.935 ns (typical 0.573, fast 0.377) | the same | `scripts/advance_check.py` |
@@ -481,12 +472,110 @@ fast is a page writer flop into an input page's `A_DIN` (+0.021 ns, against
 configuration bank's (+0.108 ns), padded by hold repair on its short reset
 net.
 
+## Release 1.7: output register in a core reset, one die at 150 and 137 MHz
+
+Release 1.7 is release 1.6's function with one RTL change, laid out anew by
+release 1.6's flow and signed off as the 150 MHz part and as the 137 MHz part.
+In release 1.6 a `CORE_RESET` cleared `out_valid` and `out_data` through the
+output register's asynchronous clear at whichever core edge followed the
+write, so in about half of the resets the pins changed in the middle of an
+`out_clk` period, one core period before the host's sampling edge. The patch
+`eco/power/sync_output_clear_rtl.patch` keeps that clear on the chip reset
+alone and clears the register at the `out_phase` edge while the core domain is
+in reset. The interface specification states the rule once (Output timing):
+the soft resets keep to it, and only `rst_n` clears the pins at once. The
+revision stays 2, so a host cannot tell release 1.7 from 1.6 by its frames,
+and the integration notes ask hosts of releases up to 1.6 to ignore the last
+sample before a core reset. The review has a ninth round (rows 66 and 67).
+
+![Routed layout of release 1.7](doc/images/zsr_chip_r16_final.png)
+
+*Routed layout of release 1.7 (`make r16-picture`).*
+
+The release's bench patch adds the run `core_reset_phase`: fourteen long
+frames cut by core resets that fall in each quarter of the `out_clk` period,
+with the output phase checked without the exemption for core resets that the
+other runs keep. It fails on release 1.6's sources and synthesized netlist
+(one phase error at each reset on the falling phase, 7 or 8 of 14 at both
+clocks) and passes on release 1.7's sources and final netlist. The multicycle
+on the host pins now rests on a checked fact: `scripts/output_phase_paths.tcl`
+walks back from the host pins through the timing graph with the clear arcs
+turned on and passes only the coder's output flops, and the chip reset
+synchronizer through their clears, as starts. It fails release 1.6's netlist,
+naming the core reset synchronizer and the bank's request flop.
+
+The shift power analysis had given every latch clock gate the group rate, so
+the four page gates, which pass every test clock edge in shift, and behind
+them the page trees and the twelve `A_CLK` pins were counted at a quarter of
+their rate. Each gate now takes the rate that its `SCE` gives it, found by
+query, and the analysis fails on a gate it cannot class or whose output reads
+another rate (`tests/shift_rate_tests.sh`). Release 1.6's corrected figures
+are in its section and its corrected shift IR maps in `handoff/release-1.6`.
+
+The first layout of the mended netlist read the SRAM clock lead 0.885 ns
+routed, under its 0.9 ns floor, because this netlist gains 0.06 ns from
+placement to routing where release 1.6's gained 0.10 ns. The delay rounds now
+aim at the middle of the range with the gain of the netlist being laid out and
+keep the first round's step out of the cell's (it also unloads the gate), and
+the judged layout took a `buf_4` and a `buf_2` (0.916 ns on placement, 0.999 ns
+routed). The run record "Release 1.7" has the trials.
+
+| Target of release 1.7 | Specification | 150 MHz | 137 MHz | Source |
+|---|---|---|---|---|
+| Output pins in a core reset | change only after a rising edge of `out_clk` | `core_reset_phase` passes at both clocks (7 and 8 of 14 resets on the falling phase fail on release 1.6) | the same | own bench run, extra bench in sign-off |
+| Starts of the paths to the host pins | the output register alone (the chip reset through its clear) | 17 output flops and the chip reset synchronizer, 0 failures | the same netlist | own, `make r16-output-phase` |
+| Standard-cell power at full load | at most 7.82 mW | 7.141 mW (release 1.6: 7.134) | 6.929 mW (6.923) | own, `make r16-final-checks` |
+| Power between frames | at most 1.100 mW | 0.783 mW (0.720) | 0.730 mW (0.671) | own |
+| Power between frames over full load | at most 15% | 10.97% | 10.53% | own |
+| SRAM macros at full load and between frames | reported | 0.530 and 0.016 mW | 0.545 and 0.016 mW | own |
+| Shift power with random fill | reported | 11.84 mW cells, 1.91 mW macros | the same | own |
+| Static IR drop at 1.25 x, func and shift | 2% per rail | VDD 0.246/0.147%, VSS 0.239/0.147% | VDD 0.225/0.147%, VSS 0.217/0.147% | own |
+| Scan groups, 16 chains shifted | within 5% of a quarter | +0.3, -0.1, +0.1, -0.3% | the same layout | own |
+| Hold buffers | under 8% of cell area | 1.28% (376 cells) | the same layout | own |
+| SRAM clock lead, routed | 0.9 to 1.0 ns at slow | 0.999 ns (typical 0.619, fast 0.414) | the same | `scripts/advance_check.py` |
+| Downsizing | keep 1.075 ns where a register path had it | 3,402 um2 removed, no flop lost it | | tree stage's report |
+| Spare reach to the farthest cell | every register, two clusters within 200 um | 192.1 um at most; 88 clusters, 2,028 spares | | `make r16-map` |
+| Flops without a reset marked unknown | counted | 2,432 of 3,004 chain flops | | scan description |
+| Equivalence with the patched RTL | EQUIVALENT | EQUIVALENT | | own, sign-off `equiv` |
+| Equivalence with release 1.5's ECO RTL and the output register's patch, revision 1 | EQUIVALENT | EQUIVALENT on the final netlist in enable form (23 gates taken out, 490 registers, 12 macros; the three planted faults fail it) | | own, `make r16-equivalence-r15` |
+| Release 1.5's bench and `core_reset_phase` on the final netlist | pass | 21 of 21 runs | | `make r16-netlist-bench` |
+| Release 1.2's bench on the final netlist | fails only on the revision and the CRC | `RELEASED BENCH REVISION MISMATCH` (2 of 187 words differ) | | `make r16-released-bench` |
+| Mutants of the chip bench | at least 85% | 30 of 30 with the extra benches (2 proved equivalent), control 19 of 20; 27 of 30 by the chip bench alone at a release (2 proved equivalent), control 19 of 20 | the same | sign-off `mutants` |
+| Mutants of the changed units alone | at least 85% | 29 of 30 with the extra benches and watches, 23 of 30 by the design's own bench; control 20 and 19 of 20 (the design's bench misses, pending) | | `signoff/zsr_chip_power_units.toml` |
+
+| Worst slack, ns | Release 1.6, 150 MHz | Release 1.7, 150 MHz | Release 1.6, 137 MHz | Release 1.7, 137 MHz |
+|---|---|---|---|---|
+| Setup, func, slow | +0.564 (`rst_n` input) | +0.732 (an input SRAM's `A_DOUT` into its read data register) | +0.564 (`rst_n` input) | +1.333 |
+| Setup, func, fast | +3.118 | +3.455 | +3.118 | +3.455 |
+| Setup, capture and shift, slow | +0.413 (`out_data[1]`) | +0.290 (`out_data[11]`, the divider flop at a chain's end) | +0.413 | +0.290 |
+| Hold, func, slow | +0.080 | +0.097 | +0.080 | +0.097 |
+| Hold, capture and shift, slow | +0.080 capture, +0.124 shift (`host_ready`) | +0.097 capture, +0.216 shift | the same | the same |
+| Hold, every mode, fast (an input SRAM's `A_DIN`) | +0.021 | +0.029 | +0.021 | +0.029 |
+| Host outputs' hold, func, fast | | +0.383 (`out_data[13]`) | | +0.383 |
+| Removal, fast | +0.108 (configuration bank) | +0.161 (link FIFO read pointer) | +0.108 | +0.161 |
+| Port skew, capture and shift | 0.306 | 0.213 | 0.306 | 0.213 |
+| Static IR drop, workload, sign-off | | VDD 0.197%, VSS 0.191% (limit 1.6%) | | 0.180% |
+
+The three timings agree within 48 ps with none negative at both clocks
+(sign-off / flow / flat at 150 MHz: func setup at slow +0.732 / +0.720 /
++0.720 ns, capture and shift setup at slow +0.290 / +0.255 / +0.242 ns, hold
+at fast +0.029 / +0.032 / +0.032 ns; `make r16-timing-check`). The worst hold
+at fast is a page writer flop into an input page's `A_DIN`, as in release 1.6.
+Both whole sign-off runs (`--record`, 66 and 68 minutes at 6 jobs each, side by side with CI)
+gave SIGNOFF PASS with 30 checks passed, and the mutant check caught 30 of 30
+(2 proved equivalent) and 19 of 20 in control logic. The `--release` runs of both configurations on the
+same build gave SIGNOFF PASS with 31 checks (53 and 57 minutes at 3 jobs each,
+beside a clean `make signoff`). At a release the mutant check counts the
+design's bench alone, 27 of 30 at both clocks, with release 1.6's three
+survivors (the shift guard's access mutant, an input page gate's enable held
+high, and the restart address bit that `config_alias` catches).
+
 ## Closed and open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, and
 `doc/threshold_eco.rst` for release 1.2, `doc/timing_eco.rst` for
 release 1.3, `doc/speed_grade.rst` for the 150 MHz grade, `doc/spare_cells.rst`
-for release 1.5, `doc/power_recovery.rst` for release 1.6), the review with eight rounds of
+for release 1.5, `doc/power_recovery.rst` for releases 1.6 and 1.7), the review with nine rounds of
 findings (`doc/design_review.rst`), the RTL, its reference model and testbench, the constraints of the three modes, synthesis,
 the floorplan at 50% starting utilization with a pad ring that sets a
 2,460.8 um die, a power grid with a TopMetal1 strap pair down every SRAM
@@ -511,7 +600,11 @@ row below, with their own checks, the layer comparison of the two GDS, the
 hand-off at both clocks and a seventh review round on the plan. Release 1.6
 is the base of revision 2 above, with its power breakdown, page and
 register-level clock gates, downsizing, own checks and hand-off at both clocks
-and an eighth review round.
+and an eighth review round. Release 1.7 is that base laid out again with the
+output register's clear at the `out_clk` phase, the bench run and path check
+that hold the pins to that phase through a core reset, the corrected shift
+analysis (run again on release 1.6's layout, whose shift IR maps it replaces),
+own checks and hand-off at both clocks and a ninth review round.
 
 The bench passes all twelve runs and covers every RTL line and branch. Its
 mutant runs, with the shift guard bench that watches every SRAM macro through
@@ -525,36 +618,43 @@ with `tool:`: the command counts the two instances that have no connected pin
 as a cell added and a cell removed, while its own `frozen` check reads no
 change and its netlists hold both. `make metal-cells` stands in (0 added,
 removed, resized or moved). So release 1.5's ECO gives SIGNOFF OPEN, not
-SIGNOFF PASS, at both clocks. Mutants drawn over release 1.6's changed units
-alone (`signoff/pending`, `r16-mutants-changed-units`) are caught 29 of 30 by
-the chip bench with release 1.6's extra benches and watches, but 19 of 30 by
-the design's own bench, the twelve runs of release 1.5's bench that a release
-run counts, against 85%. That bench must run unchanged and the design
-description holds at most twelve runs and no bound module, so release 1.6's
-runs and watches count only as extra benches. The proof against release 1.5's RTL that the new gates change
-no register's content is made on the final netlist in enable form (run record
-"Release 1.6", "Equivalence with release 1.5's ECO RTL"). It holds `test_mode`
-at 0, so capture mode rests on the bench alone.
+SIGNOFF PASS, at both clocks. Mutants drawn over release 1.7's changed units
+alone (`signoff/pending`, `r16-mutants-changed-units`: the units of the power
+patches and the run length coder) are caught 29 of 30 by the chip bench with
+the release's extra benches and watches, but 23 of 30 by the design's own
+bench, the twelve runs of release 1.5's bench that a release run counts,
+against 85%. That bench must run unchanged and the design description holds at
+most twelve runs and no bound module, so the release's own runs and watches
+count only as extra benches. The proof against release 1.5's RTL (with the
+output register's patch) that the new gates change no register's content is
+made on the final netlist in enable form (run record "Release 1.6",
+"Equivalence with release 1.5's ECO RTL"). It holds `test_mode` at 0, so
+capture mode rests on the bench alone.
 Known weaknesses:
 
-- Release 1.6's worst hold at fast is +0.021 ns (a page writer flop into an
+- Release 1.7's routed SRAM clock lead is 0.999 ns, 1 ps under the top of
+  its 0.9 to 1.0 ns range. The delay rounds' steps (0.06 to 0.12 ns) are about
+  as wide as the range, and the gain from placement to routing was 0.06 ns on
+  this netlist against 0.10 to 0.11 ns on release 1.6's, so the aim rests on a
+  gain set per netlist and the routed lead is checked.
+- Release 1.7's worst hold at fast is +0.029 ns (a page writer flop into an
   input page's `A_DIN`), against +0.039 ns on release 1.5's base, and its
-  configuration bank's removal at fast +0.108 ns rests on hold repair of a
-  short reset net.
-- Release 1.6's SRAM clock lead is aimed 0.10 ns low on placement, the gain
-  that two trials showed between the tree stage's estimate and the routed
-  layout; the routed lead (0.935 ns) is checked, but a placement that moves
-  the gain by more than 0.05 ns would need the aim set again.
-- Release 1.6 has 102 spare clusters (2,350 spares), 10 more than release
-  1.5, since the lattice is chosen 35 um short of the reach so that every cell
-  of a register's two clusters is within 200 um.
-- The mutants of the chip bench are drawn over the whole design (30 of 30
-  caught with release 1.6's extra benches, 27 of 30 by the chip bench alone at
-  a release). Drawn over the changed units alone they caught 25 of
+  worst removal at fast is +0.161 ns (the link FIFO's read pointer reset).
+- Revision 2 is shared by releases 1.6 and 1.7, so a host cannot tell from the
+  frames whether the output pins keep `out_clk`'s phase through a core reset.
+- Release 1.7 has 88 spare clusters (2,028 spares) against release 1.6's 102
+  (2,350), since the lattice is chosen 35 um short of the reach so that every
+  cell of a register's two clusters is within 200 um, and that gives a
+  different count on each placement.
+- The mutants of the chip bench are drawn over the whole design (release 1.7: 30 of 30
+  caught with the extra benches, 27 of 30 by the chip bench alone at a
+  release).
+  Drawn over the changed units alone they caught 25 of
   30 on the sources before the register-level gates, 19 of 30 on release
   1.6's sources, 21 of 30 once release 1.6's extra bench was added, and 29 of
   30 with the gate, reset and data clock watches (run record "Release 1.6",
-  "Mutants of the changed units"). Eight of the nine survivors were seen only
+  "Mutants of the changed units"); with the run length coder in the draw on
+  release 1.7's sources, 29 of 30 (23 of 30 by the design's bench alone). Eight of the nine survivors were seen only
   by watches bound inside the design (clock edges between frames and in shift,
   the reset bypass, the read data register's edge), not at a pin. The last is
   in the link reset's acknowledgment, which by reasoning (not proved) reaches
@@ -652,8 +752,8 @@ Known weaknesses:
 
 ## Use
 
-    make check      # the checks of every landing (about 8 minutes, 456 s in a clean clone with an empty HOME)
-    make signoff    # releases 1.1 to 1.3 in turn, the 150 MHz grade and release 1.5's base and ECO beside them: layout to GDS, own checks, hand-off, sign-off command (2 hours 6 minutes on 15 cores)
+    make check      # the checks of every landing (23 minutes in a clean clone with an empty HOME, beside two sign-off runs)
+    make signoff    # releases 1.1 to 1.3 in turn, the 150 MHz grade, release 1.5's base and ECO and release 1.7 beside them: layout to GDS, own checks, hand-off, sign-off command (2 hours 28 minutes for release 1.6's commit on 15 cores)
     make help       # the stages
 
 `make check` runs the sign-off command's lock, design, bench, mutant and
@@ -678,13 +778,13 @@ scripts' platform files in `$FLOW_HOME`. Builds go to `build/`.
 |---|---|
 | `rtl/` | SystemVerilog of `zsr_chip`, one module per file |
 | `tb/` | reference model, self-checking chip testbench, SRAM shift watch |
-| `eco/` | patches of release 1.2 to the RTL, the model and the bench, and the ECO's design description; release 1.5's in `eco/spare` (the base) and `eco/metal` (the metal ECO) |
+| `eco/` | patches of release 1.2 to the RTL, the model and the bench, and the ECO's design description; release 1.5's in `eco/spare` (the base) and `eco/metal` (the metal ECO); releases 1.6 and 1.7's in `eco/power` with their design descriptions |
 | `grade150/` | design description of the 150 MHz grade |
-| `signoff/` | sign-off configurations of releases 1.1 (`zsr_chip`), 1.2 (`zsr_chip_eco`), 1.3 (`zsr_chip_r13`), the 150 MHz grade (`zsr_chip_150`), release 1.5's base (`zsr_chip_spare`) and its ECO at 150 and 137 MHz (`zsr_chip_metal`, `zsr_chip_metal_137`), their shared part, locked limits, pending items |
+| `signoff/` | sign-off configurations of releases 1.1 (`zsr_chip`), 1.2 (`zsr_chip_eco`), 1.3 (`zsr_chip_r13`), the 150 MHz grade (`zsr_chip_150`), release 1.5's base (`zsr_chip_spare`) and its ECO at 150 and 137 MHz (`zsr_chip_metal`, `zsr_chip_metal_137`), release 1.7 at 150 and 137 MHz (`zsr_chip_power`, `zsr_chip_power_137`, and `zsr_chip_power_units` for the changed units' mutants), their shared part, locked limits, pending items |
 | `sdc/` | constraints by mode: `func`, `capture`, `shift`, `flow` for the layout, and the bond pad load of release 1.3 and the grade; the core period from `ZSR_CORE_PERIOD` |
 | `flow/` | layout stages and their settings |
 | `tools/` | synthesis script, tool command lines, tool versions |
 | `scripts/`, `tests/` | own checks and the tests that make them fail |
 | `doc/` | specification, review, integration notes |
-| `handoff/` | hand-off views: LEF, Liberty, SDC, scan description, IR maps; release 1.1's at the top (release 1.2 shares them), release 1.3's in `release-1.3/`, the 150 MHz grade's in `grade-150/`, release 1.5's in `release-1.5/` and its base's spare map in `spare-base/` |
+| `handoff/` | hand-off views: LEF, Liberty, SDC, scan description, IR maps; release 1.1's at the top (release 1.2 shares them), release 1.3's in `release-1.3/`, the 150 MHz grade's in `grade-150/`, release 1.5's in `release-1.5/` and its base's spare map in `spare-base/`, release 1.6's in `release-1.6/` and release 1.7's in `release-1.7/` |
 | `runs/` | table and records of the runs |
