@@ -268,3 +268,13 @@ reset's acknowledgment.
 
 CI (``.ci/run`` with an empty HOME) passed in 23 minutes on a clean clone of
 f479a7b, beside the two whole runs.
+
+A clean ``make signoff`` of b28639b with an empty build folder, in the usual
+four lanes, was started beside the ``--release`` runs. When the release
+landed, about two and a half hours in, it had rebuilt release 1.7's final DEF
+byte for byte (sha256 da0708fe...) and every view of ``handoff/release-1.7``,
+passed release 1.7's own checks with the figures above (the new shift
+analysis classing the 25 group gates of releases 1.1, 1.4 and 1.5's base as
+before), and given SIGNOFF PASS for ``zsr_chip``, ``zsr_chip_150`` and
+``zsr_chip_spare``. Its sign-off runs of releases 1.2, 1.3, 1.5's ECO and 1.7
+had not ended, and ``release-defs-check`` had not run.

@@ -33,8 +33,13 @@ IR maps are corrected.** The figures of release 1.7 come from the build of
 commit b28639b: `make r16-layout`, the own checks (`make r16-final-checks`,
 `r16-netlist-bench`, `r16-timing-check`, `r16-handoff-update`), whole sign-off
 runs of both configurations and their `--release` runs, all passed. A
-clean `make signoff` of b28639b rebuilt release 1.7's final DEF byte for byte
-(sha256 da0708fe...); its other results are in the run record when it ends.
+clean `make signoff` of b28639b with an empty build folder, started beside the
+`--release` runs, had when this landed rebuilt release 1.7's final DEF byte for
+byte (sha256 da0708fe...) and all 33 views of `handoff/release-1.7`, passed
+release 1.7's own checks with the same figures, and given SIGNOFF PASS for
+`zsr_chip.toml`, `zsr_chip_150.toml` and `zsr_chip_spare.toml`; its sign-off
+runs of releases 1.2, 1.3, 1.5's ECO and 1.7 were still running, so that clean
+run is not a result here.
 CI (`.ci/run` with an empty HOME, clean clone of f479a7b) passed in 23
 minutes. The
 targets below are release 1.3's at 137 MHz (run records "Release 1.3" and
@@ -554,7 +559,7 @@ routed). The run record "Release 1.7" has the trials.
 | Host outputs' hold, func, fast | | +0.383 (`out_data[13]`) | | +0.383 |
 | Removal, fast | +0.108 (configuration bank) | +0.161 (link FIFO read pointer) | +0.108 | +0.161 |
 | Port skew, capture and shift | 0.306 | 0.213 | 0.306 | 0.213 |
-| Static IR drop, workload, sign-off | | VDD 0.197%, VSS 0.191% (limit 1.6%) | | 0.180% |
+| Static IR drop, workload, sign-off | | VDD 0.197%, VSS 0.191% (limit 1.6%) | | 0.180% on the worse rail |
 
 The three timings agree within 48 ps with none negative at both clocks
 (sign-off / flow / flat at 150 MHz: func setup at slow +0.732 / +0.720 /
