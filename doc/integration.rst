@@ -405,8 +405,9 @@ Clocks
 
 Every clock has a setup uncertainty of 0.25 ns and a hold uncertainty of
 0.05 ns in every mode, and cell and net delays are derated by 0.95 (early) and
-1.05 (late). ``out_clk`` is low while ``rst_n`` is low and otherwise runs
-whenever ``core_clk`` runs, between frames as well. In capture and shift both
+1.05 (late). ``out_clk`` is low while ``rst_n`` is low, starts at the third or
+fourth rising edge of ``core_clk`` after ``rst_n`` rises and then runs whenever
+``core_clk`` runs, between frames as well. In capture and shift both
 clock roots take ``test_clk``, and ``core_clk`` and ``link_clk`` are not used.
 
 Resets
@@ -447,7 +448,8 @@ Bring-up:
 2. Run ``core_clk`` and ``link_clk`` and hold ``rst_n`` low for at least
    100 ns.
 3. Release ``rst_n``. ``link_hold`` stays high while either domain is in
-   reset and falls once both have left it.
+   reset and falls once both have left it, at the fourth or fifth rising edge
+   of ``core_clk`` after ``rst_n`` rises.
 4. The front-end sends its training marker, then configuration bursts
    (threshold, pages per frame, output options), then frame-start and data
    bursts.
@@ -460,9 +462,12 @@ edge of ``core_clk`` and ``link_clk`` in the 3 us after the release, and
 ``out_clk`` made 409 edges.
 
 After a soft reset the front-end waits until ``link_hold`` has fallen again.
-After ``LINK_RESET`` it then trains before it sends anything else, while
-after ``CORE_RESET`` the training is kept. The bench runs ``test=link_reset``,
-``test=core_reset`` and ``test=reset_sweep`` follow this sequence.
+The host drops any partial frame when ``CORE_RESET`` is written, and the first
+valid word after ``link_hold`` has fallen at the end of the reset is word 0 of
+a new frame. After ``LINK_RESET`` the front-end then trains before it sends
+anything else, while after ``CORE_RESET`` the training is kept. The bench runs
+``test=link_reset``, ``test=core_reset`` and ``test=reset_sweep`` follow this
+sequence.
 
 Power
 -----

@@ -136,11 +136,12 @@ data words is ignored.
      - Type: 1 frame start, 2 data, 3 configuration. Other types are ignored
        and carry no data words
    * - [19:16]
-     - Configuration: register address. Data bursts: zero
+     - Configuration: register address. Frame-start and data bursts: zero
    * - [15:0]
      - Configuration: register value
    * - [5:0]
-     - Data bursts: number of data words minus one (1 to 64 words)
+     - Frame-start and data bursts: number of data words minus one (1 to 64
+       words)
 
 A frame-start or data burst is followed by its data words on consecutive
 cycles. A configuration burst is the header alone. A frame-start burst begins
@@ -157,7 +158,8 @@ Flow control
 ``link_hold`` rises when the room left in the input pages falls below 256
 counters and falls when the room is 256 counters or more. Room is the number of
 counters that the chip can still store without waiting for a page to be
-scanned. It is also high while either clock domain is in reset.
+scanned. It is also high while either clock domain is in reset, and falls at
+the fourth or fifth rising edge of ``core_clk`` after ``rst_n`` rises.
 
 The front-end must start no frame-start or data burst once it has seen
 ``link_hold`` high, and it may take up to 8 ``link_clk`` cycles from the pin to
@@ -167,9 +169,10 @@ the chip therefore takes up to 72 more data words (144 counters), which the
 link FIFO. Configuration bursts are not held back.
 
 A page whose first counter arrives while no input page is free is dropped
-whole, and the ``OVERRUN`` flag is set in the next output frame. The page still
-counts for its page index, so the pages after it keep their addresses. This
-happens only when the front-end ignores ``link_hold``.
+whole, and the ``OVERRUN`` flag is set in the first frame sent for a later
+page in link order. The page still counts for its page index, so the pages
+after it keep their addresses. This happens only when the front-end ignores
+``link_hold``.
 
 Configuration registers
 -----------------------
@@ -177,7 +180,8 @@ Configuration registers
 Configuration bursts write the register bank in link order with data and
 configuration words. Registers cannot be read back. Their values appear in the
 output frame header where they matter. Writes to unlisted addresses are
-ignored. Only ``rst_n`` resets the bank.
+ignored. Bits outside a register's fields are ignored. Only ``rst_n`` resets
+the bank.
 
 .. list-table::
    :header-rows: 1
@@ -189,8 +193,9 @@ ignored. Only ``rst_n`` resets the bank.
      - Takes effect
    * - 0
      - ``THRESHOLD``
-     - [11:0]. A counter is a hit when its value is above the threshold
-     - 0
+     - [11:0]. A counter is a hit when its value is at or above the
+       threshold
+     - 1
      - From the next page opened
    * - 1
      - ``FRAME_PAGES``
@@ -259,12 +264,12 @@ Revision 0 chips ignore the bit, and every frame start adds one.
 Output frames
 -------------
 
-The chip sends one frame for each input page, or two for a page with more
-than 2,032 hits. Frames follow the order of the pages on the link. The second
-frame is needed because the scanner reads a word only while the output page
-has room for all hits it may hold. Once fewer than 16 entries of room are left
-and words of the page are still to be read, the first frame is closed with
-``CONT`` and the rest of the page follows in the second.
+The chip sends one frame for each input page, or two for a page whose first
+4,080 counters hold more than 2,032 hits. Frames follow the order of the pages
+on the link. The second frame is needed because the scanner reads a word only
+while the output page has room for all hits it may hold. Once fewer than 16
+entries of room are left and words of the page are still to be read, the first
+frame is closed with ``CONT`` and the rest of the page follows in the second.
 
 .. list-table:: Frame words
    :header-rows: 1
@@ -292,7 +297,8 @@ the first base, 1 after its metal change, which adds ``FRAME_RESTART``, and 2
 for the base of release 1.6, which keeps that function and changes only its
 clocking for power. Hosts read it from the first frame to tell them apart. ``CONT`` says that the page continues in the
 next frame. ``LAST`` is set on the final frame of the last page of a detector
-frame. ``OVERRUN`` says that data words were dropped since the previous frame.
+frame. ``OVERRUN`` says that a page was dropped for an overrun (section Flow
+control) since the previous frame.
 
 Entries come in address order. Each holds the counter's address as a run
 length ``r`` and its value ``c``. ``r`` is the number of counters skipped since
@@ -317,7 +323,8 @@ pause for room in the output page adds the length of the pause.
 Output timing
 ~~~~~~~~~~~~~
 
-``out_clk`` runs at half the core clock whenever the core clock runs.
+``out_clk`` runs at half the core clock whenever the core clock runs, from the
+third or fourth rising edge of ``core_clk`` after ``rst_n`` rises.
 ``out_valid`` and ``out_data`` change only after a rising edge of ``out_clk``
 and the host samples them on the next rising edge. A word is transferred at
 every rising edge at which the host samples ``out_valid`` high. The soft resets
@@ -328,8 +335,9 @@ at once.
 The host lowers ``host_ready`` when it can take no more words. ``host_ready``
 is synchronized to the core clock. After it falls at the pin, at most 4 more
 words are sent, counted from the first rising edge of ``out_clk`` after the
-fall. When it rises again, sending resumes within 8 ``out_clk`` cycles. Words
-are never lost or repeated by these stalls.
+fall. When it rises again, sending resumes within 8 ``out_clk`` cycles, in a
+paused frame or with the next closed output page. Words are never lost or
+repeated by these stalls.
 
 Resets
 ------
@@ -449,6 +457,8 @@ Test modes
 In both test modes every register takes ``test_clk``, the reset synchronizers
 are bypassed so that ``rst_n`` resets directly, soft resets have no effect, and
 ``out_data[15:0]`` shows the scan outputs. The SRAMs make no access in shift.
+In capture the function runs on ``test_clk``, with ``out_valid`` and
+``link_hold`` as in func.
 
 The scan flops form four groups of four chains. Chain ``c`` of group ``g``
 takes its input from ``link_data[4g+c]`` and drives ``out_data[4g+c]``. In

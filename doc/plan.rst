@@ -145,9 +145,9 @@ for every read in flight plus 16 more. When the room runs out, reads pause, the
 pipeline drains, and the compactor closes the page with ``CONT`` and continues
 the input page in the next output page once it is empty. As the room shrinks
 the reads slow down to one in flight, and the page is closed only when fewer
-than 16 entries of room are left with words still to read. An input page with
-more than 2,032 hits therefore gives two frames, and one with fewer never
-does.
+than 16 entries of room are left with words still to read. An input page whose
+first 4,080 counters hold more than 2,032 hits therefore gives two frames, and
+any other never does.
 
 Throughput
 ~~~~~~~~~~
@@ -155,8 +155,8 @@ Throughput
 A page without split groups takes 4,096 / ``SCAN_WIDTH`` cycles, 256 at 16.
 The link delivers a page every 2,048 link cycles, or 2,806 core cycles, so the
 scanner has ten times the rate it needs. The output sends a 16-bit word every
-two core cycles. A page of 2,048 hits in the long form takes 4,100 words and
-8,200 core cycles, so dense traffic backs up through the pages to
+two core cycles. A page of 2,048 hits in the long form takes 4,101 words and
+8,202 core cycles, so dense traffic backs up through the pages to
 ``link_hold``. That is by design.
 
 The testbench prints ``FIGURE page_cycles N``, the longest page from first read

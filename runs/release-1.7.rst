@@ -278,3 +278,47 @@ analysis classing the 25 group gates of releases 1.1, 1.4 and 1.5's base as
 before), and given SIGNOFF PASS for ``zsr_chip``, ``zsr_chip_150`` and
 ``zsr_chip_spare``. Its sign-off runs of releases 1.2, 1.3, 1.5's ECO and 1.7
 had not ended, and ``release-defs-check`` had not run.
+
+Specification corrections
+-------------------------
+
+Twelve sentences of the interface specification, the design plan and the
+integration notes were corrected or completed against release 1.7's sources
+(the build's patched RTL of the release, ``build/r16/source``); no source,
+test or layout changed. How each statement was settled:
+
+- Threshold at or above, reset 1: ``config_bank.sv`` and the scanner's
+  compare.
+- Bits outside a register's fields and the count of a frame-start burst:
+  the register bank takes only the listed bits, and the receiver loads the
+  burst length from bits [5:0] for both burst types.
+- ``OVERRUN``: the page writer sets its flag only on a pair dropped at a page
+  that finds no free input page (``pair_drop``), and the coder carries it to
+  the first frame sent for a later page.
+- Two frames for a page whose first 4,080 counters hold more than 2,032 hits:
+  the scanner's credit and ``cont_now``. A one-off bench run on the RTL
+  (three pages alone, threshold 1,000) gave 2,048 entries in one frame for
+  2,032 hits in the first 4,080 counters and 16 in the last word, in the short
+  and the long form, and 2,033 entries in two frames, one with ``CONT``, for
+  2,033 hits in the first 4,080.
+- 4,101 words and 8,202 core cycles: four header words, 4,096 entry words and
+  the CRC, two core cycles a word.
+- ``out_clk`` and ``link_hold`` after ``rst_n``: the divider's reset is the
+  chip reset synchronizer's, and ``link_hold`` falls two core edges after the
+  page writer's and the FIFO read side's synchronizers release. A one-off
+  probe gave the first ``out_clk`` rise at the third ``core_clk`` edge and
+  ``link_hold`` falling at the fourth, for six phases of ``rst_n`` on the RTL
+  and two phases and three random start states on the final netlist; the
+  synchronizer's late case adds one edge. The link domain left reset 11.5 to
+  19.5 ns after ``rst_n`` in nine phase pairs, before ``link_hold`` fell
+  (22.2 to 27.0 ns).
+- Resume within 8 ``out_clk`` cycles between frames: the coder holds the
+  next closed page's first word ready while ``host_ready`` is low. The bench
+  checks the bound in a paused frame only; a one-off copy of it, armed also
+  while a closed page waits between frames, saw at most 3 edges in
+  ``test=dense`` and ``test=overrun`` (one such stall each) and in
+  ``test=backpressure`` (58 stalls).
+- Capture: the bench run ``test=test_mode`` counts the words on
+  ``out_valid`` and waits for ``link_hold`` to fall in capture.
+
+The one-off benches were not kept; they are not results of ``make``.
