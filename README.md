@@ -609,7 +609,10 @@ and an eighth review round. Release 1.7 is that base laid out again with the
 output register's clear at the `out_clk` phase, the bench run and path check
 that hold the pins to that phase through a core reset, the corrected shift
 analysis (run again on release 1.6's layout, whose shift IR maps it replaces),
-own checks and hand-off at both clocks and a ninth review round.
+own checks and hand-off at both clocks and a ninth review round. The
+interface specification, the design plan and the integration notes were then
+corrected in twelve places to what release 1.7 does (commit e034b34; run
+record "Release 1.7", section "Specification corrections").
 
 The bench passes all twelve runs and covers every RTL line and branch. Its
 mutant runs, with the shift guard bench that watches every SRAM macro through
@@ -647,6 +650,12 @@ Known weaknesses:
   worst removal at fast is +0.161 ns (the link FIFO's read pointer reset).
 - Revision 2 is shared by releases 1.6 and 1.7, so a host cannot tell from the
   frames whether the output pins keep `out_clk`'s phase through a core reset.
+- The bench checks that sending resumes within 8 `out_clk` cycles of
+  `host_ready` rising only in a paused frame. Between frames the bound rests
+  on the coder's design and on one-off runs (at most 3 edges), and the late
+  case of the `out_clk` and `link_hold` start bounds after `rst_n` (one edge
+  more, when a synchronizer misses `rst_n`'s release) on reasoning, since the
+  simulations have no recovery window.
 - Release 1.7 has 88 spare clusters (2,028 spares) against release 1.6's 102
   (2,350), since the lattice is chosen 35 um short of the reach so that every
   cell of a register's two clusters is within 200 um, and that gives a
