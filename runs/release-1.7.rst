@@ -279,6 +279,23 @@ before), and given SIGNOFF PASS for ``zsr_chip``, ``zsr_chip_150`` and
 ``zsr_chip_spare``. Its sign-off runs of releases 1.2, 1.3, 1.5's ECO and 1.7
 had not ended, and ``release-defs-check`` had not run.
 
+A second clean ``make signoff``, of commit e034b34 (build inputs as b28639b's),
+in a fresh clone with an empty build folder, ran from 16:33 to 20:14 and ended
+with exit 0: SIGNOFF PASS for ``zsr_chip``, ``zsr_chip_150``,
+``zsr_chip_spare``, ``zsr_chip_eco``, ``zsr_chip_r13``, ``zsr_chip_power``
+and ``zsr_chip_power_137``, SIGNOFF OPEN for ``zsr_chip_metal`` and
+``zsr_chip_metal_137`` (goals, the ``tool:`` rows), release 1.7's final DEF
+byte for byte (sha256 da0708fe...), the same own-check figures (full load
+7.1413 / 6.9287 mW, between frames 0.7833 / 0.7297 mW) and every released DEF
+matched by ``release-defs-check``.
+
+::
+
+    SIGNOFF PASS zsr_chip_power: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS zsr_chip_power_137: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF OPEN zsr_chip_metal (not signed off): 31 passed; open: goals; not applicable: levels, faults
+    SIGNOFF OPEN zsr_chip_metal_137 (not signed off): 31 passed; open: goals; not applicable: levels, faults
+
 Specification corrections
 -------------------------
 

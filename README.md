@@ -33,13 +33,16 @@ IR maps are corrected.** The figures of release 1.7 come from the build of
 commit b28639b: `make r16-layout`, the own checks (`make r16-final-checks`,
 `r16-netlist-bench`, `r16-timing-check`, `r16-handoff-update`), whole sign-off
 runs of both configurations and their `--release` runs, all passed. A
-clean `make signoff` of b28639b with an empty build folder, started beside the
-`--release` runs, had when this landed rebuilt release 1.7's final DEF byte for
-byte (sha256 da0708fe...) and all 33 views of `handoff/release-1.7`, passed
-release 1.7's own checks with the same figures, and given SIGNOFF PASS for
-`zsr_chip.toml`, `zsr_chip_150.toml` and `zsr_chip_spare.toml`; its sign-off
-runs of releases 1.2, 1.3, 1.5's ECO and 1.7 were still running, so that clean
-run is not a result here.
+clean `make signoff` of commit e034b34 (whose build inputs are those of
+b28639b; the commits between change documents only) in a fresh clone with an
+empty build folder ended with exit 0 in 3 hours 41 minutes on 15 cores: it
+rebuilt release 1.7's final DEF byte for byte (sha256 da0708fe...) and the
+views of `handoff/release-1.7`, passed every release's own checks with the
+figures given here, gave SIGNOFF PASS for `zsr_chip`, `zsr_chip_150`,
+`zsr_chip_spare`, `zsr_chip_eco`, `zsr_chip_r13`, `zsr_chip_power` and
+`zsr_chip_power_137` (setup +0.290 ns, hold +0.029 ns, as in the release's
+runs) and SIGNOFF OPEN for `zsr_chip_metal` and `zsr_chip_metal_137` (the
+`tool:` rows below), and matched the six released DEFs of releases 1.1 to 1.5.
 CI (`.ci/run` with an empty HOME, clean clone of f479a7b) passed in 23
 minutes. The
 targets below are release 1.3's at 137 MHz (run records "Release 1.3" and
@@ -767,7 +770,7 @@ Known weaknesses:
 ## Use
 
     make check      # the checks of every landing (23 minutes in a clean clone with an empty HOME, beside two sign-off runs)
-    make signoff    # releases 1.1 to 1.3 in turn, the 150 MHz grade, release 1.5's base and ECO and release 1.7 beside them: layout to GDS, own checks, hand-off, sign-off command (2 hours 28 minutes for release 1.6's commit on 15 cores)
+    make signoff    # releases 1.1 to 1.3 in turn, the 150 MHz grade, release 1.5's base and ECO and release 1.7 beside them: layout to GDS, own checks, hand-off, sign-off command (3 hours 41 minutes for commit e034b34 on 15 cores)
     make help       # the stages
 
 `make check` runs the sign-off command's lock, design, bench, mutant and
