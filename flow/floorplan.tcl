@@ -48,6 +48,40 @@ if {[info exists core_side_kept]} {
 }
 puts [format "cells %.0f um2, macros %.0f um2, core side %.2f um" $cell_area $macro_area $core_side]
 
+# pads of each side in order, with a spacer wherever a VDD or IOVDD pad would meet another pad
+proc pad_instance {name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} { return $name }
+  foreach iterm [[$port getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} { return [[$iterm getInst] getName] }
+  }
+  error "no pad drives or reads port $name"
+}
+
+set spacer_master [[ord::get_db] findMaster $pad_spacer]
+set side_pads {}
+set longest_side 0.0
+foreach side {north west south east} {
+  set order {}
+  set length 0.0
+  set previous ""
+  foreach name [set pads_$side] {
+    set inst [$block findInst [pad_instance $name]]
+    set master [[$inst getMaster] getName]
+    if {$previous ne "" && ($master in $spaced_pads || $previous in $spaced_pads)} {
+      set spacer [odb::dbInst_create $block $spacer_master pad_spacer_${side}_[llength $order]]
+      lappend order [$spacer getName]
+      set length [expr {$length + double([$spacer_master getWidth]) / $dbu}]
+    }
+    lappend order [$inst getName]
+    set length [expr {$length + double([[$inst getMaster] getWidth]) / $dbu}]
+    set previous $master
+  }
+  dict set side_pads $side $order
+  set longest_side [expr {max($longest_side, $length)}]
+}
+
 # die around the pad ring
 set pad_depth [expr {double([[[ord::get_db] findMaster sg13g2_Corner] getHeight]) / $dbu}]
 set io_offset [expr {$sealring_offset + $bondpad_size}]
@@ -55,9 +89,7 @@ set margin [expr {$io_offset + $pad_depth + $pad_core_clearance}]
 set die_side [expr {$core_side + 2 * $margin}]
 
 # The longest side of the ring can set the die instead, with the core kept at its size in the middle.
-set pad_width [expr {double([[[ord::get_db] findMaster sg13g2_IOPadIn] getWidth]) / $dbu}]
-set longest_side [tcl::mathfunc::max [llength $pads_north] [llength $pads_west] [llength $pads_south] [llength $pads_east]]
-set ring_side [expr {$longest_side * $pad_width + 2 * $pad_depth + 2 * $io_offset}]
+set ring_side [expr {$longest_side + 2 * $pad_depth + 2 * $io_offset}]
 set die_side [expr {max($die_side, $ring_side)}]
 set margin [expr {ceil(($die_side - $core_side) / 2 / $row_height) * $row_height}]
 set die_side [expr {$core_side + 2 * $margin}]
@@ -80,23 +112,13 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 
 # pad ring
-proc pad_instance {name} {
-  set block [ord::get_db_block]
-  set port [$block findBTerm $name]
-  if {$port eq "NULL"} { return $name }
-  foreach iterm [[$port getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isPad]} { return [[$iterm getInst] getName] }
-  }
-  error "no pad drives or reads port $name"
-}
-
 make_fake_io_site -name pad_site -width 1 -height $pad_depth
 make_fake_io_site -name corner_site -width $pad_depth -height $pad_depth
 make_io_sites -horizontal_site pad_site -vertical_site pad_site -corner_site corner_site -offset $io_offset
-place_pads -row IO_NORTH [lmap name $pads_north { pad_instance $name }]
-place_pads -row IO_WEST [lmap name $pads_west { pad_instance $name }]
-place_pads -row IO_SOUTH [lmap name $pads_south { pad_instance $name }]
-place_pads -row IO_EAST [lmap name $pads_east { pad_instance $name }]
+place_pads -row IO_NORTH [dict get $side_pads north]
+place_pads -row IO_WEST [dict get $side_pads west]
+place_pads -row IO_SOUTH [dict get $side_pads south]
+place_pads -row IO_EAST [dict get $side_pads east]
 place_corners sg13g2_Corner
 foreach row {IO_NORTH IO_WEST IO_SOUTH IO_EAST} {
   place_io_fill -row $row {*}$io_fillers

@@ -46,6 +46,10 @@ set macro_halo 20.0
 set channel_mouth_depth 40.0
 set channel_mouth_inside 0.0
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+# The kit's VDD and IOVDD pads have TopVia2 0.5 um and contacts 0.085 um from their sides, so where
+# one abuts another pad the GDS breaks TV2.b or Cnt.b. A 1 um I/O filler goes between them.
+set spaced_pads {sg13g2_IOPadVdd sg13g2_IOPadIOVdd}
+set pad_spacer sg13g2_Filler200
 # pads of each side in the order of increasing coordinate, by port or by supply pad name
 set pads_north {pad_iovdd_north pad_vdd_north_0 pad_vss_north_0 core_clk test_clk rst_n test_mode scan_en pad_vdd_north_1 pad_vss_north_1 pad_iovss_north}
 set pads_west {pad_iovss_west link_data[0] link_data[1] link_data[2] link_data[3] link_data[4] link_data[5] link_data[6] link_data[7] pad_vss_west_0 link_clk link_frame pad_vdd_west_0 link_data[8] link_data[9] link_data[10] link_data[11] link_data[12] link_data[13] link_data[14] link_data[15] pad_iovdd_west}

@@ -224,6 +224,34 @@ foreach inst [$block getInsts] {
 }
 report pad_count [expr {$pad_count == 71 && $pad_total == 71}] "$pad_total pad cells, $pad_count on their planned sides"
 
+# VDD and IOVDD pads kept a spacer's width from every other pad
+set spacer_width [um [[[ord::get_db] findMaster $pad_spacer] getWidth]]
+set pad_boxes {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_IOPad* $master]} {
+    lappend pad_boxes [list [$inst getName] $master [$inst getBBox]]
+  }
+}
+set crowded 0
+foreach first $pad_boxes {
+  lassign $first name master box
+  if {$master ni $spaced_pads} continue
+  foreach second $pad_boxes {
+    lassign $second other - other_box
+    if {$other eq $name} continue
+    set dx [expr {max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax])}]
+    set dy [expr {max([$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax])}]
+    set gap [um [expr {max($dx, $dy)}]]
+    if {$gap < $spacer_width - 1e-6} {
+      incr crowded
+      puts [format "     %s %.3f um from %s" $name $gap $other]
+    }
+  }
+}
+report supply_pads_apart [expr {$crowded == 0}] \
+  "$crowded places where a VDD or IOVDD pad comes closer than $spacer_width um to another pad"
+
 # link_hold at the west end of the south side
 set hold_x [[[$block findInst pad_link_hold] getBBox] xMin]
 set westmost 1
