@@ -36,7 +36,7 @@ floorplan-check: $(PLACE_DB)
 	  > $(LAYOUT_DIR)/floorplan_check.log 2>&1 || (grep -E "^(FAIL|OPEN)" $(LAYOUT_DIR)/floorplan_check.log; exit 1)
 	@grep -E "^(FAIL|OPEN|SKIP)|floorplan check" $(LAYOUT_DIR)/floorplan_check.log
 
-check-tests: $(PLACE_DB) tm2-spacing-test
+check-tests: $(PLACE_DB) tm2-spacing-test ring-decks-test
 	tests/check_tests.sh $(BUILD)
 
 # Every check of the sign-off command on the final layout and GDS, then the project's own checks of
@@ -79,7 +79,7 @@ signoff-releases: finish gds
 	$(MAKE) r13-signoff-all || status=1; \
 	exit $$status
 
-final-checks: power-check tm2-spacing handoff
+final-checks: power-check tm2-spacing ring-decks handoff
 	$(MAKE) scan-check SCAN_CHAIN_DB=$(LAYOUT_DIR)/final.odb SCAN_DEF=$(LAYOUT_DIR)/final.def \
 	  SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_CHECK_DIR=$(BUILD)/scan_check/final HANDOFF_DIR=$(BUILD)/handoff
 	CHECK_DEF=$(LAYOUT_DIR)/final.def CHECK_CHAINS=1 openroad -exit -no_init scripts/check_floorplan.tcl \
@@ -280,7 +280,7 @@ eco-final-checks: eco-layout
 	  BENCH_FILES="$(ECO_BENCH_FILES)"
 	$(MAKE) scan-check SCAN_CHAIN_DB=$(ECO_LAYOUT_DIR)/final.odb SCAN_DEF=$(ECO_LAYOUT_DIR)/final.def \
 	  SCAN_NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_CHECK_DIR=$(ECO_DIR)/scan_check HANDOFF_DIR=$(ECO_DIR)/handoff
-	$(MAKE) tm2-spacing GDS_DIR=$(ECO_DIR)/gds GDS_DEF=$(ECO_LAYOUT_DIR)/final.def
+	$(MAKE) tm2-spacing ring-decks GDS_DIR=$(ECO_DIR)/gds GDS_DEF=$(ECO_LAYOUT_DIR)/final.def
 	CHECK_DEF=$(ECO_LAYOUT_DIR)/final.def CHECK_CHAINS=1 openroad -exit -no_init scripts/check_floorplan.tcl \
 	  > $(ECO_LAYOUT_DIR)/final_floorplan_check.log 2>&1 || (grep -E "^(FAIL|OPEN)" $(ECO_LAYOUT_DIR)/final_floorplan_check.log; exit 1)
 	@grep -E "^(FAIL|OPEN|SKIP)|floorplan check" $(ECO_LAYOUT_DIR)/final_floorplan_check.log
@@ -311,7 +311,7 @@ r13-final-checks: r13-layout
 	  BENCH_FILES="$(ECO_BENCH_FILES)"
 	$(MAKE) scan-check SCAN_CHAIN_DB=$(R13_DIR)/layout/final.odb SCAN_DEF=$(R13_DIR)/layout/final.def \
 	  SCAN_NETLIST=$(R13_DIR)/layout/final.v SCAN_CHECK_DIR=$(R13_DIR)/scan_check HANDOFF_DIR=$(R13_DIR)/handoff
-	$(MAKE) tm2-spacing GDS_DIR=$(R13_DIR)/gds GDS_DEF=$(R13_DIR)/layout/final.def
+	$(MAKE) tm2-spacing ring-decks GDS_DIR=$(R13_DIR)/gds GDS_DEF=$(R13_DIR)/layout/final.def
 	CHECK_DEF=$(R13_DIR)/layout/final.def CHECK_CHAINS=1 openroad -exit -no_init scripts/check_floorplan.tcl \
 	  > $(R13_DIR)/layout/final_floorplan_check.log 2>&1 || (grep -E "^(FAIL|OPEN)" $(R13_DIR)/layout/final_floorplan_check.log; exit 1)
 	@grep -E "^(FAIL|OPEN|SKIP)|floorplan check" $(R13_DIR)/layout/final_floorplan_check.log

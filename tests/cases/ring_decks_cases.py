@@ -1,0 +1,30 @@
+"""Rows of the kit's pads for the pad ring deck check: one kept apart by I/O fillers, one abutting."""
+import os
+import sys
+
+import klayout.db as db
+
+if len(sys.argv) != 3:
+    sys.exit("usage: ring_decks_cases.py GOOD.gds BAD.gds")
+
+PADS = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_io", "gds", "sg13g2_io.gds")
+
+# The bad row puts a VDD pad against an IOVDD pad (TV2.b) and the IOVDD pad against a VSS pad (Cnt.b).
+rows = {
+    sys.argv[1]: ["sg13g2_IOPadVdd", "sg13g2_Filler200", "sg13g2_IOPadIOVdd", "sg13g2_Filler200", "sg13g2_IOPadVss"],
+    sys.argv[2]: ["sg13g2_IOPadVdd", "sg13g2_IOPadIOVdd", "sg13g2_IOPadVss"],
+}
+
+for path, row in rows.items():
+    library = db.Layout()
+    library.read(PADS)
+    layout = db.Layout()
+    layout.dbu = library.dbu
+    top = layout.create_cell("zsr_chip")
+    x = 0.0
+    for name in row:
+        cell = layout.create_cell(name)
+        cell.copy_tree(library.cell(name))
+        top.insert(db.DCellInstArray(cell.cell_index(), db.DTrans(x, 0.0)))
+        x += library.cell(name).dbbox().width() - 1.24 if name.startswith("sg13g2_IOPad") else 1.0
+    layout.write(path)
