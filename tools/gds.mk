@@ -28,11 +28,12 @@ HANDOFF_ENV ?=
 READBACK_CELLS ?= signoff
 READBACK_OPTIONS ?=
 
-.PHONY: gds tm2-spacing tm2-spacing-test decks handoff handoff-update handoff-readback handoff-readback-test \
+.PHONY: gds tm2-spacing tm2-spacing-test ring-decks ring-decks-test decks handoff handoff-update handoff-readback handoff-readback-test \
   pad-nets-check
 
 gds: $(CHIP_GDS)
 tm2-spacing: $(GDS_DIR)/tm2_spacing.rpt
+ring-decks: $(GDS_DIR)/ring_decks.rpt
 handoff: $(HANDOFF_VIEWS)
 
 handoff-update: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SMALL))
@@ -65,6 +66,18 @@ $(CHIP_GDS): scripts/fill_chip.py $(GDS_STREAM) $(SEAL_RING) $(GDS_DEF)
 $(GDS_DIR)/tm2_spacing.rpt: scripts/check_tm2_spacing.py $(CHIP_GDS)
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(CHIP_GDS) --report $@.next
 	@mv $@.next $@
+
+# The kit's main and maximal decks on the pad ring cut out of the GDS, since the sign-off command's deck
+# run reads nothing inside a pad, where abutting pads meet
+RING_DECK_THREADS ?= 4
+$(GDS_DIR)/ring_decks.rpt: scripts/ring_decks.py $(CHIP_GDS)
+	$(PYTHON_EXE) scripts/ring_decks.py $(CHIP_GDS) --work $(GDS_DIR)/ring_decks --report $@.next \
+	  --threads $(RING_DECK_THREADS) > $(GDS_DIR)/ring_decks.log 2>&1 || { tail -n 12 $(GDS_DIR)/ring_decks.log; exit 1; }
+	@mv $@.next $@
+	@cat $@
+
+ring-decks-test:
+	PYTHON_EXE=$(PYTHON_EXE) tests/ring_decks_test.sh $(BUILD)
 
 tm2-spacing-test:
 	PYTHON_EXE=$(PYTHON_EXE) tests/tm2_spacing_test.sh $(BUILD)

@@ -44,7 +44,7 @@ g150-final-checks: g150-layout
 	$(G150_MAKE) power-check BENCH_FILES="$(ECO_BENCH_FILES)"
 	$(G150_MAKE) scan-check SCAN_CHAIN_DB=$(G150_FINAL_DB) SCAN_DEF=$(G150_LAYOUT_DIR)/final.def \
 	  SCAN_NETLIST=$(G150_LAYOUT_DIR)/final.v SCAN_CHECK_DIR=$(G150_BUILD)/scan_check HANDOFF_DIR=$(G150_BUILD)/handoff
-	$(G150_MAKE) tm2-spacing
+	$(G150_MAKE) tm2-spacing ring-decks
 	CHECK_DEF=$(G150_LAYOUT_DIR)/final.def CHECK_CHAINS=1 openroad -exit -no_init scripts/check_floorplan.tcl \
 	  > $(G150_LAYOUT_DIR)/final_floorplan_check.log 2>&1 || (grep -E "^(FAIL|OPEN)" $(G150_LAYOUT_DIR)/final_floorplan_check.log; exit 1)
 	@grep -E "^(FAIL|OPEN|SKIP)|floorplan check" $(G150_LAYOUT_DIR)/final_floorplan_check.log

@@ -107,7 +107,7 @@ metal-final-checks: metal-layout
 	$(METAL_MAKE) $(METAL_LAYOUT_DIR)/spare_flops.txt
 	$(METAL_MAKE) scan-check SCAN_CHAIN_DB=$(METAL_FINAL_DB) SCAN_DEF=$(METAL_LAYOUT_DIR)/final.def \
 	  SCAN_NETLIST=$(METAL_LAYOUT_DIR)/final.v SCAN_CHECK_DIR=$(METAL_BUILD)/scan_check HANDOFF_DIR=$(METAL_BUILD)/handoff
-	$(METAL_MAKE) tm2-spacing
+	$(METAL_MAKE) tm2-spacing ring-decks
 	CHECK_DEF=$(METAL_LAYOUT_DIR)/final.def CHECK_CHAINS=1 CHECK_SPARES=$(METAL_LAYOUT_DIR)/spare_flops.txt \
 	  openroad -exit -no_init scripts/check_floorplan.tcl \
 	  > $(METAL_LAYOUT_DIR)/final_floorplan_check.log 2>&1 || (grep -E "^(FAIL|OPEN)" $(METAL_LAYOUT_DIR)/final_floorplan_check.log; exit 1)

@@ -87,7 +87,7 @@ r16-final-checks: r16-layout
 	  SCAN_NETLIST=$(R16_LAYOUT_DIR)/final.v SCAN_CHECK_DIR=$(R16_BUILD)/scan_check HANDOFF_DIR=$(R16_BUILD)/handoff
 	$(R16_MAKE) scan-unknown-check SCAN_DEF=$(R16_LAYOUT_DIR)/final.def \
 	  SCAN_UNKNOWN_DESCRIPTION=$(R16_BUILD)/handoff/scan_chains.txt SCAN_CHECK_DIR=$(R16_BUILD)/scan_check
-	$(R16_MAKE) tm2-spacing
+	$(R16_MAKE) tm2-spacing ring-decks
 	CHECK_DEF=$(R16_LAYOUT_DIR)/final.def CHECK_CHAINS=1 CHECK_SPARES=$(R16_LAYOUT_DIR)/spare_flops.txt \
 	  openroad -exit -no_init scripts/check_floorplan.tcl \
 	  > $(R16_LAYOUT_DIR)/final_floorplan_check.log 2>&1 || (grep -E "^(FAIL|OPEN)" $(R16_LAYOUT_DIR)/final_floorplan_check.log; exit 1)

@@ -46,7 +46,7 @@ spare-final-checks: spare-layout
 	$(SPARE_MAKE) $(SPARE_LAYOUT_DIR)/spare_flops.txt
 	$(SPARE_MAKE) scan-check SCAN_CHAIN_DB=$(SPARE_FINAL_DB) SCAN_DEF=$(SPARE_LAYOUT_DIR)/final.def \
 	  SCAN_NETLIST=$(SPARE_LAYOUT_DIR)/final.v SCAN_CHECK_DIR=$(SPARE_BUILD)/scan_check HANDOFF_DIR=$(SPARE_BUILD)/handoff
-	$(SPARE_MAKE) tm2-spacing
+	$(SPARE_MAKE) tm2-spacing ring-decks
 	CHECK_DEF=$(SPARE_LAYOUT_DIR)/final.def CHECK_CHAINS=1 CHECK_SPARES=$(SPARE_LAYOUT_DIR)/spare_flops.txt \
 	  openroad -exit -no_init scripts/check_floorplan.tcl \
 	  > $(SPARE_LAYOUT_DIR)/final_floorplan_check.log 2>&1 || (grep -E "^(FAIL|OPEN)" $(SPARE_LAYOUT_DIR)/final_floorplan_check.log; exit 1)
