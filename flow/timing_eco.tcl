@@ -17,8 +17,10 @@ file mkdir $layout_dir
 # tester's hold in capture and shift in a session with both corners loaded, where the test clock
 # takes the slow corner's latency at the fast one too, so the padding outgrows what one corner at a
 # time asks for and eats into the 5 ns bound of the functional mode.
+# The hold repair can put a buffer among them, which the walk passes but never removes.
 set trim_ports {host_ready}
 set trim_masters {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set pass_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 proc chain_cells {port} {
   set iterm [[[ord::get_db_block] findInst pad_$port] findITerm p2c]
@@ -28,10 +30,11 @@ proc chain_cells {port} {
     set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
     if {[llength $loads] != 1} break
     set inst [[lindex $loads 0] getInst]
-    if {[[$inst getMaster] getName] ni $::trim_masters} {
+    set master [[$inst getMaster] getName]
+    if {$master ni $::trim_masters && $master ni $::pass_masters} {
       return [list $cells "[$inst getName]/[[[lindex $loads 0] getMTerm] getName]"]
     }
-    lappend cells [$inst getName]
+    if {$master in $::trim_masters} { lappend cells [$inst getName] }
     set net [[lindex [output_iterms $inst] 0] getNet]
   }
   error "the path from pad_$port does not end on a single register pin"
