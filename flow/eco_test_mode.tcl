@@ -44,6 +44,31 @@ set nets_before [net_states]
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $place_setup_margin
+
+# The tester's output budget takes in the launching flop's whole clock insertion. Where the worst path
+# to an output is still short of the margin, as from a chain's last flop far from its scan-out pad,
+# that flop takes its clock from its leaf buffer's input, one buffer earlier. The paths it launches
+# lose that much hold, which the rounds at the fast corner that follow see.
+set path [lindex [find_timing_paths -to [all_outputs] -path_delay max] 0]
+if {[llength $path] && [get_property $path slack] < $place_setup_margin} {
+  set block [ord::get_db_block]
+  set start [get_full_name [get_property $path startpoint]]
+  set flop [$block findInst [file dirname $start]]
+  set clock_pin [expr {$flop eq "NULL" ? "NULL" : [$flop findITerm CLK]}]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+    set leaf_inst [[[$clock_pin getNet] getFirstOutput] getInst]
+    set leaf_input [lindex [lmap iterm [$leaf_inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { $iterm getNet } else continue
+    }] 0]
+    set parent_loads [llength [lmap iterm [$leaf_input getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
+    if {[string match sg13g2_buf_* [[$leaf_inst getMaster] getName]] && [$leaf_input getSigType] eq "CLOCK"
+        && $parent_loads < 8} {
+      $clock_pin disconnect
+      $clock_pin connect $leaf_input
+      puts "[$flop getName] clocked from [$leaf_input getName] ahead of [$leaf_inst getName], for the path to [get_full_name [get_property $path endpoint]]"
+    }
+  }
+}
 reroute_changes $before $nets_before $layout_dir/$::env(ZSR_TO)_drc.rpt
 check_antennas -report_file $layout_dir/$::env(ZSR_TO)_antenna.rpt
 check_placement -verbose
