@@ -45,8 +45,8 @@ reason = "the 10 pF board load is above the output pad's Liberty limits (2.1 pF 
 [power]
 workload = "test=workload"
 corner = "slow_1p08V_125C"
-sources.VDD = [["TopMetal1", 2083.48, 2030.0], ["TopMetal2", 590.0, 2083.54], ["TopMetal2", 1710.0, 2083.54], ["TopMetal2", 1590.0, 377.24], ["TopMetal2", 1830.0, 377.24], ["TopMetal1", 377.48, 1349.0]]
-sources.VSS = [["TopMetal1", 2066.48, 430.0], ["TopMetal2", 750.0, 2066.54], ["TopMetal2", 1870.0, 2066.54], ["TopMetal2", 1710.0, 394.24], ["TopMetal2", 1950.0, 394.24], ["TopMetal1", 394.48, 1100.0]]
+sources.VDD = [["TopMetal1", 2087.32, 2031.0], ["TopMetal2", 611.0, 2087.32], ["TopMetal2", 1713.0, 2087.32], ["TopMetal2", 1542.0, 381.02], ["TopMetal2", 1824.0, 381.02], ["TopMetal1", 381.32, 1353.0]]
+sources.VSS = [["TopMetal1", 2070.32, 430.0], ["TopMetal2", 812.0, 2070.32], ["TopMetal2", 1914.0, 2070.32], ["TopMetal2", 1683.0, 398.02], ["TopMetal2", 1965.0, 398.02], ["TopMetal1", 398.32, 1100.0]]
 
 # crossings
 [[crossing]]
