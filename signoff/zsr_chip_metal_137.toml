@@ -59,8 +59,8 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "a metal-only change on the base: only metal and via layers may change"
 
 # Bounds from the edit list (make metal-layout, edits.tsv), set before the first sign-off run of the
-# ECO: 19 spares and 10 cells rewired, none added, removed, moved or resized, and 76 nets routed
-# again: 19 added, 41 changed, and 16 whose wires covered a used spare's pin.
+# ECO: 19 spares and 10 cells rewired, none added, removed, moved or resized, and 72 nets routed
+# again: 19 added, 39 changed, and 14 whose wires covered a used spare's pin.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -79,7 +79,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 76
+max = 72
 
 # the ECO's hand-off views at 7.299 ns, rebuilt by make metal-handoff and copied by make metal-handoff-update
 [[rebuilt]]

@@ -56,7 +56,7 @@ plusargs = ["+test=scan_guard"]
 [frozen]
 start = "$build/eco/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
-except = ["u_core/u_host_ready_sync/hold10674"]
+except = ["u_core/u_host_ready_sync/hold10749"]
 reason = "the hold cell that the ECO removes from host_ready's path"
 
 # Bounds from the edit list, set before the first sign-off run of the ECO: one hold cell removed, and
