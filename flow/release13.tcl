@@ -3,6 +3,8 @@
 # carrying only the bond pad's own load from sdc/pad_load.sdc
 
 set r13_rc_scale {slow 1.12 typical 1 fast 0.88}
+# setup slack that the ECO's sizing aims for at slow in this view
+set r13_setup_margin 0.05
 
 # The placement stage leaves the platform's cut resistances in the database (2 ohm for Via1 to Via4),
 # a tenth of the technology LEF's, which sign-off extracts with.

@@ -123,6 +123,77 @@ switch $step {
       }
       puts "$port: [llength $edits] cells to remove, bound slack then $bound ns, hold slack $hold ns"
     }
+
+    # Release 1.2 is laid out in the flow's old view, so a func path can miss setup at slow in this
+    # one. Such paths get larger cells of the same kind, chosen in a session of this view, with no
+    # cell added or removed.
+    define_corners slow
+    read_db $start_db
+    foreach lib $slow_libs { read_liberty $lib }
+    r13_constraints func
+    r13_parasitics slow $layout_dir/edits_func_slow.spef
+    file delete $layout_dir/edits_func_slow.spef
+    set_dont_use $dont_use
+    with_output_to_variable text { report_worst_slack -max -digits 3 }
+    set worst [lindex [string trim $text] end]
+    puts "func slow: worst setup slack $worst ns, repair margin $r13_setup_margin ns"
+    set sizes {}
+    foreach inst [[ord::get_db_block] getInsts] { dict set sizes [$inst getName] [[$inst getMaster] getName] }
+    # The repair takes its sizing back on these paths, so each cell of a worst path, the largest
+    # delay first, tries the larger drives of its kind, and keeps the one that gives its end the most
+    # slack, until the ends meet the margin or no change gains.
+    set block [ord::get_db_block]
+    set rounds 0
+    while {$worst < $r13_setup_margin && $rounds < 40} {
+      incr rounds
+      set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+      set end [get_property $path endpoint]
+      puts "round $rounds: [get_full_name $end] at [format %.3f [get_property $path slack]] ns"
+      set cells {}
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_full_name [get_property $point pin]]
+        set arrival [get_property $point arrival]
+        set inst [$block findInst [file dirname $pin]]
+        if {$inst ne "NULL" && $previous ne "" && [lindex $previous 0] eq $inst} {
+          lappend cells [list $inst [expr {$arrival - [lindex $previous 1]}]]
+        }
+        set previous [list $inst $arrival]
+      }
+      set gained 0
+      foreach item [lsort -real -decreasing -index 1 $cells] {
+        set inst [lindex $item 0]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $master -> kind drive] || [string match sg13g2_s?df* $master]
+            || [string match sg13g2_dly* $master] || [$inst isDoNotTouch]} continue
+        set best $master
+        set best_slack [get_property [lindex [find_timing_paths -to $end -path_delay max] 0] slack]
+        foreach size {2 4 8 16} {
+          if {$size <= $drive || [set candidate [[ord::get_db] findMaster ${kind}_$size]] eq "NULL"} continue
+          if {"${kind}_$size" in $dont_use} continue
+          $inst swapMaster $candidate
+          set slack [get_property [lindex [find_timing_paths -to $end -path_delay max] 0] slack]
+          if {$slack > $best_slack + 0.001} {
+            set best ${kind}_$size
+            set best_slack $slack
+          }
+        }
+        $inst swapMaster [[ord::get_db] findMaster $best]
+        if {$best ne $master} {
+          set gained 1
+          break
+        }
+      }
+      with_output_to_variable text { report_worst_slack -max -digits 3 }
+      set worst [lindex [string trim $text] end]
+      if {!$gained} break
+    }
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {[dict get $sizes $name] ne $master} { lappend edits [list resize $name [dict get $sizes $name] $master] }
+    }
+    puts "func slow: [llength [lsearch -all -index 0 $edits resize]] cells to resize, worst setup slack then $worst ns"
     set out [open $layout_dir/timing_edits.tsv w]
     puts $out "# edit\tcell\tmaster\tport\tdelay_slow_ns\tdelay_fast_ns\tbound_slack_after_ns\thold_slack_after_ns"
     foreach edit $edits { puts $out [join $edit \t] }
@@ -149,12 +220,19 @@ switch $step {
     # A removed hold cell's loads move to its input net, and its output net goes with it.
     set stream [open $layout_dir/timing_edits.tsv r]
     set removed {}
+    set resized {}
     foreach line [split [read $stream] \n] {
       if {$line eq "" || [string match #* $line]} continue
-      lassign [split $line \t] edit name
-      if {$edit ne "remove"} { error "unknown edit $edit" }
+      lassign [split $line \t] edit name from to
       set inst [$block findInst $name]
       if {$inst eq "NULL"} { error "no instance $name" }
+      if {$edit eq "resize"} {
+        if {[[$inst getMaster] getName] ne $from} { error "$name is no $from" }
+        $inst swapMaster [[ord::get_db] findMaster $to]
+        lappend resized $name
+        continue
+      }
+      if {$edit ne "remove"} { error "unknown edit $edit" }
       set input [[$inst findITerm A] getNet]
       set output [[$inst findITerm X] getNet]
       foreach iterm [$output getITerms] {
@@ -168,6 +246,20 @@ switch $step {
     }
     close $stream
     puts "cells removed: [llength $removed] $removed"
+    puts "cells resized: [llength $resized]"
+
+    # A larger cell finds a legal place next to where it stood, every other cell held.
+    if {[llength $resized]} {
+      set locked {}
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $resized} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+      }
+      detailed_placement
+      foreach inst $locked { $inst setPlacementStatus PLACED }
+    }
 
     set changed [changed_instances $before]
     set touched [destroy_changed_wires $nets_before $changed]

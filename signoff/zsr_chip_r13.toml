@@ -50,17 +50,18 @@ files = ["build/eco/source/tb/zsr_model_pkg.sv", "build/eco/source/tb/zsr_chip_t
 timescale = "1ns/1ps"
 plusargs = ["+test=scan_guard"]
 
-# The timing ECO starts from release 1.2's final layout and removes one hold cell. Everything else
-# is kept: the netlist loses the cell and one net, so it is left out, and so are the base layers,
-# whose fill and fillers are placed again around the cell's site.
+# The timing ECO starts from release 1.2's final layout, removes one hold cell and gives one inverter
+# a larger drive. Everything else is kept: the netlist loses the cell and one net, so it is left out,
+# and so are the base layers, whose fill and fillers are placed again around the two cells' sites.
 [frozen]
 start = "$build/eco/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
-except = ["u_core/u_host_ready_sync/hold10749"]
-reason = "the hold cell that the ECO removes from host_ready's path"
+except = ["u_core/u_host_ready_sync/hold10749", "u_core/u_scanner/_2386_"]
+reason = "the hold cell that the ECO removes from host_ready's path, and the inverter that it gives a larger drive on the scanner's path to output_turn"
 
-# Bounds from the edit list, set before the first sign-off run of the ECO: one hold cell removed, and
-# two nets changed, the cell's input net, which takes its loads, and its output net, which goes.
+# Bounds from the edit list, set before the first sign-off run of the ECO: one hold cell removed, one
+# inverter resized (inv_1 to inv_8), which may shift to a legal site, and four nets routed again, the
+# hold cell's input net, which takes its loads, its output net, which goes, and the inverter's two.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -71,15 +72,15 @@ max = 1
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 1
 
 [[goal]]
 figure = "cells_moved"
-max = 0
+max = 1
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2
+max = 4
 
 
 # release 1.3's hand-off views, rebuilt by make r13-handoff and copied by make r13-handoff-update
