@@ -332,22 +332,22 @@ r13-signoff-all: r13-layout
 	$(MAKE) r13-readback r13-readback-test r13-scan-tests || status=1; \
 	exit $$status
 
-# Releases 1.1 to 1.5 rebuild byte for byte from these sources: their final DEFs against the checksums of
-# release 1.3's clean make signoff (commit d3a24c7), for the 150 MHz grade release 1.4's (commit
-# 731166a), and for release 1.5's base and metal ECO release 1.5's (commit 5d76b97). The test compares
-# release 1.2's DEF with 1.1's sum.
-RELEASE_DEF_SUMS := 7e53dc1a07ca893af3a17dc7692a70111e07ab1da52a1859a47bb52109d41ac2:$(LAYOUT_DIR)/final.def \
-  ddef7a63c006873c8cc3b3a51c1ac6492d7c302856f3c3cc774f4df570fc91f5:$(ECO_LAYOUT_DIR)/final.def \
-  58eb73e820051e62d86cb2088fc9149f12343b7927a113d40edd0b20451e1b12:$(R13_LAYOUT_DIR)/final.def \
-  d4d445f4e99773d204b398359a7fe93db71fd437054419e659651fe60c3a19e3:$(BUILD)/g150/layout/final.def \
-  bcdea06bc7a83375778605744946e1ca7e34d0ed8e4fa29b29588af4cf83ea36:$(BUILD)/spare/layout/final.def \
-  1c471b0251d22c86e106998af75eb3bfc9ccd242dfe9a9ac086e69a923015e6c:$(BUILD)/metal/layout/final.def
+# Every part rebuilds byte for byte from these sources: the final DEFs of release 1.8, which laid out
+# releases 1.1 to 1.7's parts again with the mended pad ring, against the checksums of the build of
+# commit 0dcb7e4. The test compares release 1.2's DEF with 1.1's sum.
+RELEASE_DEF_SUMS := 860c769ed1358f3e1b3a3770fe7e45fc2a65cd5727b6ac2c8916a7cd775c11a3:$(LAYOUT_DIR)/final.def \
+  8c1e1e5b8fad56c8a52174e6ef271fb597ae31f8447492e7fbdc6aaf2e56beaa:$(ECO_LAYOUT_DIR)/final.def \
+  18d7c6edacc92868b9d9b439546a23bd6b3ef6da56b3b18f4ba780a6d3d4b349:$(R13_LAYOUT_DIR)/final.def \
+  673669a7044aca8b9a65b2b346d026d96d0668751232d5cce9de847c5f45e848:$(BUILD)/g150/layout/final.def \
+  e1a92c8be631dc05c3e6f9b17e732db2e3ad8bde7e3d6315224d219e8a5e7835:$(BUILD)/spare/layout/final.def \
+  20795fbfa996c6f367bf0b4463e728e21330d009e623f6ebc850dc4da5c46df4:$(BUILD)/metal/layout/final.def \
+  d2551d612a8d3a9cf4bcada5e328b8a7b2d29293cb8166183bdaa07f01356172:$(BUILD)/r16/layout/final.def
 release_sums = $(foreach pair,$(1),$(word 1,$(subst :, ,$(pair)))  $(word 2,$(subst :, ,$(pair)))\n)
 
 .PHONY: release-defs-check release-defs-check-test
 
 release-defs-check: $(LAYOUT_DIR)/final.def $(ECO_DEF) $(R13_DEF) $(BUILD)/g150/layout/final.def \
-  $(BUILD)/spare/layout/final.def $(BUILD)/metal/layout/final.def
+  $(BUILD)/spare/layout/final.def $(BUILD)/metal/layout/final.def $(BUILD)/r16/layout/final.def
 	@printf '$(call release_sums,$(RELEASE_DEF_SUMS))' | sed 's/^ //' | sha256sum -c
 
 release-defs-check-test: $(ECO_DEF)

@@ -9,7 +9,7 @@ END UNITS
 MACRO zsr_chip
   FOREIGN zsr_chip 0 0 ;
   CLASS BLOCK ;
-  SIZE 2460.78 BY 2460.78 ;
+  SIZE 2468.34 BY 2468.34 ;
   PIN core_clk
     DIRECTION INPUT ;
     USE SIGNAL ;
@@ -21,7 +21,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  875 2330 945 2400 ;
+        RECT  917 2338 987 2408 ;
     END
   END core_clk
   PIN host_ready
@@ -35,7 +35,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2330 475 2400 545 ;
+        RECT  2338 475 2408 545 ;
     END
   END host_ready
   PIN link_clk
@@ -77,7 +77,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 1563 130 1633 ;
+        RECT  60 1571 130 1641 ;
     END
   END link_data[10]
   PIN link_data[11]
@@ -91,7 +91,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 1646 130 1716 ;
+        RECT  60 1654 130 1724 ;
     END
   END link_data[11]
   PIN link_data[12]
@@ -105,7 +105,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 1729 130 1799 ;
+        RECT  60 1737 130 1807 ;
     END
   END link_data[12]
   PIN link_data[13]
@@ -119,7 +119,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 1812 130 1882 ;
+        RECT  60 1820 130 1890 ;
     END
   END link_data[13]
   PIN link_data[14]
@@ -133,7 +133,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 1895 130 1965 ;
+        RECT  60 1903 130 1973 ;
     END
   END link_data[14]
   PIN link_data[15]
@@ -147,7 +147,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 1978 130 2048 ;
+        RECT  60 1986 130 2056 ;
     END
   END link_data[15]
   PIN link_data[16]
@@ -161,7 +161,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  475 60 545 130 ;
+        RECT  455 60 525 130 ;
     END
   END link_data[16]
   PIN link_data[17]
@@ -175,7 +175,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  595 60 665 130 ;
+        RECT  565 60 635 130 ;
     END
   END link_data[17]
   PIN link_data[18]
@@ -189,7 +189,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  715 60 785 130 ;
+        RECT  675 60 745 130 ;
     END
   END link_data[18]
   PIN link_data[19]
@@ -203,7 +203,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  835 60 905 130 ;
+        RECT  785 60 855 130 ;
     END
   END link_data[19]
   PIN link_data[1]
@@ -231,7 +231,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  955 60 1025 130 ;
+        RECT  895 60 965 130 ;
     END
   END link_data[20]
   PIN link_data[21]
@@ -245,7 +245,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  1075 60 1145 130 ;
+        RECT  1005 60 1075 130 ;
     END
   END link_data[21]
   PIN link_data[22]
@@ -259,7 +259,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  1195 60 1265 130 ;
+        RECT  1115 60 1185 130 ;
     END
   END link_data[22]
   PIN link_data[23]
@@ -273,7 +273,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  1315 60 1385 130 ;
+        RECT  1225 60 1295 130 ;
     END
   END link_data[23]
   PIN link_data[2]
@@ -371,7 +371,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 1397 130 1467 ;
+        RECT  60 1405 130 1475 ;
     END
   END link_data[8]
   PIN link_data[9]
@@ -385,7 +385,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  60 1480 130 1550 ;
+        RECT  60 1488 130 1558 ;
     END
   END link_data[9]
   PIN link_frame
@@ -413,7 +413,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  355 60 425 130 ;
+        RECT  345 60 415 130 ;
     END
   END link_hold
   PIN out_clk
@@ -427,7 +427,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2330 1195 2400 1265 ;
+        RECT  2338 1195 2408 1265 ;
     END
   END out_clk
   PIN out_data[0]
@@ -441,7 +441,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2330 555 2400 625 ;
+        RECT  2338 555 2408 625 ;
     END
   END out_data[0]
   PIN out_data[10]
@@ -455,7 +455,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2330 1515 2400 1585 ;
+        RECT  2338 1515 2408 1585 ;
     END
   END out_data[10]
   PIN out_data[11]
@@ -469,7 +469,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2330 1595 2400 1665 ;
+        RECT  2338 1595 2408 1665 ;
     END
   END out_data[11]
   PIN out_data[12]
@@ -483,7 +483,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2330 1675 2400 1745 ;
+        RECT  2338 1675 2408 1745 ;
     END
   END out_data[12]
   PIN out_data[13]
@@ -497,7 +497,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2330 1755 2400 1825 ;
+        RECT  2338 1755 2408 1825 ;
     END
   END out_data[13]
   PIN out_data[14]
@@ -511,7 +511,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2330 1835 2400 1905 ;
+        RECT  2338 1835 2408 1905 ;
     END
   END out_data[14]
   PIN out_data[15]
@@ -525,7 +525,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2330 1915 2400 1985 ;
+        RECT  2338 1915 2408 1985 ;
     END
   END out_data[15]
   PIN out_data[1]
@@ -539,7 +539,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2330 635 2400 705 ;
+        RECT  2338 635 2408 705 ;
     END
   END out_data[1]
   PIN out_data[2]
@@ -553,7 +553,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2330 715 2400 785 ;
+        RECT  2338 715 2408 785 ;
     END
   END out_data[2]
   PIN out_data[3]
@@ -567,7 +567,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2330 795 2400 865 ;
+        RECT  2338 795 2408 865 ;
     END
   END out_data[3]
   PIN out_data[4]
@@ -581,7 +581,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2330 875 2400 945 ;
+        RECT  2338 875 2408 945 ;
     END
   END out_data[4]
   PIN out_data[5]
@@ -595,7 +595,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2330 955 2400 1025 ;
+        RECT  2338 955 2408 1025 ;
     END
   END out_data[5]
   PIN out_data[6]
@@ -609,7 +609,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2330 1035 2400 1105 ;
+        RECT  2338 1035 2408 1105 ;
     END
   END out_data[6]
   PIN out_data[7]
@@ -623,7 +623,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2330 1115 2400 1185 ;
+        RECT  2338 1115 2408 1185 ;
     END
   END out_data[7]
   PIN out_data[8]
@@ -637,7 +637,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2330 1355 2400 1425 ;
+        RECT  2338 1355 2408 1425 ;
     END
   END out_data[8]
   PIN out_data[9]
@@ -651,7 +651,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2330 1435 2400 1505 ;
+        RECT  2338 1435 2408 1505 ;
     END
   END out_data[9]
   PIN out_valid
@@ -665,7 +665,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  2330 1275 2400 1345 ;
+        RECT  2338 1275 2408 1345 ;
     END
   END out_valid
   PIN rst_n
@@ -679,7 +679,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  1195 2330 1265 2400 ;
+        RECT  1197 2338 1267 2408 ;
     END
   END rst_n
   PIN scan_en
@@ -693,7 +693,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  1515 2330 1585 2400 ;
+        RECT  1477 2338 1547 2408 ;
     END
   END scan_en
   PIN test_clk
@@ -707,7 +707,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  1035 2330 1105 2400 ;
+        RECT  1057 2338 1127 2408 ;
     END
   END test_clk
   PIN test_mode
@@ -721,7 +721,7 @@ MACRO zsr_chip
     ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
     PORT
       LAYER Metal5 ;
-        RECT  1355 2330 1425 2400 ;
+        RECT  1337 2338 1407 2408 ;
     END
   END test_mode
   PIN IOVDD
@@ -729,19 +729,19 @@ MACRO zsr_chip
     USE POWER ;
     PORT
       LAYER TopMetal2 ;
-        RECT  60 2061 130 2131 ;
+        RECT  60 2073 130 2143 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  1435 60 1505 130 ;
+        RECT  1366 60 1436 130 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  395 2330 465 2400 ;
+        RECT  375 2338 445 2408 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  2330 2075 2400 2145 ;
+        RECT  2338 2077 2408 2147 ;
     END
   END IOVDD
   PIN IOVSS
@@ -753,15 +753,15 @@ MACRO zsr_chip
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  2035 60 2105 130 ;
+        RECT  2040 60 2110 130 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  1995 2330 2065 2400 ;
+        RECT  2019 2338 2089 2408 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  2330 315 2400 385 ;
+        RECT  2338 315 2408 385 ;
     END
   END IOVSS
   PIN VDD
@@ -769,27 +769,27 @@ MACRO zsr_chip
     USE POWER ;
     PORT
       LAYER TopMetal2 ;
-        RECT  60 1314 130 1384 ;
+        RECT  60 1318 130 1388 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  1795 60 1865 130 ;
+        RECT  1789 60 1859 130 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  1555 60 1625 130 ;
+        RECT  1507 60 1577 130 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  1675 2330 1745 2400 ;
+        RECT  1678 2338 1748 2408 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  555 2330 625 2400 ;
+        RECT  576 2338 646 2408 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  2330 1995 2400 2065 ;
+        RECT  2338 1996 2408 2066 ;
     END
   END VDD
   PIN VSS
@@ -801,40 +801,40 @@ MACRO zsr_chip
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  1915 60 1985 130 ;
+        RECT  1930 60 2000 130 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  1675 60 1745 130 ;
+        RECT  1648 60 1718 130 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  1835 2330 1905 2400 ;
+        RECT  1879 2338 1949 2408 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  715 2330 785 2400 ;
+        RECT  777 2338 847 2408 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  2330 395 2400 465 ;
+        RECT  2338 395 2408 465 ;
     END
   END VSS
   OBS
     LAYER Metal1 ;
-     RECT  0 0 2460.78 2460.78 ;
+     RECT  0 0 2468.34 2468.34 ;
     LAYER Metal2 ;
-     RECT  0 0 2460.78 2460.78 ;
+     RECT  0 0 2468.34 2468.34 ;
     LAYER Metal3 ;
-     RECT  0 0 2460.78 2460.78 ;
+     RECT  0 0 2468.34 2468.34 ;
     LAYER Metal4 ;
-     RECT  0 0 2460.78 2460.78 ;
+     RECT  0 0 2468.34 2468.34 ;
     LAYER Metal5 ;
-     RECT  60 60 2400 2400 ;
+     RECT  60 60 2408 2408 ;
     LAYER TopMetal1 ;
-     RECT  0 0 2460.78 2460.78 ;
+     RECT  0 0 2468.34 2468.34 ;
     LAYER TopMetal2 ;
-     RECT  0 0 2460.78 2460.78 ;
+     RECT  0 0 2468.34 2468.34 ;
   END
 END zsr_chip
 END LIBRARY
