@@ -195,10 +195,11 @@ These cases came from the layout and the sign-off results.
      - The die arithmetic of the plan left out the bond pads and the seal-ring
        offset, and claimed the 23 pads of the east side fit in 2,200 um.
      - minor
-     - The plan derives the ring from 23 pads of 80 um, two 180 um corners and
-       130 um for the bond pads and the seal-ring offset on each side,
-       2,460 um, which sets the die (design plan, Sizes and margins).
-     - The ``die_area_um2`` goal of the sign-off run (6.06 mm2 against at most
+     - The plan derives the ring from 23 pads of 80 um, the two 1 um fillers
+       beside the east side's VDD pad, two 180 um corners and 130 um for the
+       bond pads and the seal-ring offset on each side, 2,462 um, which sets
+       the die (design plan, Sizes and margins).
+     - The ``die_area_um2`` goal of the sign-off run (6.09 mm2 against at most
        6.15 mm2)
    * - 19
      - The own IR analysis reads about five times the sign-off command's drop

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``zsr_chip`` is a complete chip in IHP SG13G2, a 2,460.8 um square die with
+``zsr_chip`` is a complete chip in IHP SG13G2, a 2,468.3 um square die with
 71 pad cells, a 70 um bond pad outside each, a seal ring and fill. This page
 gives what the board, the front-end, the host and the tester must provide, and
 what the hand-off views hold. What is seen at the ports and registers (link

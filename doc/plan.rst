@@ -275,12 +275,17 @@ At 50% utilization the synthesized netlist (229,338 um2 of cells) and the
 twelve macros (1,118,166 um2) give a core of 1,641.7 um, which rounds up to
 1,644.3 um on the row grid (49.8%). The macro arrangement in Floorplan fits
 inside that core. The die is set by the pad ring, not by the core. The east
-side holds 23 pads of 80 um (1,840 um) between two 180 um corners, and each
-side of the ring sits 130 um inside the die edge (the 70 um bond pads and the
-60 um that the bond pad openings keep from the seal ring), so the ring needs
-1,840 + 2 x 180 + 2 x 130 = 2,460 um. The core with its 50 um clearance to the
-pads would need only 1,644 + 2 x (130 + 180 + 50) = 2,364 um, so the die is
-2,460.8 um square (6.06 mm2) with the core in its middle.
+side holds 23 pads of 80 um (1,840 um) between two 180 um corners. The kit's
+VDD and IOVDD pads carry TopVia2 0.5 um and contacts 0.085 um from their sides,
+so where one abuts another pad the GDS breaks TV2.b (1.06 um) or Cnt.b. A 1 um
+I/O filler therefore sits between a VDD or IOVDD pad and each pad beside it,
+which adds two to the east side (``out_data[15]``, VDD, IOVDD) for 1,842 um.
+Each side of the ring sits 130 um inside the die edge (the 70 um bond pads and
+the 60 um that the bond pad openings keep from the seal ring), so the ring
+needs 1,842 + 2 x 180 + 2 x 130 = 2,462 um. The core with its 50 um clearance
+to the pads would need only 1,644 + 2 x (130 + 180 + 50) = 2,364 um, so the
+ring sets the die. Its margin is rounded up to the row grid (3.78 um) on each
+side, which gives 2,468.3 um square (6.09 mm2) with the core in its middle.
 
 A 90 um channel between two pin edges holds 187 vertical tracks on Metal2 and
 as many on Metal4 at 0.48 um. Each macro has 64 data inputs, 64 data
@@ -358,7 +363,7 @@ Floorplan
      - VDD, VSS, IOVDD, IOVSS
 
 That is 51 signal pads and 20 supply pads. The core is 1,644.3 um and the die
-2,460.8 um square, as derived in Sizes and margins. The south side has its
+2,468.3 um square, as derived in Sizes and margins. The south side has its
 nine link pads at its west end and its supply pads east of them.
 
 Metal5 runs horizontally, and the macros block Metal1 to Metal4, so every

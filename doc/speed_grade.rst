@@ -15,7 +15,7 @@ What stays
   Release 1.3 changed no function (its ECO removed one hold cell), so the
   grade's sources are release 1.2's patched sources, and its bench is release
   1.2's patched bench.
-* Pads, pad order, pin order, die outline (2,460.8 um square, 6.06 mm2) and
+* Pads, pad order, pin order, die outline (2,468.3 um square, 6.09 mm2) and
   bond pads.
 * The link: 24 lanes and a frame line, forwarded at 100 MHz, with its input
   budgets (1.0 to 4.0 ns).

@@ -21,7 +21,28 @@ north edge (input pages west, output pages east), the output pages' third
 column lying along the south edge, the logic band between them, 71 pads with
 bond pads.*
 
-**Status: release 1.7 (tag `release-1.7`), signed off at 150 and 137 MHz
+**Status: release 1.8 (pad ring), landed but not signed off.** The kit's VDD
+and IOVDD pads broke TV2.b and Cnt.b where they abutted another pad (the east
+side's `pad_vdd_east_0` against `pad_iovdd_east`), which the sign-off command
+does not read inside a pad. The floorplan now puts a 1 um I/O filler beside
+every VDD and IOVDD pad, so the die grows from 2,460.8 to 2,468.3 um square
+(6.09 mm2), and every part is laid out again (run record "Release 1.8").
+From the build of commit 0dcb7e4: every part's layout, GDS and hand-off views
+were rebuilt (`handoff/` holds them), `make release-defs-check` matches the
+seven new final DEFs, and sign-off's `slack` check alone (not a whole run)
+read setup +0.370 / hold +0.109 ns (`zsr_chip`), +0.149 / +0.058
+(`zsr_chip_150`), +0.170 / +0.109 (`zsr_chip_eco`), +0.051 / +0.062
+(`zsr_chip_spare`, after the test-mode clock move) and +0.424 / +0.027
+(`zsr_chip_power` and `_137`); `zsr_chip_r13` read -0.076 ns before its
+ECO's new drive change, which is not yet judged by sign-off. **Open:** no
+whole sign-off run, no `--record` of the figures (`runs/signoff.csv` still
+holds release 1.7's) and no own final checks have run on these layouts, and
+the pad ring deck check (`make ring-decks`) on the seven final GDS was started
+but had not ended when this landed. Until those pass, the figures in the
+sections below are the releases' own, on their layouts with the abutting pads,
+and the tags `release-1.0` to `release-1.7` keep that fault.
+
+Release 1.7's record follows. **Status: release 1.7 (tag `release-1.7`), signed off at 150 and 137 MHz
 (SIGNOFF PASS for `signoff/zsr_chip_power.toml` and `zsr_chip_power_137.toml`,
 whole runs with the extra DRC rules and `--release`) on the layout of commit
 982b8ce. Release 1.7 holds `out_valid` and `out_data` to `out_clk`'s phase
@@ -73,7 +94,7 @@ extra DRC rules out of every release run.
 | DRC, main and extra rules, and LVS | clean, no waiver | clean | sign-off `drc`, `lvs` |
 | Page throughput, `page_cycles * scan_width` | at most 4,096 | 256 x 16 = 4,096 | sign-off `goals`, workload run |
 | Core utilization at the start | 50% | 49.8% at the floorplan (1,644.3 um core), 53.8% final | floorplan check |
-| Die area | at most 6.15 mm2 | 6.06 mm2 (2,460.8 um square) | sign-off `goals` |
+| Die area | at most 6.15 mm2 | 6.06 mm2 (2,460.8 um square); release 1.8: 6.09 mm2 (2,468.3 um square) | sign-off `goals` |
 | Placed cells | about 30,000 (estimate) | 18,509 placed, 12,204 synthesized | sign-off `placement`, `size` |
 
 The IR maps of both rails in both modes are in `doc/images` (`ir_func_VDD.png`
