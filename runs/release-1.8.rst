@@ -143,5 +143,19 @@ drive change:
 match their rebuild. Not run on these layouts: whole sign-off runs of the nine
 configurations, ``--record``, the parts' own final checks (IR, power between
 frames, scan, equivalence, timing checks, read-back), and a clean ``make
-signoff``. The pad ring deck check on the seven final GDS was started when
-this record was written and had not ended.
+signoff``.
+
+The pad ring deck check on the final GDS (``scripts/ring_decks.py``, 2 threads)
+passed both decks, with the recommended-rule notes above alone, for the 150 MHz
+grade, release 1.3 and release 1.7's base. On release 1.5's base and its metal
+ECO the maximal deck marks one M3.d place at (310.0, 810.5) um, on the inner
+edge of a west pad, which is not yet examined: it may be a wire piece that the
+cut takes without the rest of its net, or a real fault. The GDS of release 1.1
+and release 1.2's ECO were not built in this session, so the check did not
+run on them.
+
+.. code-block:: text
+
+   PASS main deck: no rule of 591 broken
+   PASS maximal deck: no rule of 242 broken             (grade, release 1.3, release 1.7)
+   FAIL maximal deck M3.d: 1 markers, first polygon: (309.975,810.495;...)   (release 1.5 base and ECO)

@@ -37,8 +37,10 @@ read setup +0.370 / hold +0.109 ns (`zsr_chip`), +0.149 / +0.058
 ECO's new drive change, which is not yet judged by sign-off. **Open:** no
 whole sign-off run, no `--record` of the figures (`runs/signoff.csv` still
 holds release 1.7's) and no own final checks have run on these layouts, and
-the pad ring deck check (`make ring-decks`) on the seven final GDS was started
-but had not ended when this landed. Until those pass, the figures in the
+the pad ring deck check (`make ring-decks`) passed on the final GDS of the
+grade, release 1.3 and release 1.7's base but marks one maximal-deck M3.d
+place at a west pad's inner edge on release 1.5's base and ECO, not yet
+examined; the GDS of releases 1.1 and 1.2 were not built. Until those pass, the figures in the
 sections below are the releases' own, on their layouts with the abutting pads,
 and the tags `release-1.0` to `release-1.7` keep that fault.
 
