@@ -17,6 +17,10 @@ parser.add_argument("--report", required=True)
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--timeout", type=int, default=3600)
 args = parser.parse_args()
+# The decks run in the work folder, so every path they are given is absolute.
+args.work = os.path.abspath(args.work)
+args.gds = os.path.abspath(args.gds)
+args.report = os.path.abspath(args.report)
 
 RING_CELLS = ("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad_")
 DECK_DIR = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech", "drc")
