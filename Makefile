@@ -7,6 +7,8 @@ include tools/tools.mk
 
 SIGNOFF := signoff run signoff/zsr_chip.toml -D build=$(BUILD)
 CORES ?= 8
+# Given --record, every whole sign-off run of make signoff renews its rows of runs/signoff.csv.
+SIGNOFF_RECORD ?=
 
 .PHONY: help check function floorplan-check check-tests signoff final-checks ir-pictures
 
@@ -15,6 +17,7 @@ help:
 	@echo "make equivalence early                 equivalence of the placed netlist, early sign-off"
 	@echo "make check                             the checks that CI runs"
 	@echo "make signoff                           the full sign-off run on what the flow has built"
+	@echo "make signoff SIGNOFF_RECORD=--record   the same, renewing runs/signoff.csv from each whole run"
 	@echo "make handoff handoff-update            hand-off views of the final layout, small ones copied to handoff/"
 	@echo "make handoff-readback                  Liberty views against the flat timing, after make signoff"
 	@echo "make eco-source eco-synth eco-layout    release 1.2: patched sources, their synthesis, the ECO on the final layout"
@@ -73,7 +76,7 @@ signoff-spare:
 signoff-releases: finish gds
 	status=0; \
 	$(MAKE) final-checks || status=1; \
-	$(SIGNOFF) --out $(BUILD)/signoff/zsr_chip -j $(CORES) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/zsr_chip -j $(CORES) || status=1; \
 	$(MAKE) handoff-readback || status=1; \
 	$(MAKE) eco-signoff-all || status=1; \
 	$(MAKE) r13-signoff-all || status=1; \
