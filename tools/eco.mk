@@ -110,7 +110,7 @@ $(ECO_EQ_DIR)/report.json: tools/eqcheck_job.sh tools/eqcheck_pads.v tools/eqche
 
 # sign-off of the ECO
 eco-signoff: eco-source eco-synth eco-layout
-	signoff run signoff/zsr_chip_eco.toml -D build=$(BUILD) --out $(BUILD)/signoff/zsr_chip_eco -j $(ECO_CORES)
+	signoff run signoff/zsr_chip_eco.toml -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/zsr_chip_eco -j $(ECO_CORES)
 
 # The whole-die DRC with the extra rules takes over an hour.
 eco-decks: eco-layout

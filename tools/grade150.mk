@@ -157,7 +157,7 @@ g150-function: eco-source
 check: g150-function g150-place
 
 g150-signoff: $(G150_SOURCE) g150-layout
-	signoff run signoff/zsr_chip_150.toml -D build=$(BUILD) --out $(BUILD)/signoff/zsr_chip_150 -j $(G150_CORES)
+	signoff run signoff/zsr_chip_150.toml -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/zsr_chip_150 -j $(G150_CORES)
 
 # The hand-off views come before the sign-off run, which compares them with the committed copies, and
 # the read-back after it, which compares the views with its timing.

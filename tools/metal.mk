@@ -234,10 +234,10 @@ metal-function: metal-source
 check: metal-function
 
 metal-signoff: $(METAL_SOURCE_TARGET) metal-synth metal-layout
-	signoff run signoff/zsr_chip_metal.toml -D build=$(BUILD) --out $(BUILD)/signoff/zsr_chip_metal -j $(METAL_CORES)
+	signoff run signoff/zsr_chip_metal.toml -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/zsr_chip_metal -j $(METAL_CORES)
 
 metal137-signoff: $(METAL_SOURCE_TARGET) metal-synth metal-layout
-	signoff run signoff/zsr_chip_metal_137.toml -D build=$(BUILD) --out $(BUILD)/signoff/zsr_chip_metal_137 -j $(METAL_CORES)
+	signoff run signoff/zsr_chip_metal_137.toml -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/zsr_chip_metal_137 -j $(METAL_CORES)
 
 # The hand-off views come before the sign-off runs, which compare them with the committed copies, and
 # the read-back after them.

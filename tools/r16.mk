@@ -269,10 +269,10 @@ r16-readback:
 	$(R16_137_MAKE) handoff-readback SIGNOFF_FUNC_TIMING=$(BUILD)/signoff/zsr_chip_power_137/timing/func
 
 r16-signoff: $(R16_SOURCE_TARGET) r16-layout
-	signoff run signoff/zsr_chip_power.toml -D build=$(BUILD) --out $(BUILD)/signoff/zsr_chip_power -j $(R16_CORES)
+	signoff run signoff/zsr_chip_power.toml -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/zsr_chip_power -j $(R16_CORES)
 
 r16-137-signoff: $(R16_SOURCE_TARGET) r16-layout
-	signoff run signoff/zsr_chip_power_137.toml -D build=$(BUILD) --out $(BUILD)/signoff/zsr_chip_power_137 -j $(R16_CORES)
+	signoff run signoff/zsr_chip_power_137.toml -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/zsr_chip_power_137 -j $(R16_CORES)
 
 # The hand-off views come before the sign-off runs, which compare them with the committed copies, and
 # the read-back after them.

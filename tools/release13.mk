@@ -70,7 +70,7 @@ $(R13_EQ_DIR)/report.json: tools/eqcheck_job.sh tools/eqcheck_pads.v tools/eqche
 	@tail -n 1 $(R13_EQ_DIR)/eqcheck.out
 
 r13-signoff: eco-source eco-synth r13-layout
-	signoff run signoff/zsr_chip_r13.toml -D build=$(BUILD) --out $(BUILD)/signoff/zsr_chip_r13 -j $(R13_CORES)
+	signoff run signoff/zsr_chip_r13.toml -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/zsr_chip_r13 -j $(R13_CORES)
 
 # Flat timing of whole modes on the hand-off SPEF of the corner's RC: release 1.3's with its own views'
 # conventions, and release 1.2's as its views were written (the platform's cell Liberty, the 1.62 pF

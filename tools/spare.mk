@@ -129,7 +129,7 @@ spare-function: spare-source
 check: spare-function spare-map-placed
 
 spare-signoff: $(SPARE_SOURCE_TARGET) spare-layout
-	signoff run signoff/zsr_chip_spare.toml -D build=$(BUILD) --out $(BUILD)/signoff/zsr_chip_spare -j $(SPARE_CORES)
+	signoff run signoff/zsr_chip_spare.toml -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/zsr_chip_spare -j $(SPARE_CORES)
 
 spare-signoff-all: spare-layout
 	status=0; \
