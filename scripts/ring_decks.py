@@ -56,28 +56,34 @@ for inst in ring_instances:
         target.copy_tree(inst.cell)
     cut_top.insert(db.CellInstArray(target.cell_index(), inst.cplx_trans))
 ring_indexes = {inst.cell_index for inst in ring_instances}
+ring_region = db.Region()
+for box in ring_boxes:
+    ring_region.insert(box)
+# A shape that only touches a ring cell, such as a via's landing, takes the wire it joins along: the
+# shapes of a layer within REACH of the ring are merged, and every merged piece that reaches into a ring
+# cell goes in whole, so the cut makes no false area fault. Shapes that carry a net name as a property
+# would not merge with those that carry none, so the names are dropped first.
+REACH = round(5.0 / layout.dbu)
 shapes = 0
 for layer_index in layout.layer_indexes():
     info = layout.get_info(layer_index)
-    target_layer = cut.layer(info)
-    seen = set()
+    near = db.Region()
     for box in ring_boxes:
-        iterator = top.begin_shapes_rec_overlapping(layer_index, box)
+        iterator = top.begin_shapes_rec_overlapping(layer_index, box.enlarged(REACH, REACH))
         iterator.unselect_cells(list(ring_indexes))
-        while not iterator.at_end():
-            shape = iterator.shape()
-            if shape.is_polygon() or shape.is_box() or shape.is_path():
-                polygon = shape.polygon.transformed(iterator.trans())
-                key = str(polygon)
-                if key not in seen:
-                    seen.add(key)
-                    cut_top.shapes(target_layer).insert(polygon)
-                    shapes += 1
-            iterator.next()
+        near.insert(iterator)
+    if near.is_empty():
+        continue
+    near.remove_properties()
+    pieces = near.merged().interacting(ring_region)
+    target_shapes = cut_top.shapes(cut.layer(info))
+    for polygon in pieces.each():
+        target_shapes.insert(polygon)
+        shapes += 1
 os.makedirs(args.work, exist_ok=True)
 cut_gds = os.path.join(args.work, "ring.gds")
 cut.write(cut_gds)
-print(f"ring cut: {pads} pads, {len(ring_instances)} ring cells, {shapes} shapes of the top reaching into them")
+print(f"ring cut: {pads} pads, {len(ring_instances)} ring cells, {shapes} merged pieces of the top's shapes reaching into them")
 
 # the decks, side by side
 env = dict(os.environ, KLAYOUT_PATH=os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout"))

@@ -9,6 +9,11 @@ if len(sys.argv) != 3:
 
 PADS = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_io", "gds", "sg13g2_io.gds")
 
+# The good row has a via landing on Metal3 that reaches 0.025 um into a filler at its core side, with its
+# wire starting just outside the filler, named by its net as the router writes it. Cut alone, the
+# landing breaks the minimum area rule (M3.d).
+METAL3 = (30, 0)
+
 # The bad row puts a VDD pad against an IOVDD pad (TV2.b) and the IOVDD pad against a VSS pad (Cnt.b).
 rows = {
     sys.argv[1]: ["sg13g2_IOPadVdd", "sg13g2_Filler200", "sg13g2_IOPadIOVdd", "sg13g2_Filler200", "sg13g2_IOPadVss"],
@@ -27,4 +32,8 @@ for path, row in rows.items():
         cell.copy_tree(library.cell(name))
         top.insert(db.DCellInstArray(cell.cell_index(), db.DTrans(x, 0.0)))
         x += library.cell(name).dbbox().width() - 1.24 if name.startswith("sg13g2_IOPad") else 1.0
+    if path == sys.argv[1]:
+        metal3 = top.shapes(layout.layer(*METAL3))
+        metal3.insert(db.DBox(80.4, -0.265, 80.61, 0.025))
+        metal3.insert(db.DBox(80.405, -20.0, 80.605, -0.02), layout.properties_id({1: "net_a"}))
     layout.write(path)
