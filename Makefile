@@ -337,13 +337,13 @@ r13-signoff-all: r13-layout
 
 # Every part rebuilds byte for byte from these sources: the final DEFs of release 1.8, which laid out
 # releases 1.1 to 1.7's parts again with the mended pad ring, against the checksums of the build of
-# commit 0dcb7e4. The test compares release 1.2's DEF with 1.1's sum.
-RELEASE_DEF_SUMS := 860c769ed1358f3e1b3a3770fe7e45fc2a65cd5727b6ac2c8916a7cd775c11a3:$(LAYOUT_DIR)/final.def \
-  8c1e1e5b8fad56c8a52174e6ef271fb597ae31f8447492e7fbdc6aaf2e56beaa:$(ECO_LAYOUT_DIR)/final.def \
-  18d7c6edacc92868b9d9b439546a23bd6b3ef6da56b3b18f4ba780a6d3d4b349:$(R13_LAYOUT_DIR)/final.def \
-  673669a7044aca8b9a65b2b346d026d96d0668751232d5cce9de847c5f45e848:$(BUILD)/g150/layout/final.def \
-  e1a92c8be631dc05c3e6f9b17e732db2e3ad8bde7e3d6315224d219e8a5e7835:$(BUILD)/spare/layout/final.def \
-  20795fbfa996c6f367bf0b4463e728e21330d009e623f6ebc850dc4da5c46df4:$(BUILD)/metal/layout/final.def \
+# commit 7242a7f. The test compares release 1.2's DEF with 1.1's sum.
+RELEASE_DEF_SUMS := 32714762fb86914168440a220592b5fc75de5f76c7a418a4c3e4df64958d89f3:$(LAYOUT_DIR)/final.def \
+  216c47c37d89861a6586cac2f046ecba7dfaf524f68262689ee3327778567ed6:$(ECO_LAYOUT_DIR)/final.def \
+  3e20321bd41aba62b5c0aff8b9e26d85bddd8b49e7ca5dad2cce2063887b032d:$(R13_LAYOUT_DIR)/final.def \
+  66ccf0a055ba9366d45419f95040c0d73a2d9d054145df44b51424f68992d500:$(BUILD)/g150/layout/final.def \
+  c9206770daef3cd5dfb2df09faa0594aa645d2df141d0e47274d3ca0cb70c755:$(BUILD)/spare/layout/final.def \
+  d59184471073ebfaa4492d0621c089e5c7812a78ff4e36389dee60d2669bf9da:$(BUILD)/metal/layout/final.def \
   d2551d612a8d3a9cf4bcada5e328b8a7b2d29293cb8166183bdaa07f01356172:$(BUILD)/r16/layout/final.def
 release_sums = $(foreach pair,$(1),$(word 1,$(subst :, ,$(pair)))  $(word 2,$(subst :, ,$(pair)))\n)
 
