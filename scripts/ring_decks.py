@@ -25,10 +25,13 @@ args.report = os.path.abspath(args.report)
 RING_CELLS = ("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad_")
 DECK_DIR = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech", "drc")
 # Density is a whole-die figure, which sign-off measures, so the maximal deck's fill rules are off on a cut.
+# The maximal deck ended twice in a segmentation fault of a worker thread when it ran on two and on three
+# threads, so it runs on one (about 5 minutes on a whole ring), and the main deck takes the others.
 DECKS = {
     "main": (os.path.join(DECK_DIR, "ihp-sg13g2.drc"), []),
     "maximal": (os.path.join(DECK_DIR, "rule_decks", "sg13g2_maximal.drc"), ["-rd", "fillerRules=false"]),
 }
+THREADS = {"main": max(1, args.threads - 1), "maximal": 1}
 
 # the cut
 layout = db.Layout()
@@ -44,8 +47,8 @@ if pads == 0:
     sys.exit(f"FAIL {args.gds} has no pad under {args.top}")
 ring_boxes = [inst.bbox() for inst in ring_instances]
 
-# The ring cells go in whole. Everything else that reaches into them, wires, vias and fill, goes in
-# flat and unclipped, so that the cut's edge makes no false width or enclosure faults.
+# The ring cells go in whole. The top's wires, vias and fill near them go in flat and unclipped, so that
+# the cut's edge makes no false width or enclosure faults.
 cut = db.Layout()
 cut.dbu = layout.dbu
 cut_top = cut.create_cell(f"{args.top}_ring")
@@ -56,13 +59,12 @@ for inst in ring_instances:
         target.copy_tree(inst.cell)
     cut_top.insert(db.CellInstArray(target.cell_index(), inst.cplx_trans))
 ring_indexes = {inst.cell_index for inst in ring_instances}
-ring_region = db.Region()
-for box in ring_boxes:
-    ring_region.insert(box)
-# A shape that only touches a ring cell, such as a via's landing, takes the wire it joins along: the
-# shapes of a layer within REACH of the ring are merged, and every merged piece that reaches into a ring
-# cell goes in whole, so the cut makes no false area fault. Shapes that carry a net name as a property
-# would not merge with those that carry none, so the names are dropped first.
+# Every shape of a layer that comes within REACH of a ring cell goes in, whether it touches one or only
+# comes close enough for a spacing rule, since the decks read no rule between a pad's inside and the top
+# elsewhere. The shapes are merged and each merged piece goes in whole, so that a shape that only touches
+# another, such as a via's landing, takes the wire it joins along and the cut makes no false area fault.
+# Shapes that carry a net name as a property would not merge with those that carry none, so the names are
+# dropped first.
 REACH = round(5.0 / layout.dbu)
 shapes = 0
 for layer_index in layout.layer_indexes():
@@ -75,7 +77,7 @@ for layer_index in layout.layer_indexes():
     if near.is_empty():
         continue
     near.remove_properties()
-    pieces = near.merged().interacting(ring_region)
+    pieces = near.merged()
     target_shapes = cut_top.shapes(cut.layer(info))
     for polygon in pieces.each():
         target_shapes.insert(polygon)
@@ -83,7 +85,7 @@ for layer_index in layout.layer_indexes():
 os.makedirs(args.work, exist_ok=True)
 cut_gds = os.path.join(args.work, "ring.gds")
 cut.write(cut_gds)
-print(f"ring cut: {pads} pads, {len(ring_instances)} ring cells, {shapes} merged pieces of the top's shapes reaching into them")
+print(f"ring cut: {pads} pads, {len(ring_instances)} ring cells, {shapes} merged pieces of the top's shapes within {REACH * layout.dbu:g} um of them")
 
 # the decks, side by side
 env = dict(os.environ, KLAYOUT_PATH=os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout"))
@@ -93,7 +95,7 @@ for name, (deck, options) in DECKS.items():
     if os.path.exists(markers):
         os.remove(markers)
     command = ["klayout", "-b", "-r", deck, "-rd", f"input={cut_gds}", "-rd", f"topcell={args.top}_ring",
-               "-rd", f"report={markers}", "-rd", f"threads={max(1, args.threads // len(DECKS))}",
+               "-rd", f"report={markers}", "-rd", f"threads={THREADS[name]}",
                "-rd", "run_mode=deep", "-rd", f"log={os.path.join(args.work, name + '.log')}", *options]
     output = open(os.path.join(args.work, f"{name}.out"), "w")
     runs[name] = (subprocess.Popen(command, env=env, cwd=args.work, stdout=output, stderr=subprocess.STDOUT), output,
