@@ -53,10 +53,15 @@ configuration were read again from the layout (``make power-sources``).
 Two own checks hold the ring. The floorplan check's ``supply_pads_apart`` fails
 where a VDD or IOVDD pad comes closer than 1 um to another pad: three places on
 the old floorplan, none on the new one. ``make ring-decks`` cuts the ring out of
-a part's GDS (pads, fillers, corners and bond pads whole, with every wire, via
-and fill shape of the top that reaches into them, unclipped) and runs the
-kit's main and maximal decks on the cut side by side. On the old floorplan it
-fails on TV2.b (44 markers); on the new one both decks report recommended rules
+a part's GDS and runs the kit's main and maximal decks on the cut side by
+side. The cut holds the pads, fillers, corners and bond pads whole, and of the
+top's wires, vias and fill on each layer every shape within 5 um of a ring
+cell, touching it or not, since the sign-off command reads no rule between a
+pad's inside and the top's shapes beside it. These
+shapes are merged (net names dropped, so that named and unnamed shapes merge)
+and each merged piece goes in whole, so that a via landing that only touches a
+pad comes with the wire it joins. On the old floorplan the check failed on
+TV2.b (44 markers); on the new one both decks report recommended rules
 alone:
 
 .. code-block:: text
@@ -67,8 +72,17 @@ alone:
 
 These come from the kit's pad cells as they meet the layout platform's bond
 pad, the same at every pad and on the old ring, and are not changed. The check
-test holds the deck check to a row of VDD, IOVDD and VSS pads kept apart by
-fillers (passes) and the same pads abutting (fails on TV2.b and Cnt.b alone).
+test holds the deck check to three rows of VDD, IOVDD and VSS pads: kept apart
+by fillers, with a Metal3 landing that reaches into a filler and joins a wire
+outside it (passes); the same pads abutting (fails on TV2.b and Cnt.b alone);
+and the first row with a Metal3 wire of the top 0.1 um below a pad, touching
+no ring cell (fails on M3.b alone, where a cut of the touching shapes alone
+passed it).
+
+On release 1.5's base and metal ECO, a cut that took each shape reaching into a
+ring cell on its own marked one M3.d place (Metal3 area) at (310.0, 810.5) um,
+on a west pad's inner edge: a Metal3 landing that touches the pad, cut off
+from the wire it belongs to. With the merged cut the place is gone.
 
 Laying the parts out again
 --------------------------
@@ -108,54 +122,140 @@ session of that view, the largest delay of the worst path first, and on this
 layout gives ``u_core/u_scanner/_2386_`` an ``inv_8`` (worst func slack at slow
 then +0.213 ns in the flow's view). Sign-off has not judged the result yet.
 
+Test clock skew at the link
+---------------------------
+
+Sign-off's ``clocks`` check holds the registers at the test clock's ports
+within 0.5 ns of their mean in capture and shift. On release 1.1's base with
+the spaced ring it read 0.545 ns: the link's tree is shallower than the core
+units', and its registers came earliest. The test-mode round of the ECO stage
+now reads the test clock arrivals at slow on the routed layout and, while the
+earliest register is a link register more than 0.35 ns ahead of the mean, puts
+a delay cell (``test_clock_link_route_delay_N``) on the test input of the
+link's root clock multiplexer, which carries the clock in the test modes
+alone, then places, routes and extracts before judging again. The link
+registers then capture later in the test modes by as much; the round's setup
+repair and sign-off judge the paths that this moves.
+
+.. list-table:: Test clock at slow, routed, flow's view (ns)
+   :header-rows: 1
+
+   * - Part
+     - Mean less earliest, before
+     - Delay cells
+     - Mean less earliest, after
+     - Sign-off port skew
+   * - Release 1.1's base (and the ECOs of 1.2 and 1.3 on it)
+     - 0.516 (link)
+     - 1
+     - 0.356 (not link)
+     - 0.390 (1.2: 0.391)
+   * - 150 MHz grade
+     - 0.458 (link)
+     - 1
+     - 0.370 (not link)
+     - 0.369
+   * - Release 1.5's base (and its metal ECO)
+     - 0.350 (link; above 0.35 before rounding)
+     - 1
+     - 0.165 (link)
+     - 0.167
+   * - Release 1.7's base
+     - 0.250 (not link)
+     - 0
+     - 
+     - 0.247
+
 What was run and what was not
 -----------------------------
 
-Sign-off's ``slack`` check alone, on the build of 0dcb7e4 before release 1.3's
-drive change:
+Whole sign-off runs with ``--record`` on the builds of commits fcba9db and
+73a7a14, which have the build inputs of commit 7242a7f; each renewed its
+configuration's rows of the run record table (``runs/signoff.csv``).
 
 .. list-table::
    :header-rows: 1
 
    * - Configuration
+     - Verdict
      - Setup (ns)
      - Hold (ns)
+     - Test clock port skew (ns)
+     - Power (mW)
    * - ``zsr_chip``
+     - SIGNOFF PASS
      - +0.370
      - +0.109
+     - 0.390
+     - 23.3
    * - ``zsr_chip_eco``
+     - SIGNOFF PASS
      - +0.170
      - +0.109
+     - 0.391
+     - 23.3
    * - ``zsr_chip_r13``
-     - -0.076 (before the drive change)
-     - +0.102
+     - SIGNOFF PASS
+     - +0.157
+     - +0.108
+     - 0.391
+     - 23.5
    * - ``zsr_chip_150``
+     - SIGNOFF PASS
      - +0.149
      - +0.058
+     - 0.369
+     - 24.6
    * - ``zsr_chip_spare``
+     - SIGNOFF PASS
      - +0.051
      - +0.062
-   * - ``zsr_chip_power``, ``zsr_chip_power_137``
+     - 0.167
+     - 25.7
+   * - ``zsr_chip_metal``
+     - SIGNOFF OPEN: ``goals`` counts a cell added and one removed (the ``tool:`` rows of the pending list)
+     - +0.051
+     - +0.062
+     - 0.167
+     - 25.7
+   * - ``zsr_chip_metal_137``
+     - SIGNOFF OPEN: the same
+     - +0.051
+     - +0.062
+     - 0.167
+     - 24.6
+   * - ``zsr_chip_power``
+     - SIGNOFF PASS
      - +0.424
      - +0.027
+     - 0.247
+     - 18.9
+   * - ``zsr_chip_power_137``
+     - SIGNOFF PASS
+     - +0.424
+     - +0.027
+     - 0.247
+     - 18.2
 
-``make release-defs-check`` matches the seven final DEFs and the scan errata
-match their rebuild. Not run on these layouts: whole sign-off runs of the nine
-configurations, ``--record``, the parts' own final checks (IR, power between
-frames, scan, equivalence, timing checks, read-back), and a clean ``make
-signoff``.
+Release 1.3's ECO sizes the scanner's inverter as above: sign-off's worst
+setup there is +0.157 ns in func at slow (flow and flat timing +0.122 ns), its
+worst hold +0.108 ns at fast, and the bounds keep +0.868 ns (``host_ready``)
+and +0.698 ns (``rst_n``) at slow.
 
-The pad ring deck check on the final GDS (``scripts/ring_decks.py``, 2 threads)
-passed both decks, with the recommended-rule notes above alone, for the 150 MHz
-grade, release 1.3 and release 1.7's base. On release 1.5's base and its metal
-ECO the maximal deck marks one M3.d place at (310.0, 810.5) um, on the inner
-edge of a west pad, which is not yet examined: it may be a wire piece that the
-cut takes without the rest of its net, or a real fault. The GDS of release 1.1
-and release 1.2's ECO were not built in this session, so the check did not
-run on them.
+Each part's own checks passed on its new layout: ``make final-checks`` and
+``handoff-readback`` (release 1.1), ``eco-final-checks`` (release 1.2), the
+checks of ``r13-signoff-all`` (release 1.3), and those of the grade's, release
+1.5's and release 1.7's whole lanes. The pad ring deck check with the cut
+described above passed both decks, with the recommended-rule notes alone, on
+the final GDS of all seven parts (release 1.5's ECO shares its base's ring
+and is checked on its own GDS). ``make release-defs-check`` matches the seven
+final DEFs and ``make scan-errata-check`` matches its rebuild.
 
-.. code-block:: text
+Once, on release 1.3's GDS, the maximal deck ended with a segmentation fault
+in a worker thread of the DRC engine (exit 11), which stopped that part's
+checks as a failure; the same GDS passed both decks when the check was run
+again. The crash is not explained.
 
-   PASS main deck: no rule of 591 broken
-   PASS maximal deck: no rule of 242 broken             (grade, release 1.3, release 1.7)
-   FAIL maximal deck M3.d: 1 markers, first polygon: (309.975,810.495;...)   (release 1.5 base and ECO)
+Not run: a clean ``make signoff`` of one commit in a single pass. The parts
+ran in lanes of their own across two sessions, from builds with the same
+inputs, which rebuild the same final DEFs.

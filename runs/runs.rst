@@ -441,6 +441,15 @@ area is the standard cells of the layout, without pads, macros and fillers.
      - 0
      - 0
      - 357,308
+   * - `Release 1.8 <release-1.8.rst>`_, every part laid out again on the spaced pad ring, whole sign-off runs of the nine configurations
+     - 73a7a14
+     - SIGNOFF PASS for seven configurations, OPEN for release 1.5's ECO at both clocks (the ``tool:`` rows); own checks and the pad ring deck check passed
+     - +0.051 (worst of the nine; release 1.3 +0.157)
+     - 0
+     - +0.027 (worst of the nine; release 1.3 +0.108)
+     - 0
+     - 0
+     - 338,079 (release 1.3)
 
 The three floorplan attempts for the 50% starting utilization are recorded in
 `Starting utilization <utilization.rst>`_: the stacked blocks (41.5%, kept

@@ -84,21 +84,21 @@ zsr_chip_metal_137,bench_idle_end_ns,66108
 zsr_chip_metal_137,bench_idle_start_ns,26111
 zsr_chip_metal_137,bench_page_cycles,256
 zsr_chip_metal_137,bench_scan_width,16
-zsr_chip_metal_137,cell_area_um2,363216
+zsr_chip_metal_137,cell_area_um2,367656
 zsr_chip_metal_137,core_area_um2,2.70323e+06
-zsr_chip_metal_137,die_area_um2,6.05544e+06
-zsr_chip_metal_137,excepted_endpoints,188
+zsr_chip_metal_137,die_area_um2,6.0927e+06
+zsr_chip_metal_137,excepted_endpoints,186
 zsr_chip_metal_137,exceptions,17
-zsr_chip_metal_137,hold_slack_ns,0.039483
+zsr_chip_metal_137,hold_slack_ns,0.061686
 zsr_chip_metal_137,max_delays_ns,12
 zsr_chip_metal_137,multicycles,3
 zsr_chip_metal_137,page_cycles_times_width,4096
 zsr_chip_metal_137,period_ns,7.299
-zsr_chip_metal_137,power_mw,23.9516
-zsr_chip_metal_137,setup_slack_ns,0.112138
+zsr_chip_metal_137,power_mw,24.6293
+zsr_chip_metal_137,setup_slack_ns,0.05087
 zsr_chip_metal_137,synth_cells,12255
-zsr_chip_metal_137,timed_endpoints,24836
-zsr_chip_metal_137,wire_length_um,1.75034e+06
+zsr_chip_metal_137,timed_endpoints,24835
+zsr_chip_metal_137,wire_length_um,1.76081e+06
 zsr_chip_power,bench_dense_page_cycles,266
 zsr_chip_power,bench_idle_end_ns,65719
 zsr_chip_power,bench_idle_start_ns,25720
@@ -144,21 +144,21 @@ zsr_chip_r13,bench_idle_end_ns,66108
 zsr_chip_r13,bench_idle_start_ns,26111
 zsr_chip_r13,bench_page_cycles,256
 zsr_chip_r13,bench_scan_width,16
-zsr_chip_r13,cell_area_um2,337578
+zsr_chip_r13,cell_area_um2,338079
 zsr_chip_r13,core_area_um2,2.70323e+06
-zsr_chip_r13,die_area_um2,6.05544e+06
+zsr_chip_r13,die_area_um2,6.0927e+06
 zsr_chip_r13,excepted_endpoints,186
 zsr_chip_r13,exceptions,17
-zsr_chip_r13,hold_slack_ns,0.088111
+zsr_chip_r13,hold_slack_ns,0.108341
 zsr_chip_r13,max_delays_ns,12
 zsr_chip_r13,multicycles,3
 zsr_chip_r13,page_cycles_times_width,4096
 zsr_chip_r13,period_ns,7.299
-zsr_chip_r13,power_mw,23.3676
-zsr_chip_r13,setup_slack_ns,0.293956
+zsr_chip_r13,power_mw,23.5004
+zsr_chip_r13,setup_slack_ns,0.15695
 zsr_chip_r13,synth_cells,12204
 zsr_chip_r13,timed_endpoints,24825
-zsr_chip_r13,wire_length_um,1.63423e+06
+zsr_chip_r13,wire_length_um,1.64859e+06
 zsr_chip_spare,bench_dense_page_cycles,266
 zsr_chip_spare,bench_idle_end_ns,65719
 zsr_chip_spare,bench_idle_start_ns,25720

@@ -21,28 +21,46 @@ north edge (input pages west, output pages east), the output pages' third
 column lying along the south edge, the logic band between them, 71 pads with
 bond pads.*
 
-**Status: release 1.8 (pad ring), landed but not signed off.** The kit's VDD
-and IOVDD pads broke TV2.b and Cnt.b where they abutted another pad (the east
-side's `pad_vdd_east_0` against `pad_iovdd_east`), which the sign-off command
-does not read inside a pad. The floorplan now puts a 1 um I/O filler beside
-every VDD and IOVDD pad, so the die grows from 2,460.8 to 2,468.3 um square
-(6.09 mm2), and every part is laid out again (run record "Release 1.8").
-From the build of commit 0dcb7e4: every part's layout, GDS and hand-off views
-were rebuilt (`handoff/` holds them), `make release-defs-check` matches the
-seven new final DEFs, and sign-off's `slack` check alone (not a whole run)
-read setup +0.370 / hold +0.109 ns (`zsr_chip`), +0.149 / +0.058
-(`zsr_chip_150`), +0.170 / +0.109 (`zsr_chip_eco`), +0.051 / +0.062
-(`zsr_chip_spare`, after the test-mode clock move) and +0.424 / +0.027
-(`zsr_chip_power` and `_137`); `zsr_chip_r13` read -0.076 ns before its
-ECO's new drive change, which is not yet judged by sign-off. **Open:** no
-whole sign-off run, no `--record` of the figures (`runs/signoff.csv` still
-holds release 1.7's) and no own final checks have run on these layouts, and
-the pad ring deck check (`make ring-decks`) passed on the final GDS of the
-grade, release 1.3 and release 1.7's base but marks one maximal-deck M3.d
-place at a west pad's inner edge on release 1.5's base and ECO, not yet
-examined; the GDS of releases 1.1 and 1.2 were not built. Until those pass, the figures in the
-sections below are the releases' own, on their layouts with the abutting pads,
-and the tags `release-1.0` to `release-1.7` keep that fault.
+**Status: release 1.8 (pad ring), signed off; release 1.5's metal ECO stays SIGNOFF OPEN on the command's `tool:` rows.** The
+kit's VDD and IOVDD pads broke TV2.b and Cnt.b where they abutted another pad
+(the east side's `pad_vdd_east_0` against `pad_iovdd_east`), which the sign-off
+command does not read inside a pad. The floorplan puts a 1 um I/O filler beside
+every VDD and IOVDD pad, so the die is 2,468.3 um square (6.09 mm2), and every
+part is laid out again from its own sources (run record "Release 1.8"). The
+figures come from the builds of commits fcba9db and 73a7a14, which have the
+same build inputs (those of commit 7242a7f); whole sign-off runs with
+`--record` renewed every configuration's row of `runs/signoff.csv`:
+
+| Configuration | Part | Sign-off | Setup (ns) | Hold (ns) | Test clock port skew (ns) | Power (mW) |
+|---|---|---|---|---|---|---|
+| `zsr_chip` | release 1.1 | SIGNOFF PASS | +0.370 | +0.109 | 0.390 | 23.3 |
+| `zsr_chip_eco` | release 1.2 | SIGNOFF PASS | +0.170 | +0.109 | 0.391 | 23.3 |
+| `zsr_chip_r13` | release 1.3 | SIGNOFF PASS | +0.157 | +0.108 | 0.391 | 23.5 |
+| `zsr_chip_150` | 150 MHz grade | SIGNOFF PASS | +0.149 | +0.058 | 0.369 | 24.6 |
+| `zsr_chip_spare` | release 1.5's base | SIGNOFF PASS | +0.051 | +0.062 | 0.167 | 25.7 |
+| `zsr_chip_metal` | release 1.5's metal ECO, 150 MHz | SIGNOFF OPEN (`goals`: the `tool:` rows) | +0.051 | +0.062 | 0.167 | 25.7 |
+| `zsr_chip_metal_137` | release 1.5's metal ECO, 137 MHz | SIGNOFF OPEN (the same) | +0.051 | +0.062 | 0.167 | 24.6 |
+| `zsr_chip_power` | release 1.7, 150 MHz | SIGNOFF PASS | +0.424 | +0.027 | 0.247 | 18.9 |
+| `zsr_chip_power_137` | release 1.7, 137 MHz | SIGNOFF PASS | +0.424 | +0.027 | 0.247 | 18.2 |
+
+Every part's own final checks passed on its new layout (IR drop of both
+modes, power between frames, hold buffer area, scan groups and shift, scan
+description, TopMetal2 spacing, floorplan, equivalence and threshold cones where
+the part has them, hand-off read-back), and so did the pad ring deck check
+(`make ring-decks`: the kit's main and maximal decks on the ring cut out of the
+GDS with the top's shapes within 5 um of it) on all seven GDS, with
+recommended-rule notes alone. `make
+release-defs-check` matches the seven final DEFs. CI (`.ci/run` with an empty
+HOME, clean clone of 73a7a14) passed in 15 minutes. Not run: a clean `make
+signoff` of one commit in a single pass; the parts ran in lanes of their own.
+The test clock's port skew came to 0.545 ns on release 1.1's base, over the
+0.5 ns limit, until the test-mode round put a delay cell on the link's root
+clock input (run record "Release 1.8", section "Test clock skew at the link").
+The targets below are release 1.3's configuration (`zsr_chip_r13`, 137 MHz)
+on release 1.8's layout; those of the other parts are in `runs/signoff.csv`.
+The release sections further down give each release's figures as released,
+on its layout with the abutting pads, which the tags `release-1.0` to
+`release-1.7` keep.
 
 Release 1.7's record follows. **Status: release 1.7 (tag `release-1.7`), signed off at 150 and 137 MHz
 (SIGNOFF PASS for `signoff/zsr_chip_power.toml` and `zsr_chip_power_137.toml`,
@@ -67,10 +85,7 @@ figures given here, gave SIGNOFF PASS for `zsr_chip`, `zsr_chip_150`,
 runs) and SIGNOFF OPEN for `zsr_chip_metal` and `zsr_chip_metal_137` (the
 `tool:` rows below), and matched the six released DEFs of releases 1.1 to 1.5.
 CI (`.ci/run` with an empty HOME, clean clone of f479a7b) passed in 23
-minutes. The
-targets below are release 1.3's at 137 MHz (run records "Release 1.3" and
-"Timing ECO of release 1.3"); those of the grade and of releases 1.5 to 1.7 are
-in their sections, and `runs/signoff.csv` holds them all. Releases 1.0 to 1.2
+minutes. Releases 1.0 to 1.2
 were signed off with the standard cells timed on the layout flow platform's copy
 of the kit's cell Liberty (revision 0.1.3), and their configurations keep it.
 Releases 1.3 to 1.7 are signed off on the kit's own revision (0.1.4). At a
@@ -81,26 +96,27 @@ extra DRC rules out of every release run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup and hold, func, capture and shift, slow and fast, 5% OCV, kit's cell Liberty, bond pad load | clean | worst setup +0.294 ns, worst hold +0.088 ns, 63 of 63 slack items | sign-off `slack` |
-| The same in the flow's final reports and in the flat timing of the hand-off | clean | setup +0.302 and +0.289 ns, hold +0.092 and +0.092 ns | `make r13-timing`, `scripts/flat_timing.tcl` |
-| Bounds from `host_ready`, `rst_n` to their first flops, to `link_hold` | 5.0 ns, 7.0 ns | +0.774 ns (`host_ready`, slow), flat +0.745 ns | sign-off `slack`, `make r13-readback` |
-| Static IR drop, workload | 1.6% per rail at its power (2% at 1.25 x) | VDD 0.117% (1.27 mV), VSS 0.110% (1.19 mV) | sign-off `ir` |
-| Static IR drop at 1.25 x power, func | 2% per rail | VDD 0.146% (1.58 mV), VSS 0.138% (1.49 mV) | own, `make power-check` |
-| Static IR drop at 1.25 x power, shift with random fill | 2% per rail | VDD 0.123% (1.33 mV), VSS 0.117% (1.27 mV) | own, `make power-check` |
-| Power, workload at the slow corner | | 23.4 mW (10.7 mW of it in the pads) | sign-off `power` |
-| Standard-cell power between frames | at most 15% of full load | 13.8% (1.13 mW idle, 8.22 mW full load) | own, `make power-check` |
-| Scan group balance | each within 5% of a quarter | +0.3%, +0.2%, -0.2%, -0.2% (753, 752, 749, 749 of 3,003) | own, `make scan-check` |
+| Setup and hold, func, capture and shift, slow and fast, 5% OCV, kit's cell Liberty, bond pad load | clean | worst setup +0.157 ns, worst hold +0.108 ns, 63 of 63 slack items | sign-off `slack` |
+| The same in the flow's final reports and in the flat timing of the hand-off | clean | setup +0.122 and +0.122 ns, hold +0.109 and +0.109 ns | `make r13-timing`, `scripts/flat_timing.tcl` |
+| Bounds from `host_ready`, `rst_n` to their first flops, to `link_hold` | 5.0 ns, 7.0 ns | +0.698 ns (`rst_n`, slow), flat +0.668 ns | sign-off `slack`, `make r13-readback` |
+| Static IR drop, workload | 1.6% per rail at its power (2% at 1.25 x) | VDD 0.140% (1.52 mV), VSS 0.119% (1.28 mV) | sign-off `ir` |
+| Static IR drop at 1.25 x power, func | 2% per rail | VDD 0.175% (1.89 mV), VSS 0.149% (1.61 mV) | own, `make power-check` |
+| Static IR drop at 1.25 x power, shift with random fill | 2% per rail | VDD 0.128% (1.39 mV), VSS 0.132% (1.42 mV) | own, `make power-check` |
+| Power, workload at the slow corner | | 23.5 mW (10.7 mW of it in the pads) | sign-off `power` |
+| Standard-cell power between frames | at most 15% of full load | 13.7% (1.15 mW idle, 8.36 mW full load) | own, `make power-check` |
+| Scan group balance | each within 5% of a quarter | +0.3%, 0.0%, 0.0%, -0.4% (753, 751, 751, 748 of 3,003) | own, `make scan-check` |
 | Scan shift through every chain | all 16 chains | 16 chains of 187 to 189, groups in turn, 948 test_clk edges | own, final netlist |
-| Hold buffers | under 8% of cell area | 1.39% (462 cells, 4,685 of 337,546 um2) | own, `make power-check` |
+| Hold buffers | under 8% of cell area | 1.45% (479 cells, 4,895 of 338,046 um2) | own, `make power-check` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 0 violations | own, `make tm2-spacing` |
 | DRC, main and extra rules, and LVS | clean, no waiver | clean | sign-off `drc`, `lvs` |
 | Page throughput, `page_cycles * scan_width` | at most 4,096 | 256 x 16 = 4,096 | sign-off `goals`, workload run |
-| Core utilization at the start | 50% | 49.8% at the floorplan (1,644.3 um core), 53.8% final | floorplan check |
-| Die area | at most 6.15 mm2 | 6.06 mm2 (2,460.8 um square); release 1.8: 6.09 mm2 (2,468.3 um square) | sign-off `goals` |
-| Placed cells | about 30,000 (estimate) | 18,509 placed, 12,204 synthesized | sign-off `placement`, `size` |
+| Core utilization at the start | 50% | 49.8% at the floorplan (1,644.3 um core), 53.9% final | floorplan check |
+| Die area | at most 6.15 mm2 | 6.09 mm2 (2,468.3 um square) | sign-off `goals` |
+| Placed cells | about 30,000 (estimate) | 18,553 placed, 12,204 synthesized | sign-off `placement`, `size` |
 
-The IR maps of both rails in both modes are in `doc/images` (`ir_func_VDD.png`
-and the like) and in `handoff/` (release 1.1) and `handoff/release-1.3`. Each gives its scale in mV and in percent of
+The IR maps of both rails in both modes are in `handoff/release-1.3`, and
+those of release 1.1's layout in `handoff/` and `doc/images` (`ir_func_VDD.png`
+and the like). Each gives its scale in mV and in percent of
 1.08 V and marks the worst node. At 1.0 times the func power the own analysis
 gives the sign-off command's drop at its worst node within 0.6%.
 
@@ -609,7 +625,7 @@ release 1.3, `doc/speed_grade.rst` for the 150 MHz grade, `doc/spare_cells.rst`
 for release 1.5, `doc/power_recovery.rst` for releases 1.6 and 1.7), the review with nine rounds of
 findings (`doc/design_review.rst`), the RTL, its reference model and testbench, the constraints of the three modes, synthesis,
 the floorplan at 50% starting utilization with a pad ring that sets a
-2,460.8 um die, a power grid with a TopMetal1 strap pair down every SRAM
+2,468.3 um die and keeps every VDD and IOVDD pad 1 um from its neighbours, a power grid with a TopMetal1 strap pair down every SRAM
 channel, scan replacement, groups and chains, placement, clock trees with the
 early SRAM clock, repair at both corners, routing, a timing ECO with a setup
 round in each test mode, GDS with seal ring and fill, the hand-off views
@@ -638,7 +654,11 @@ analysis (run again on release 1.6's layout, whose shift IR maps it replaces),
 own checks and hand-off at both clocks and a ninth review round. The
 interface specification, the design plan and the integration notes were then
 corrected in twelve places to what release 1.7 does (commit e034b34; run
-record "Release 1.7", section "Specification corrections").
+record "Release 1.7", section "Specification corrections"). Release 1.8 is
+the mended pad ring above: every part laid out again from its sources, with
+the test clock's delay cell at the link where the port skew called for it,
+the pad ring deck check on every GDS, every part's own checks, hand-off views
+and whole sign-off runs.
 
 The bench passes all twelve runs and covers every RTL line and branch. Its
 mutant runs, with the shift guard bench that watches every SRAM macro through
@@ -652,7 +672,8 @@ with `tool:`: the command counts the two instances that have no connected pin
 as a cell added and a cell removed, while its own `frozen` check reads no
 change and its netlists hold both. `make metal-cells` stands in (0 added,
 removed, resized or moved). So release 1.5's ECO gives SIGNOFF OPEN, not
-SIGNOFF PASS, at both clocks. Mutants drawn over release 1.7's changed units
+SIGNOFF PASS, at both clocks; the whole runs on release 1.8's layouts, with
+the command's version 1.6d, counted the same. Mutants drawn over release 1.7's changed units
 alone (`signoff/pending`, `r16-mutants-changed-units`: the units of the power
 patches and the run length coder) are caught 29 of 30 by the chip bench with
 the release's extra benches and watches, but 23 of 30 by the design's own
@@ -666,6 +687,14 @@ made on the final netlist in enable form (run record "Release 1.6",
 capture mode rests on the bench alone.
 Known weaknesses:
 
+- The pad ring deck check cuts the ring with the top's shapes within 5 um of a
+  ring cell. A rule between a pad's inside and a shape of the top farther
+  away than that is read neither there nor by the sign-off command, which
+  reads nothing inside a pad.
+- Once, on release 1.3's GDS of release 1.8, the maximal deck of the pad ring
+  deck check ended in a segmentation fault of the DRC engine (exit 11), which
+  failed the part's checks; a second run on the same GDS passed both decks.
+  The cause is not known.
 - Release 1.7's routed SRAM clock lead is 0.999 ns, 1 ps under the top of
   its 0.9 to 1.0 ns range. The delay rounds' steps (0.06 to 0.12 ns) are about
   as wide as the range, and the gain from placement to routing was 0.06 ns on
