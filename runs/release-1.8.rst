@@ -120,7 +120,9 @@ in the flow's reports, -0.076 ns in sign-off's ``slack`` check, where an
 there, even with a larger area allowance. The ECO's edit step now sizes in a
 session of that view, the largest delay of the worst path first, and on this
 layout gives ``u_core/u_scanner/_2386_`` an ``inv_8`` (worst func slack at slow
-then +0.213 ns in the flow's view). Sign-off has not judged the result yet.
+then +0.213 ns in the edit step's session). On the final layout the same
+path ends at ``output_turn`` with +0.122 ns in the flow's final reports and
++0.157 ns in sign-off, the worst setup of release 1.3.
 
 Test clock skew at the link
 ---------------------------

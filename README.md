@@ -51,7 +51,7 @@ the part has them, hand-off read-back), and so did the pad ring deck check
 GDS with the top's shapes within 5 um of it) on all seven GDS, with
 recommended-rule notes alone. `make
 release-defs-check` matches the seven final DEFs. CI (`.ci/run` with an empty
-HOME, clean clone of 73a7a14) passed in 15 minutes. Not run: a clean `make
+HOME, clean clone of 766635d) passed in 10 minutes. Not run: a clean `make
 signoff` of one commit in a single pass; the parts ran in lanes of their own.
 The test clock's port skew came to 0.545 ns on release 1.1's base, over the
 0.5 ns limit, until the test-mode round put a delay cell on the link's root
@@ -821,7 +821,7 @@ Known weaknesses:
 
 ## Use
 
-    make check      # the checks of every landing (23 minutes in a clean clone with an empty HOME, beside two sign-off runs)
+    make check      # the checks of every landing (10 minutes for commit 766635d in a clean clone with an empty HOME)
     make signoff    # releases 1.1 to 1.3 in turn, the 150 MHz grade, release 1.5's base and ECO and release 1.7 beside them: layout to GDS, own checks, hand-off, sign-off command (3 hours 41 minutes for commit e034b34 on 15 cores)
     make help       # the stages
 
