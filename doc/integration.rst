@@ -53,13 +53,16 @@ Pads
 
 Signal inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``, both
 at the ``IOVDD`` level at the bond pad. Every bond pad centre lies 95 um inside
-the die edge. The lists run west to east on the north and south sides and
-south to north on the west and east sides, and give the bond pad centre along
-the side from the die's south-west corner. They are the pad lists of the
-layout settings, and we checked the order and the pad cell of every pad on
-all four sides against the final layout of the run above.
+the die's west and south edges and 95.3 um inside its north and east edges.
+The lists run west to east on the north and south sides and south to north on
+the west and east sides, and give the bond pad centre along the side from the
+die's south-west corner. They are the pad lists of the layout settings, with
+the order, pad cell and bond pad centre of every pad as they stand in the
+final layouts of release 1.8, whose parts all share one pad ring. A 1 um I/O
+filler stands between each ``VDD`` or ``IOVDD`` pad and the pads beside it, so
+the pitch opens there.
 
-.. list-table:: North side, bond pads at y = 2,365 um, pitch 160 um
+.. list-table:: North side, bond pads at y = 2,373 um, pitch 140 um (201 um beside a VDD or IOVDD pad)
    :header-rows: 1
 
    * - Order
@@ -69,49 +72,49 @@ all four sides against the final layout of the run above.
    * - 1
      - ``IOVDD``
      - ``sg13g2_IOPadIOVdd``
-     - 430
+     - 410
    * - 2
      - ``VDD``
      - ``sg13g2_IOPadVdd``
-     - 590
+     - 611
    * - 3
      - ``VSS``
      - ``sg13g2_IOPadVss``
-     - 750
+     - 812
    * - 4
      - ``core_clk``
      - ``sg13g2_IOPadIn``
-     - 910
+     - 952
    * - 5
      - ``test_clk``
      - ``sg13g2_IOPadIn``
-     - 1,070
+     - 1,092
    * - 6
      - ``rst_n``
      - ``sg13g2_IOPadIn``
-     - 1,230
+     - 1,232
    * - 7
      - ``test_mode``
      - ``sg13g2_IOPadIn``
-     - 1,390
+     - 1,372
    * - 8
      - ``scan_en``
      - ``sg13g2_IOPadIn``
-     - 1,550
+     - 1,512
    * - 9
      - ``VDD``
      - ``sg13g2_IOPadVdd``
-     - 1,710
+     - 1,713
    * - 10
      - ``VSS``
      - ``sg13g2_IOPadVss``
-     - 1,870
+     - 1,914
    * - 11
      - ``IOVSS``
      - ``sg13g2_IOPadIOVss``
-     - 2,030
+     - 2,054
 
-.. list-table:: West side, bond pads at x = 95 um, pitch 83 um
+.. list-table:: West side, bond pads at x = 95 um, pitch 83 um (87 um beside a VDD or IOVDD pad)
    :header-rows: 1
 
    * - Order
@@ -169,45 +172,45 @@ all four sides against the final layout of the run above.
    * - 13
      - ``VDD``
      - ``sg13g2_IOPadVdd``
-     - 1,349
+     - 1,353
    * - 14
      - ``link_data[8]``
      - ``sg13g2_IOPadIn``
-     - 1,432
+     - 1,440
    * - 15
      - ``link_data[9]``
      - ``sg13g2_IOPadIn``
-     - 1,515
+     - 1,523
    * - 16
      - ``link_data[10]``
      - ``sg13g2_IOPadIn``
-     - 1,598
+     - 1,606
    * - 17
      - ``link_data[11]``
      - ``sg13g2_IOPadIn``
-     - 1,681
+     - 1,689
    * - 18
      - ``link_data[12]``
      - ``sg13g2_IOPadIn``
-     - 1,764
+     - 1,772
    * - 19
      - ``link_data[13]``
      - ``sg13g2_IOPadIn``
-     - 1,847
+     - 1,855
    * - 20
      - ``link_data[14]``
      - ``sg13g2_IOPadIn``
-     - 1,930
+     - 1,938
    * - 21
      - ``link_data[15]``
      - ``sg13g2_IOPadIn``
-     - 2,013
+     - 2,021
    * - 22
      - ``IOVDD``
      - ``sg13g2_IOPadIOVdd``
-     - 2,096
+     - 2,108
 
-.. list-table:: South side, bond pads at y = 95 um, pitch 120 um
+.. list-table:: South side, bond pads at y = 95 um, pitch 110 um (141 um beside a VDD or IOVDD pad)
    :header-rows: 1
 
    * - Order
@@ -217,65 +220,65 @@ all four sides against the final layout of the run above.
    * - 1
      - ``link_hold``
      - ``sg13g2_IOPadOut16mA``
-     - 390
+     - 380
    * - 2
      - ``link_data[16]``
      - ``sg13g2_IOPadIn``
-     - 510
+     - 490
    * - 3
      - ``link_data[17]``
      - ``sg13g2_IOPadIn``
-     - 630
+     - 600
    * - 4
      - ``link_data[18]``
      - ``sg13g2_IOPadIn``
-     - 750
+     - 710
    * - 5
      - ``link_data[19]``
      - ``sg13g2_IOPadIn``
-     - 870
+     - 820
    * - 6
      - ``link_data[20]``
      - ``sg13g2_IOPadIn``
-     - 990
+     - 930
    * - 7
      - ``link_data[21]``
      - ``sg13g2_IOPadIn``
-     - 1,110
+     - 1,040
    * - 8
      - ``link_data[22]``
      - ``sg13g2_IOPadIn``
-     - 1,230
+     - 1,150
    * - 9
      - ``link_data[23]``
      - ``sg13g2_IOPadIn``
-     - 1,350
+     - 1,260
    * - 10
      - ``IOVDD``
      - ``sg13g2_IOPadIOVdd``
-     - 1,470
+     - 1,401
    * - 11
      - ``VDD``
      - ``sg13g2_IOPadVdd``
-     - 1,590
+     - 1,542
    * - 12
      - ``VSS``
      - ``sg13g2_IOPadVss``
-     - 1,710
+     - 1,683
    * - 13
      - ``VDD``
      - ``sg13g2_IOPadVdd``
-     - 1,830
+     - 1,824
    * - 14
      - ``VSS``
      - ``sg13g2_IOPadVss``
-     - 1,950
+     - 1,965
    * - 15
      - ``IOVSS``
      - ``sg13g2_IOPadIOVss``
-     - 2,070
+     - 2,075
 
-.. list-table:: East side, bond pads at x = 2,365 um, pitch 80 um
+.. list-table:: East side, bond pads at x = 2,373 um, pitch 80 um (81 um beside a VDD or IOVDD pad)
    :header-rows: 1
 
    * - Order
@@ -369,11 +372,11 @@ all four sides against the final layout of the run above.
    * - 22
      - ``VDD``
      - ``sg13g2_IOPadVdd``
-     - 2,030
+     - 2,031
    * - 23
      - ``IOVDD``
      - ``sg13g2_IOPadIOVdd``
-     - 2,110
+     - 2,112
 
 Clocks
 ------
