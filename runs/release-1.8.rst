@@ -258,6 +258,41 @@ in a worker thread of the DRC engine (exit 11), which stopped that part's
 checks as a failure; the same GDS passed both decks when the check was run
 again. The crash is not explained.
 
-Not run: a clean ``make signoff`` of one commit in a single pass. The parts
-ran in lanes of their own across two sessions, from builds with the same
-inputs, which rebuild the same final DEFs.
+The clean ``make signoff``
+--------------------------
+
+One ``make signoff`` of commit d41f529 (build inputs as 766635d's), in a
+fresh clone of the project with an empty build folder, ran from 07:37 to 09:59
+and ended with exit 0. It rebuilt every part to GDS from its own sources,
+release 1.2's and 1.3's ECOs and release 1.5's metal ECO included, and gave:
+
+::
+
+    SIGNOFF PASS zsr_chip: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS zsr_chip_150: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS zsr_chip_spare: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS zsr_chip_power: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS zsr_chip_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS zsr_chip_power_137: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF OPEN zsr_chip_metal (not signed off): 31 passed; open: goals; not applicable: levels, faults
+    SIGNOFF PASS zsr_chip_r13: 32 passed; not applicable: levels, faults
+    SIGNOFF OPEN zsr_chip_metal_137 (not signed off): 31 passed; open: goals; not applicable: levels, faults
+
+The two open items are the pending ``tool:`` rows (``cells_added`` and
+``cells_removed`` count 1 each), as before; ``make metal-cells`` passed in the
+same run. The ``lock`` and ``record`` checks passed in all nine
+configurations, so every main figure lies within 2% of ``runs/signoff.csv``;
+the slacks, port skews, power and IR drop of the table above came out the
+same to the last digit given. Every part's own checks passed (the hold buffer
+areas, power between frames, IR drop of both modes, scan groups, equivalence,
+threshold cones, hand-off read-back, scan errata rebuild, and the pad ring deck
+check on all seven GDS). ``make release-defs-check`` matched the seven final
+DEFs, its test failed release 1.2's DEF under release 1.1's checksum as it
+must, and the run left every committed file of the clone as it was.
+
+Two earlier attempts at this run did not end. The first, of commit 4ffc904 in
+a clone where the command found no locked copies (its ``lock`` check was
+therefore not applicable), was joined by a second clone's run half an hour
+later; the two together ran the machine out of memory, and its out-of-memory
+killer ended release 1.3's sign-off process in the first and release 1.1's in
+the second. Both were stopped, and the run above ran alone.

@@ -450,6 +450,15 @@ area is the standard cells of the layout, without pads, macros and fillers.
      - 0
      - 0
      - 338,079 (release 1.3)
+   * - `Release 1.8 <release-1.8.rst>`_, clean checkout, one ``make signoff`` of every part and ECO in four lanes
+     - d41f529
+     - exit 0: SIGNOFF PASS for seven configurations, OPEN for release 1.5's ECO at both clocks (the ``tool:`` rows); lock and record checks passed; own checks passed; seven final DEFs matched
+     - +0.051 (worst of the nine; release 1.3 +0.157)
+     - 0
+     - +0.027 (worst of the nine; release 1.3 +0.108)
+     - 0
+     - 0
+     - 338,079 (release 1.3)
 
 The three floorplan attempts for the 50% starting utilization are recorded in
 `Starting utilization <utilization.rst>`_: the stacked blocks (41.5%, kept

@@ -21,15 +21,17 @@ north edge (input pages west, output pages east), the output pages' third
 column lying along the south edge, the logic band between them, 71 pads with
 bond pads.*
 
-**Status: release 1.8 (pad ring), not yet signed off: the one clean `make signoff` that signs it off has not yet passed. Release 1.5's metal ECO stays SIGNOFF OPEN on the command's `tool:` rows.** The
+**Status: release 1.8 (pad ring), signed off by one clean `make signoff` of commit d41f529; release 1.5's metal ECO stays SIGNOFF OPEN on the command's `tool:` rows.** The
 kit's VDD and IOVDD pads broke TV2.b and Cnt.b where they abutted another pad
 (the east side's `pad_vdd_east_0` against `pad_iovdd_east`), which the sign-off
 command does not read inside a pad. The floorplan puts a 1 um I/O filler beside
 every VDD and IOVDD pad, so the die is 2,468.3 um square (6.09 mm2), and every
 part is laid out again from its own sources (run record "Release 1.8"). The
-figures come from the builds of commits fcba9db and 73a7a14, which have the
-same build inputs (those of commit 7242a7f); whole sign-off runs with
-`--record` renewed every configuration's row of `runs/signoff.csv`:
+figures come from one `make signoff` of commit d41f529 in a fresh clone with
+an empty build folder, which rebuilt every part to GDS, ECOs included, and
+ended with exit 0 after 2 h 22 min. Every configuration's main figures lie
+within 2% of its row of `runs/signoff.csv` (the command's `record` check), and
+the command's `lock` check passed in all nine:
 
 | Configuration | Part | Sign-off | Setup (ns) | Hold (ns) | Test clock port skew (ns) | Power (mW) |
 |---|---|---|---|---|---|---|
@@ -50,9 +52,9 @@ the part has them, hand-off read-back), and so did the pad ring deck check
 (`make ring-decks`: the kit's main and maximal decks on the ring cut out of the
 GDS with the top's shapes within 5 um of it) on all seven GDS, with
 recommended-rule notes alone. `make
-release-defs-check` matches the seven final DEFs. CI (`.ci/run` with an empty
-HOME, clean clone of 766635d) passed in 10 minutes. Not run: a clean `make
-signoff` of one commit in a single pass; the parts ran in lanes of their own.
+release-defs-check` matches the seven final DEFs, and the run left every
+committed file as it was. CI (`.ci/run` with an empty HOME, clean clone of
+766635d) passed in 10 minutes.
 The test clock's port skew came to 0.545 ns on release 1.1's base, over the
 0.5 ns limit, until the test-mode round put a delay cell on the link's root
 clock input (run record "Release 1.8", section "Test clock skew at the link").
