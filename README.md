@@ -21,7 +21,7 @@ north edge (input pages west, output pages east), the output pages' third
 column lying along the south edge, the logic band between them, 71 pads with
 bond pads.*
 
-**Status: release 1.8 (pad ring), signed off by one clean `make signoff` of commit d41f529; release 1.5's metal ECO stays SIGNOFF OPEN on the command's `tool:` rows.** The
+**Status: release 1.8 (pad ring): one clean `make signoff` of commit d41f529 gives SIGNOFF PASS in seven of the nine configurations, which are signed off; release 1.5's metal ECO stays SIGNOFF OPEN at both clocks on the command's `tool:` rows of `signoff/pending`, so the design as a whole is not yet signed off.** The
 kit's VDD and IOVDD pads broke TV2.b and Cnt.b where they abutted another pad
 (the east side's `pad_vdd_east_0` against `pad_iovdd_east`), which the sign-off
 command does not read inside a pad. The floorplan puts a 1 um I/O filler beside
