@@ -54,7 +54,7 @@ GDS with the top's shapes within 5 um of it) on all seven GDS, with
 recommended-rule notes alone. `make
 release-defs-check` matches the seven final DEFs, and the run left every
 committed file as it was. CI (`.ci/run` with an empty HOME, clean clone of
-766635d) passed in 10 minutes.
+f2d5fb8) passed in 9 minutes.
 The test clock's port skew came to 0.545 ns on release 1.1's base, over the
 0.5 ns limit, until the test-mode round put a delay cell on the link's root
 clock input (run record "Release 1.8", section "Test clock skew at the link").
@@ -823,7 +823,7 @@ Known weaknesses:
 
 ## Use
 
-    make check      # the checks of every landing (10 minutes for commit 766635d in a clean clone with an empty HOME)
+    make check      # the checks of every landing (9 minutes for commit f2d5fb8 in a clean clone with an empty HOME)
     make signoff    # releases 1.1 to 1.3 in turn, the 150 MHz grade, release 1.5's base and ECO and release 1.7 beside them: layout to GDS, own checks, hand-off, sign-off command (3 hours 41 minutes for commit e034b34 on 15 cores)
     make help       # the stages
 
